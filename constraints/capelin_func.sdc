@@ -16,6 +16,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ---------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------
+# Function holds test_mode at 0, so the reset synchronizer is never
+# bypassed and rst_n reaches only the synchronizer.
+set_case_analysis 0 [get_ports test_mode]
+
+# ---------------------------------------------------------------------
 # Port environment
 # ---------------------------------------------------------------------
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
