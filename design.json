@@ -70,7 +70,8 @@
  "model": "model/capelin_model.py",
  "macros": [
   "RM_IHPSG13_1P_512x64_c2_bm_bist",
-  "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+  "eq_lane"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

@@ -280,16 +280,26 @@ module lane_apply (
 
   assign scaled = (product + 32'sd4096) >>> 13;
 
-  always_ff @(posedge clk) begin
-    if (step >= 5'd16 && step <= 5'd19) begin
-      if (scaled > 32'sd32767) begin
-        out_data[16*(step-5'd16) +: 16] <= 16'sd32767;
-      end else if (scaled < -32'sd32768) begin
-        out_data[16*(step-5'd16) +: 16] <= -16'sd32768;
-      end else begin
-        out_data[16*(step-5'd16) +: 16] <= scaled[15:0];
-      end
+  logic signed [15:0] clipped;
+
+  always_comb begin
+    if (scaled > 32'sd32767) begin
+      clipped = 16'sd32767;
+    end else if (scaled < -32'sd32768) begin
+      clipped = -16'sd32768;
+    end else begin
+      clipped = scaled[15:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    case (step)
+      5'd16:   out_data[15:0]  <= clipped;
+      5'd17:   out_data[31:16] <= clipped;
+      5'd18:   out_data[47:32] <= clipped;
+      5'd19:   out_data[63:48] <= clipped;
+      default: ;
+    endcase
   end
 
 endmodule
