@@ -18,7 +18,7 @@ Port           Dir   Width  Function
 ============== ===== ====== ==============================================
 clk            in    1      120 MHz clock, 25 MHz in scan shift
 rst_n          in    1      reset, active low, asserted asynchronously
-test_mode      in    1      1 in test: bypasses the reset synchronizer
+test_mode      in    1      1 in scan test, bypasses the reset synchronizer
 scan_en        in    1      1 while scan chains shift
 scan_in        in    8      scan chain inputs
 scan_out       out   8      scan chain outputs
@@ -56,7 +56,7 @@ upper half of its 32-bit field, both two's complement.
 Bits           Contents
 ============== ==============================================================
 32a+31 : 32a   received value of antenna a (a = 0 to 3)
-128+32u+31 :   reference value of user u (u = 0, 1), on DMRS beats only;
+128+32u+31 :   reference value of user u (u = 0, 1), on DMRS beats only,
 128+32u        ignored on data beats
 ============== ==============================================================
 
@@ -77,7 +77,7 @@ subframe, and the rest of the old one counts as cut.
 
 A configuration packet is one to eight beats of kind 2, sent between symbols.
 ``in_first`` marks its first beat and ``in_last`` its last. Each beat sets one
-narrowband.
+narrowband, with the fields below.
 
 ============== ======= ====================================================
 Bits           Field   Meaning
@@ -106,7 +106,8 @@ A block is the R repetitions of one narrowband's allocation. After its last
 repetition the block leaves as user 0's soft symbols followed by user 1's.
 Each user's part is the 12 data symbols in order, each of N = 12 x prbs
 points in time order, four points a beat. ``out_first`` marks the first beat
-and ``out_last`` the last beat of each user's part.
+and ``out_last`` the last beat of each user's part. A beat is laid out as
+follows.
 
 ============== ==============================================================
 Bits           Contents
@@ -154,16 +155,17 @@ dmrs_busy      out   1      DMRS work accepted and not yet written
 ------------
 
 A subcarrier is dealt as a header beat and two data beats, plus a reference
-beat on DMRS symbols, in that order. The tag is valid on every beat.
+beat on DMRS symbols, in that order. The tag is valid on every beat, and its
+bits are given below.
 
 ============== ==============================================================
 sub_tag bits   Meaning
 ============== ==============================================================
-1 : 0          beat: 0 header, 1 antennas 0 and 1, 2 antennas 2 and 3,
-               3 references
+1 : 0          beat number (0 header, 1 antennas 0 and 1, 2 antennas 2 and 3,
+               3 references)
 2              DMRS subcarrier
 3              second DMRS symbol (symbol 10)
-4              restart: the pair mean overwrites the history
+4              restart, so that the pair mean overwrites the history
 7 : 5          averaging weight k
 ============== ==============================================================
 
@@ -177,7 +179,8 @@ Header bits    Meaning
 16 : 10        point index p within the allocation, 0 to 71
 19 : 17        narrowband
 24 : 20        narrowband-symbol sequence number
-25             invalid: no pair mean since the narrowband's restart
+25             invalid, set when the narrowband has had no pair mean since
+               its restart
 41 : 26        noise level
 63 : 42        zero
 ============== ==============================================================
@@ -188,6 +191,7 @@ Header bits    Meaning
 A lane returns one result for each data subcarrier, in the order in which it
 accepted them. DMRS subcarriers give no result. ``res_data`` holds user 0's
 value in bits 31:0 and user 1's in bits 63:32, each 16-bit I low and Q high.
+The tag of a result is given below.
 
 ============== ==============================================================
 res_tag bits   Meaning
@@ -202,22 +206,29 @@ res_tag bits   Meaning
 ----------------
 
 Subcarrier s lives in bank s mod 8, at words 7 x (s div 8) to
-7 x (s div 8) + 6. A lane issues a read only when it has room for the answer,
-so ``hrsp`` has no ready, and it keeps requests outstanding in one bank at a
-time, so responses return in request order.
+7 x (s div 8) + 6. A lane issues a read only when it has room for the
+answer, so ``hrsp`` has no ready. A lane keeps its outstanding requests in
+one bank at a time, so responses return in request order. The words of a
+subcarrier are used as follows.
 
 ============== ==============================================================
 Word           Contents
 ============== ==============================================================
-0 to 3         channel history of antenna a = word: user 0 in bits 31:0,
-               user 1 in bits 63:32, 16-bit I low and Q high
+0 to 3         channel history of antenna a = word, with user 0 in bits
+               31:0 and user 1 in bits 63:32, 16-bit I low and Q high
 4 to 6         the eight held symbol-3 terms as one 192-bit field (word 4 is
-               bits 63:0): term 2a+u in bits 24t+23 : 24t, 12-bit I low and
-               12-bit Q high
+               bits 63:0), with term t = 2a+u in bits 24t+23 : 24t, 12-bit
+               I low and 12-bit Q high
 ============== ==============================================================
 
 A data subcarrier reads words 0 to 3. A symbol-3 subcarrier writes words 4 to
 6. A symbol-10 subcarrier reads words 0 to 6 and writes words 0 to 3.
+
+The latency of a read is counted in rising edges of ``clk`` at the lane's
+ports, from the edge at which ``hreq_valid`` and ``hreq_ready`` are both 1 to
+the edge at which the lane samples the matching ``hrsp_valid``. An
+uncontended read takes 5 cycles from any bank. The specification's limit
+is 6 cycles.
 
 5 Internal record from the distributor to the collector
 =======================================================
@@ -225,7 +236,7 @@ A data subcarrier reads words 0 to 3. A symbol-3 subcarrier writes words 4 to
 For every allocated narrowband in every data symbol, the distributor passes
 one record to the collector once it has dealt that narrowband's last
 subcarrier of the symbol. When a subframe ends early, it passes the missing
-records with a count of zero.
+records with a count of zero. The fields of a record are given below.
 
 ============== ======= ====================================================
 Bits           Field   Meaning
@@ -242,3 +253,150 @@ Bits           Field   Meaning
 34 : 31        user1   user number
 35             invalid no pair mean since restart
 ============== ======= ====================================================
+
+6 Reset
+=======
+
+6.1 Assertion
+-------------
+
+The design has one reset, ``rst_n``, in its one clock domain. It is asserted
+low asynchronously, and the registers behind it clear as soon as it falls.
+The front end and the decoder are not reset by it. The state of the design
+from the assertion until release is given below.
+
+======================================= ====================================
+Item                                    State in reset
+======================================= ====================================
+registers with a reset                  cleared
+datapath registers without a reset      unchanged, but their valid bits are
+                                        cleared, so no value is used
+``in_ready``                            0, no input beat is accepted
+``out_valid``                           0
+``sub_ready``, ``res_ready`` and        0 at all lanes, so no lane port
+``hreq_ready``                          accepts a transfer
+SRAM contents                           kept, except that a word written in
+                                        the cycle of the assertion may be
+                                        corrupt
+channel history                         stale, each narrowband restarts
+narrowbands                             idle, with no allocation
+IDFT buffers and accumulator banks      free, their contents unused
+======================================= ====================================
+
+A corrupt or stale SRAM word is not used after reset. Each history restarts
+with an overwrite, data read before that point is flagged invalid, and the
+first repetition of a block writes the accumulator rather than adding to
+it.
+
+6.2 Minimum length
+------------------
+
+``rst_n`` must stay low for at least 4 cycles of ``clk``. The registers clear
+without a clock, so the length is set by the parts that have no reset. An
+SRAM macro needs a clock edge with its enable low to end an access cut by the
+reset, and the latch of each clock gate needs a low phase of ``clk`` to take
+its cleared enable. Four cycles cover both with margin, also in test mode,
+where the synchronizer does not lengthen the reset.
+
+6.3 Release
+-----------
+
+``rst_n`` may rise at any time relative to ``clk``. The synchronizer delays
+the release by two cycles, so the registers leave reset after the second
+rising edge of ``clk`` that follows the rise of ``rst_n``, in the same cycle
+at both levels. No port accepts a transfer before release, and the cycle in
+which ``in_ready`` and ``hreq_ready`` first become 1 is given in Input side
+and history crossbar, section 7. A source may hold a beat valid through
+reset and release, and the beat is accepted at the first edge at which ready
+is 1. The ingress then drops beats until one with ``in_first``, as section
+2.2 states.
+
+A reset cuts the traffic at both ports. A block that was leaving ends without
+``out_last`` on its current part, and the next block starts with
+``out_first``. Work inside the design is lost, and the blocks that were being
+accumulated are not sent.
+
+6.4 Test mode
+-------------
+
+With ``test_mode`` at 1 the synchronizer is bypassed. ``rst_n`` then reaches
+all registers directly, and release follows its rising edge without delay.
+This mode serves scan test only.
+
+7 Ordering and contention
+=========================
+
+7.1 History banks
+-----------------
+
+A history bank accepts one request a cycle. Its arbiter grants the four
+lanes round-robin, taking the requesting lanes in turn after the one it
+granted last, and the bank serves requests in grant order. A request that
+loses arbitration waits in the crossbar with ``hreq_ready`` low, for at most
+3 cycles. A contended read therefore returns within 8 cycles. The arbiter
+is specified in Input side and history crossbar, section 4.3.
+
+Two lanes never use one history word within a symbol, because each
+subcarrier of a symbol is dealt to one lane. A lane's own requests pass one
+register in issue order, so a symbol-10 subcarrier's writes follow its reads
+of the same words.
+
+7.2 Fence after DMRS symbols
+----------------------------
+
+The distributor deals the first subcarrier of a symbol that follows a DMRS
+symbol only after ``dmrs_busy`` is 0 at all lanes and the crossbar holds no
+lane request. Each history write of the DMRS symbol has then passed
+arbitration, and a bank serves it before any later read. The fence therefore
+holds between DMRS symbols 3 and 10, so that symbol 10 reads the held terms,
+and between symbol 10 and the first data symbol, so that the data symbols
+read the new history. The exact conditions, and the cycles within which a
+lane must raise and may drop ``dmrs_busy``, are given in Input side and
+history crossbar, section 3.4.
+
+7.3 Configuration beats
+-----------------------
+
+Of several accepted beats for one narrowband before the point at which their
+fields apply, the last one applies. A beat that is rejected changes nothing
+and does not renew the allocation.
+
+7.4 Dealing and results
+-----------------------
+
+The distributor deals each subcarrier to the first ready lane after the one
+that took the previous subcarrier, as Input side and history crossbar,
+section 3.1 states. The outcome does not depend on the lane, because each
+result carries its point index. A lane returns results in the order in which
+it accepted the subcarriers.
+
+7.5 IDFT buffers
+----------------
+
+The collector takes one lane result at a time, choosing round-robin among
+the lanes whose result can be written. Buffers are given to narrowband
+symbols in dealing order, so a result whose symbol is not the next one due
+waits in its lane until a buffer is free. The order in which the results of
+one narrowband symbol are written is free, because each point has words of
+its own. A narrowband symbol is complete when the collector holds as many
+results as its record of section 5 counts. A symbol with fewer results than
+its allocation, or with a result flagged invalid, is passed on as an
+erasure. The rules, and the reason why the buffers cannot deadlock, are
+given in Output side, sections 1.2 to 1.4.
+
+7.6 Accumulator banks
+---------------------
+
+The first repetition of a block writes its accumulator bank, and later
+repetitions add to it. After the last repetition the bank is queued for
+readout. The combiner takes no job for a bank that is queued or in readout,
+and its stall reaches the IDFT, the collector and the lanes in turn. The
+accumulation and the readout never use the same bank at once. The modes of
+a job are given in Output side, section 3.2.
+
+7.7 Output order
+----------------
+
+Banks are read out one at a time, in the order in which their blocks'
+last repetitions finish. A block leaves whole, user 0's part and then user
+1's, before the next block starts (Output side, section 3.6).

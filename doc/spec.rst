@@ -1,0 +1,569 @@
+.. =====================================================================
+.. spec.rst
+.. Specification of the Capelin-MUD receiver
+.. =====================================================================
+
+#########################
+Capelin-MUD specification
+#########################
+
+========
+1 Design
+========
+
+Capelin-MUD is the multi-user PUSCH receiver of an LTE-M small-cell
+baseband. It serves the eight narrowbands of a 10 MHz carrier received on
+four antennas. Two repeating devices share each narrowband, and joint MMSE
+per subcarrier separates them. The design is built on IHP SG13G2 as one top
+level, ``capelin``, which holds four copies of the hardened equalizer lane
+``eq_lane`` and 18 SRAM macros.
+
+Samples arrive from the front-end FFT on a 192-bit stream, and soft symbols
+leave for the decoder on a 64-bit stream. Between the two, the data passes
+these stages:
+
+1. The ingress accepts sample beats and configuration packets.
+2. The distributor deals each allocated subcarrier to a free lane and drops
+   the others.
+3. On a DMRS symbol a lane forms least-squares channel terms and folds them
+   into the channel history. On a data symbol it reads the history, inverts
+   the regularized 2x2 Gram matrix and applies the weights.
+4. The collector writes each lane result into the IDFT buffer of its
+   narrowband symbol.
+5. The IDFT turns each user's 12 to 72 points back into SC-FDMA soft
+   symbols.
+6. The combiner adds each repetition into the accumulator banks, and after
+   the last repetition the egress streams the block to the decoder.
+
+The ports, beat formats, handshakes and reset are specified in the
+Capelin-MUD interface. Sizes, coordinates and timing figures in this
+specification are estimates from the plan until synthesis and placement
+replace them. Measured figures are kept in the run records.
+
+=====================
+2 Operation and rates
+=====================
+
+2.1 Carrier and subframe
+========================
+
+The carrier has 8 narrowbands of 6 PRBs, which gives 576 subcarriers. A
+subframe lasts 1 ms and has 14 symbols. Symbols 3 and 10 carry DMRS and the
+other 12 carry data. A symbol lasts 8,571 cycles on average. The front end
+sends both DMRS symbols of a subframe ahead of its data symbols, so each
+data symbol is equalized with the pair mean of the same subframe.
+
+2.2 Allocations, blocks and restarts
+====================================
+
+Each narrowband is configured by packets on the input stream with an
+allocation (first PRB and PRB count), two user numbers, a repetition count
+R, a noise level and a history averaging weight k. A block is the R
+repetitions of one allocation, one repetition per subframe. The allocation,
+the users and the repetition count change only at a block boundary, which is
+the subframe after the block's last repetition. Noise level and weight change
+at the next subframe. Work already dealt keeps the parameters it was dealt
+with, and the IDFT size and repetition count travel with their block.
+
+A packet beat for a narrowband received during a block renews the
+allocation for a further block with that beat's fields. Without a renewal
+the allocation ends after its last repetition and the narrowband becomes
+idle. An idle narrowband takes a new allocation at the next subframe. After
+reset every narrowband is idle, so a packet sent before the first subframe
+applies from subframe 0. The effect of each kind of packet is given in Input
+side and history crossbar, section 2.2.
+
+A restart makes the first pair mean overwrite the history instead of folding
+into it. A narrowband restarts when it leaves the idle state and when a
+renewal changes its allocation or either user. Results of a narrowband with
+no pair mean since its restart are flagged invalid, and the combiner adds
+them as zero, which the decoder sees as an erasure.
+
+2.3 Throughput budget
+=====================
+
+The rates below set the throughput budget. A lane takes the same 40 cycles
+for a DMRS subcarrier as for a data subcarrier.
+
+============================= ==================================== ============
+Quantity                      Derivation                           Value
+============================= ==================================== ============
+data resource elements needed 576 x 12 symbols x 1,000 per second  6.912 M/s
+lane rate, both users         120 MHz / 40 cycles                  3 M/s
+four lanes                    4 x 3 M/s                            12 M/s
+lane occupancy per subframe   14 x 576 x 40 / 4 of 120,000 cycles  80,640 (67%)
+IDFT, one narrowband symbol   budget for both users, 72 points     600 cycles
+lanes' peak, same quantity    72 x 40 / 4                          720 cycles
+IDFT load per symbol          8 x 600 of 8,571 cycles              4,800 (56%)
+============================= ==================================== ============
+
+Data alone takes 58% of the lanes' peak rate, and the DMRS symbols bring
+their occupancy to the figure above. The IDFT schedule of Output side,
+section 2.6, meets its budget, so the IDFT keeps ahead of the lanes even
+when all four work on one narrowband.
+
+2.4 Flow control
+================
+
+Internal links use valid and ready. A stalled stage holds its data, so
+backpressure from the decoder reaches ``in_ready`` and no accepted beat is
+lost. Beats are discarded only where the framing rules of Input side and
+history crossbar, section 1.2, say so, and subcarriers outside the
+allocations are dropped by the distributor.
+
+==================================
+3 Levels, clocks, modes and resets
+==================================
+
+3.1 Levels and names
+====================
+
+The names below are fixed, because the sign-off limits use them.
+
+============ ======================= ========================================
+Item         Name                    Value
+============ ======================= ========================================
+top level    ``capelin``             one instance
+partition    ``eq_lane``             instances ``u_lane0`` to ``u_lane3``
+clock        ``clk``                 8.333 ns in ``func``, 40 ns in ``shift``
+modes        ``func``, ``shift``     ``shift`` holds ``scan_en`` and
+                                     ``test_mode`` at 1
+reset        ``rst_n``               active low, asserted asynchronously
+============ ======================= ========================================
+
+3.2 Clock
+=========
+
+The design has one clock domain. The front end and the decoder share
+``clk``, and no other signal than ``rst_n`` crosses into the design
+asynchronously.
+
+3.3 Reset
+=========
+
+The top holds the only reset synchronizer (``cap_reset_sync``, two
+flip-flops). Its output drives the top's registers and the ``rst_n`` ports
+of the lanes as a timed signal, so the whole design leaves reset in the same
+cycle. With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n``
+reaches every register directly. The outcome of a reset, its minimum length
+and its release are specified in the Capelin-MUD interface, section 6.
+
+3.4 Scan and clock gating
+=========================
+
+Every register is a scan flip-flop. Clock gates are ``sg13g2_slgcp_1`` cells
+behind ``cap_clock_gate``, with their test enable on ``scan_en``. Each lane
+has four chains on the scan ports that its RTL declares, and the layout
+stitches them after placement. The top builds eight chains of
+balanced length from the top's registers and the sixteen lane chains, in the
+order given in Input side and history crossbar, section 9.
+
+=================
+4 Top-level units
+=================
+
+The top level contains the units below.
+
+================= ==========================================================
+Unit              Function
+================= ==========================================================
+``cap_ingress``   skid buffer at the input pins, configuration parser,
+                  subframe and symbol count
+``cap_dist``      deals subcarriers to lanes, tags each with narrowband,
+                  symbol sequence and parameters, holds the symbol fence
+``cap_xbar``      four lane ports to eight history banks, round-robin per
+                  bank, fixed-latency return
+``cap_hist_bank`` request register, SRAM wrapper and read capture register
+                  (eight instances)
+``cap_collect``   four lane results to the IDFT buffers
+``cap_idft``      mixed-radix inverse DFT of 12, 24, 36, 48, 60 or 72
+                  points, block floating point
+``cap_combine``   repetition accumulation, block scaling to 8-bit I/Q,
+                  readout
+``cap_acc_bank``  SRAM wrapper with read-modify-write sequencing (eight
+                  instances)
+``cap_egress``    output stream to the decoder
+================= ==========================================================
+
+================
+5 Equalizer lane
+================
+
+5.1 Function
+============
+
+A lane takes one subcarrier at a time from the deal bus and holds up to
+``RE_SLOTS`` resource elements in flight. The parameter may be set from 3 to
+6, and its value is chosen after the first synthesis to bring the lane
+nearest its cell estimate. The units, number formats, arithmetic and
+schedule of the lane, and the chosen value, are given in Equalizer lane.
+
+5.2 Channel estimate
+====================
+
+For antenna a and user u, the least-squares term of a DMRS subcarrier is
+``z = y_a * conj(r_u)``. The two users' references are orthogonal only over
+the pair of DMRS symbols of a subframe, so one symbol cannot separate them.
+Symbol 3 therefore writes its terms to the history bank as held values.
+Symbol 10 reads them back and forms the pair mean ``p = (z3 + z10) / 2``,
+which is the least-squares estimate for that subframe. The pair mean is
+folded across subframes as ``h = h + (p - h) * 2^-k``, where k = 0 keeps
+only the newest pair. After a restart the pair mean replaces ``h``.
+
+5.3 Equalization
+================
+
+On a data subcarrier the lane reads the 4 x 2 channel matrix H and forms the
+regularized Gram matrix ``G = H^H H + noise * I`` and the matched filter
+output ``v = H^H y``. Both users' values are then ``x = adj(G) v / det(G)``.
+The reciprocal of the determinant starts from a normalized seed table and
+takes two Newton steps. This loop is the hardest path of the lane. The back
+end that holds it works on one subcarrier while the Gram unit forms the
+next, which hides its latency.
+
+A data subcarrier needs 87 real products on four 16 x 16 multipliers, which
+is 54% of the 160 multiplier cycles of a 40-cycle period. Each multiplier
+has registered operands and product, and their shares are given in
+Equalizer lane, section 3.2.
+
+==========
+6 Memories
+==========
+
+6.1 Macros
+==========
+
+The 18 SRAMs are IHP single-port macros behind the wrappers
+``cap_sram_512x64`` and ``cap_sram_256x32``, with the BIST inputs tied off
+and ``A_DLY`` tied to 1. They are listed below.
+
+================= ================================= ===== ==================
+Memory            Macro                             Count Bank or use
+================= ================================= ===== ==================
+history bank      RM_IHPSG13_1P_512x64_c2_bm_bist   8     subcarrier mod 8
+IDFT buffer       RM_IHPSG13_1P_256x32_c2_bm_bist   2     one narrowband
+                                                          symbol each
+accumulator bank  RM_IHPSG13_1P_512x64_c2_bm_bist   8     narrowband
+================= ================================= ===== ==================
+
+The 512x64 macro is 784.48 x 191.34 um and the 256x32 macro 416.64 x
+118.78 um. Both bring all their pins out on one long edge. A read is
+captured in a register beside the macro with no logic in between, and the
+timing of the macro's paths is derived in section 11.3.
+
+6.2 Maps and capacity
+=====================
+
+The history map is given in the Capelin-MUD interface, section 4.3. Words 0
+to 3 of a subcarrier hold the history of one antenna each, with both users
+at 16-bit I/Q, and words 4 to 6 hold the eight symbol-3 terms at 12-bit I/Q.
+An IDFT buffer holds both users of one narrowband symbol at 16-bit I/Q. An
+accumulator word holds four soft symbols of one user, and each data symbol
+of each user has one more word for its block exponent. The word maps of the
+buffers and banks are given in Output side, sections 1.1 and 3.1. The use of
+each memory is derived below.
+
+================= ============================================== ===== =====
+Memory            Words used                                     Used  Words
+================= ============================================== ===== =====
+history bank      72 subcarriers x 7                             504   512
+IDFT buffer       72 points x 2 users                            144   256
+accumulator bank  2 users x 12 symbols x (72 / 4 + 1)            456   512
+================= ============================================== ===== =====
+
+==================
+7 History crossbar
+==================
+
+7.1 Latency
+===========
+
+The crossbar ``cap_xbar`` joins the four lane history ports to the eight
+history banks in both directions, 64 bits wide. A read passes five register
+stages: the lane ingress register in the crossbar hub, the bank request
+register in the bank's pin channel, the SRAM's input latch, the read capture
+register in the pin channel and the return register in the hub, before the
+lane input register takes the data. The stages are listed with their edges
+in Input side and history crossbar, section 4.1.
+
+An uncontended read therefore returns in 5 cycles from any bank, against
+the specification's limit of 6. The spare cycle is kept for a repeater
+register, which the layout may need on the longest run between the hub and a
+bank. The measurement of the latency at the lane port is defined in the
+Capelin-MUD interface, section 4.3.
+
+7.2 Contention and ordering
+===========================
+
+Each bank arbitrates round-robin among the four lanes and serves requests in
+grant order, so a request waits at most 3 cycles. The distributor holds a
+fence after each DMRS symbol, so a history read never overtakes the write it
+depends on. The rules are given in the Capelin-MUD interface, section 7.
+
+Because bank = s mod 8, consecutive subcarriers fall in consecutive banks and
+the load spreads evenly. The bank load below assumes four lanes at their
+peak rate.
+
+================= ============================== ==========================
+Symbol            Accesses per subcarrier        Bank occupancy
+================= ============================== ==========================
+data              4 reads                        2 per 40 cycles (5%)
+DMRS symbol 3     3 writes                       1.5 per 40 cycles (4%)
+DMRS symbol 10    7 reads and 4 writes           5.5 per 40 cycles (14%)
+================= ============================== ==========================
+
+===========
+8 Floorplan
+===========
+
+8.1 Regions
+===========
+
+The data flows in a U. The input pins sit on the west half of the north
+edge, the input runs down the west side to the distributor, and the lanes
+sit in a row along the south edge, placed R0, MY, R0, MY with plain
+channels between them. The lane channel above the row carries the deal bus,
+the lane side of the crossbar and the collector. The SRAM field fills the
+middle in two columns of eight 512x64 macros, history banks in the lower
+four rows and accumulator banks in the upper four, with the crossbar hub in
+the spine between the columns. Results climb the east side through the IDFT
+to the combiner and the output pins on the east half of the north edge. The
+coordinates of the regions, lanes and macros are given in Top-level
+floorplan, sections 3 to 5.
+
+8.2 SRAM field
+==============
+
+Macros face in pairs across pin channels of about 100 um, the lower macro of
+a pair placed MX and the upper R0, so that both bring their pins to the
+channel. A pin channel holds the request and capture registers of its
+banks. At the spine end it carries about 280 wires for the two banks on
+that side, on Metal3 and Metal5, and the macros' Metal4 pins reach 45 um
+into the macro, where Metal5 can drop onto them.
+
+Eight macro rows and four pin channels take nearly the whole height of the
+field, so the side regions take all units that need not sit in a pin
+channel. Metal5 runs east-west and is the only signal layer over a macro,
+so the north-south buses run in the spine or in a side region.
+
+8.3 Pins
+========
+
+The wide interfaces are on the north edge, the input in the front end's pin
+order and the output after it in the decoder's. Clock, reset and scan pins
+are on the south edge. A lane has its interface pins on its north edge and
+its clock, reset and scan pins on its south edge. The pin groups are given
+in Top-level floorplan, section 6.
+
+==================
+9 Power and layers
+==================
+
+The layers and the power grid of each level are given below.
+
+============= =============== ===============================================
+Level         Signal layers   Grid
+============= =============== ===============================================
+``eq_lane``   Metal1 to       Metal1 rails, vertical Metal4 straps of 1 um
+              Metal4          every 25.2 um for each supply (8% of Metal4),
+                              horizontal Metal5 straps as the block's pins
+``capelin``   Metal1 to       Metal1 rails, TopMetal1 and TopMetal2 straps,
+              Metal5          Metal5 straps over each SRAM crossing its
+                              Metal4 supply pins, TopMetal1 over each lane
+                              joined to its Metal5
+============= =============== ===============================================
+
+Metal1 and Metal5 both run east-west, so the lane's Metal4 straps are what
+join its rails to its Metal5 pins. The static IR drop limit of 3% per rail
+is shared out as 2% at the top and 1% in the lane, because the drops of the
+two levels add. The lane's straps are at half the planned pitch of 50 um,
+because the layout flow's estimate of the drop along the rails between
+straps was over the lane's share at that pitch. The widths and pitches of
+the top grid are given in Top-level floorplan, section 8.
+
+===================
+10 Size and outline
+===================
+
+10.1 Starting utilization
+=========================
+
+Starting utilization is the area of the netlist entering placement, with
+scan cells in and before buffering and the clock tree, over the core area.
+SRAMs and lane outlines count at their full size. The specification sets it
+at 53% for the top and 58% for the lane. The outline is fixed at RTL freeze
+from the measured areas and does not move afterwards.
+
+10.2 Area arithmetic
+====================
+
+The estimate below takes the planned cell counts, with IHP scan flip-flops
+at 64 um2 against 49 um2 for the plain flip-flop with reset.
+
+==================== ==================================== ===============
+Term                 Derivation                           Area
+==================== ==================================== ===============
+lane cells           17,000 cells                         0.31 mm2
+lane core            0.31 / 0.58, about 690 x 765 um      0.53 mm2
+top cells            16,000 cells                         0.29 mm2
+history and          16 x 784.48 x 191.34 um              2.40 mm2
+accumulator macros
+IDFT buffers         2 x 416.64 x 118.78 um               0.10 mm2
+lane outlines        4 x 690 x 765 um                     2.11 mm2
+top core             (0.29 + 2.50 + 2.11) / 0.53          9.25 mm2
+==================== ==================================== ===============
+
+The planned top core is therefore about 3,040 um square, and the lane row
+fits its width, since 4 x 690 + 3 x 40 = 2,880 um. The placed-cell target is
+about 84,000 (four lanes and the top), counted without fill and taps. The
+floorplan recomputes the outline from each synthesized netlist with the
+same definition, as Top-level floorplan, section 2, shows, until the outline
+is frozen.
+
+=================
+11 Timing budgets
+=================
+
+11.1 Corners and margins
+========================
+
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast corners, in both modes, with 5% OCV derates early and late. Setup
+uncertainty is 250 ps and hold uncertainty 50 ps.
+
+11.2 Top ports
+==============
+
+Every top port is registered close to its pin. In mode ``func`` the outside
+budgets leave the inside shares below for the port register, its wire to
+the pin and its setup or clock-to-output delay. In mode ``shift`` each port
+has half of the 40 ns period.
+
+============ ============ ============================== ==============
+Port kind    Outside      Derivation                     Inside share
+============ ============ ============================== ==============
+input        3.3 ns       8.333 - 3.3 - 0.25             4.783 ns
+output       4.2 ns       8.333 - 4.2 - 0.25             3.883 ns
+============ ============ ============================== ==============
+
+The reset input is asynchronous and has no input delay. Its path to the
+synchronizer is bounded by a maximum delay of one period.
+
+11.3 SRAM paths
+===============
+
+A read from a history or accumulator bank takes at most 6.7 ns at the slow
+corner, or 7.1 ns with the 5% late derate. With the SRAM clocked at the same
+time as its capture register, the period less the setup uncertainty leaves
+under 1 ns for the capture register's setup, the wire and the clock skew.
+The clock tree must therefore take the SRAM clock pins about 1 ns ahead of
+the bank registers. The same lead covers 1 ns of the macro's input hold of
+up to 1.05 ns, and the launch register's clock-to-output delay covers the
+rest with the 50 ps hold uncertainty. The cost is 1 ns less for the paths
+into the macro, whose launch registers sit in the same pin channel.
+
+11.4 Lane ports
+===============
+
+Lane port budgets are derived from the top floorplan, one set for all four
+placements and taken from the worst of them. The budgets and their
+derivation are given in Lane port budgets. Flat timing of the top with the
+lanes' parasitics checks them in all four placements (section 12.2).
+
+===============
+12 Verification
+===============
+
+12.1 Testbench
+==============
+
+The reference model in Python defines the arithmetic bit for bit. It
+writes the input stream of each test case and the output stream that it
+expects, and the self-checking testbench ``capelin_tb`` compares the
+design's output with it beat by beat. A monitor on each lane's history port
+measures the read latency. Each run is selected by a ``+test`` argument and
+is repeated on the synthesized and final netlists. The runs are
+listed below.
+
+================ ===========================================================
+Run              What it checks
+================ ===========================================================
+``workload``     all eight narrowbands at 6 PRBs with renewals, the
+                 sustained rate against 6.9 M data resource elements per
+                 second, and the activity for power
+``latency``      each lane reading each bank, uncontended within the
+                 specification's limit of 6 cycles and contended within 8
+``reset``        a reset of the minimum length at a random beat in
+                 mid-traffic, the ports during reset and release, and the
+                 framing after it
+``resets``       repeated resets at random symbols and beats, DMRS symbols
+                 included, and an erased first repetition after reset
+``config``       a packet right after reset, packets in every subframe of a
+                 block, and 0 PRBs set in mid-block
+``users``        user changes and swaps on unchanged PRBs at every weight k
+``sizes``        all IDFT sizes, renewals that change the allocation, and
+                 a rejected repetition code
+``repeat``       32 repetitions beside a narrowband that is renewed and
+                 then left to end
+``backpressure`` the decoder stalling and then holding ``out_ready`` low
+                 until the input stalls
+``cut``          cut symbols, a cut subframe, a one-point symbol and a
+                 rejected allocation
+``extremes``     strong, zero and collinear channels, zero noise, a packet
+                 inside a symbol and beats of the reserved kind
+================ ===========================================================
+
+The faults found in the design review and the runs that cover them are
+listed in the Capelin-MUD design review.
+
+12.2 Project scripts
+====================
+
+The project's own scripts cover what the sign-off command does not
+measure:
+
+- a short four-state simulation in which no control output is unknown after
+  reset, on RTL and netlists,
+- a scan shift simulation through all chains of both levels,
+- flat timing of the top with the lanes' extracted parasitics, in each mode
+  and corner, which proves that the one lane constraint set holds in all four
+  placements,
+- the starting utilization against the specification's, and the clock
+  arrival spread and clock slew on the final layout,
+- a check of the placed design and the flow settings against the floorplan
+  and scan targets (utilization, keep-outs, pin sides, macro orientation,
+  chains and routing layers), run by ``make floorplan-check``.
+
+The first four, their pass rules and their make targets are given in
+Capelin-MUD checks.
+
+12.3 Sign-off
+=============
+
+Each level is signed off by the installed sign-off command with a
+configuration of its own, the lane first and then the top. The command
+checks the testbench on RTL and netlists, coverage and mutants,
+equivalence, clock-domain crossings, setup and hold in each mode and corner
+with extracted parasitics, port budgets, slew, capacitance and fanout,
+placement, routing, antennas, the power grid, static IR drop, DRC and LVS.
+The measured rate and the worst uncontended history read are sign-off goals
+of the top. The design is signed
+off when one run from a clean checkout gives a pass at both levels and the
+scripts above pass.
+
+Each landing is checked in CI by the sign-off command's lock, design and
+bench checks, by its early checks on each level's placed design, by the
+flow through global placement with the floorplan check, and by an
+equivalence proof of the last netlist of that flow against the RTL.
+
+.. include:: front.rst
+
+.. include:: lane.rst
+
+.. include:: back.rst
+
+.. include:: floorplan.rst
+
+.. include:: budgets.rst
+
+.. include:: checks.rst
