@@ -45,7 +45,8 @@ entered only from a run record.
        pair mean is folded.
      - ``users``: two users with distinct channels against the model at
        every k, including the subframes after restarts
-     - No record
+     - ``users`` passed on RTL in ``bench-01``. Netlists not
+       simulated.
    * - R2
      - high
      - A new user pair on the same PRBs folded into the old pair's history.
@@ -55,7 +56,8 @@ entered only from a run record.
        change of allocation does.
      - ``users``: users changed and swapped without a change of PRBs, with
        the invalid flags and first valid results checked
-     - No record
+     - ``users`` passed on RTL in ``bench-01``. Netlists not
+       simulated.
    * - R3
      - medium
      - Results flagged invalid after reset, computed from random history,
@@ -65,7 +67,8 @@ entered only from a run record.
        repetition writes the accumulator instead of adding.
      - ``reset`` and ``resets``: resets over stale SRAM contents, then the
        first block's soft symbols and scale
-     - No record
+     - ``reset`` and ``resets`` passed on RTL in ``bench-01``.
+       Netlists not simulated.
    * - R4
      - high
      - A configuration packet inside a block of 4 repetitions changed the
@@ -76,7 +79,8 @@ entered only from a run record.
        Block parameters travel with the block.
      - ``config``: a packet in every subframe of a block of 4 repetitions,
        and 0 PRBs set in mid-block
-     - No record
+     - ``config`` passed on RTL in ``bench-01``. Netlists not
+       simulated.
    * - R5
      - high
      - A reset in mid-symbol lost the subframe framing, because the stream
@@ -87,7 +91,8 @@ entered only from a run record.
        beat of a block.
      - ``reset`` and ``resets``: resets of the minimum length at random
        beats in mid-traffic, with the framing checked at both ports
-     - No record
+     - ``reset`` and ``resets`` passed on RTL in ``bench-01``.
+       Netlists not simulated.
    * - R6
      - high
      - A narrowband symbol with fewer results than its allocation (a cut
@@ -98,7 +103,7 @@ entered only from a run record.
        an erasure. An allocation past PRB 5 is rejected.
      - ``cut``: cut symbols, a cut subframe and a rejected allocation,
        after which traffic resumes
-     - No record
+     - ``cut`` passed on RTL in ``bench-01``. Netlists not simulated.
    * - R7
      - high
      - Metal1 rails and Metal5 straps both run east-west, so about 86 of
@@ -139,7 +144,8 @@ entered only from a run record.
        before reads.
      - ``users``: every data symbol of the first repetition after a user
        change is valid
-     - No record
+     - ``users`` passed on RTL in ``bench-01``. Netlists not
+       simulated.
    * - S2
      - high
      - A configuration packet sent after reset and before the first
@@ -150,7 +156,8 @@ entered only from a run record.
        subframe 0, because an idle narrowband takes a new allocation at
        the next subframe.
      - ``config``: a packet right after reset, before the first subframe
-     - No record
+     - ``config`` passed on RTL in ``bench-01``. Netlists not
+       simulated.
    * - S3
      - medium
      - The plan did not state whether an allocation ends or repeats after
@@ -160,7 +167,8 @@ entered only from a run record.
        new allocation at the next subframe, as a restart.
      - ``repeat`` and ``workload``: back-to-back blocks with and without
        renewal
-     - No record
+     - ``repeat`` and ``workload`` passed on RTL in ``bench-01``.
+       Netlists not simulated.
 
 3 Items without a fault
 =======================

@@ -500,6 +500,15 @@ def case_cut(arithmetic):
     # Narrowband 2 is owed a record of count 0 in data symbol 6, and its
     # bank still holds the previous block there.
     case.subframe(length=216, lengths={8: 100})
+
+    # Narrowband 5 alone, in the upper half of the record search. Its second
+    # repetition is cut inside its PRB in data symbol 4 and ends in a cut
+    # subframe, so the skipped symbols must leave the exponent words of the
+    # first repetition as they were.
+    case.config(allocation(5, 0, 1, 9, 10, rep=1, weight=3))
+    case.subframe(length=372)
+    case.subframe(length=372, lengths={6: 365}, stop=(12, 200))
+    case.subframe(length=12)
     return case
 
 

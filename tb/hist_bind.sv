@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------
 // hist_bind.sv
-// History monitor bound to every lane
+// Lane port monitor bound to every lane
 // ---------------------------------------------------------------------
 
 bind eq_lane hist_monitor u_hist_monitor (
@@ -10,5 +10,8 @@ bind eq_lane hist_monitor u_hist_monitor (
   .hreq_ready (hreq_ready),
   .hreq_write (hreq_write),
   .hreq_addr  (hreq_addr),
-  .hrsp_valid (hrsp_valid)
+  .hrsp_valid (hrsp_valid),
+  .sub_valid  (sub_valid),
+  .sub_ready  (sub_ready),
+  .sub_beat   (sub_tag[1:0])
 );
