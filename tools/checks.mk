@@ -1,0 +1,245 @@
+# ---------------------------------------------------------------------
+# checks.mk
+# Commands of the project's own checks
+# ---------------------------------------------------------------------
+
+BUILD_DIR     ?= build
+CHECKS_DIR    ?= $(BUILD_DIR)/checks
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 1800
+CHECK_PYTHON  ?= python3
+CHECK_SIM     ?= poppy
+CHECK_STA     ?= /usr/local/bin/laypnr
+
+# =====================================================================
+# Kit views
+# =====================================================================
+CHECK_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_CELL_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CHECK_SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_SRAMS     = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+CHECK_CELL_MODELS = $(CHECK_CELL_DIR)/sg13g2_stdcell.v $(CHECK_CELL_DIR)/sg13g2_udp.v
+CHECK_SRAM_MODELS = $(foreach m,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/verilog/$(m).v) \
+                    $(CHECK_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+CHECK_LEFS_eq_lane = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef
+CHECK_LEFS_capelin = $(CHECK_LEFS_eq_lane) \
+                     $(foreach m,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lef/$(m).lef) \
+                     $(BUILD_DIR)/eq_lane/eq_lane.lef
+
+# Liberty of each corner, for the flat netlist and for the top with the
+# lane as a block
+CHECK_LIBS_slow = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach m,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+CHECK_LIBS_fast = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach m,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+CHECK_BLOCK_LIB_slow = $(BUILD_DIR)/eq_lane/eq_lane_slow.lib
+CHECK_BLOCK_LIB_fast = $(BUILD_DIR)/eq_lane/eq_lane_fast.lib
+
+CHECK_CORNER_slow = slow_1p08V_125C
+CHECK_CORNER_fast = fast_1p32V_m40C
+
+# =====================================================================
+# Design files
+# =====================================================================
+CHECK_RTL_eq_lane = $(shell $(CHECK_PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/eq_lane.json)
+CHECK_RTL_capelin = $(shell $(CHECK_PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+
+CHECK_NETLIST_eq_lane ?= $(BUILD_DIR)/eq_lane/final.v
+CHECK_NETLIST_capelin ?= $(BUILD_DIR)/capelin/final.v
+CHECK_SYNTH_eq_lane   ?= $(BUILD_DIR)/eq_lane/synth.v
+CHECK_SYNTH_capelin   ?= $(BUILD_DIR)/capelin/synth.v
+CHECK_DEF_eq_lane     ?= $(BUILD_DIR)/eq_lane/final.def
+CHECK_DEF_capelin     ?= $(BUILD_DIR)/capelin/final.def
+CHECK_START_eq_lane   ?= $(BUILD_DIR)/eq_lane/orfs/results/ihp-sg13g2/eq_lane/base/2_floorplan.odb
+CHECK_START_capelin   ?= $(BUILD_DIR)/capelin/orfs/results/ihp-sg13g2/capelin/base/2_floorplan.odb
+
+# Extracted parasitics of sign-off, one file a corner
+CHECK_SPEF_eq_lane_slow ?= $(BUILD_DIR)/signoff/eq_lane/parasitics/$(CHECK_CORNER_slow).spef
+CHECK_SPEF_eq_lane_fast ?= $(BUILD_DIR)/signoff/eq_lane/parasitics/$(CHECK_CORNER_fast).spef
+CHECK_SPEF_capelin_slow ?= $(BUILD_DIR)/signoff/capelin/parasitics/$(CHECK_CORNER_slow).spef
+CHECK_SPEF_capelin_fast ?= $(BUILD_DIR)/signoff/capelin/parasitics/$(CHECK_CORNER_fast).spef
+
+CHECK_SDC_eq_lane_func  = constraints/eq_lane.sdc
+CHECK_SDC_eq_lane_shift = constraints/eq_lane.sdc
+CHECK_SDC_capelin_func  = constraints/capelin_func.sdc
+CHECK_SDC_capelin_shift = constraints/capelin_shift.sdc
+
+# Starting utilization of the plan, in percent, and its tolerance
+CHECK_START_TARGET_eq_lane = 58
+CHECK_START_TARGET_capelin = 53
+CHECK_START_TOLERANCE      = 1.0
+
+CHECK_BLOCKS = u_lane0 u_lane1 u_lane2 u_lane3
+
+# =====================================================================
+# Run helpers
+# =====================================================================
+# $(call check_inputs,FILES)
+check_inputs = for file in $(1); do \
+                 [ -r "$$file" ] || { echo "FAIL: missing input $$file"; exit 1; }; \
+               done
+
+# $(call check_run,LOG,PASS_LINE,COMMAND)
+# A run passes only on exit 0 with its pass line in the log, so a crash,
+# a time-out or a cut log fails too.
+define check_run
+	@mkdir -p $(dir $(1))
+	@echo "check: $(1)"
+	@timeout $(CHECK_TIMEOUT) $(3) > $(1) 2>&1; status=$$?; \
+	  if [ $$status -eq 124 ]; then \
+	    echo "FAIL: timed out after $(CHECK_TIMEOUT) s, see $(1)"; exit 1; \
+	  fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^$(2)$$' $(1); then \
+	    tail -25 $(1); echo "FAIL: exit $$status, see $(1)"; exit 1; \
+	  fi; \
+	  echo "PASS: $(1)"
+endef
+
+# $(call check_sim,LOG,PASS_LINE,ARGUMENTS)
+check_sim = $(call check_run,$(1),$(2),$(CHECK_SIM) sim --threads $(CHECK_THREADS) $(3))
+
+# $(call check_sta,LOG,PASS_LINE,SCRIPT,VARIABLES)
+check_sta = $(call check_run,$(1),$(2),env $(4) $(CHECK_STA) -no_init -threads $(CHECK_THREADS) -exit $(3))
+
+.PHONY: checks check-xprop check-scan check-flat-timing check-clocks \
+        check-xprop-rtl check-xprop-synth check-xprop-final \
+        check-xprop-eq_lane-rtl check-xprop-capelin-rtl check-xprop-capelin-rtl-test
+
+checks: check-xprop check-scan check-flat-timing check-clocks
+
+# =====================================================================
+# Four-state reset simulation
+# =====================================================================
+XPROP_DIR    = $(CHECKS_DIR)/xprop
+XPROP_MODELS = $(foreach file,$(CHECK_CELL_MODELS),-v $(file))
+XPROP_SRAMS  = -DFUNCTIONAL $(foreach file,$(CHECK_SRAM_MODELS),-v $(file))
+
+# Gate netlists by kind, final after layout and synth before it
+XPROP_LANE_final = $(CHECK_NETLIST_eq_lane)
+XPROP_LANE_synth = $(CHECK_SYNTH_eq_lane)
+XPROP_TOP_final  = $(CHECK_NETLIST_capelin) $(CHECK_NETLIST_eq_lane)
+XPROP_TOP_synth  = $(CHECK_SYNTH_capelin) $(CHECK_SYNTH_eq_lane)
+
+check-xprop: check-xprop-rtl check-xprop-synth check-xprop-final
+check-xprop-rtl: check-xprop-eq_lane-rtl check-xprop-capelin-rtl check-xprop-capelin-rtl-test
+check-xprop-synth: check-xprop-eq_lane-synth check-xprop-capelin-synth check-xprop-capelin-synth-test
+check-xprop-final: check-xprop-eq_lane-final check-xprop-capelin-final check-xprop-capelin-final-test
+
+check-xprop-eq_lane-rtl:
+	@$(call check_inputs,$(CHECK_RTL_eq_lane) $(CHECK_CELL_MODELS))
+	$(call check_sim,$(XPROP_DIR)/eq_lane_rtl.log,XPROP PASS,--top xprop_lane_tb $(XPROP_MODELS) \
+	  $(CHECK_RTL_eq_lane) checks/xprop/xprop_lane_tb.sv)
+
+check-xprop-capelin-rtl:
+	@$(call check_inputs,$(CHECK_RTL_capelin) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	$(call check_sim,$(XPROP_DIR)/capelin_rtl.log,XPROP PASS,--top xprop_top_tb $(XPROP_MODELS) \
+	  $(XPROP_SRAMS) $(CHECK_RTL_capelin) checks/xprop/xprop_top_tb.sv)
+
+check-xprop-capelin-rtl-test:
+	@$(call check_inputs,$(CHECK_RTL_capelin) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	$(call check_sim,$(XPROP_DIR)/capelin_rtl_test_mode.log,XPROP PASS,--top xprop_top_tb +test_mode=1 \
+	  $(XPROP_MODELS) $(XPROP_SRAMS) $(CHECK_RTL_capelin) checks/xprop/xprop_top_tb.sv)
+
+check-xprop-eq_lane-%:
+	@$(call check_inputs,$(XPROP_LANE_$*) $(CHECK_CELL_MODELS))
+	$(call check_sim,$(XPROP_DIR)/eq_lane_$*.log,XPROP PASS,--top xprop_lane_tb -nospecify \
+	  $(XPROP_MODELS) $(XPROP_LANE_$*) checks/xprop/xprop_lane_tb.sv)
+
+check-xprop-capelin-%-test:
+	@$(call check_inputs,$(XPROP_TOP_$*) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	$(call check_sim,$(XPROP_DIR)/capelin_$*_test_mode.log,XPROP PASS,--top xprop_top_tb +test_mode=1 \
+	  -nospecify $(XPROP_MODELS) $(XPROP_SRAMS) $(XPROP_TOP_$*) checks/xprop/xprop_top_tb.sv)
+
+check-xprop-capelin-%:
+	@$(call check_inputs,$(XPROP_TOP_$*) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	$(call check_sim,$(XPROP_DIR)/capelin_$*.log,XPROP PASS,--top xprop_top_tb -nospecify \
+	  $(XPROP_MODELS) $(XPROP_SRAMS) $(XPROP_TOP_$*) checks/xprop/xprop_top_tb.sv)
+
+# =====================================================================
+# Scan shift
+# =====================================================================
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_NETLISTS_eq_lane = $(CHECK_NETLIST_eq_lane)
+SCAN_NETLISTS_capelin = $(CHECK_NETLIST_capelin) $(CHECK_NETLIST_eq_lane)
+SCAN_BENCH_eq_lane    = scan_lane_tb
+SCAN_BENCH_capelin    = scan_top_tb
+
+check-scan: check-scan-eq_lane check-scan-capelin
+
+check-scan-%:
+	@$(call check_inputs,$(SCAN_NETLISTS_$*) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	$(call check_run,$(SCAN_DIR)/$*_chains.log,scan chains: PASS,$(CHECK_PYTHON) checks/scan/scan_chains.py \
+	  --top $* $(foreach file,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),--model $(file)) \
+	  --plusargs $(SCAN_DIR)/$*.plusargs $(SCAN_NETLISTS_$*))
+	@grep -E '^(scan_out|lengths)' $(SCAN_DIR)/$*_chains.log
+	$(call check_sim,$(SCAN_DIR)/$*_shift.log,SCAN PASS,--top $(SCAN_BENCH_$*) -nospecify \
+	  $(XPROP_MODELS) $(XPROP_SRAMS) $(SCAN_NETLISTS_$*) checks/scan/scan_shift.sv \
+	  checks/scan/$(SCAN_BENCH_$*).sv -f $(SCAN_DIR)/$*.plusargs)
+	@grep -E '^chain [0-9]+:' $(SCAN_DIR)/$*_shift.log
+
+# =====================================================================
+# Flat timing
+# =====================================================================
+# FLAT_LEVEL=eq_lane times the lane alone, where the top is not built.
+FLAT_LEVEL ?= capelin
+FLAT_DIR    = $(CHECKS_DIR)/flat_timing
+FLAT_RUNS   = func_slow func_fast shift_slow shift_fast
+FLAT_CHECKS_slow = setup hold
+FLAT_CHECKS_fast = hold
+
+FLAT_NETLISTS_eq_lane = $(CHECK_NETLIST_eq_lane)
+FLAT_NETLISTS_capelin = $(CHECK_NETLIST_capelin) $(CHECK_NETLIST_eq_lane)
+FLAT_BLOCKS_eq_lane   =
+FLAT_BLOCKS_capelin   = $(CHECK_BLOCKS)
+
+# Mode and corner of a run named MODE_CORNER
+flat_mode   = $(word 1,$(subst _, ,$*))
+flat_corner = $(word 2,$(subst _, ,$*))
+
+check-flat-timing: $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run))
+
+check-flat-timing-%:
+	$(call check_sta,$(FLAT_DIR)/$(FLAT_LEVEL)_$*.log,flat timing: PASS,checks/flat_timing.tcl, \
+	  FLAT_TOP=$(FLAT_LEVEL) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) \
+	  FLAT_CHECKS="$(FLAT_CHECKS_$(flat_corner))" FLAT_LIBS="$(CHECK_LIBS_$(flat_corner))" \
+	  FLAT_NETLISTS="$(FLAT_NETLISTS_$(FLAT_LEVEL))" FLAT_BLOCKS="$(FLAT_BLOCKS_$(FLAT_LEVEL))" \
+	  FLAT_SPEF=$(CHECK_SPEF_$(FLAT_LEVEL)_$(flat_corner)) \
+	  FLAT_BLOCK_SPEF=$(CHECK_SPEF_eq_lane_$(flat_corner)) \
+	  FLAT_SDC=$(CHECK_SDC_$(FLAT_LEVEL)_$(flat_mode)))
+	@grep -E '^(setup|hold|parasitics) ' $(FLAT_DIR)/$(FLAT_LEVEL)_$*.log
+
+# =====================================================================
+# Clock tree and utilization
+# =====================================================================
+CLOCK_DIR     = $(CHECKS_DIR)/clocks
+CLOCK_LEVELS ?= eq_lane capelin
+CLOCK_RUNS    = func_slow func_fast shift_slow shift_fast
+CLOCK_LIBS_eq_lane_slow = $(CHECK_LIBS_slow)
+CLOCK_LIBS_eq_lane_fast = $(CHECK_LIBS_fast)
+CLOCK_LIBS_capelin_slow = $(CHECK_LIBS_slow) $(CHECK_BLOCK_LIB_slow)
+CLOCK_LIBS_capelin_fast = $(CHECK_LIBS_fast) $(CHECK_BLOCK_LIB_fast)
+
+# Level, mode and corner of a run named LEVEL-MODE_CORNER
+clock_level  = $(firstword $(subst -, ,$*))
+clock_mode   = $(word 1,$(subst _, ,$(lastword $(subst -, ,$*))))
+clock_corner = $(word 2,$(subst _, ,$(lastword $(subst -, ,$*))))
+
+check-clocks: $(foreach level,$(CLOCK_LEVELS),check-clocks-$(level)-start \
+                $(foreach run,$(CLOCK_RUNS),check-clocks-$(level)-$(run)))
+
+check-clocks-%-start:
+	$(call check_sta,$(CLOCK_DIR)/$*_start.log,clock report: PASS,checks/clock_report.tcl, \
+	  CLOCK_STAGE=start CLOCK_LAYOUT=$(CHECK_START_$*) CLOCK_LEFS="$(CHECK_LEFS_$*)" \
+	  CLOCK_START_TARGET=$(CHECK_START_TARGET_$*) CLOCK_START_TOLERANCE=$(CHECK_START_TOLERANCE))
+	@grep -E 'utilization' $(CLOCK_DIR)/$*_start.log
+
+check-clocks-%:
+	$(call check_sta,$(CLOCK_DIR)/$*.log,clock report: PASS,checks/clock_report.tcl, \
+	  CLOCK_STAGE=final CLOCK_LAYOUT=$(CHECK_DEF_$(clock_level)) CLOCK_LEFS="$(CHECK_LEFS_$(clock_level))" \
+	  CLOCK_MODE=$(clock_mode) CLOCK_CORNER=$(clock_corner) \
+	  CLOCK_LIBS="$(CLOCK_LIBS_$(clock_level)_$(clock_corner))" \
+	  CLOCK_SPEF=$(CHECK_SPEF_$(clock_level)_$(clock_corner)) \
+	  CLOCK_SDC=$(CHECK_SDC_$(clock_level)_$(clock_mode)))
+	@grep -E 'utilization|insertion|clock slew' $(CLOCK_DIR)/$*.log

@@ -1,0 +1,74 @@
+# ---------------------------------------------------------------------
+# tools.mk
+# Commands and options of the synthesis, layout and check tools
+# ---------------------------------------------------------------------
+
+# =====================================================================
+# Executables
+# =====================================================================
+SYNTH_EXE    ?= gatesyn
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+EQUIV_EXE    ?= eqcheck
+
+# =====================================================================
+# Synthesis
+# =====================================================================
+SYNTH_EFFORT    ?= medium
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# $(call synthesize,TOP,RESULTS,FILELIST,SDC,BLACKBOXES,MACRO_LIBS,MACRO_LEFS)
+define synthesize
+	mkdir -p $(2)
+	SYNTH_TOP='$(1)' SYNTH_RESULTS='$(2)' SYNTH_FILE_LIST='$(3)' \
+	SYNTH_SDC='$(4)' SYNTH_BLACKBOXES='$(5)' SYNTH_MACRO_LIBS='$(6)' \
+	SYNTH_LIBS='$(STDCELL_SLOW_LIB)' SYNTH_TECH_LEF='$(TECH_LEF)' \
+	SYNTH_CELL_LEFS='$(STDCELL_LEF) $(7)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_EFFORT='$(SYNTH_EFFORT)' SIGNOFF_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
+	NUM_CORES=$(NUM_CORES) \
+	$(SYNTH_EXE) --run-record $(2)/synth.run.json tools/synth.tcl \
+	  > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(2)/synth.log || true
+endef
+
+# =====================================================================
+# Layout
+# =====================================================================
+# Variables that the layout flow passes to the tool for every stage
+PNR_FLOW_VARS = OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) \
+                PNR_TOOL=laypnr
+
+# =====================================================================
+# Equivalence
+# =====================================================================
+# $(call equivalence,TOP,WORK,FILELIST,NETLIST,BLACKBOXES,MACRO_LIBS,STAGES)
+# The checker refuses inputs in its own folder and paths through links,
+# so the job runs in the real folder with its inputs one level below. The
+# scan outputs leave both designs, and the shift enable is held at 0.
+define equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp $(4) $(2)/in/net.v
+	cp -r $(7) $(2)/in/stages
+	$(SYNTH_EXE) ref --top $(1) --lib $(STDCELL_SLOW_LIB) \
+	  $(foreach lib,$(6),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+	  --remove-port scan_out -o $(2)/in/ref.v -f $(3) > $(2)/ref.log 2>&1
+	sed -i -e '0,/scan_out, */s///' -e 's/^\( *\)output\( .*scan_out;\)/\1wire\2/' $(2)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: ['$(STDCELL_SLOW_LIB)'$(foreach lib,$(6),, '$(lib)')]" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "reset: {rst_n: 0}" \
+	  "reset_cycles: 2" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(NUM_CORES)" \
+	  "budget_wall_s: 1200" > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -3 equiv.log; exit $$status
+endef
