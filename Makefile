@@ -1,0 +1,263 @@
+# ---------------------------------------------------------------------
+# Makefile
+# Capelin-MUD build from RTL to hand-off views
+# ---------------------------------------------------------------------
+
+SHELL     := /bin/bash
+BUILD_DIR ?= build
+NUM_CORES ?= 4
+PLATFORM  := ihp-sg13g2
+
+include tools/tools.mk
+
+# The flow's own synthesis is never run, since the netlist is handed over,
+# but its makefile still wants the name. Pictures come from the open
+# OpenROAD build, which reads DEF.
+YOSYS_EXE   ?= yosys
+PICTURE_EXE ?= openroad
+
+# =====================================================================
+# Kit
+# =====================================================================
+PLATFORM_DIR     := $(FLOW_HOME)/platforms/$(PLATFORM)
+TECH_LEF         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+STDCELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_DIR         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS            := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Synthesis maps to plain reset flops, which the layout swaps for their
+# scan twins. Latches and the inferred clock gate cell are never wanted.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+                  sg13g2_sdf* sg13g2_dl*
+
+# =====================================================================
+# Levels
+# =====================================================================
+# Each level has its design description, flow constraints, modules kept
+# as black boxes, and the macro views that synthesis reads.
+eq_lane_JSON  := designs/eq_lane.json
+eq_lane_SDC   := constraints/eq_lane.sdc
+eq_lane_BOXES :=
+eq_lane_LIBS  :=
+eq_lane_LEFS  :=
+
+capelin_JSON  := design.json
+capelin_SDC   := constraints/capelin_func.sdc
+capelin_BOXES := eq_lane
+capelin_LIBS  := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                 $(BUILD_DIR)/eq_lane/eq_lane_slow.lib
+capelin_LEFS  := $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) \
+                 $(BUILD_DIR)/eq_lane/eq_lane.lef
+
+.PHONY: all lane top signoff ci FORCE
+all: lane top
+
+lane:
+	$(MAKE) LEVEL=eq_lane final views
+
+top: lane
+	$(MAKE) LEVEL=capelin final
+
+lane-%:
+	$(MAKE) LEVEL=eq_lane $*
+
+top-%:
+	$(MAKE) LEVEL=capelin $*
+
+signoff: all
+	signoff run signoff/eq_lane.toml -D build=$(BUILD_DIR)
+	signoff run signoff/capelin.toml
+
+# Landing checks: sign-off's own quick checks, the lane through global
+# placement with its checks, equivalence of that netlist, then the early
+# checks of both levels, the top on its synthesized netlist.
+ci:
+	signoff run signoff/capelin.toml --only lock,design,bench
+	$(MAKE) LEVEL=eq_lane place-check floorplan-check early equiv
+	$(MAKE) LEVEL=eq_lane final views
+	$(MAKE) LEVEL=capelin synth
+	signoff run signoff/capelin.toml --early $(BUILD_DIR)/capelin/synth.v
+
+ifneq ($(LEVEL),)
+
+# =====================================================================
+# Folders of one level
+# =====================================================================
+OUT     := $(BUILD_DIR)/$(LEVEL)
+WORK    := $(abspath $(OUT))/orfs
+RESULTS := $(WORK)/results/$(PLATFORM)/$(LEVEL)/base
+REPORTS := $(WORK)/reports/$(PLATFORM)/$(LEVEL)/base
+LOGS    := $(WORK)/logs/$(PLATFORM)/$(LEVEL)/base
+JSON    := $($(LEVEL)_JSON)
+SDC     := $($(LEVEL)_SDC)
+SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(JSON) 2>/dev/null)
+
+# The layout flow's makefile, entered after synthesis. Its first two files
+# are taken as given, so stages rerun only where the stamps below say so.
+# BUILD_HOME lets a level's config.mk find the views of the levels below.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) \
+       BUILD_HOME=$(abspath $(BUILD_DIR)) \
+       FLOW_VARIANT=base SDC_FILE=$(abspath $(SDC)) \
+       SYNTH_NETLIST_FILES=$(abspath $(OUT)/synth.v) \
+       NUM_CORES=$(NUM_CORES) $(PNR_FLOW_VARS) \
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# A script of flow/common on a saved stage, in the layout flow's settings
+# $(call stage_script,SCRIPT,LOG,VARIABLES)
+stage_script = $(3) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/$(1) \
+               RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: synth floorplan place cts grt route final views \
+        place-check floorplan-check early picture equiv netlist
+
+# =====================================================================
+# Content stamps
+# =====================================================================
+# A stamp is rewritten only when the content of its inputs changes. A
+# changed stage drops the flow's results of that stage and all later ones.
+STAMPS := $(OUT)/stamps
+
+# $(call refresh,NAME,FILES,RESULT_PREFIXES)
+define refresh
+	@mkdir -p $(STAMPS) $(RESULTS)
+	@cat $(2) /dev/null | sha256sum > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1); then \
+	  rm $(STAMPS)/$(1).new; \
+	else \
+	  echo "$(1) inputs changed: dropping stages $(3)"; \
+	  for prefix in $(3); do rm -f $(RESULTS)/$${prefix}*; done; \
+	  mv $(STAMPS)/$(1).new $(STAMPS)/$(1); \
+	fi
+endef
+
+FLOORPLAN_INPUTS := $(wildcard flow/$(LEVEL)/*) flow/common/scan_cells.tcl \
+                    flow/common/scan_swap.tcl flow/common/tracks.tcl \
+                    flow/common/route_layers.tcl
+PLACE_INPUTS     := flow/common/scan_stitch.tcl
+CTS_INPUTS       := flow/common/cts_repair.tcl
+
+$(STAMPS)/synth: FORCE
+	@mkdir -p $(@D)
+	@cat $(SOURCES) $(JSON) $(SDC) tools/synth.tcl $($(LEVEL)_LIBS) \
+	  | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# =====================================================================
+# Synthesis
+# =====================================================================
+$(OUT)/synth.f: $(STAMPS)/synth
+	printf '%s\n' $(SOURCES) > $@
+
+$(OUT)/synth.v: $(STAMPS)/synth $(OUT)/synth.f
+	$(call synthesize,$(LEVEL),$(OUT)/synth,$(OUT)/synth.f,$(SDC),$($(LEVEL)_BOXES),$($(LEVEL)_LIBS),$($(LEVEL)_LEFS))
+	cp $(OUT)/synth/synth.v $@
+
+synth: $(OUT)/synth.v
+
+# The netlist and the flow constraints enter the layout flow by content.
+netlist: $(OUT)/synth.v
+	@mkdir -p $(RESULTS)
+	@if ! cmp -s $(OUT)/synth.v $(RESULTS)/1_2_yosys.v || \
+	    ! cmp -s $(SDC) $(RESULTS)/1_2_yosys.sdc; then \
+	  echo "netlist or constraints changed: dropping every stage"; \
+	  rm -f $(RESULTS)/[1-6]_*; \
+	  cp $(OUT)/synth.v $(RESULTS)/1_2_yosys.v; \
+	  cp $(SDC) $(RESULTS)/1_2_yosys.sdc; \
+	fi
+	$(call refresh,floorplan,$(FLOORPLAN_INPUTS),1_synth 2_ 3_ 4_ 5_ 6_)
+	$(call refresh,place,$(PLACE_INPUTS),3_ 4_ 5_ 6_)
+	$(call refresh,cts,$(CTS_INPUTS),4_ 5_ 6_)
+
+# =====================================================================
+# Layout stages
+# =====================================================================
+floorplan: netlist
+	$(ORFS) floorplan
+
+place: netlist
+	$(ORFS) place
+	$(call stage_script,write_def.tcl,write_placed,STAGE_DB=$(RESULTS)/3_place.odb STAGE_DEF=$(abspath $(OUT))/placed.def) > /dev/null
+	$(call stage_script,report_stage.tcl,report_placed,STAGE_DB=$(RESULTS)/3_place.odb STAGE_SDC=$(abspath $(SDC))) > $(OUT)/placed_timing.txt
+	grep -E '^(setup|hold|area)' $(OUT)/placed_timing.txt
+
+cts: netlist
+	$(ORFS) cts
+
+grt: netlist
+	$(ORFS) grt
+
+route: netlist
+	$(ORFS) route
+
+final: netlist
+	$(ORFS) finish
+	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
+	cp $(RESULTS)/6_final.v $(OUT)/final.v
+	cp $(RESULTS)/6_final.sdc $(OUT)/final.sdc
+	$(call stage_script,write_def.tcl,write_final,STAGE_DB=$(RESULTS)/6_final.odb STAGE_DEF=$(abspath $(OUT))/final.def) > /dev/null
+	$(call stage_script,report_stage.tcl,report_final,STAGE_DB=$(RESULTS)/6_final.odb STAGE_SDC=$(abspath $(SDC)) STAGE_CLOCKED=1 STAGE_SPEF=$(RESULTS)/6_final.spef) > $(OUT)/final_timing.txt
+	grep -E '^(setup|hold|area)' $(OUT)/final_timing.txt
+
+# =====================================================================
+# Hand-off views
+# =====================================================================
+# Each corner's timing view is written in a session of its own, from the
+# constraints without the driving cell, so no view takes another's delays.
+VIEW_CORNERS := slow typ fast
+
+views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(LEVEL)_$(corner).lib) $(OUT)/$(LEVEL).lef
+
+$(OUT)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb
+	$(call stage_script,write_views.tcl,views_$*,STAGE_DB=$< STAGE_SPEF=$(RESULTS)/6_final.spef STAGE_SDC=$(abspath $(SDC)) STAGE_CLOCKED=1 VIEW_CORNER=$* VIEW_LIB=$(abspath $@)) > /dev/null
+
+$(OUT)/$(LEVEL).lef: $(RESULTS)/6_final.odb
+	$(call stage_script,write_views.tcl,views_lef,STAGE_DB=$< VIEW_LEF=$(abspath $@)) > /dev/null
+
+# =====================================================================
+# Checks
+# =====================================================================
+# Through global placement, with the checks that a landing must pass
+place-check: netlist
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(call stage_script,write_def.tcl,write_gp,STAGE_DB=$(RESULTS)/3_3_place_gp.odb STAGE_DEF=$(abspath $(OUT))/gp.def STAGE_VERILOG=$(abspath $(OUT))/gp.v) > /dev/null
+	$(call stage_script,check_stage.tcl,place_check,STAGE_DB=$(RESULTS)/3_3_place_gp.odb STAGE_SDC=$(abspath $(SDC)))
+
+# Placed design against the floorplan and scan targets
+floorplan-check: netlist
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(call stage_script,check_floorplan.tcl,floorplan_check,CHECK_STAGE=floorplan STAGE_DB=$(RESULTS)/2_floorplan.odb TARGETS=$(CURDIR)/flow/$(LEVEL)/targets.tcl); \
+	  outline=$$?; \
+	  $(call stage_script,check_floorplan.tcl,placed_check,CHECK_STAGE=placed STAGE_DB=$(RESULTS)/3_3_place_gp.odb TARGETS=$(CURDIR)/flow/$(LEVEL)/targets.tcl); \
+	  placed=$$?; \
+	  exit $$((outline || placed))
+
+# Sign-off's early checks on the globally placed DEF
+early: place-check
+	signoff run signoff/$(LEVEL).toml $(if $(filter eq_lane,$(LEVEL)),-D build=$(BUILD_DIR)) \
+	  --early $(OUT)/gp.def
+
+$(OUT)/placed.def:
+	$(MAKE) LEVEL=$(LEVEL) place
+
+picture: $(OUT)/placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(OUT)/placed.def) \
+	  PICTURE_PNG=$(abspath $(OUT)/placed.png) TECH_LEF=$(TECH_LEF) \
+	  STDCELL_LEF=$(STDCELL_LEF) $(PICTURE_EXE) -no_init -exit \
+	  flow/common/picture.tcl > $(OUT)/picture.log 2>&1
+
+# The last netlist of the landing flow against the RTL
+equiv: place-check
+	$(call equivalence,$(LEVEL),$(abspath $(OUT))/equiv,$(abspath $(OUT)/synth.f),$(abspath $(OUT)/gp.v),$($(LEVEL)_BOXES),$($(LEVEL)_LIBS),$(abspath $(OUT))/synth/stages)
+
+endif
+
+FORCE:
+
+# =====================================================================
+# Cases and the project's own checks
+# =====================================================================
+include tb/cases.mk
+include tools/bench.mk
+include tools/checks.mk

@@ -1,0 +1,78 @@
+{
+ "top": "eq_lane",
+ "files": [
+  "rtl/cap_clock_gate.sv",
+  "rtl/lane_mult.sv",
+  "rtl/lane_accept.sv",
+  "rtl/lane_hist_port.sv",
+  "rtl/lane_ls.sv",
+  "rtl/lane_gram.sv",
+  "rtl/lane_recip.sv",
+  "rtl/lane_apply.sv",
+  "rtl/lane_slots.sv",
+  "rtl/lane_result.sv",
+  "rtl/eq_lane.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 8.333,
+   "target_ns": 8.333
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "capelin_tb",
+  "files": [
+   "rtl/cap_sram_512x64.sv",
+   "rtl/cap_sram_256x32.sv",
+   "rtl/cap_reset_sync.sv",
+   "rtl/cap_ingress.sv",
+   "rtl/cap_dist.sv",
+   "rtl/cap_xbar.sv",
+   "rtl/cap_hist_bank.sv",
+   "rtl/cap_collect.sv",
+   "rtl/cap_idft.sv",
+   "rtl/cap_combine.sv",
+   "rtl/cap_acc_bank.sv",
+   "rtl/cap_egress.sv",
+   "rtl/capelin.sv",
+   "tb/hist_monitor.sv",
+   "tb/capelin_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_lane0",
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=reset"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/capelin_model.py",
+ "macros": [],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "flow/eq_lane/config.mk",
+  "sdc": [
+   "constraints/eq_lane.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,28 @@
+# ---------------------------------------------------------------------
+# open_stage.tcl
+# Saved stage with its libraries and constraints
+# ---------------------------------------------------------------------
+
+# One corner alone when VIEW_CORNER names it, else every corner of the flow
+if {[info exists ::env(VIEW_CORNER)]} {
+  set ::stage_corners [list $::env(VIEW_CORNER)]
+} else {
+  set ::stage_corners $::env(CORNERS)
+}
+define_corners {*}$::stage_corners
+foreach corner $::stage_corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $::env(STAGE_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {[info exists ::env(STAGE_SDC)]} {
+  set ::clock_tree_built [expr {[info exists ::env(STAGE_CLOCKED)] && $::env(STAGE_CLOCKED)}]
+  read_sdc $::env(STAGE_SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}

@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------------
+# config.mk
+# Layout flow settings of the equalizer lane
+# ---------------------------------------------------------------------
+
+export DESIGN_NAME     = eq_lane
+export DESIGN_NICKNAME = eq_lane
+export PLATFORM        = ihp-sg13g2
+
+LANE_FLOW   := $(abspath $(dir $(DESIGN_CONFIG)))
+COMMON_FLOW := $(abspath $(LANE_FLOW)/../common)
+PROJECT     := $(abspath $(LANE_FLOW)/../..)
+
+export VERILOG_FILES    = $(PROJECT)/rtl/eq_lane.sv
+export SDC_FILE        ?= $(PROJECT)/constraints/eq_lane.sdc
+export FLOW_SDC_FILE    = $(SDC_FILE)
+
+# =====================================================================
+# Corners
+# =====================================================================
+export CORNERS           = slow fast
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT   = 100
+
+# =====================================================================
+# Floorplan
+# =====================================================================
+# The core follows the measured netlist with scan cells in, at 58% start
+# utilization, so floorplan.tcl sets the die and core areas.
+export PRE_FLOORPLAN_TCL   = $(LANE_FLOW)/floorplan.tcl
+export LANE_UTILIZATION    = 0.58
+export LANE_MARGIN_X       = 4.80
+export LANE_MARGIN_Y       = 3.78
+export MAKE_TRACKS         = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL       = $(COMMON_FLOW)/route_layers.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(LANE_FLOW)/pins.tcl
+export PIN_ORDER_FILE      = $(LANE_FLOW)/pin_order.txt
+export PDN_TCL             = $(LANE_FLOW)/pdn.tcl
+
+
+# =====================================================================
+# Placement
+# =====================================================================
+export PLACE_DENSITY                 = 0.66
+export GPL_ROUTABILITY_DRIVEN        = 1
+export GPL_TIMING_DRIVEN             = 1
+export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS                   = 4
+
+# =====================================================================
+# Clock tree
+# =====================================================================
+# Port budgets follow the built tree, so the constraints are read again
+# after it and timing is repaired there rather than inside the step.
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_FLOW)/cts_repair.tcl
+
+# =====================================================================
+# Routing
+# =====================================================================
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal4
+
+# =====================================================================
+# Finish
+# =====================================================================
+# Decap cells break the Metal1 rules of the kit, so fill is plain.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,45 @@
+# ---------------------------------------------------------------------
+# floorplan.tcl
+# Lane core sized from the netlist
+# ---------------------------------------------------------------------
+
+# The start area counts every flip-flop as its scan twin, since the swap
+# follows the floorplan, and a tie cell for every tied pin, since the
+# floorplan gives each load its own.
+source [file join [file dirname [info script]] .. common scan_cells.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set copies 1
+  if {[dict exists $::scan_twins $name]} {
+    set master [[ord::get_db] findMaster [dict get $::scan_twins $name]]
+  } elseif {[string match sg13g2_tie* $name]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set copies [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+  }
+  set area [expr {$area + $copies * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Near-square core on the site grid
+set site_width 0.48
+set row_height 3.78
+set side   [expr {sqrt($area / $::env(LANE_UTILIZATION))}]
+set width  [expr {ceil($side / $site_width) * $site_width}]
+set height [expr {ceil($side / $row_height) * $row_height}]
+
+set margin_x $::env(LANE_MARGIN_X)
+set margin_y $::env(LANE_MARGIN_Y)
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
+  [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
+set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 \
+  [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
+puts [format "lane core: %.1f um2 of cells, %.2f x %.2f um, start utilization %.1f%%" \
+  $area $width $height [expr {100.0 * $area / ($width * $height)}]]

@@ -1,0 +1,43 @@
+.. =====================================================================
+.. runs.rst
+.. Run table of both levels
+.. =====================================================================
+
+================
+Capelin-MUD runs
+================
+
+1 Run table
+===========
+
+Each row is one run of the flow. Setup is the worst slack at the slow
+corner and hold the worst at either corner, in ns, with estimated wires up
+to global route and extracted parasitics after routing. Overflow is the
+global route's count of tracks short, and DRC the router's violations.
+Area is the standard-cell area in um2. A run that decided something has a
+record of its own.
+
+=========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
+Run         Level   Stage    Setup    TNS    Hold   Overflow DRC   Area     Record
+=========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
+lane-01     eq_lane placed   +0.732   0      +0.125 --       --    499,659  lane-01
+lane-02     eq_lane final    +0.670   0      +0.078 --       0     542,682  lane-02
+lane-03     eq_lane final    +0.258   0      +0.090 1        0     468,620  lane-03
+lane-04     eq_lane final    +0.872   0      +0.117 3        0     411,676  lane-04
+lane-05a    eq_lane final    +1.032   0      +0.111 2        0     410,766  lane-05
+lane-05b    eq_lane final    +0.639   0      +0.092 --       0     408,198  lane-05
+lane-05c    eq_lane final    +0.545   0      +0.093 1        0     411,165  lane-05
+lane-06     eq_lane final    +1.064   0      +0.112 2        0     410,780  lane-06
+capelin-01a capelin grt      -0.128   -0.128 +0.081 19,499   --    706,021  capelin-01
+capelin-01b capelin grt      +0.126   0      +0.070 10,305   --    711,831  capelin-01
+capelin-02a capelin routed   -0.020   -0.020 +0.050 10,159   1     732,818  capelin-02
+capelin-02b capelin routed   +0.169   0      +0.045 14,822   0     726,967  capelin-02
+capelin-03  capelin routed   +0.090   0      0.000  10,327   0     973,912  capelin-03
+=========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
+
+The lane RTL changed between these runs, so their cell counts differ.
+Setup and hold of lane-03, lane-04, lane-05c and lane-06 are sign-off
+figures, and the other lane rows the flow's own. The three lane-05 runs
+share one netlist and differ only in the Metal4 straps of the grid. The
+capelin-01 runs used an abstract of the lane at its planned size and
+assumed timing, so their slacks are estimates.
