@@ -69,13 +69,35 @@ signoff: all
 	signoff run signoff/eq_lane.toml -D build=$(BUILD_DIR)
 	signoff run signoff/capelin.toml
 
-# Landing checks: sign-off's own quick checks, the lane through global
-# placement with its checks, equivalence of that netlist, then the early
-# checks of both levels, the top on its synthesized netlist.
+# Landing checks: sign-off's checks of the function, the lane through
+# global placement with its stage and floorplan checks, equivalence of
+# that netlist and its early checks, then the top's early checks on its
+# synthesized netlist with the lane's views. Each step counts once.
+CI_STEPS := ci-function ci-lane ci-lane-views ci-top-early
+.PHONY: $(CI_STEPS)
+
 ci:
-	signoff run signoff/capelin.toml --only lock,design,bench
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run signoff/capelin.toml --only lock,design,bench,coverage,mutants
+
+ci-lane:
 	$(MAKE) LEVEL=eq_lane place-check floorplan-check early equiv
+
+ci-lane-views:
 	$(MAKE) LEVEL=eq_lane final views
+
+ci-top-early:
 	$(MAKE) LEVEL=capelin synth
 	signoff run signoff/capelin.toml --early $(BUILD_DIR)/capelin/synth.v
 
