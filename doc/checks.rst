@@ -252,9 +252,11 @@ netlist was written from the placed database in place of a final one.
 Check                           Result
 =============================== ============================================
 Reset simulation, lane          pass on RTL, synthesized and final netlists
-Reset simulation, top           fails on RTL and on the placed netlist,
-                                because ``out_first`` and ``out_last`` come
-                                from data registers without reset
+Reset simulation, top           failed on RTL and on the placed netlist,
+                                because ``out_first`` and ``out_last`` came
+                                from data registers without reset; passes
+                                on RTL with ``test_mode`` at 0 and at 1
+                                since the egress head register is reset
 Scan shift, lane                pass, 4 chains of 1,011 flip-flops
 Scan shift, top                 pass on the placed netlist, 8 chains of
                                 2,736 flip-flops
