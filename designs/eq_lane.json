@@ -32,7 +32,9 @@
    "rtl/cap_sram_512x64.sv",
    "rtl/cap_sram_256x32.sv",
    "rtl/cap_reset_sync.sv",
+   "rtl/cap_ingress_skid.sv",
    "rtl/cap_ingress.sv",
+   "rtl/cap_dist_config.sv",
    "rtl/cap_dist.sv",
    "rtl/cap_xbar.sv",
    "rtl/cap_hist_bank.sv",
@@ -54,7 +56,15 @@
   "plusargs": [
    "+test=workload",
    "+test=latency",
-   "+test=reset"
+   "+test=reset +seed=3",
+   "+test=config +seed=4",
+   "+test=users +seed=5",
+   "+test=sizes +seed=6",
+   "+test=repeat +seed=7",
+   "+test=backpressure +seed=8",
+   "+test=cut +seed=9",
+   "+test=resets +seed=10",
+   "+test=extremes +seed=11"
   ]
  },
  "spec": "doc/spec.rst",
