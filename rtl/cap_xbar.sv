@@ -212,10 +212,13 @@ module cap_xbar (
   // Checks
   // ===================================================================
 
-  // A lane holds one request, so at most one bank returns to it.
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      assert ($onehot0(return_select[lane]));
+  // A lane holds one request, so at most one bank returns to it. The
+  // check waits for reset, since the registers start at random.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        assert ($onehot0(return_select[lane]));
+      end
     end
   end
 
