@@ -38,6 +38,8 @@ FLAG_LATENCY = 2
 RESET_CYCLES = 4
 SCALE = 0.28
 REFERENCE = 23170
+ORTHOGONAL_GAINS = (0.65, 0.72)
+ORTHOGONAL_DATA = 0.25
 
 
 def quantize(value):
@@ -74,6 +76,24 @@ class Scene:
         mode = self.modes.get(nb)
         if key not in self.channels and mode == "zero":
             self.channels[key] = np.zeros((72, 4, 2), dtype=complex)
+
+        # A high-gain pair, user 1 a quarter turn from user 0 with the sign
+        # alternating by antenna, makes the Gram matrix nearly diagonal.
+        # Even PRBs at 0.65 put the top bit of the determinant (Q26) at 27.
+        # Odd PRBs at 0.72 and a phase of 22.5 degrees put it at 28 with
+        # every received component still inside -1 to +1.
+        if key not in self.channels and mode == "orthogonal":
+            frequencies = np.arange(72)[:, None]
+            offsets = self.rng.uniform(size=4)[None, :]
+            slopes = self.rng.uniform(-8.0, 8.0, size=4)[None, :]
+            quadrants = self.rng.integers(0, 4, size=4)[None, :]
+            sloped = ORTHOGONAL_GAINS[0] * np.exp(
+                2j * np.pi * (offsets + slopes * frequencies / 1024.0))
+            fixed = ORTHOGONAL_GAINS[1] * np.exp(0.5j * np.pi * (quadrants + 0.25))
+            response = np.zeros((72, 4, 2), dtype=complex)
+            response[:, :, 0] = np.where((frequencies // 12) % 2 == 1, fixed, sloped)
+            response[:, :, 1] = 1j * np.array([1, -1, 1, -1])[None, :] * response[:, :, 0]
+            self.channels[key] = response
         if key not in self.channels:
             delays = np.array([0.0, 2.0, 5.0, 11.0])
             powers = np.exp(-np.arange(4) / 1.5)
@@ -102,6 +122,11 @@ class Scene:
             bits = self.rng.integers(0, 2, size=(points, 2))
             self.data[key] = ((1 - 2 * bits[:, 0]) + 1j * (1 - 2 * bits[:, 1])) / math.sqrt(2)
         return self.data[key]
+
+    # Data of the high-gain pair is sent at a quarter amplitude to keep
+    # every received component inside -1 to +1.
+    def amplitude(self, nb):
+        return ORTHOGONAL_DATA if self.modes.get(nb) == "orthogonal" else 1.0
 
     def noise(self, size, nb=None):
         if self.modes.get(nb) == "zero":
@@ -239,8 +264,14 @@ class Case:
         points = entry["points"]
 
         if symbol < 2:
+            # Orthogonal pairs share the reference, and the cover of
+            # symbol 10 separates them.
             if s not in references:
-                references[s] = [qpsk_reference(rng), qpsk_reference(rng)]
+                first = qpsk_reference(rng)
+                if self.scene.modes.get(nb) == "orthogonal":
+                    references[s] = [first, first]
+                else:
+                    references[s] = [first, qpsk_reference(rng)]
             refs = list(references[s])
             if symbol == 1:
                 refs[1] = (-refs[1][0], -refs[1][1])
@@ -252,7 +283,7 @@ class Case:
         transmitted = []
         for u in range(2):
             x = self.scene.symbols(block, u, data_symbol, points)
-            transmitted.append(np.fft.fft(x)[point] / math.sqrt(points))
+            transmitted.append(self.scene.amplitude(nb) * np.fft.fft(x)[point] / math.sqrt(points))
         antennas = response @ np.array(transmitted) + self.scene.noise(4, nb)
         word = pack_sample(antennas)
         key = (block, data_symbol)
@@ -539,13 +570,14 @@ def case_resets(arithmetic):
 
 def case_extremes(arithmetic):
     case = Case("extremes", 111, in_stall=20, out_stall=20, arithmetic=arithmetic)
-    case.scene.modes = {1: "strong", 2: "zero", 3: "collinear"}
+    case.scene.modes = {1: "strong", 2: "zero", 3: "collinear", 4: "orthogonal"}
     packet = [allocation(0, 1, 5, 1, 2, weight=2), allocation(1, 0, 2, 3, 4, weight=0),
-              allocation(2, 3, 1, 5, 6, noise=0), allocation(3, 4, 2, 7, 8, weight=7, noise=0)]
+              allocation(2, 3, 1, 5, 6, noise=0), allocation(3, 4, 2, 7, 8, weight=7, noise=0),
+              allocation(4, 2, 2, 9, 10, weight=3)]
     case.config(*packet)
-    case.subframe(length=288, packet_inside=(7, 100, packet))
+    case.subframe(length=360, packet_inside=(7, 100, packet))
     case.reserved(3)
-    case.subframe(length=288)
+    case.subframe(length=360)
     return case
 
 
