@@ -67,7 +67,7 @@ top-%:
 
 signoff: all
 	signoff run signoff/eq_lane.toml -D build=$(BUILD_DIR)
-	signoff run signoff/capelin.toml
+	signoff run signoff/capelin.toml -D build=$(BUILD_DIR)
 
 # Landing checks: sign-off's checks of the function, the lane through
 # global placement with its stage and floorplan checks, equivalence of
@@ -99,7 +99,7 @@ ci-lane-views:
 
 ci-top-early:
 	$(MAKE) LEVEL=capelin synth
-	signoff run signoff/capelin.toml --early $(BUILD_DIR)/capelin/synth.v
+	signoff run signoff/capelin.toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/capelin/synth.v
 
 ifneq ($(LEVEL),)
 
@@ -132,7 +132,7 @@ stage_script = $(3) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/$(1) \
                RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan place cts grt route final views \
-        place-check floorplan-check early picture equiv netlist
+        place-check floorplan-check early picture layout-picture equiv netlist
 
 # =====================================================================
 # Content stamps
@@ -155,7 +155,8 @@ define refresh
 endef
 
 FLOORPLAN_INPUTS := $(wildcard flow/$(LEVEL)/*) flow/common/scan_cells.tcl \
-                    flow/common/scan_swap.tcl flow/common/tracks.tcl \
+                    flow/common/scan_swap.tcl flow/common/tie_share.tcl \
+                    flow/common/post_floorplan.tcl flow/common/tracks.tcl \
                     flow/common/route_layers.tcl
 PLACE_INPUTS     := flow/common/scan_stitch.tcl
 CTS_INPUTS       := flow/common/cts_repair.tcl
@@ -218,6 +219,7 @@ final: netlist
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
 	cp $(RESULTS)/6_final.v $(OUT)/final.v
 	cp $(RESULTS)/6_final.sdc $(OUT)/final.sdc
+	cp $(RESULTS)/6_final.spef $(OUT)/final.spef
 	$(call stage_script,write_def.tcl,write_final,STAGE_DB=$(RESULTS)/6_final.odb STAGE_DEF=$(abspath $(OUT))/final.def) > /dev/null
 	$(call stage_script,report_stage.tcl,report_final,STAGE_DB=$(RESULTS)/6_final.odb STAGE_SDC=$(abspath $(SDC)) STAGE_CLOCKED=1 STAGE_SPEF=$(RESULTS)/6_final.spef) > $(OUT)/final_timing.txt
 	grep -E '^(setup|hold|area)' $(OUT)/final_timing.txt
@@ -266,8 +268,16 @@ $(OUT)/placed.def:
 picture: $(OUT)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(OUT)/placed.def) \
 	  PICTURE_PNG=$(abspath $(OUT)/placed.png) TECH_LEF=$(TECH_LEF) \
-	  STDCELL_LEF=$(STDCELL_LEF) $(PICTURE_EXE) -no_init -exit \
-	  flow/common/picture.tcl > $(OUT)/picture.log 2>&1
+	  STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$($(LEVEL)_LEFS)" \
+	  $(PICTURE_EXE) -no_init -exit flow/common/picture.tcl > $(OUT)/picture.log 2>&1
+
+# Picture of the final layout for the documents, 800 pixels wide, from the
+# DEF that the final stage writes
+layout-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(OUT)/final.def) \
+	  PICTURE_PNG=$(CURDIR)/doc/$(LEVEL)_layout.png PICTURE_PIXELS=800 \
+	  TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$($(LEVEL)_LEFS)" \
+	  $(PICTURE_EXE) -no_init -exit flow/common/picture.tcl > $(OUT)/layout_picture.log 2>&1
 
 # The last netlist of the landing flow against the RTL
 equiv: place-check

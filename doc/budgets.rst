@@ -43,15 +43,17 @@ the one nearest the outer edge of the core.
 
 The worst Manhattan distance from a lane pin to its top-level register is
 given below for the planned lane outline, for the largest outline that
-the RTL has reached so far, and for the latest one. The budgets are derived
-for 2.2 mm, which covers all three.
+the RTL has reached so far, and for the present one, which is narrower
+so that the lane row fits the top's outline at 53%. The budgets are
+derived for 2.2 mm, which covers all four.
 
 ================================ ============= =============================
 Case                             Lane outline  Worst pin to register
 ================================ ============= =============================
 planned                          690 x 765 um  1.44 mm along x + 0.10 mm
 largest measured                 976 x 975 um  about 2.0 mm + 0.2 mm
-latest measured                  850 x 851 um  about 1.8 mm + 0.2 mm
+earlier measured                 850 x 851 um  about 1.8 mm + 0.2 mm
+present                          806 x 843 um  about 1.7 mm + 0.3 mm
 ================================ ============= =============================
 
 The deal bus starts in the distributor on the west side, so its drivers

@@ -28,42 +28,69 @@ All coordinates below are in um from the south-west corner of the core.
 2 Outline
 =========
 
-The core is square and sized from the netlist that enters the floorplan,
-at 53% starting utilization. SRAMs and lanes count at their full outline,
-and every flip-flop counts at the size of the scan cell that replaces it
-after the floorplan. The side is rounded up to whole sites (0.48 um) and
-rows (3.78 um). The die adds a margin of 10.08 um on the west and east and
-11.34 um on the south and north.
+2.1 Lane
+--------
 
-The core must also hold the lane row, which is four lanes with a plain
-channel of 40 um between them and at either end. Where the area gives a
-smaller side, the core grows to the row and the utilization falls short of
-its target. This is the case at present, as the table below shows for
-the present netlist of the top and the abstract of the lane flow's first
-routed run. The outline will move until RTL freeze.
+The lane core is sized from the netlist that enters its floorplan, at 58%
+starting utilization. Every flip-flop counts at the size of the scan cell
+that replaces it after the floorplan, and a tie cell counts once for every
+eight tied pins, because the flow shares each tie among eight loads of one
+register or macro bus before placement. The width is held at 796.80 um so
+that the top's lane row fits, and the height is the rest of the area,
+rounded up to whole rows of 3.78 um. The die adds 4.80 um on the west and
+east and 3.78 um on the south and north.
+
+The lane outline is derived below for the present lane netlist.
+
+============================== ============ ==============================
+Item                           Value        Note
+============================== ============ ==============================
+Cells, scan cells in              384,328   um2, with 495 shared tie cells
+Core at 58%                       662,635   um2
+Core width                         796.80   1,660 sites
+Core height                        835.38   221 rows, start utilization 57.7%
+Die                           806.40 x 842.94  aspect 1.045
+============================== ============ ==============================
+
+Sharing the tie cells took 3,460 of them out of the start area, about 6%
+of it. Placement removed the same cells before, so the final lane area
+is unchanged.
+
+2.2 Top
+-------
+
+The top core is sized from the netlist that enters the floorplan, at 53%
+starting utilization, with the same rules for scan and tie cells. SRAMs
+and lanes count at their full outline. The core must also hold the lane
+row, which is four lanes with a plain channel between them and at either
+end. The channel is rounded down to whole sites, so 39.84 um against the
+specification's 40 um. Where the row is wider than the square side, the
+core takes the row's width and a height that keeps 53%.
+
+The outline is derived below for the present top netlist and the lane of
+section 2.1.
 
 ============================== =========== ==============================
 Item                           Area (um2)  Note
 ============================== =========== ==============================
-Standard cells, scan cells in     829,651  42,201 cells, 8,085 flip-flops
-SRAM 512 x 64, 16 macros        2,401,638  784.48 x 191.34 each
+Standard cells, scan cells in     839,741  8,086 flip-flops
+SRAM 512 x 64, 16 macros        2,401,639  784.48 x 191.34 each
 SRAM 256 x 32, 2 macros            98,977  416.64 x 118.78 each
-Lanes, 4 outlines               2,890,340  849.60 x 850.50 each
-Total                           6,220,606
-Core at 53%                    11,736,992  side 3,425.9
-Lane row                                   3,598.4 wide
-Core as built                  12,949,634  3,598.56 x 3,598.56, 48.0%
-Die                                        3,618.72 x 3,621.24
+Lanes, 4 outlines               2,718,988  806.40 x 842.94 each
+Total                           6,059,345
+Core at 53%                    11,432,726  square side 3,381.2
+Lane row                                   4 x 806.40 + 5 x 39.84 = 3,424.80
+Core as built                  11,444,038  3,424.80 x 3,341.52, 52.9%
+Die                                        3,444.96 x 3,364.20
 ============================== =========== ==============================
 
-At 53% the lanes can be at most about 805 um wide. A lane of the same
-area would then be about 900 um high, and the stack below would still fit
-in the height of the core.
+The core is 1.025 times as wide as it is high. The die adds a margin of
+10.08 um on the west and east and 11.34 um on the south and north.
 
 The height of the core is taken up, from the south, by the strip under the
-lanes (41.58 um), the lane row (850.50 um), the lane channel, the SRAM
-field (1,960.38 um) and the north band (50.58 um). The lane channel takes
-whatever height the outline leaves, 695.52 um at present. The floorplan
+lanes (41.58 um), the lane row (842.94 um), the lane channel, the SRAM
+field (2,198.52 um) and the north band (50.58 um). The lane channel takes
+whatever height the outline leaves, 207.90 um at present. The floorplan
 stops with an error if it falls under 150 um.
 
 3 Regions
@@ -76,26 +103,23 @@ cells. The plain channels hold only wires and have no rows.
 ============== ===================== ===================== ===========================
 Region         x                     y                     Contents
 ============== ===================== ===================== ===========================
-Lane row       39.84 to 3,558.72     41.58 to 892.08       four lanes
-Under lanes    39.84 to 3,558.72     0 to 41.58            plain: clock, reset, scan
-Lane channel   0 to 3,598.56         892.08 to 1,587.60    deal bus, crossbar lane side, collector
-West side      0 to 864.96           892.08 to 3,598.56    ingress, distributor
-SRAM field     864.96 to 2,733.76    1,587.60 to 3,547.98  16 SRAMs, bank registers
-Spine          1,649.44 to 1,949.28  1,587.60 to 3,547.98  crossbar hub, accumulator access
-East side      2,733.76 to 3,598.56  892.08 to 3,598.56    IDFT buffers and engine, combiner, egress
-North band     0 to 3,598.56         3,547.98 to 3,598.56  port registers
+Lane row       39.84 to 3,384.96     41.58 to 884.52       four lanes
+Under lanes    39.84 to 3,384.96     0 to 41.58            plain: clock, reset, scan
+Lane channel   0 to 3,424.80         884.52 to 1,092.42    deal bus, crossbar lane side, collector
+West side      0 to 658.08           884.52 to 3,341.52    ingress, distributor
+SRAM field     658.08 to 2,766.88    1,092.42 to 3,290.94  16 SRAMs, bank registers
+Spine          1,442.56 to 1,982.40  1,092.42 to 3,290.94  crossbar hub, accumulator access
+East side      2,766.88 to 3,424.80  884.52 to 3,341.52    IDFT buffers and engine, combiner, egress
+North band     0 to 3,424.80         3,290.94 to 3,341.52  port registers
 ============== ===================== ===================== ===========================
-
-The spine is 299.84 um wide. At 190 um, global routing of the crossbar hub
-on the first netlist overflowed by 19,499 tracks, and at 300 um by 9,824,
-with the rest of the floorplan unchanged. The side regions gave up the
-width.
 
 4 Lane row
 ==========
 
-The lanes are 849.60 um wide with plain channels of 40.32 um between them
-and sit 41.58 um above the core's south edge. Odd lanes are mirrored about
+The lanes are 806.40 um wide with plain channels of 39.84 um between them
+and at either end, and sit 41.58 um above the core's south edge. The row
+starts on a site, and the lane width and the channel are whole sites, so
+every channel comes out at exactly 39.84 um. Odd lanes are mirrored about
 the vertical axis, so that lanes 0 and 1, and lanes 2 and 3, face each
 other across their channel. Every lane has its interface pins on its north
 edge and its clock, reset and scan pins on its south edge. The lanes are
@@ -105,9 +129,9 @@ placed as given below.
 Instance   x            Orientation
 ========== ============ ===========
 u_lane0       39.84     R0
-u_lane1      929.76     MY
-u_lane2    1,819.20     R0
-u_lane3    2,709.12     MY
+u_lane1      886.08     MY
+u_lane2    1,732.32     R0
+u_lane3    2,578.56     MY
 ========== ============ ===========
 
 5 SRAM field
@@ -125,32 +149,56 @@ row of its pair for b mod 4 below 2. The rows are placed as given below.
 ====== ========== =========== ================= =================
 Row    y          Orientation West column        East column
 ====== ========== =========== ================= =================
-0      1,587.60   MX          u_hist_bank0      u_hist_bank1
-1      1,878.66   R0          u_hist_bank2      u_hist_bank3
-2      2,079.00   MX          u_hist_bank4      u_hist_bank5
-3      2,370.06   R0          u_hist_bank6      u_hist_bank7
-4      2,574.18   MX          u_acc_bank0       u_acc_bank1
-5      2,865.24   R0          u_acc_bank2       u_acc_bank3
-6      3,065.58   MX          u_acc_bank4       u_acc_bank5
-7      3,356.64   R0          u_acc_bank6       u_acc_bank7
+0      1,092.42   MX          u_hist_bank0      u_hist_bank1
+1      1,443.96   R0          u_hist_bank2      u_hist_bank3
+2      1,644.30   MX          u_hist_bank4      u_hist_bank5
+3      1,995.84   R0          u_hist_bank6      u_hist_bank7
+4      2,196.18   MX          u_acc_bank0       u_acc_bank1
+5      2,547.72   R0          u_acc_bank2       u_acc_bank3
+6      2,748.06   MX          u_acc_bank4       u_acc_bank5
+7      3,099.60   R0          u_acc_bank6       u_acc_bank7
 ====== ========== =========== ================= =================
 
-The west column spans x 864.96 to 1,649.44 and the east column x 1,949.28
-to 2,733.76. Each pin channel is 99.72 um high and holds the request and
-capture registers of its four banks. The pairs are 9.00 to 12.78 um apart,
-which the keep-outs of section 7 fill.
+The west column spans x 658.08 to 1,442.56 and the east column x 1,982.40
+to 2,766.88. Each pin channel is 160.20 um high and holds the request and
+capture registers of its four banks. The pairs are 9.00 um apart, which
+the keep-outs of section 7 fill.
 
-Signals cross a pin channel east-west on Metal3 and Metal5, whose tracks
-are 0.42 um apart. The channel has 237 tracks on each layer, 474 in all,
-of which global routing plans with 332 after its 30% reserve. At the spine
-end a channel carries about 280 wires for its two banks on that side. Over
-a macro only Metal5 is free for signals, so every north-south bus runs in
-the spine or a side region. The spine has 624 vertical tracks on each of
-Metal2 and Metal4 (0.48 um apart).
+Every bus between the lane side of the crossbar and the history banks
+runs north-south in the spine on Metal2 and Metal4, because Metal5 is the
+only signal layer over a macro and runs east-west. Each bank's buses then
+turn into its pin channel on Metal3 and Metal5. The spine and the pin
+channels were widened until the global route fitted, as the table below
+shows for the present netlist (run record capelin-05). Overflow is the
+global route's count of tracks over the capacity that it plans with.
+
+============ ============= ============ ============= ==========
+Spine (um)   Pin channel   Reserve      Placement     Overflow
+             (um)                       density
+============ ============= ============ ============= ==========
+420          100           30%          0.45             9,626
+420          100           15%          0.45             1,947
+420          140           10%          0.45               311
+480          140           10%          0.35                32
+540          160           10%          0.35                 4
+============ ============= ============ ============= ==========
+
+At the spine end a history pin channel carries about 440 wires for its
+two banks on one side, more than the 280 of the plan, because part of each
+bank's request selection is placed in the channel with its register. A
+channel of 160.20 um has 381 tracks on each of Metal3 and Metal5, 686 of
+which global routing plans with after its reserve of 10%. The spine has
+1,124 vertical tracks on each of Metal2 and Metal4 (0.48 um apart).
+
+The reserve that global routing holds back for the detailed router is
+30% during placement and 10% at global routing, because the top's wires
+are mostly long straight runs in the channels and the spine with few pin
+accesses. A placement density of 0.35 spreads the crossbar hub over the
+spine instead of packing it beside history pair 0.
 
 The two IDFT buffers of 256 x 32 words sit on the east side, flush with
-the core's east edge at x 3,181.92. They face each other across a channel
-of 58.88 um (MX at y 1,682.10, R0 at y 1,859.76), level with the pin
+the core's east edge at x 3,008.16. They face each other across a channel
+of 58.88 um (MX at y 1,213.38, R0 at y 1,391.04), level with the pin
 channel of history rows 0 and 1.
 
 6 Pins
@@ -214,12 +262,23 @@ takes 4 um in every 40 um of Metal5 over a macro. The static drop at the
 top is limited to 2% of the supply, since the lane takes 1% of the
 specification's 3%.
 
-9 Status
-========
+9 SRAM clocks
+=============
 
-The figures of sections 2 to 5 come from the present netlist of the top,
-laid out to detailed routing with the abstract and timing views of the
-lane flow's first routed run. The static drop of the grid was estimated
-only with the layout tool's default activity and every top strap as a
-source (0.49% on VDD), and the utilization misses its target of 53%, as
-section 2 states.
+The SRAM read binds the history read, and the SRAM inputs need up to
+1.05 ns of hold. Every SRAM clock pin is therefore taken from the clock
+tree about 1 ns ahead of the registers that capture its read. After the
+tree is built, the flow moves each SRAM clock pin from its leaf up the
+tree to the first branch that arrives at least 0.15 ns before the target,
+and gives it a buffer of its own beside the macro. The target is the mean
+late arrival of the capture registers at the slow corner less 1.0 ns.
+The lead as built is given in the run records.
+
+10 Status
+=========
+
+The figures of sections 2 to 5 come from the present netlists of both
+levels, laid out to detailed routing. The outline meets 53% at the top
+and 58% in the lane to within the rounding of whole rows, and every
+plain channel between lanes is 39.84 um. The outline will move with the
+netlists until RTL freeze.

@@ -33,6 +33,19 @@ capelin-01b capelin grt      +0.126   0      +0.070 10,305   --    711,831  cape
 capelin-02a capelin routed   -0.020   -0.020 +0.050 10,159   1     732,818  capelin-02
 capelin-02b capelin routed   +0.169   0      +0.045 14,822   0     726,967  capelin-02
 capelin-03  capelin routed   +0.090   0      0.000  10,327   0     973,912  capelin-03
+lane-07     eq_lane final    +0.507   0      +0.093 3        0     408,079  lane-07
+capelin-05a capelin grt      +0.161   0      +0.100 17,265   --    --       capelin-05
+capelin-05b capelin grt      -0.016   -0.016 +0.100 9,626    --    --       capelin-05
+capelin-05c capelin grt      +0.273   0      +0.100 1,947    --    --       capelin-05
+capelin-05d capelin grt      -0.005   -0.005 +0.100 956      --    --       capelin-05
+capelin-05e capelin grt      +0.007   0      +0.100 311      --    --       capelin-05
+capelin-05f capelin grt      +0.236   0      +0.100 103      --    --       capelin-05
+capelin-05g capelin grt      +0.172   0      +0.101 32       --    --       capelin-05
+capelin-05h capelin grt      +0.118   0      +0.102 7        --    --       capelin-05
+capelin-05i capelin grt      -0.008   -0.008 +0.100 4        --    --       capelin-05
+capelin-06a capelin routed   -0.122   --     met    4        0     951,362  capelin-06
+capelin-06b capelin routed   -0.026   -0.026 +0.037 3        0     952,812  capelin-06
+capelin-06c capelin routed   -0.067   -0.153 +0.092 11       0     970,713  capelin-06
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -40,4 +53,11 @@ Setup and hold of lane-03, lane-04, lane-05c and lane-06 are sign-off
 figures, and the other lane rows the flow's own. The three lane-05 runs
 share one netlist and differ only in the Metal4 straps of the grid. The
 capelin-01 runs used an abstract of the lane at its planned size and
-assumed timing, so their slacks are estimates.
+assumed timing, so their slacks are estimates. The capelin-05 runs share
+one top netlist. Run capelin-05a had the lane before tie sharing (a die
+of 816.00 x 884.52 um) and a core of 3,463.20 x 3,390.66 um, and the
+others the lane of lane-07 and the outline of capelin-04. They differ in
+the widths of the spine and the pin channels, the global route reserve
+and the placement density. Their hold is the flow's, with
+a margin of 0.1 ns, at either corner. Setup and hold of the capelin-06
+runs are sign-off figures, and the TNS of capelin-06a was not read.

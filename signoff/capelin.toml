@@ -10,10 +10,16 @@ patience = 4
 # ------------------------------------------------------------------
 # Built views
 # ------------------------------------------------------------------
+# The lane's own sign-off run must pass on the same GDS for the check
+# of levels; by default it is the one under build/signoff.
+[vars]
+build       = "build"
+lane_report = "build/signoff/eq_lane/report.json"
+
 [files]
-synth = "build/capelin/synth.v"
-def   = "build/capelin/final.def"
-gds   = "build/capelin/final.gds"
+synth = "$build/capelin/synth.v"
+def   = "$build/capelin/final.def"
+gds   = "$build/capelin/final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -36,10 +42,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
-name = "eq_lane"
-lef  = "build/eq_lane/eq_lane.lef"
-gds  = "build/eq_lane/final.gds"
-lib  = { slow = "build/eq_lane/eq_lane_slow.lib", typical = "build/eq_lane/eq_lane_typ.lib", fast = "build/eq_lane/eq_lane_fast.lib" }
+name   = "eq_lane"
+lef    = "$build/eq_lane/eq_lane.lef"
+gds    = "$build/eq_lane/final.gds"
+lib    = { slow = "$build/eq_lane/eq_lane_slow.lib", typical = "$build/eq_lane/eq_lane_typ.lib", fast = "$build/eq_lane/eq_lane_fast.lib" }
+report = "$lane_report"
 
 # ------------------------------------------------------------------
 # Scan

@@ -32,6 +32,10 @@ export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(L
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(LANE_SLOW)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(LANE_FAST)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(wildcard $(LANE_TYP))
+
+# The final GDS takes the macros' own layouts in place of their abstracts
+LANE_GDS ?= $(LANE_VIEW)/final.gds
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(LANE_GDS)
 export CORNERS              = slow fast
 
 # =====================================================================
@@ -43,10 +47,16 @@ export TOP_LANE_GAP          = 40
 export TOP_PIN_LAYER         = Metal2
 export MACRO_PLACE_HALO      = 5 5
 
+# Widths in um of the spine between the SRAM columns and of the pin
+# channels between facing macros, set by the global route of the
+# crossbar buses (floorplan document, section 5)
+export SPINE_WIDTH           = 540
+export PIN_CHANNEL           = 160
+
 export PRE_FLOORPLAN_TCL     = $(CAPELIN_FLOW)/floorplan.tcl
 export MAKE_TRACKS           = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL         = $(FLOW_COMMON)/route_layers.tcl
-export POST_FLOORPLAN_TCL    = $(FLOW_COMMON)/scan_swap.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_COMMON)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL   = $(CAPELIN_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL  = $(CAPELIN_FLOW)/pins.tcl
 export PIN_ORDER_FILE        = $(CAPELIN_FLOW)/pin_order.txt
@@ -55,11 +65,15 @@ export PDN_TCL               = $(CAPELIN_FLOW)/pdn.tcl
 
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
+export PRE_GLOBAL_ROUTE_TCL  = $(CAPELIN_FLOW)/route_capacity.tcl
+export ROUTE_RESERVE         = 0.10
 
 # =====================================================================
 # Placement
 # =====================================================================
-export PLACE_DENSITY                 ?= 0.45
+# A lower target spreads the crossbar hub in the spine, whose wires set
+# the global route there.
+export PLACE_DENSITY                 ?= 0.35
 export GPL_TIMING_DRIVEN              = 0
 export GPL_ROUTABILITY_DRIVEN         = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(CAPELIN_FLOW)/scan_stitch.tcl
@@ -76,6 +90,15 @@ export CTS_CLUSTER_SIZE       = 8
 export HOLD_SLACK_MARGIN      = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
+
+# Load repair aims 20% under the limits, because the routed load of an
+# SRAM read pin came out 12% over its own limit of 64 fF (capelin-06).
+export CAP_MARGIN             = 20
+
+# SRAM clock pins leave the tree 1 ns ahead of the registers that
+# capture their reads, which the read path needs.
+export CLOCK_EDIT_TCL         = $(CAPELIN_FLOW)/sram_clock.tcl
+export SRAM_CLOCK_LEAD        = 1.0
 
 # =====================================================================
 # Run

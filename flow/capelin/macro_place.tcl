@@ -15,14 +15,15 @@ set site       [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Sizes and margins in um. The spine is 300 um, because at 190 um the
-# global route of the crossbar hub overflowed twice as much.
+# Sizes and margins in um. The spine carries every bus between the lane
+# side of the crossbar and the history banks north-south on Metal2 and
+# Metal4, so its width (SPINE_WIDTH) is set by their global route.
 set lane_floor   40.0
-set lane_gap     $::env(TOP_LANE_GAP)
+set lane_gap     [expr {floor($::env(TOP_LANE_GAP) / $site_width + 1e-6) * $site_width}]
 set north_band   50.0
-set pin_channel  100.0
+set pin_channel  $::env(PIN_CHANNEL)
 set pair_gap     10.0
-set spine        300.0
+set spine        $::env(SPINE_WIDTH)
 set buffer_gap   60.0
 set halo         5.0
 
@@ -82,7 +83,9 @@ set row_w  [expr {4 * $lane_w + 3 * $lane_gap}]
 if {$row_w + 2 * $lane_gap > $core_w + 0.01} {
   error [format "lane row of %.1f um does not fit the core of %.1f um" $row_w $core_w]
 }
-set lane_x [expr {($core_w - $row_w) / 2}]
+# The row starts on a site, and lane width and channel are whole sites,
+# so every channel comes out at exactly its snapped width.
+set lane_x [expr {floor(($core_w - $row_w) / 2 / $site_width) * $site_width}]
 foreach lane $lanes orient {R0 MY R0 MY} {
   put $lane $lane_x $lane_floor $orient
   set lane_x [expr {$lane_x + $lane_w + $lane_gap}]

@@ -62,10 +62,13 @@ for {set chain 0} {$chain < $::top_chains} {incr chain} {
     set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
   }
 
-  # The lane's chain end currently drives the port: it becomes the head
+  # The lane's chain end currently drives the port: it becomes the head.
+  # Its net still bears the port's name, which a netlist written from the
+  # DEF would join to the port again, so it is renamed.
   set port [$::top_block findBTerm "scan_out\[$chain\]"]
   set previous [$port getNet]
   $port disconnect
+  $previous rename "scan_head_$chain"
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set q [$inst findITerm Q]

@@ -275,10 +275,33 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
     }
   }
 
+  # A head is a port or, where a chain leaves a hardened block, a pin of
+  # that block such as u_lane0/scan_out[1].
+  proc ::head_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      return [$bterm getNet]
+    }
+    set slash [string last / $name]
+    set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$slash > 0 && $inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+    return NULL
+  }
+
   set visited {}
   set lengths {}
   foreach head [::target scan_heads] tail [::target scan_tails] {
-    set net [[$block findBTerm $head] getNet]
+    set net [::head_net $head]
+    if {$net eq "NULL"} {
+      ::miss "scan head $head is neither a port nor a block pin on a net"
+      lappend lengths 0
+      continue
+    }
     set length 0
     set last ""
     while {1} {

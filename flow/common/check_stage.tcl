@@ -24,6 +24,54 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   }]
 }
 
+# Inputs bounded by set_max_delay
+# An asynchronous input such as the reset takes a bound instead of an
+# input delay, so check_setup's list of inputs without one leaves it out.
+set ::check_bounded {}
+rename ::set_max_delay ::check_inner_set_max_delay
+proc ::set_max_delay {args} {
+  set from [lsearch -exact $args -from]
+  if {$from >= 0} {
+    foreach object [lindex $args [expr {$from + 1}]] {
+      if {[catch {get_full_name $object} name]} {
+        set name $object
+      }
+      lappend ::check_bounded $name
+    }
+  }
+  ::check_inner_set_max_delay {*}$args
+}
+
+proc ::check_setup_misses {text} {
+  set kept {}
+  set bounded_block 0
+  set block_lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {input ports? missing set_input_delay} $line]} {
+      set bounded_block 1
+      set block_lines [list $line]
+      continue
+    }
+    if {$bounded_block && [string match "  *" $line]} {
+      if {[string trim $line] ni $::check_bounded} {
+        lappend block_lines $line
+      }
+      continue
+    }
+    if {$bounded_block} {
+      set bounded_block 0
+      if {[llength $block_lines] > 1} {
+        lappend kept {*}$block_lines
+      }
+    }
+    lappend kept $line
+  }
+  if {$bounded_block && [llength $block_lines] > 1} {
+    lappend kept {*}$block_lines
+  }
+  string trim [join $kept "\n"]
+}
+
 # =====================================================================
 # Constraints in every mode
 # =====================================================================
@@ -35,6 +83,7 @@ set ::check_unmatched {}
 set ::check_report [file join $::env(RESULTS_DIR) check_setup.txt]
 foreach mode {shift func} {
   set ::env(SIGNOFF_MODE) $mode
+  set ::check_bounded {}
   read_sdc $::env(STAGE_SDC)
   foreach miss $::check_unmatched {
     ::check_fail "$mode: constraint matches nothing: $miss"
@@ -43,7 +92,7 @@ foreach mode {shift func} {
 
   check_setup -verbose > $::check_report
   set report [open $::check_report]
-  set text [string trim [read $report]]
+  set text [::check_setup_misses [read $report]]
   close $report
   if {$text ne ""} {
     ::check_fail "$mode: check_setup is not clean"

@@ -11,6 +11,11 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Level hook for clock edits on the built tree
+if {[info exists ::env(CLOCK_EDIT_TCL)]} {
+  source $::env(CLOCK_EDIT_TCL)
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -10,8 +10,18 @@ foreach lef [split [string trim [expr {[info exists ::env(MACRO_LEFS)] ? $::env(
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 1.0 $::env(PICTURE_PNG)
+# Signal wires, macros and cells
+# At the scale of a whole die the power grid covers everything else, so
+# supply nets are left out.
+set options [list -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false}]
+
+# Scale from the picture's width in pixels, if given. The image holds a
+# margin of about 9% around the die.
+set resolution 1.0
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set block [ord::get_db_block]
+  set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+  set resolution [expr {1.09 * $width / $::env(PICTURE_PIXELS)}]
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

@@ -26,14 +26,16 @@ export TNS_END_PERCENT   = 100
 # Floorplan
 # =====================================================================
 # The core follows the measured netlist with scan cells in, at 58% start
-# utilization, so floorplan.tcl sets the die and core areas.
+# utilization, so floorplan.tcl sets the die and core areas. The width
+# is held at 796.80 um so that the top's lane row fits its own outline.
 export PRE_FLOORPLAN_TCL   = $(LANE_FLOW)/floorplan.tcl
 export LANE_UTILIZATION    = 0.58
+export LANE_CORE_WIDTH     = 796.80
 export LANE_MARGIN_X       = 4.80
 export LANE_MARGIN_Y       = 3.78
 export MAKE_TRACKS         = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL       = $(COMMON_FLOW)/route_layers.tcl
-export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/post_floorplan.tcl
 export IO_CONSTRAINTS      = $(LANE_FLOW)/pins.tcl
 export PIN_ORDER_FILE      = $(LANE_FLOW)/pin_order.txt
 export PDN_TCL             = $(LANE_FLOW)/pdn.tcl

@@ -4,8 +4,8 @@
 # ---------------------------------------------------------------------
 
 # The start area counts every flip-flop as its scan twin, since the swap
-# follows the floorplan, and a tie cell for every tied pin, since the
-# floorplan gives each load its own.
+# follows the floorplan, and one tie cell for every eight tied pins, as
+# the tie sharing after the floorplan leaves them.
 source [file join [file dirname [info script]] .. common scan_cells.tcl]
 
 set block [ord::get_db_block]
@@ -21,19 +21,21 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        set copies [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set copies [expr {($loads + 7) / 8}]
       }
     }
   }
   set area [expr {$area + $copies * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Near-square core on the site grid
+# Core on the site grid
+# The width is fixed so that four lanes and their channels fit the top's
+# row at its own target, and the height takes the rest of the area.
 set site_width 0.48
 set row_height 3.78
-set side   [expr {sqrt($area / $::env(LANE_UTILIZATION))}]
-set width  [expr {ceil($side / $site_width) * $site_width}]
-set height [expr {ceil($side / $row_height) * $row_height}]
+set width  [expr {round($::env(LANE_CORE_WIDTH) / $site_width) * $site_width}]
+set height [expr {ceil($area / $::env(LANE_UTILIZATION) / $width / $row_height) * $row_height}]
 
 set margin_x $::env(LANE_MARGIN_X)
 set margin_y $::env(LANE_MARGIN_Y)

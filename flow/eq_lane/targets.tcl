@@ -6,7 +6,7 @@
 set targets {
   utilization     0.58
   utilization_tol 0.01
-  aspect_max      1.05
+  aspect_max      1.10
   pin_order       pin_order.txt
   pin_layers      {Metal4}
   top_layer       Metal4

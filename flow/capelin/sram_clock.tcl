@@ -1,0 +1,104 @@
+# ---------------------------------------------------------------------
+# sram_clock.tcl
+# SRAM clock pins taken ahead of their bank registers
+# ---------------------------------------------------------------------
+
+# The SRAM read binds, and its inputs need up to 1.05 ns of hold. Each
+# SRAM clock pin is moved from its leaf of the tree to the branch whose
+# arrival, with a buffer of its own, comes SRAM_CLOCK_LEAD ahead of the
+# registers that capture the read.
+set lead   $::env(SRAM_CLOCK_LEAD)
+set block  [ord::get_db_block]
+set buffer sg13g2_buf_8
+
+# Late arrival of the rising clock at a pin, slow corner
+proc ::sram_arrival {pin} {
+  sta::with_output_to_variable text {
+    report_arrival -scene slow -digits 4 [get_pins $pin]
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at $pin"
+  }
+  return $late
+}
+
+proc ::sram_mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# ---------------------------------------------------------------------
+# Capture registers of each read
+# ---------------------------------------------------------------------
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    lappend srams $inst
+  }
+}
+
+set report {}
+foreach sram $srams {
+  set name [$sram getName]
+  set captures {}
+  foreach pin [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[llength [get_pins -quiet $cell/CLK]]} {
+      lappend captures $cell/CLK
+    }
+  }
+  set captures [lsort -unique $captures]
+  if {![llength $captures]} {
+    puts "sram clock: $name has no capture register, left on the tree"
+    continue
+  }
+  set target [expr {[::sram_mean [lmap pin $captures {::sram_arrival $pin}]] - $lead}]
+
+  # -------------------------------------------------------------------
+  # Branch to hang the pin on
+  # -------------------------------------------------------------------
+  # Walk up the tree from the leaf until the branch arrives at least a
+  # buffer delay before the target.
+  set clock_pin [$sram findITerm A_CLK]
+  set branch [$clock_pin getNet]
+  set chosen $branch
+  while {1} {
+    set driver {}
+    foreach iterm [$branch getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set chosen $branch
+    set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    if {[::sram_arrival $driver_pin] + 0.15 <= $target} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set branch [$input getNet]
+  }
+
+  $clock_pin disconnect
+  $clock_pin connect $chosen
+  lassign [$clock_pin getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/A_CLK] \
+    -buffer_name sram_clock_buffer -net_name sram_clock \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lappend report [list $name $target]
+}
+
+# ---------------------------------------------------------------------
+# Lead as built
+# ---------------------------------------------------------------------
+estimate_parasitics -placement
+foreach entry $report {
+  lassign $entry name target
+  set arrival [::sram_arrival $name/A_CLK]
+  puts [format "sram clock: %-40s lead %.3f ns" $name [expr {$target + $lead - $arrival}]]
+}
