@@ -121,9 +121,11 @@ entered only from a run record.
      - Pin channels of about 100 um, Metal5 drops onto the macros' Metal4
        pin band, and logic moved to the side regions to keep the outline.
      - global and detailed route of the top, records
-       ``runs/capelin-01`` to ``runs/capelin-03``
-     - The router left no violation in capelin-03, after a global route
-       that overflowed at the spine. Sign-off routing has not run.
+       ``runs/capelin-01`` to ``runs/capelin-06``
+     - About 440 wires, not 280, leave the channel of history pair 0.
+       Pin channels of 160 um and a 540 um spine took the global route
+       overflow from 17,265 tracks to 3 (capelin-05), and the router left
+       no violation (capelin-06b).
    * - R9
      - medium
      - One full-width deal port per lane sent about 910 wires through the

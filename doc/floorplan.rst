@@ -42,15 +42,15 @@ east and 3.78 um on the south and north.
 
 The lane outline is derived below for the present lane netlist.
 
-============================== ============ ==============================
-Item                           Value        Note
-============================== ============ ==============================
-Cells, scan cells in              384,328   um2, with 495 shared tie cells
-Core at 58%                       662,635   um2
-Core width                         796.80   1,660 sites
-Core height                        835.38   221 rows, start utilization 57.7%
-Die                           806.40 x 842.94  aspect 1.045
-============================== ============ ==============================
+====================== ================ ==================================
+Item                   Value            Note
+====================== ================ ==================================
+Cells, scan cells in   384,328          um2, with 495 shared tie cells
+Core at 58%            662,635          um2
+Core width             796.80           1,660 sites
+Core height            835.38           221 rows, start utilization 57.7%
+Die                    806.40 x 842.94  aspect 1.045
+====================== ================ ==================================
 
 Sharing the tie cells took 3,460 of them out of the start area, about 6%
 of it. Placement removed the same cells before, so the final lane area

@@ -334,12 +334,15 @@ floorplan, sections 3 to 5.
 8.2 SRAM field
 ==============
 
-Macros face in pairs across pin channels of about 100 um, the lower macro of
-a pair placed MX and the upper R0, so that both bring their pins to the
+Macros face in pairs across pin channels of 160 um, the lower macro of a
+pair placed MX and the upper R0, so that both bring their pins to the
 channel. A pin channel holds the request and capture registers of its
-banks. At the spine end it carries about 280 wires for the two banks on
-that side, on Metal3 and Metal5, and the macros' Metal4 pins reach 45 um
-into the macro, where Metal5 can drop onto them.
+banks. The plan estimated about 280 wires at the spine end of a channel.
+The placed design has about 440 at the channel of history pair 0, because
+part of each bank's request selection is placed beside its register, so
+the channels and the spine were widened (Top-level floorplan, section 5).
+The macros' Metal4 pins reach 45 um into the macro, where Metal5 can drop
+onto them.
 
 Eight macro rows and four pin channels take nearly the whole height of the
 field, so the side regions take all units that need not sit in a pin
