@@ -88,7 +88,8 @@ if {$stage eq "start"} {
     fail [format "starting utilization %.2f %% is more than %s points from the target of %s %%" \
             $utilization $tolerance $target]
   }
-  puts "clock report: PASS"
+  puts [format "clock report: starting utilization %.2f %%, target %s %% within %s, PASS" \
+          $utilization $target $tolerance]
   exit 0
 }
 if {$stage ne "final"} {
@@ -104,6 +105,27 @@ foreach library [setting CLOCK_LIBS] {
   read_liberty [readable $library]
 }
 read_spef [readable [setting CLOCK_SPEF]]
+
+# The parasitics must belong to this layout. A driver without load has no
+# wire and is left out of the count.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set missing 0
+foreach line [split $annotation "\n"] {
+  set pin [get_pins -quiet [string trim $line]]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach net [get_nets -quiet -of_objects $pin] {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr missing
+    }
+  }
+}
+puts "parasitics: $missing loaded drivers unannotated"
+if {$missing > 0} {
+  fail "$missing loaded drivers without parasitics, so the parasitics are not of this layout"
+}
+
 set sdc [readable [setting CLOCK_SDC]]
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
@@ -117,23 +139,61 @@ if {[llength [all_clocks]] == 0} {
 # =====================================================================
 # Insertion delay and skew
 # =====================================================================
-# Only the rise to rise pair is read, because every register of the
-# design captures on the rising edge.
-with_output_to_variable latency_text {report_clock_latency -digits 3}
-puts $latency_text
-set found 0
+# The arrival of the rising edge is read at every clock pin of a register,
+# memory or block. Memories take the clock about 1 ns ahead of the bank
+# registers and a block adds its own tree inside, so each kind is reported
+# apart and only the level's own registers give the skew. The earliest
+# arrival carries the early derate and the latest the late one.
+report_clock_latency -digits 3
+
+set figures [list [format "utilization %.2f %%" $utilization]]
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set text [string range $latency_text [string first "Clock $name" $latency_text] end]
-  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*\n\s*([-0-9.]+)\s+skew} $text \
-          -> early late skew]} {
-    fail "latency report of clock $name not understood"
+  set groups {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
+      fail "no clock arrival at [get_full_name $pin]"
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set group registers
+    if {[[ord::get_db] findMaster $master] ne "NULL" && [[[ord::get_db] findMaster $master] isBlock]} {
+      set group $master
+    }
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list 0 $early $late [get_full_name $pin] [get_full_name $pin]]
+    }
+    lassign [dict get $groups $group] count lowest highest first last
+    if {$early < $lowest} {
+      set lowest $early
+      set first [get_full_name $pin]
+    }
+    if {$late > $highest} {
+      set highest $late
+      set last [get_full_name $pin]
+    }
+    dict set groups $group [list [incr count] $lowest $highest $first $last]
   }
-  puts [format "%-10s %-6s %-6s insertion %.3f to %.3f ns, skew %.3f ns" $name $mode $corner $early $late $skew]
-  incr found
-}
-if {$found == 0} {
-  fail "no clock latency reported"
+  if {![dict exists $groups registers]} {
+    fail "clock $name reaches no register"
+  }
+
+  dict for {group values} $groups {
+    lassign $values count lowest highest first last
+    puts [format "%-10s %-6s %-6s %-34s %6d pins  insertion %6.3f to %6.3f ns  spread %6.3f ns" \
+            $name $mode $corner $group $count $lowest $highest [expr {$highest - $lowest}]]
+    puts [format "%-10s earliest at %s, latest at %s" "" $first $last]
+  }
+  lassign [dict get $groups registers] count lowest highest
+  lappend figures [format "%s registers insertion %.3f to %.3f ns, skew %.3f ns" \
+                     $name $lowest $highest [expr {$highest - $lowest}]]
+  dict for {group values} $groups {
+    if {$group ne "registers"} {
+      lassign $values count lowest highest
+      lappend figures [format "%s %.3f to %.3f ns" $group $lowest $highest]
+    }
+  }
 }
 
 # =====================================================================
@@ -145,13 +205,26 @@ set constraints [read $handle]
 close $handle
 set limit ""
 foreach line [split $constraints "\n"] {
-  if {[regexp {^\s*set_max_transition\s+([0-9.eE+-]+)\s.*-clock_path} $line -> value]} {
+  if {![regexp {^\s*set_max_transition\s} $line] || ![string match *-clock_path* $line]} {
+    continue
+  }
+  set value ""
+  foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
+    if {[string is double -strict $word]} {
+      set value $word
+      break
+    }
+  }
+  if {$value eq ""} {
+    fail "clock slew limit not understood: [string trim $line]"
+  }
+  if {$limit eq "" || $value < $limit} {
     set limit $value
   }
 }
 if {$limit eq ""} {
   puts "clock slew: no set_max_transition -clock_path in [file tail $sdc], not judged"
-  puts "clock report: PASS"
+  puts "clock report: [join $figures {, }], clock slew not limited by [file tail $sdc], PASS"
   exit 0
 }
 
@@ -180,7 +253,8 @@ puts [format "clock slew %-6s %-6s %d pins, worst %.3f ns at %s, limit %s ns" \
         $mode $corner $tree_pins $worst_slew $worst_pin $limit]
 if {[llength $over] > 0} {
   puts [join [lrange $over 0 20] "\n"]
-  fail "[llength $over] clock tree pins over $limit ns in $mode at $corner"
+  fail [format "%d clock tree pins over %s ns, worst %.3f ns at %s" [llength $over] $limit $worst_slew $worst_pin]
 }
-puts "clock report: PASS"
+lappend figures [format "clock slew %.3f ns at worst over %d pins, limit %s ns" $worst_slew $tree_pins $limit]
+puts "clock report: [join $figures {, }], PASS"
 exit 0

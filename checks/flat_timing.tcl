@@ -63,16 +63,43 @@ if {[llength $blocks] > 0} {
   }
 }
 
-with_output_to_variable annotation {report_parasitic_annotation}
+# A driver whose net has no load carries no wire, so extraction leaves it
+# out. Such drivers are listed and do not fail the run.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "annotation report not understood"
 }
-puts "parasitics: $unannotated drivers unannotated, $partial in part"
-if {$unannotated + $partial > 0} {
-  with_output_to_variable missing {report_parasitic_annotation -report_unannotated}
-  puts [join [lrange [split $missing "\n"] 0 20] "\n"]
-  fail "drivers without parasitics"
+set missing {}
+set unloaded {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set loads {}
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] == 0} {
+    lappend unloaded $name
+  } else {
+    lappend missing $name
+  }
+}
+puts "parasitics: $unannotated drivers unannotated, $partial in part, [llength $unloaded] of them without load"
+if {[llength $unloaded] > 0} {
+  puts "drivers without load: [join [lsort -dictionary $unloaded] { }]"
+}
+if {[llength $missing] > 0} {
+  puts [join [lrange $missing 0 20] "\n"]
+  fail "[llength $missing] loaded drivers without parasitics"
 }
 
 # =====================================================================
@@ -103,7 +130,17 @@ if {[string trim $setup_text] ne ""} {
 # =====================================================================
 # Slack
 # =====================================================================
+proc worst_path {side args} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$args] 0]
+  if {$path eq ""} {
+    return "no path"
+  }
+  format "%.3f ns from %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+
 set failures {}
+set figures {}
 foreach check $checks {
   switch -- $check {
     setup   { set side max }
@@ -116,14 +153,38 @@ foreach check $checks {
     fail "$check finds no constrained path"
   }
   puts [format "%-6s %-6s %-6s worst %8.3f ns   total %10.3f ns" $check $mode $corner $worst $total]
-  report_checks -path_delay $side -group_path_count 3 -digits 3 -fields {slew capacitance}
+  report_checks -path_delay $side -group_path_count 3 -sort_by_slack -digits 3 -fields {slew capacitance}
+  lappend figures [format "%s %.3f ns" $check $worst]
   if {$worst < 0} {
-    lappend failures "$check $worst ns"
+    lappend failures [format "%s %s, total %.3f ns" $check [worst_path $side] $total]
+  }
+}
+
+# =====================================================================
+# Lane placements
+# =====================================================================
+# Each placement of the lane is timed with the one constraint set of the
+# top, so its worst paths to its registers and across its pins are listed
+# apart.
+if {[llength $blocks] > 0} {
+  set endpoints [concat [all_registers -data_pins] [all_registers -async_pins]]
+}
+foreach block $blocks {
+  set inside {}
+  foreach pin $endpoints {
+    if {[string match $block/* [get_full_name $pin]]} {
+      lappend inside $pin
+    }
+  }
+  foreach check $checks {
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    puts [format "%-8s %-6s to registers  %s" $block $check [worst_path $side -to $inside]]
+    puts [format "%-8s %-6s across pins   %s" $block $check [worst_path $side -through [get_pins $block/*]]]
   }
 }
 
 if {[llength $failures] > 0} {
-  fail "negative slack in $mode at $corner: [join $failures {, }]"
+  fail "negative slack, [join $failures {, }]"
 }
-puts "flat timing: PASS"
+puts "flat timing: [join $figures {, }], PASS"
 exit 0

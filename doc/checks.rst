@@ -10,30 +10,47 @@ Capelin-MUD checks
 1 Checks
 ========
 
-Sign-off judges most of what the layout must meet. Four checks of the
+Sign-off judges most of what the layout must meet. Five checks of the
 project cover the rest: a four-state simulation of reset, a scan shift
-through every chain, timing of the flat design across both levels, and a
-report of utilization and of the clock tree. Each runs from the
-repository's root once the build exists, reads only files of the build and
-of the PDK, and writes its logs to ``build/checks``. The commands stand in
-``tools/checks.mk``, and the tools' own README names the tool of each step.
+through every chain, timing of the flat design across both levels, a
+report of utilization and of the clock tree, and the history latency run.
+Each runs from the repository's root once the build exists, reads only
+files of the build and of the PDK, and writes its logs to ``build/checks``
+(the latency runs to ``build/latency``). The commands stand in
+``tools/checks.mk`` and ``tools/bench.mk``, and the tools' own README names
+the tool of each step.
+
+``make signoff`` builds both levels, runs sign-off on ``eq_lane`` and then
+on ``capelin``, and then runs every check with ``make checks``. The flat
+timing and the clock report read the parasitics that these sign-off runs
+extract, one file a corner under ``build/signoff/NAME/parasitics``. Every
+step runs even after an earlier one has failed, and the make fails if any
+step failed.
 
 The make targets are given below.
 
-======================== ================================ =====================
-Target                   Runs                             Section
-======================== ================================ =====================
-``check-xprop``          reset simulation, both levels    2
-``check-scan``           chain trace and shift            3
-``check-flat-timing``    timing of the flat top           4
-``check-clocks``         utilization and clock tree       5
-``checks``               all four
-======================== ================================ =====================
+==================================== ================================ =========
+Target                               Runs                             Section
+==================================== ================================ =========
+``check-xprop``                      reset simulation, both levels    2
+``check-scan``                       chain trace and shift            3
+``check-flat-timing``                timing of the flat top           4
+``check-clocks``                     utilization and clock tree       5
+``latency``, ``latency-netlist``     history latency, RTL and netlist 6
+``checks``                           all of the above, one by one
+==================================== ================================ =========
 
-A run passes only when its tool exits with 0 and its log holds the pass
-line of the check. A missing input, a crash, a time-out (30 minutes a run)
-and a log that cannot be read therefore fail the run. Every run uses at
-most 4 threads.
+A run passes only when its tool exits with 0 and the last summary line of
+its log ends in ``PASS``. A missing input, a crash, a time-out (30 minutes
+a run) and a log without a summary line therefore fail the run. Each run
+prints one line, its label followed by its figures and the verdict, for
+example::
+
+  flat timing capelin func fast: hold 0.037 ns, PASS
+  scan trace eq_lane: FAIL: 1 problems, first eq_lane: 1 scan flops on no chain, ...
+
+``make checks`` ends with a count of the runs that passed and failed and
+the names of those that failed. Every run uses at most 4 threads.
 
 2 Four-state reset simulation
 =============================
@@ -78,6 +95,10 @@ capelin     ``in_ready``, ``out_valid``, ``out_first``, ``out_last``
 eq_lane     ``sub_ready``, ``res_valid``, ``hreq_valid``, ``hreq_write``,
             ``dmrs_busy``
 =========== ==============================================================
+
+Note that a register without reset whose next value is set by reset
+registers is known after the first edge and passes. Only one that keeps
+its unknown value is caught.
 
 2.3 Runs
 --------
@@ -124,11 +145,15 @@ holds:
 - chain k does not start at ``scan_in[k]``, or holds no flip-flop,
 - a scan flip-flop of the level lies on no chain,
 - a register of the level has no scan input,
+- a chain of a lane instance lies on no chain of the top, or on more than
+  one,
 - the SCE pin of a chain flip-flop is not driven by ``scan_en`` through
   buffers,
 - the longest and shortest chains differ by more than 10% of the longest.
 
-The trace writes each chain's length and inversion for the simulation.
+The log lists, for each chain of the top, its own flip-flops and the lane
+chains that it passes. The trace writes each chain's length and inversion
+for the simulation.
 
 3.2 Shift simulation
 --------------------
@@ -141,21 +166,31 @@ each falling edge and reads every ``scan_out`` on the same edge, before it
 drives. The run fails unless every chain of length L returns, at each step,
 the bit that was driven L steps earlier, over L + 64 steps. A chain whose
 length is off by one, or that loses or repeats a bit behind the clock tree,
-therefore fails.
+therefore fails. The trace does not look at clock pins, so a chain
+flip-flop without a clock passes the trace and fails here.
 
 The targets are ``check-scan-eq_lane`` (4 chains) and ``check-scan-capelin``
-(8 chains).
+(8 chains). Each runs the trace and then the simulation.
 
 4 Flat timing
 =============
 
-``checks/flat_timing.tcl`` reads the top's final netlist and the lane's,
-links ``capelin``, and reads the top's parasitics and the lane's for each of
-``u_lane0`` to ``u_lane3`` at its instance path. It then reads the top's
-constraints of the mode with the clock tree built, so the port budgets
-count from the mean clock arrival, and times the flat design with
-propagated clocks. Each mode and corner is a session of its own, as listed
-below.
+4.1 Session
+-----------
+
+``checks/flat_timing.tcl`` reads the top's netlist and the lane's, links
+``capelin``, and reads the top's parasitics and the lane's for each of
+``u_lane0`` to ``u_lane3`` at its instance path. The netlists are those
+that sign-off writes from each level's final layout, in
+``build/signoff/NAME/layout/final.v``, because its parasitics are extracted
+from the same layout and every net name then matches. The flow's own final
+netlist names some tie nets apart from the layout and leaves out the
+antenna diodes.
+
+The session then reads the top's constraints of the mode with the clock
+tree built, so the port budgets count from the mean clock arrival, and
+times the flat design with propagated clocks. Each mode and corner is a
+session of its own, as listed below.
 
 ================================ ======= ======= ============
 Target                           Mode    Corner  Checks
@@ -166,25 +201,34 @@ Target                           Mode    Corner  Checks
 ``check-flat-timing-shift_fast`` shift   fast    hold
 ================================ ======= ======= ============
 
-The parasitics are those that sign-off extracts for each corner, in
-``build/signoff/NAME/parasitics``. The constraints are
-``constraints/capelin_func.sdc`` and ``constraints/capelin_shift.sdc``.
-Setup covers recovery, and hold covers removal. Each session prints the
-worst slack and total negative slack of each check and its three worst
-paths.
+The constraints are ``constraints/capelin_func.sdc`` and
+``constraints/capelin_shift.sdc``. Setup covers recovery, and hold covers
+removal. Each session prints the worst slack and total negative slack of
+each check and its worst paths. For each lane instance it also prints the
+worst path that ends at the lane's registers and the worst path that
+crosses the lane's pins, so the one lane constraint set is seen to hold in
+each of the four placements.
+
+4.2 Pass rule
+-------------
 
 A session fails on any of the following:
 
 - a negative slack,
 - a lane instance that is missing, or was linked without its netlist,
-- a driver whose net is not wholly annotated,
+- a driver with loads whose net is not wholly annotated,
 - constraints without a clock,
 - a register without a clock, an unconstrained endpoint, a combinational
   loop, or a register clocked by more than one clock.
 
+A driver whose net has no load carries no wire and has no parasitics. Such
+drivers are listed in the log and do not fail the run.
+
 Note that a top SPEF must hold the resistors of each net up to the lane's
 pin. Where it does not, the lane's side of the net cannot be joined to its
-driver, and the driver counts as annotated in part.
+driver, and the driver counts as annotated in part. A top net that leaves
+a lane and enters the same lane again (the links between a lane's own scan
+chains) has two entries in the lane's parasitics, which the timer adds.
 
 With ``FLAT_LEVEL=eq_lane`` the same sessions time the lane alone, with its
 own constraints.
@@ -201,68 +245,231 @@ the core area of the layout. The starting utilization is taken on the
 floorplan database, whose netlist is the one that enters placement, with
 scan flip-flops in and before any buffering and the clock tree. It must lie
 within 1 point of the starting utilization that the specification sets,
-58% for the lane and 53% for the top. The
-final utilization is taken on the final DEF and is only reported.
+58% for the lane and 53% for the top. The final utilization is taken on
+the final database and is only reported. The final DEF is not used,
+because it keeps no core area, and read back its core shrinks to the rows,
+which at the top stop short of the lane row.
 
 5.2 Clock tree
 --------------
 
-On the final DEF, with the extracted parasitics and the constraints of the
-mode, the report gives the earliest and latest clock arrival at the
-register clock pins and their difference. Derates are included, so the
-difference is larger than the register-to-register skew that sign-off
-reports. Each level is reported in both modes at the slow and fast corners
+On the final database, with the extracted parasitics and the constraints of
+the mode, the report reads the earliest and latest arrival of the rising
+clock edge at every clock pin of a register, a memory and a lane. The
+SRAM clock pins are taken from the tree about 1 ns ahead of the bank
+registers, and a lane's clock pin is followed by the lane's own tree, so
+each kind is reported apart. The insertion delay and skew of record are
+those of the level's own registers. Derates are included, so the skew is
+larger than the register-to-register skew that sign-off reports. The run
+fails if a loaded driver has no parasitics, because the parasitics would
+then belong to another layout.
+
+Each level is reported in both modes at the slow and fast corners
 (``check-clocks-LEVEL-MODE_CORNER``), and the slow corner gives the figures
 of record.
 
 Where the constraints of the mode limit the clock slew
-(``set_max_transition -clock_path``), every pin of the clock network is
-read at that corner and mode. The run then fails at any pin over the
-limit. Without such a limit the slew is not judged, and the log says so.
+(``set_max_transition -clock_path``, the value anywhere on the line), every
+pin of the clock network is read at that corner and mode. The run then
+fails at any pin over the limit, and a limit that cannot be read also
+fails. Without such a limit the slew is not judged, and the summary line
+says so.
 
-6 Inputs
+6 History latency
+=================
+
+``make latency`` runs the top's testbench on the RTL with the run
+``latency``, and ``make latency-netlist`` runs it on the final netlists of
+the top and the lane. A monitor bound to every lane measures each history
+read from its acceptance to its answer. The testbench fails the run if an
+uncontended read takes more than the specification's 6 cycles, a contended
+one more than 8, or if any lane has not read every bank uncontended. The
+make target also fails if the worst uncontended read exceeds
+``LATENCY_BOUND`` (6 unless set tighter).
+
+7 Inputs
 ========
 
 The inputs come from the build by default and can be set on the make
 command line. The variables are listed below.
 
-=============================== ==============================================
-Variable                        Default
-=============================== ==============================================
-``BUILD_DIR``                   ``build``
-``CHECK_NETLIST_LEVEL``         ``build/LEVEL/final.v``
-``CHECK_SYNTH_LEVEL``           ``build/LEVEL/synth.v``
-``CHECK_DEF_LEVEL``             ``build/LEVEL/final.def``
-``CHECK_START_LEVEL``           floorplan database of the level's layout flow
-``CHECK_SPEF_LEVEL_CORNER``     ``build/signoff/LEVEL/parasitics/CORNER.spef``
-``CHECK_SDC_LEVEL_MODE``        ``constraints/LEVEL.sdc`` or
-                                ``constraints/capelin_MODE.sdc``
-``FLAT_LEVEL``                  ``capelin``
-``CLOCK_LEVELS``                ``eq_lane capelin``
-=============================== ==============================================
+================================= ============================================
+Variable                          Default
+================================= ============================================
+``BUILD_DIR``                     ``build``
+``CHECKS_DIR``                    ``build/checks``
+``CHECK_NETLIST_LEVEL``           ``build/LEVEL/final.v``
+``CHECK_SYNTH_LEVEL``             ``build/LEVEL/synth.v``
+``CHECK_LAYOUT_NETLIST_LEVEL``    ``build/signoff/LEVEL/layout/final.v``
+``CHECK_START_LEVEL``             floorplan database of the level's layout
+                                  flow
+``CHECK_FINAL_LEVEL``             final database of the level's layout flow
+``CHECK_SPEF_LEVEL_CORNER``       ``build/signoff/LEVEL/parasitics/CORNER.spef``
+``CHECK_SDC_LEVEL_MODE``          ``constraints/LEVEL.sdc`` or
+                                  ``constraints/capelin_MODE.sdc``
+``FLAT_LEVEL``                    ``capelin``
+``CLOCK_LEVELS``                  ``eq_lane capelin``
+``LATENCY_DIR``                   ``build/latency``
+``LATENCY_NETLISTS``              ``build/capelin/final.v build/eq_lane/final.v``
+``LATENCY_BOUND``                 6
+================================= ============================================
 
-7 State
-=======
+8 Results
+=========
 
-The results at the time of writing are given below. Each was run on the
-lane's first complete layout and on the top's first placement, whose
-netlist was written from the placed database in place of a final one.
+8.1 Run
+-------
 
-=============================== ============================================
-Check                           Result
-=============================== ============================================
-Reset simulation, lane          pass on RTL, synthesized and final netlists
-Reset simulation, top           failed on RTL and on the placed netlist,
-                                because ``out_first`` and ``out_last`` came
-                                from data registers without reset; passes
-                                on RTL with ``test_mode`` at 0 and at 1
-                                since the egress head register is reset
-Scan shift, lane                pass, 4 chains of 1,011 flip-flops
-Scan shift, top                 pass on the placed netlist, 8 chains of
-                                2,736 flip-flops
-Flat timing, lane alone         pass in both modes at both corners
-Flat timing, top                not run, no routed top
-Utilization and clock, lane     pass, final utilization 58.1%, clock
-                                arrival 1.086 to 1.307 ns at the slow corner
-Utilization and clock, top      not run on a final layout
-=============================== ============================================
+The results below were measured on the capelin-06b routed database with
+lane-07. The top will be routed again, and its figures will then be
+replaced. The parasitics came from sign-off's extraction of each level
+(``--only parasitics``). All 27 runs of ``make checks`` took about 40 seconds.
+26 passed and one failed, flat timing in mode ``func`` at the slow corner.
+
+8.2 Flat timing
+---------------
+
+The worst slack of the flat design in each mode and corner is given below.
+
+======= ======= ============ ============
+Mode    Corner  Setup        Hold
+======= ======= ============ ============
+func    slow    -0.026 ns    0.068 ns
+func    fast                 0.037 ns
+shift   slow    1.412 ns     0.068 ns
+shift   fast                 0.037 ns
+======= ======= ============ ============
+
+The one failing path runs from ``u_idft.product[0][22]`` to
+``u_idft.acc[0][33]``, a single stage of the IDFT accumulator that arrives
+at 10.557 ns against 10.531 ns required. Its launch clock arrives 0.20 ns
+later than its capture clock, and an inverter of the smallest size drives
+0.123 pF at its start with a slew of 0.77 ns. The total negative slack is
+the same 0.026 ns, so no other endpoint fails. Every hold figure comes from
+``u_acc_bank3.request_wdata[27]`` into the input of its SRAM. The worst
+setup path in mode ``shift`` is the reset from ``rst_n`` to
+``u_hist_bank6.request_valid``, under its bound of one functional period.
+
+The worst paths of each lane placement in mode ``func`` are given below.
+Paths that end at a lane's registers have the same slack in every
+placement, to 1 ps. Paths across the lane pins differ with the distance to
+the top's registers and stay positive.
+
+========= ============= ============= ============= ============= =============
+Instance  Setup to      Setup across  Hold to       Hold across   Hold across
+          registers,    pins, slow    registers,    pins, slow    pins, fast
+          slow                        slow
+========= ============= ============= ============= ============= =============
+u_lane0   0.507 ns      0.597 ns      0.321 ns      0.661 ns      0.241 ns
+u_lane1   0.507 ns      0.859 ns      0.321 ns      0.527 ns      0.199 ns
+u_lane2   0.507 ns      0.810 ns      0.321 ns      0.617 ns      0.191 ns
+u_lane3   0.507 ns      0.790 ns      0.321 ns      0.674 ns      0.233 ns
+========= ============= ============= ============= ============= =============
+
+The worst setup path across the pins of every lane runs from ``scan_en`` to
+the test enable of a lane clock gate. The lane timed alone with its own
+constraints gives 0.507 ns of setup slack and 0.195 ns of hold slack at the
+slow corner, and 0.093 ns of hold slack at the fast one.
+
+The top's parasitics leave 17 drivers unannotated, the outputs of the leaf
+clock buffers ``clkbuf_leaf_4_clk`` to ``clkbuf_leaf_18_clk``,
+``clkbuf_leaf_22_clk`` and ``clkbuf_leaf_30_clk``. Their nets have no load
+in the layout.
+
+8.3 Scan, reset and latency
+---------------------------
+
+The results of the simulations are given below.
+
+================================ ===========================================
+Run                              Result
+================================ ===========================================
+Reset simulation, 9 runs         pass, no control output unknown in 404
+                                 cycles, on RTL, synthesized and final
+                                 netlists, ``test_mode`` at 0 and 1
+Scan trace, lane                 pass, 4 chains of 1,011 flip-flops
+Scan trace, top                  pass, 8 chains of 3,032 to 3,033
+                                 flip-flops, each 1,010 or 1,011 of the
+                                 top's own and two chains of one lane, all
+                                 16 lane chains passed once
+Scan shift, lane                 pass, 4,300 bits compared, none wrong
+Scan shift, top                  pass, 24,774 bits compared, none wrong
+History latency, RTL             pass, worst uncontended read 5 cycles,
+                                 worst contended read 5 cycles
+History latency, final netlists  pass, the same figures
+================================ ===========================================
+
+In both latency runs every lane read every bank uncontended, and no request
+waited more than 1 cycle for ``hreq_ready``. The number of uncontended
+reads of each lane from each bank is given below, the same in both runs.
+
+====== ===== ===== ===== ===== ===== ===== ===== =====
+Lane   Bank0 Bank1 Bank2 Bank3 Bank4 Bank5 Bank6 Bank7
+====== ===== ===== ===== ===== ===== ===== ===== =====
+0      211   112   68    112   203   104   72    96
+1      116   203   112   68    112   207   96    68
+2      80    112   203   112   68    100   207   96
+3      112   68    112   203   112   72    96    199
+====== ===== ===== ===== ===== ===== ===== ===== =====
+
+The monitor keeps only the worst latency over all lanes and banks, so the
+latency of each pair is not reported.
+
+8.4 Utilization and clock tree
+------------------------------
+
+The utilization and the clock arrival of the level's own registers are
+given below. The figures are the same in both modes.
+
+========= ========= ========= ================== ================== =======
+Level     Start     Final     Insertion, slow    Insertion, fast    Skew,
+                                                                    slow
+========= ========= ========= ================== ================== =======
+eq_lane   57.39%    61.31%    1.098 to 1.351 ns  0.445 to 0.553 ns  0.254 ns
+capelin   52.90%    53.94%    2.533 to 3.129 ns  1.070 to 1.337 ns  0.595 ns
+========= ========= ========= ================== ================== =======
+
+At the top, the clock reaches the other clock pins as listed below.
+
+====================================== ================== ==================
+Clock pins                             Slow corner        Fast corner
+====================================== ================== ==================
+16 SRAMs of 512 x 64                   1.642 to 2.212 ns  0.688 to 0.921 ns
+2 SRAMs of 256 x 32                    1.774 to 1.962 ns  0.731 to 0.809 ns
+4 lanes                                1.053 to 1.423 ns  0.475 to 0.661 ns
+====================================== ================== ==================
+
+Neither level's constraints limit the clock slew, so it was not judged.
+Run with a limit added to a copy of the top's functional constraints, the
+worst clock-tree slew at the slow corner is 0.253 ns at ``u_lane3/clk``,
+and 7 pins lie over 0.2 ns (the four lane clock pins, two SRAM clock
+buffers and one tree buffer).
+
+8.5 Checks on bad inputs
+------------------------
+
+Each check was run once on an input made wrong on purpose, and failed as
+listed below. None of these inputs is kept in the repository.
+
+========================================== ====================================
+Input                                      Result
+========================================== ====================================
+shift constraints at a 4 ns period         flat timing fails, setup -4.359 ns
+lane parasitics missing                    flat timing fails, missing file
+lane netlist left out                      flat timing fails, ``u_lane0`` is a
+                                           leaf cell
+lane flip-flop skipped by its chain        scan trace fails, 1 scan flop on no
+                                           chain
+lane chain looped on itself at the top     scan trace fails, 1 lane chain on no
+                                           chain, chains 33.4% apart
+chain flip-flop without a clock            trace passes, shift fails, chain 2
+                                           with 1,075 wrong bits
+``hreq_write`` without reset, held         reset simulation fails in 404 of
+                                           404 cycles
+latency bound of 4                         both latency runs fail, worst 5
+clock slew limit of 0.05 ns                clock report fails, 10,689 pins over
+clock slew limit of 0.2 ns                 clock report fails, 7 pins over
+starting target of 58% at the top          clock report fails, 52.90%
+lane parasitics read for the top           clock report fails, 58,239 loaded
+                                           drivers without parasitics
+========================================== ====================================

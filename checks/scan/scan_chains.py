@@ -359,6 +359,7 @@ class Chain:
         self.length = 0
         self.inverted = False
         self.elements = []
+        self.segments = []
 
 
 def trace(level, chains_of, start_net, label):
@@ -375,6 +376,7 @@ def trace(level, chains_of, start_net, label):
         if driver[0] == "port":
             chain.input_bit = driver[1]
             chain.elements.reverse()
+            chain.segments.reverse()
             return chain
         instance, pin = driver
         if driver in seen:
@@ -397,6 +399,7 @@ def trace(level, chains_of, start_net, label):
             segment = chains_of[cell_name].get(pin)
             if segment is None:
                 raise NetlistError(f"{level.module.name}: {label}: {instance}.{pin} ends no chain of {cell_name}")
+            chain.segments.append((instance, pin, segment.length))
             chain.length += segment.length
             chain.inverted ^= segment.inverted
             chain.elements.append(f"{instance} ({cell_name} {segment.input_bit} to {pin}, {segment.length})")
@@ -433,6 +436,21 @@ def analyse(name, modules, library, chains_of, problems):
         chain = trace(level, chains_of, bit, bit)
         chains[bit] = chain
     chains_of[name] = chains
+
+    # Every chain of every block instance must lie on exactly one chain here.
+    passes = {}
+    for chain in chains.values():
+        for instance, pin, _ in chain.segments:
+            passes[(instance, pin)] = passes.get((instance, pin), 0) + 1
+    block_chains = [(instance, pin) for cell_name, instance, _ in module.instances
+                    if cell_name in chains_of for pin in chains_of[cell_name]]
+    unused = [f"{instance}.{pin}" for instance, pin in block_chains if passes.get((instance, pin), 0) == 0]
+    repeated = [f"{instance}.{pin}" for (instance, pin), count in passes.items() if count > 1]
+    if unused:
+        problems.append(f"{name}: {len(unused)} block chains on no chain, first {unused[0]}")
+    if repeated:
+        problems.append(f"{name}: {len(repeated)} block chains on more than one chain, first {repeated[0]}")
+    level.block_chains = len(block_chains)
 
     on_chain = set()
     for chain in chains.values():
@@ -482,7 +500,7 @@ def main():
         library.update(modules)
         problems = []
         chains_of = {}
-        analyse(options.top, modules, library, chains_of, problems)
+        level = analyse(options.top, modules, library, chains_of, problems)
     except (OSError, NetlistError, ValueError, IndexError) as error:
         print(f"scan chains: FAIL: {error}")
         return 1
@@ -496,6 +514,12 @@ def main():
     for chain in chains:
         print(f"{chain.output_bit:<14} {chain.input_bit:<14} {chain.length:>7} {str(chain.inverted).lower():>9}  "
               f"{chain.elements[0] if chain.elements else '-'} .. {chain.elements[-1] if chain.elements else '-'}")
+
+    for chain in chains:
+        if chain.segments:
+            own = chain.length - sum(length for _, _, length in chain.segments)
+            names = ", ".join(f"{instance}.{pin}" for instance, pin, _ in chain.segments)
+            print(f"{chain.output_bit:<14} {own} flip-flops of the level and {names}")
 
     lengths = [chain.length for chain in chains]
     spread = (max(lengths) - min(lengths)) / max(max(lengths), 1)
@@ -519,8 +543,12 @@ def main():
 
     for problem in problems:
         print(f"scan chains: {problem}")
-    print(f"scan chains: {'FAIL' if problems else 'PASS'}")
-    return 1 if problems else 0
+    if problems:
+        print(f"scan chains: FAIL: {len(problems)} problems, first {problems[0]}")
+        return 1
+    blocks = f", through {level.block_chains} block chains" if level.block_chains else ""
+    print(f"scan chains: {len(chains)} chains of {min(lengths)} to {max(lengths)} flip-flops{blocks}, PASS")
+    return 0
 
 
 if __name__ == "__main__":

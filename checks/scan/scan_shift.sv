@@ -28,6 +28,8 @@ module scan_shift #(
   int          seed;
   int          longest;
   int          failed;
+  int          first_failed;
+  int          compared;
 
   initial begin
     scan_in = '0;
@@ -93,17 +95,24 @@ module scan_shift #(
     // Result
     // -----------------------------------------------------------------
     failed = 0;
+    compared = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: length %0d, %0d bits compared, %0d wrong", chain, lengths[chain],
                checked[chain], wrong[chain]);
+      compared += checked[chain];
       if (wrong[chain] != 0 || checked[chain] < lengths[chain] + MARGIN) begin
+        if (failed == 0) begin
+          first_failed = chain;
+        end
         failed++;
       end
     end
     if (failed != 0) begin
-      $error("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
+      $display("scan shift: FAIL: %0d of %0d chains wrong, first chain %0d with %0d wrong bits",
+               failed, CHAINS, first_failed, wrong[first_failed]);
+      $error("SCAN FAIL");
     end else begin
-      $display("SCAN PASS");
+      $display("scan shift: %0d chains, %0d bits compared, none wrong, PASS", CHAINS, compared);
     end
     $finish;
   end

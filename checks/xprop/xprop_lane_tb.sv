@@ -109,11 +109,11 @@ module xprop_lane_tb;
     wait (checking);
     repeat (RESET_CYCLES + RUN_CYCLES) @(posedge clk);
     @(negedge clk);
-    $display("xprop eq_lane: %0d cycles, %0d with an unknown control output", cycles, unknown);
     if (unknown != 0) begin
+      $display("xprop: FAIL: %0d of %0d cycles with an unknown control output", unknown, cycles);
       $error("XPROP FAIL");
     end else begin
-      $display("XPROP PASS");
+      $display("xprop: %0d cycles, none with an unknown control output, PASS", cycles);
     end
     $finish;
   end

@@ -114,12 +114,13 @@ module xprop_top_tb;
     wait (checking);
     repeat (RESET_CYCLES + RUN_CYCLES) @(posedge clk);
     @(negedge clk);
-    $display("xprop capelin test_mode %0d: %0d cycles, %0d with an unknown control output",
-             test_mode_value, cycles, unknown);
     if (unknown != 0) begin
+      $display("xprop: FAIL: test_mode %0d, %0d of %0d cycles with an unknown control output",
+               test_mode_value, unknown, cycles);
       $error("XPROP FAIL");
     end else begin
-      $display("XPROP PASS");
+      $display("xprop: test_mode %0d, %0d cycles, none with an unknown control output, PASS",
+               test_mode_value, cycles);
     end
     $finish;
   end
