@@ -17,15 +17,38 @@ LATENCY_MODELS = -DFUNCTIONAL \
 LATENCY_RTL    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 LATENCY_BENCH := tb/hist_monitor.sv tb/hist_bind.sv tb/capelin_tb.sv
 
+# A run passes on the bench's own pass line and on a worst uncontended
+# read within LATENCY_BOUND cycles. The bench holds the specification's
+# six cycles itself, and the bound here can only be set tighter.
+LATENCY_BOUND ?= 6
+
+# $(call latency_run,LOG,LABEL,DESIGN FILES)
+define latency_run
+	@mkdir -p $(LATENCY_DIR)
+	@for file in $(3); do \
+	  [ -r $$file ] || { echo "$(2): FAIL: missing input $$file"; exit 1; }; \
+	done
+	@timeout $(LATENCY_TIMEOUT) poppy sim $(LATENCY_MODELS) $(3) $(LATENCY_BENCH) \
+	  --top capelin_tb --seed 1 +test=latency +period_ns=8.333 > $(1) 2>&1; status=$$?; \
+	  worst=$$(sed -n 's/^FIGURE hist_latency \([0-9]*\)$$/\1/p' $(1)); \
+	  pairs=$$(grep -a '^lane [0-9] uncontended reads by bank:' $(1) \
+	           | cut -d: -f2 | tr ' ' '\n' | grep -c '^[1-9]'); \
+	  if [ $$status -ne 0 ] || [ -z "$$worst" ] || ! tail -1 $(1) | grep -q '^BENCH PASS'; then \
+	    tail -15 $(1); \
+	    echo "$(2): FAIL: exit $$status, worst read $${worst:-not measured}, see $(1)"; exit 1; \
+	  fi; \
+	  if [ $$worst -gt $(LATENCY_BOUND) ]; then \
+	    echo "$(2): FAIL: worst uncontended read $$worst cycles, over the bound of $(LATENCY_BOUND), see $(1)"; exit 1; \
+	  fi; \
+	  echo "$(2): worst uncontended read $$worst cycles, bound $(LATENCY_BOUND), $$pairs of 32 lane and bank pairs read, PASS"
+endef
+
+LATENCY_TIMEOUT ?= 1800
+
 # Every lane reads every bank uncontended within the bound, on RTL
 .PHONY: latency
 latency:
-	mkdir -p $(LATENCY_DIR)
-	poppy sim $(LATENCY_MODELS) $(LATENCY_RTL) $(LATENCY_BENCH) \
-	  --top capelin_tb --seed 1 +test=latency +period_ns=8.333 \
-	  > $(LATENCY_DIR)/rtl.log 2>&1 || (tail -20 $(LATENCY_DIR)/rtl.log; false)
-	grep "^FIGURE hist_latency" $(LATENCY_DIR)/rtl.log
-	tail -1 $(LATENCY_DIR)/rtl.log | grep -q "^BENCH PASS"
+	$(call latency_run,$(LATENCY_DIR)/rtl.log,latency rtl,$(LATENCY_RTL))
 
 # The same run on the assembled final netlists, top and lane, with the
 # kit's cell models and no delays
@@ -33,12 +56,4 @@ LATENCY_NETLISTS ?= $(BUILD_DIR)/capelin/final.v $(BUILD_DIR)/eq_lane/final.v
 
 .PHONY: latency-netlist
 latency-netlist:
-	mkdir -p $(LATENCY_DIR)
-	for file in $(LATENCY_NETLISTS); do \
-	  [ -r $$file ] || { echo "FAIL: missing netlist $$file"; exit 1; }; \
-	done
-	poppy sim $(LATENCY_MODELS) $(LATENCY_NETLISTS) $(LATENCY_BENCH) \
-	  --top capelin_tb --seed 1 +test=latency +period_ns=8.333 \
-	  > $(LATENCY_DIR)/netlist.log 2>&1 || (tail -20 $(LATENCY_DIR)/netlist.log; false)
-	grep "^FIGURE hist_latency" $(LATENCY_DIR)/netlist.log
-	tail -1 $(LATENCY_DIR)/netlist.log | grep -q "^BENCH PASS"
+	$(call latency_run,$(LATENCY_DIR)/netlist.log,latency netlist,$(LATENCY_NETLISTS))

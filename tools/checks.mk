@@ -48,12 +48,18 @@ CHECK_RTL_capelin = $(shell $(CHECK_PYTHON) -c 'import json,sys; print(" ".join(
 
 CHECK_NETLIST_eq_lane ?= $(BUILD_DIR)/eq_lane/final.v
 CHECK_NETLIST_capelin ?= $(BUILD_DIR)/capelin/final.v
+CHECK_LAYOUT_NETLIST_eq_lane ?= $(BUILD_DIR)/signoff/eq_lane/layout/final.v
+CHECK_LAYOUT_NETLIST_capelin ?= $(BUILD_DIR)/signoff/capelin/layout/final.v
 CHECK_SYNTH_eq_lane   ?= $(BUILD_DIR)/eq_lane/synth.v
 CHECK_SYNTH_capelin   ?= $(BUILD_DIR)/capelin/synth.v
-CHECK_DEF_eq_lane     ?= $(BUILD_DIR)/eq_lane/final.def
-CHECK_DEF_capelin     ?= $(BUILD_DIR)/capelin/final.def
 CHECK_START_eq_lane   ?= $(BUILD_DIR)/eq_lane/orfs/results/ihp-sg13g2/eq_lane/base/2_floorplan.odb
 CHECK_START_capelin   ?= $(BUILD_DIR)/capelin/orfs/results/ihp-sg13g2/capelin/base/2_floorplan.odb
+
+# The final database rather than the DEF, because a DEF keeps no core
+# area. Read back, its core shrinks to the rows, which stop short of the
+# lanes at the top.
+CHECK_FINAL_eq_lane   ?= $(BUILD_DIR)/eq_lane/orfs/results/ihp-sg13g2/eq_lane/base/6_final.odb
+CHECK_FINAL_capelin   ?= $(BUILD_DIR)/capelin/orfs/results/ihp-sg13g2/capelin/base/6_final.odb
 
 # Extracted parasitics of sign-off, one file a corner
 CHECK_SPEF_eq_lane_slow ?= $(BUILD_DIR)/signoff/eq_lane/parasitics/$(CHECK_CORNER_slow).spef
@@ -76,38 +82,67 @@ CHECK_BLOCKS = u_lane0 u_lane1 u_lane2 u_lane3
 # =====================================================================
 # Run helpers
 # =====================================================================
-# $(call check_inputs,FILES)
-check_inputs = for file in $(1); do \
-                 [ -r "$$file" ] || { echo "FAIL: missing input $$file"; exit 1; }; \
+# $(call check_inputs,LABEL,FILES)
+check_inputs = for file in $(2); do \
+                 [ -r "$$file" ] || { echo "$(1): FAIL: missing input $$file"; exit 1; }; \
                done
 
-# $(call check_run,LOG,PASS_LINE,COMMAND)
-# A run passes only on exit 0 with its pass line in the log, so a crash,
-# a time-out or a cut log fails too.
+# $(call check_run,LOG,LABEL,PREFIX,COMMAND)
+# A run passes only on exit 0 with a last PREFIX line that ends in PASS, so
+# a crash, a time-out or a cut log fails too. That line, less its prefix,
+# is printed after the label as the run's summary.
 define check_run
 	@mkdir -p $(dir $(1))
-	@echo "check: $(1)"
-	@timeout $(CHECK_TIMEOUT) $(3) > $(1) 2>&1; status=$$?; \
+	@timeout $(CHECK_TIMEOUT) $(4) > $(1) 2>&1; status=$$?; \
+	  summary=$$(grep -a '^$(3)' $(1) | tail -1); \
+	  summary=$${summary#$(3)}; \
+	  summary=$${summary# }; \
 	  if [ $$status -eq 124 ]; then \
-	    echo "FAIL: timed out after $(CHECK_TIMEOUT) s, see $(1)"; exit 1; \
+	    echo "$(2): FAIL: timed out after $(CHECK_TIMEOUT) s, see $(1)"; exit 1; \
 	  fi; \
-	  if [ $$status -ne 0 ] || ! grep -q '^$(2)$$' $(1); then \
-	    tail -25 $(1); echo "FAIL: exit $$status, see $(1)"; exit 1; \
+	  if [ $$status -ne 0 ] || [ "$${summary%PASS}" = "$$summary" ]; then \
+	    tail -15 $(1); \
+	    reason=$${summary#FAIL: }; \
+	    echo "$(2): FAIL: $${reason:-exit $$status}, see $(1)"; exit 1; \
 	  fi; \
-	  echo "PASS: $(1)"
+	  echo "$(2): $$summary"
 endef
 
-# $(call check_sim,LOG,PASS_LINE,ARGUMENTS)
-check_sim = $(call check_run,$(1),$(2),$(CHECK_SIM) sim --threads $(CHECK_THREADS) $(3))
+# $(call check_sim,LOG,LABEL,PREFIX,ARGUMENTS)
+check_sim = $(call check_run,$(1),$(2),$(3),$(CHECK_SIM) sim --threads $(CHECK_THREADS) $(4))
 
-# $(call check_sta,LOG,PASS_LINE,SCRIPT,VARIABLES)
-check_sta = $(call check_run,$(1),$(2),env $(4) $(CHECK_STA) -no_init -threads $(CHECK_THREADS) -exit $(3))
+# $(call check_sta,LOG,LABEL,PREFIX,SCRIPT,VARIABLES)
+check_sta = $(call check_run,$(1),$(2),$(3),env $(5) $(CHECK_STA) -no_init -threads $(CHECK_THREADS) -exit $(4))
+
+# =====================================================================
+# Every check
+# =====================================================================
+# Each run prints one summary line. All runs go ahead after a failure, and
+# the count at the end decides.
+CHECK_STEPS = check-xprop-eq_lane-rtl check-xprop-capelin-rtl check-xprop-capelin-rtl-test \
+              check-xprop-eq_lane-synth check-xprop-capelin-synth check-xprop-capelin-synth-test \
+              check-xprop-eq_lane-final check-xprop-capelin-final check-xprop-capelin-final-test \
+              check-scan-eq_lane check-scan-capelin \
+              $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run)) \
+              $(foreach level,$(CLOCK_LEVELS),check-clocks-$(level)-start \
+                $(foreach run,$(CLOCK_RUNS),check-clocks-$(level)-$(run))) \
+              latency latency-netlist
 
 .PHONY: checks check-xprop check-scan check-flat-timing check-clocks \
         check-xprop-rtl check-xprop-synth check-xprop-final \
         check-xprop-eq_lane-rtl check-xprop-capelin-rtl check-xprop-capelin-rtl-test
 
-checks: check-xprop check-scan check-flat-timing check-clocks
+checks:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CHECK_STEPS); do \
+	  if $(MAKE) --no-print-directory -s $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); missed="$$missed $$step"; \
+	  fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed$${missed:+ ($${missed# })}"; \
+	[ $$failed -eq 0 ]
 
 # =====================================================================
 # Four-state reset simulation
@@ -128,33 +163,33 @@ check-xprop-synth: check-xprop-eq_lane-synth check-xprop-capelin-synth check-xpr
 check-xprop-final: check-xprop-eq_lane-final check-xprop-capelin-final check-xprop-capelin-final-test
 
 check-xprop-eq_lane-rtl:
-	@$(call check_inputs,$(CHECK_RTL_eq_lane) $(CHECK_CELL_MODELS))
-	$(call check_sim,$(XPROP_DIR)/eq_lane_rtl.log,XPROP PASS,--top xprop_lane_tb $(XPROP_MODELS) \
-	  $(CHECK_RTL_eq_lane) checks/xprop/xprop_lane_tb.sv)
+	@$(call check_inputs,xprop eq_lane rtl,$(CHECK_RTL_eq_lane) $(CHECK_CELL_MODELS))
+	$(call check_sim,$(XPROP_DIR)/eq_lane_rtl.log,xprop eq_lane rtl,xprop:,--top xprop_lane_tb \
+	  $(XPROP_MODELS) $(CHECK_RTL_eq_lane) checks/xprop/xprop_lane_tb.sv)
 
 check-xprop-capelin-rtl:
-	@$(call check_inputs,$(CHECK_RTL_capelin) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
-	$(call check_sim,$(XPROP_DIR)/capelin_rtl.log,XPROP PASS,--top xprop_top_tb $(XPROP_MODELS) \
-	  $(XPROP_SRAMS) $(CHECK_RTL_capelin) checks/xprop/xprop_top_tb.sv)
-
-check-xprop-capelin-rtl-test:
-	@$(call check_inputs,$(CHECK_RTL_capelin) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
-	$(call check_sim,$(XPROP_DIR)/capelin_rtl_test_mode.log,XPROP PASS,--top xprop_top_tb +test_mode=1 \
+	@$(call check_inputs,xprop capelin rtl,$(CHECK_RTL_capelin) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	$(call check_sim,$(XPROP_DIR)/capelin_rtl.log,xprop capelin rtl,xprop:,--top xprop_top_tb \
 	  $(XPROP_MODELS) $(XPROP_SRAMS) $(CHECK_RTL_capelin) checks/xprop/xprop_top_tb.sv)
 
+check-xprop-capelin-rtl-test:
+	@$(call check_inputs,xprop capelin rtl,$(CHECK_RTL_capelin) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	$(call check_sim,$(XPROP_DIR)/capelin_rtl_test_mode.log,xprop capelin rtl,xprop:,--top xprop_top_tb \
+	  +test_mode=1 $(XPROP_MODELS) $(XPROP_SRAMS) $(CHECK_RTL_capelin) checks/xprop/xprop_top_tb.sv)
+
 check-xprop-eq_lane-%:
-	@$(call check_inputs,$(XPROP_LANE_$*) $(CHECK_CELL_MODELS))
-	$(call check_sim,$(XPROP_DIR)/eq_lane_$*.log,XPROP PASS,--top xprop_lane_tb -nospecify \
+	@$(call check_inputs,xprop eq_lane $*,$(XPROP_LANE_$*) $(CHECK_CELL_MODELS))
+	$(call check_sim,$(XPROP_DIR)/eq_lane_$*.log,xprop eq_lane $*,xprop:,--top xprop_lane_tb -nospecify \
 	  $(XPROP_MODELS) $(XPROP_LANE_$*) checks/xprop/xprop_lane_tb.sv)
 
 check-xprop-capelin-%-test:
-	@$(call check_inputs,$(XPROP_TOP_$*) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
-	$(call check_sim,$(XPROP_DIR)/capelin_$*_test_mode.log,XPROP PASS,--top xprop_top_tb +test_mode=1 \
-	  -nospecify $(XPROP_MODELS) $(XPROP_SRAMS) $(XPROP_TOP_$*) checks/xprop/xprop_top_tb.sv)
+	@$(call check_inputs,xprop capelin $*,$(XPROP_TOP_$*) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	$(call check_sim,$(XPROP_DIR)/capelin_$*_test_mode.log,xprop capelin $*,xprop:,--top xprop_top_tb \
+	  +test_mode=1 -nospecify $(XPROP_MODELS) $(XPROP_SRAMS) $(XPROP_TOP_$*) checks/xprop/xprop_top_tb.sv)
 
 check-xprop-capelin-%:
-	@$(call check_inputs,$(XPROP_TOP_$*) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
-	$(call check_sim,$(XPROP_DIR)/capelin_$*.log,XPROP PASS,--top xprop_top_tb -nospecify \
+	@$(call check_inputs,xprop capelin $*,$(XPROP_TOP_$*) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	$(call check_sim,$(XPROP_DIR)/capelin_$*.log,xprop capelin $*,xprop:,--top xprop_top_tb -nospecify \
 	  $(XPROP_MODELS) $(XPROP_SRAMS) $(XPROP_TOP_$*) checks/xprop/xprop_top_tb.sv)
 
 # =====================================================================
@@ -169,28 +204,29 @@ SCAN_BENCH_capelin    = scan_top_tb
 check-scan: check-scan-eq_lane check-scan-capelin
 
 check-scan-%:
-	@$(call check_inputs,$(SCAN_NETLISTS_$*) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
-	$(call check_run,$(SCAN_DIR)/$*_chains.log,scan chains: PASS,$(CHECK_PYTHON) checks/scan/scan_chains.py \
+	@$(call check_inputs,scan trace $*,$(SCAN_NETLISTS_$*) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
+	$(call check_run,$(SCAN_DIR)/$*_chains.log,scan trace $*,scan chains:,$(CHECK_PYTHON) checks/scan/scan_chains.py \
 	  --top $* $(foreach file,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),--model $(file)) \
 	  --plusargs $(SCAN_DIR)/$*.plusargs $(SCAN_NETLISTS_$*))
-	@grep -E '^(scan_out|lengths)' $(SCAN_DIR)/$*_chains.log
-	$(call check_sim,$(SCAN_DIR)/$*_shift.log,SCAN PASS,--top $(SCAN_BENCH_$*) -nospecify \
+	$(call check_sim,$(SCAN_DIR)/$*_shift.log,scan shift $*,scan shift:,--top $(SCAN_BENCH_$*) -nospecify \
 	  $(XPROP_MODELS) $(XPROP_SRAMS) $(SCAN_NETLISTS_$*) checks/scan/scan_shift.sv \
 	  checks/scan/$(SCAN_BENCH_$*).sv -f $(SCAN_DIR)/$*.plusargs)
-	@grep -E '^chain [0-9]+:' $(SCAN_DIR)/$*_shift.log
 
 # =====================================================================
 # Flat timing
 # =====================================================================
-# FLAT_LEVEL=eq_lane times the lane alone, where the top is not built.
+# The netlists are those that sign-off writes from the final layouts, from
+# which it extracts the parasitics, so every net name matches. The flow's
+# own final netlist leaves out the antenna diodes. FLAT_LEVEL=eq_lane
+# times the lane alone.
 FLAT_LEVEL ?= capelin
 FLAT_DIR    = $(CHECKS_DIR)/flat_timing
 FLAT_RUNS   = func_slow func_fast shift_slow shift_fast
 FLAT_CHECKS_slow = setup hold
 FLAT_CHECKS_fast = hold
 
-FLAT_NETLISTS_eq_lane = $(CHECK_NETLIST_eq_lane)
-FLAT_NETLISTS_capelin = $(CHECK_NETLIST_capelin) $(CHECK_NETLIST_eq_lane)
+FLAT_NETLISTS_eq_lane = $(CHECK_LAYOUT_NETLIST_eq_lane)
+FLAT_NETLISTS_capelin = $(CHECK_LAYOUT_NETLIST_capelin) $(CHECK_LAYOUT_NETLIST_eq_lane)
 FLAT_BLOCKS_eq_lane   =
 FLAT_BLOCKS_capelin   = $(CHECK_BLOCKS)
 
@@ -201,14 +237,13 @@ flat_corner = $(word 2,$(subst _, ,$*))
 check-flat-timing: $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run))
 
 check-flat-timing-%:
-	$(call check_sta,$(FLAT_DIR)/$(FLAT_LEVEL)_$*.log,flat timing: PASS,checks/flat_timing.tcl, \
+	$(call check_sta,$(FLAT_DIR)/$(FLAT_LEVEL)_$*.log,flat timing $(FLAT_LEVEL) $(flat_mode) $(flat_corner),flat timing:,checks/flat_timing.tcl, \
 	  FLAT_TOP=$(FLAT_LEVEL) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) \
 	  FLAT_CHECKS="$(FLAT_CHECKS_$(flat_corner))" FLAT_LIBS="$(CHECK_LIBS_$(flat_corner))" \
 	  FLAT_NETLISTS="$(FLAT_NETLISTS_$(FLAT_LEVEL))" FLAT_BLOCKS="$(FLAT_BLOCKS_$(FLAT_LEVEL))" \
 	  FLAT_SPEF=$(CHECK_SPEF_$(FLAT_LEVEL)_$(flat_corner)) \
 	  FLAT_BLOCK_SPEF=$(CHECK_SPEF_eq_lane_$(flat_corner)) \
 	  FLAT_SDC=$(CHECK_SDC_$(FLAT_LEVEL)_$(flat_mode)))
-	@grep -E '^(setup|hold|parasitics) ' $(FLAT_DIR)/$(FLAT_LEVEL)_$*.log
 
 # =====================================================================
 # Clock tree and utilization
@@ -230,16 +265,14 @@ check-clocks: $(foreach level,$(CLOCK_LEVELS),check-clocks-$(level)-start \
                 $(foreach run,$(CLOCK_RUNS),check-clocks-$(level)-$(run)))
 
 check-clocks-%-start:
-	$(call check_sta,$(CLOCK_DIR)/$*_start.log,clock report: PASS,checks/clock_report.tcl, \
+	$(call check_sta,$(CLOCK_DIR)/$*_start.log,clock report $* start,clock report:,checks/clock_report.tcl, \
 	  CLOCK_STAGE=start CLOCK_LAYOUT=$(CHECK_START_$*) CLOCK_LEFS="$(CHECK_LEFS_$*)" \
 	  CLOCK_START_TARGET=$(CHECK_START_TARGET_$*) CLOCK_START_TOLERANCE=$(CHECK_START_TOLERANCE))
-	@grep -E 'utilization' $(CLOCK_DIR)/$*_start.log
 
 check-clocks-%:
-	$(call check_sta,$(CLOCK_DIR)/$*.log,clock report: PASS,checks/clock_report.tcl, \
-	  CLOCK_STAGE=final CLOCK_LAYOUT=$(CHECK_DEF_$(clock_level)) CLOCK_LEFS="$(CHECK_LEFS_$(clock_level))" \
+	$(call check_sta,$(CLOCK_DIR)/$*.log,clock report $(clock_level) $(clock_mode) $(clock_corner),clock report:,checks/clock_report.tcl, \
+	  CLOCK_STAGE=final CLOCK_LAYOUT=$(CHECK_FINAL_$(clock_level)) CLOCK_LEFS="$(CHECK_LEFS_$(clock_level))" \
 	  CLOCK_MODE=$(clock_mode) CLOCK_CORNER=$(clock_corner) \
 	  CLOCK_LIBS="$(CLOCK_LIBS_$(clock_level)_$(clock_corner))" \
 	  CLOCK_SPEF=$(CHECK_SPEF_$(clock_level)_$(clock_corner)) \
 	  CLOCK_SDC=$(CHECK_SDC_$(clock_level)_$(clock_mode)))
-	@grep -E 'utilization|insertion|clock slew' $(CLOCK_DIR)/$*.log
