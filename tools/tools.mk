@@ -35,7 +35,20 @@ endef
 # =====================================================================
 # Variables that the layout flow passes to the tool for every stage
 PNR_FLOW_VARS = OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) \
-                PNR_TOOL=laypnr
+                PNR_TOOL=laypnr $(PNR_LEVEL_VARS_$(LEVEL))
+
+# The top aims every repair at sign-off's reading of timing, and repairs
+# the last setup misses on the routed database with extracted wires.
+# The tree builder spent 1.35 ns of skew on timing at the top, which
+# sign-off then read 0.24 ns worse on the IDFT's multipliers (capelin-08),
+# so the skew is bounded.
+PNR_LEVEL_VARS_capelin = PNR_AIM=1 \
+                         CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.3" \
+                         POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_eco.tcl \
+                         ROUTE_ECO_SETUP_MARGIN=0.45 ROUTE_ECO_HOLD_MARGIN=0.05
+
+# Hook whose content reruns detailed routing and the stages after it
+PNR_ROUTE_INPUTS_capelin = tools/route_eco.tcl
 
 # =====================================================================
 # Equivalence
