@@ -65,9 +65,19 @@ lane-%:
 top-%:
 	$(MAKE) LEVEL=capelin $*
 
+# Sign-off of the lane, then of the top against the lane's report, then
+# the project's own checks on the parasitics that sign-off extracted.
+# Every step runs after a failed one, and make fails if any step failed.
 signoff: all
-	signoff run signoff/eq_lane.toml -D build=$(BUILD_DIR)
-	signoff run signoff/capelin.toml -D build=$(BUILD_DIR)
+	@failed=0; \
+	signoff run signoff/eq_lane.toml -j $(NUM_CORES) -D build=$(BUILD_DIR) \
+	  --out $(BUILD_DIR)/signoff/eq_lane || failed=$$((failed + 1)); \
+	signoff run signoff/capelin.toml -j $(NUM_CORES) -D build=$(BUILD_DIR) \
+	  -D lane_report=$(BUILD_DIR)/signoff/eq_lane/report.json \
+	  --out $(BUILD_DIR)/signoff/capelin || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 3 steps failed (eq_lane, capelin, checks)"; \
+	[ $$failed -eq 0 ]
 
 # Landing checks: sign-off's checks of the function, the lane through
 # global placement with its stage and floorplan checks, equivalence of
@@ -158,8 +168,10 @@ FLOORPLAN_INPUTS := $(wildcard flow/$(LEVEL)/*) flow/common/scan_cells.tcl \
                     flow/common/scan_swap.tcl flow/common/tie_share.tcl \
                     flow/common/post_floorplan.tcl flow/common/tracks.tcl \
                     flow/common/route_layers.tcl
+FLOORPLAN_INPUTS += $(STAMPS)/flow_vars
 PLACE_INPUTS     := flow/common/scan_stitch.tcl
 CTS_INPUTS       := flow/common/cts_repair.tcl
+ROUTE_INPUTS     := $(PNR_ROUTE_INPUTS_$(LEVEL))
 
 $(STAMPS)/synth: FORCE
 	@mkdir -p $(@D)
@@ -189,9 +201,12 @@ netlist: $(OUT)/synth.v
 	  cp $(OUT)/synth.v $(RESULTS)/1_2_yosys.v; \
 	  cp $(SDC) $(RESULTS)/1_2_yosys.sdc; \
 	fi
+	@mkdir -p $(STAMPS)
+	@echo '$(PNR_FLOW_VARS)' > $(STAMPS)/flow_vars
 	$(call refresh,floorplan,$(FLOORPLAN_INPUTS),1_synth 2_ 3_ 4_ 5_ 6_)
 	$(call refresh,place,$(PLACE_INPUTS),3_ 4_ 5_ 6_)
 	$(call refresh,cts,$(CTS_INPUTS),4_ 5_ 6_)
+	$(call refresh,route,$(ROUTE_INPUTS),5_2 5_3 5_route 6_)
 
 # =====================================================================
 # Layout stages

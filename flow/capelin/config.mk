@@ -88,6 +88,10 @@ export POST_IO_PLACEMENT_TCL          = $(CAPELIN_FLOW)/pins.tcl
 # =====================================================================
 export CTS_CLUSTER_SIZE       = 8
 export HOLD_SLACK_MARGIN      = 0.1
+
+# Sign-off read the IDFT paths 0.14 to 0.21 ns worse than the flow's
+# extraction did (capelin-07 to 09), so every repair keeps 0.25 ns in hand.
+export SETUP_SLACK_MARGIN     = 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
 

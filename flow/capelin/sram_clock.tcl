@@ -10,6 +10,7 @@
 set lead   $::env(SRAM_CLOCK_LEAD)
 set block  [ord::get_db_block]
 set buffer sg13g2_buf_8
+set fanout_limit 8
 
 # Late arrival of the rising clock at a pin, slow corner
 proc ::sram_arrival {pin} {
@@ -57,7 +58,9 @@ foreach sram $srams {
   # Branch to hang the pin on
   # -------------------------------------------------------------------
   # Walk up the tree from the leaf until the branch arrives at least a
-  # buffer delay before the target.
+  # buffer delay before the target and has room for one more load under
+  # the fanout limit of 8. Banks side by side otherwise all land on one
+  # branch (capelin-09).
   set clock_pin [$sram findITerm A_CLK]
   set branch [$clock_pin getNet]
   set chosen $branch
@@ -73,7 +76,8 @@ foreach sram $srams {
     }
     set chosen $branch
     set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    if {[::sram_arrival $driver_pin] + 0.15 <= $target} {
+    set loads [expr {[llength [$branch getITerms]] - 1}]
+    if {[::sram_arrival $driver_pin] + 0.15 <= $target && $loads < $fanout_limit} {
       break
     }
     set input [[$driver getInst] findITerm A]

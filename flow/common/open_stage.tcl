@@ -19,6 +19,12 @@ foreach corner $::stage_corners {
 read_db $::env(STAGE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Parasitics come before the constraints, because the port budgets take
+# the mean clock arrival of the session in which the constraints are read.
+if {[info exists ::env(STAGE_SPEF)]} {
+  read_spef $::env(STAGE_SPEF)
+}
+
 if {[info exists ::env(STAGE_SDC)]} {
   set ::clock_tree_built [expr {[info exists ::env(STAGE_CLOCKED)] && $::env(STAGE_CLOCKED)}]
   read_sdc $::env(STAGE_SDC)

@@ -4,9 +4,7 @@
 # ---------------------------------------------------------------------
 
 source [file join [file dirname [info script]] open_stage.tcl]
-if {[info exists ::env(STAGE_SPEF)]} {
-  read_spef $::env(STAGE_SPEF)
-} else {
+if {![info exists ::env(STAGE_SPEF)]} {
   estimate_parasitics -placement
 }
 

@@ -11,7 +11,6 @@ if {[info exists ::env(VIEW_LEF)]} {
 
 # One corner in the session, so the view has that corner's delays alone
 source [file join [file dirname [info script]] open_stage.tcl]
-read_spef $::env(STAGE_SPEF)
 
 # The tree's own latency stays in the arcs, while the source latency is
 # left to the level that instantiates the lane.
