@@ -322,7 +322,9 @@ Nothing is dropped.
 
 ``dmrs_busy`` is 1 from the edge that accepts the header of a DMRS
 subcarrier until the edge that accepts its last history write, and for as
-long as any other accepted DMRS subcarrier is unfinished.
+long as any other accepted DMRS subcarrier is unfinished. Otherwise it is 0,
+so it falls at the edge that accepts the last history write of the last
+DMRS subcarrier in the lane.
 
 5 Reset and test
 ================

@@ -40,6 +40,17 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ------------------------------------------------------------------
+# Lane bench
+# ------------------------------------------------------------------
+# The top's bench sees dmrs_busy only through the distributor's fence
+# and cannot set a history word at will. This bench drives the lane's
+# own ports, checks dmrs_busy every cycle and reads full-scale histories.
+[[extra_bench]]
+top      = "lane_port_tb"
+files    = ["tests/unit/lane/lane_port_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# ------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------
 # Derived from the worst of the four mirrored lane placements

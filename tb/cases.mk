@@ -8,3 +8,5 @@ CASES_PYTHON ?= python3
 .PHONY: cases
 cases:
 	$(CASES_PYTHON) model/cases.py --out tests/cases
+	$(CASES_PYTHON) tests/unit/lane/gen_vectors.py 2 12 tests/cases/lane_ports
+	$(CASES_PYTHON) tests/unit/lane/gen_extremes.py
