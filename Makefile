@@ -68,11 +68,14 @@ top-%:
 # Sign-off of the lane, then of the top against the lane's report, then
 # the project's own checks on the parasitics that sign-off extracted.
 # Every step runs after a failed one, and make fails if any step failed.
+# SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: all
 	@failed=0; \
-	signoff run signoff/eq_lane.toml -j $(NUM_CORES) -D build=$(BUILD_DIR) \
+	signoff run signoff/eq_lane.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) -D build=$(BUILD_DIR) \
 	  --out $(BUILD_DIR)/signoff/eq_lane || failed=$$((failed + 1)); \
-	signoff run signoff/capelin.toml -j $(NUM_CORES) -D build=$(BUILD_DIR) \
+	signoff run signoff/capelin.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) -D build=$(BUILD_DIR) \
 	  -D lane_report=$(BUILD_DIR)/signoff/eq_lane/report.json \
 	  --out $(BUILD_DIR)/signoff/capelin || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)); \
