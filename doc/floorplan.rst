@@ -269,8 +269,10 @@ The SRAM read binds the history read, and the SRAM inputs need up to
 1.05 ns of hold. Every SRAM clock pin is therefore taken from the clock
 tree about 1 ns ahead of the registers that capture its read. After the
 tree is built, the flow moves each SRAM clock pin from its leaf up the
-tree to the first branch that arrives at least 0.15 ns before the target,
-and gives it a buffer of its own beside the macro. The target is the mean
+tree to the first branch that arrives at least 0.15 ns before the target
+and drives fewer than 8 pins, and gives it a buffer of its own beside the
+macro. The second condition keeps the tree within the cells' fanout limit
+of 8, which neighbouring banks broke when they all took one branch. The target is the mean
 late arrival of the capture registers at the slow corner less 1.0 ns.
 The lead as built is given in the run records.
 

@@ -46,6 +46,11 @@ capelin-05i capelin grt      -0.008   -0.008 +0.100 4        --    --       cape
 capelin-06a capelin routed   -0.122   --     met    4        0     951,362  capelin-06
 capelin-06b capelin routed   -0.026   -0.026 +0.037 3        0     952,812  capelin-06
 capelin-06c capelin routed   -0.067   -0.153 +0.092 11       0     970,713  capelin-06
+capelin-07  capelin routed   -0.026   -0.026 +0.095 --       --    955,104  capelin-07
+capelin-08  capelin routed   -0.036   -0.041 +0.092 --       --    971,161  capelin-07
+capelin-09  capelin routed   -0.007   -0.007 +0.095 --       --    965,658  capelin-07
+capelin-10  capelin routed   -0.055   -0.055 +0.096 --       --    967,783  capelin-07
+capelin-11  capelin routed   +0.158   0      +0.096 4        0     967,975  capelin-07
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -61,3 +66,6 @@ the widths of the spine and the pin channels, the global route reserve
 and the placement density. Their hold is the flow's, with
 a margin of 0.1 ns, at either corner. Setup and hold of the capelin-06
 runs are sign-off figures, and the TNS of capelin-06a was not read.
+The runs capelin-07 to capelin-11 share the netlist of capelin-06, and
+their setup and hold are sign-off figures. Their overflow and router
+figures were kept only for capelin-11.
