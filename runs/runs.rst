@@ -51,6 +51,7 @@ capelin-08  capelin routed   -0.036   -0.041 +0.092 --       --    971,161  cape
 capelin-09  capelin routed   -0.007   -0.007 +0.095 --       --    965,658  capelin-07
 capelin-10  capelin routed   -0.055   -0.055 +0.096 --       --    967,783  capelin-07
 capelin-11  capelin routed   +0.158   0      +0.096 4        0     967,975  capelin-07
+capelin-12  capelin signoff  +0.158   0      +0.096 4        0     967,975  capelin-12
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
