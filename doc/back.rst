@@ -203,7 +203,7 @@ While the first stage writes a user's results, the IDFT ORs the magnitude
 bits ``v xor (v >> 15)`` (bits 14:0) of every I and Q value y. The user's
 exponent e is the number of leading zeros of that 15-bit mask, from 0 to 15,
 and 15 when the mask is 0. The shift is therefore chosen once per user, after
-the first stage and before the second.
+that user's last first-stage result and before its second stage.
 
 The second stage reads each value as z = (y << e) >> 1, which fits 16 bits.
 Output k is
@@ -223,41 +223,88 @@ and 44 dB at one eighth of full scale.
 Points leave one user at a time, user 0 first. Within a user the groups k1 =
 0 to 11 follow in order, and each group gives k2 in the order 0, then 1 and
 m - 1, 2 and m - 2 and so on, then m/2 when m is even. Points leave at least
-2 cycles apart, at the pace given in section 2.6. An invalid job reads no
-buffer and gives N zero points per user, in the same order and at the same
-rate, with e = 0.
+2 cycles apart, and two points of one accumulator word at least 6 cycles
+apart, at the pace given in section 2.6. An invalid job reads no buffer and
+gives N zero points per user, in the same order and at the same rate, with
+e = 0.
 
-2.6 Schedule
-------------
+2.6 Schedule and structure
+--------------------------
 
-The first stage works on both users at once. For each group n2 it reads
-user 0's 12 inputs, then user 1's, then writes user 0's 12 results and then
-user 1's, so the buffer port is busy in every cycle and the stage takes 48m
-cycles. The second stage reads group k1 into one half of a register file
-while it computes the group before from the other half. Its pace is set by
-the combiner, which needs 2 cycles of its bank for every point, and by the
-rule that two points of one accumulator word arrive at least 6 cycles apart.
-The second stage of both users runs as one sequence of 24 groups.
+The IDFT computes with two multiply-accumulate lanes, one for I and one for
+Q, and keeps its intermediate values in a working file of twelve words.
+Both stages use the same lanes and the same file. The parts are listed
+below.
 
-The second stage's period P is therefore 2m, or 6 for m = 1 and 2, and the
-stage takes 24P cycles plus its pipeline. An invalid job skips the first
-stage. The cycle counts below were measured in the unit testbench, from the
-cycle after the edge that takes the job to the cycle of the last point, with
-a combiner that is always prepared.
+==================== ==========================================================
+Part                 Contents
+==================== ==========================================================
+Working file         12 words of 16-bit I and Q, one write and two read ports
+Slot map             the file word of each value, 12 entries of 4 bits
+Three-point unit     input, c, d and p registers, one constant multiplier for
+                     the square root of 3, used for I and then for Q
+Four-point unit      e0 and e1 of the current row
+Lanes                a 16 x 16 multiplier and two 32-bit sums each
+Loader               exponent shift, pair sums and differences, point k2 = 0
+Output               point register and one held point
+==================== ==========================================================
 
-===== ===== ============= ============== ==============
-N     m     First stage   Valid job      Invalid job
-===== ===== ============= ============== ==============
-12    1     48            203            155
-24    2     96            252            157
-36    3     144           302            159
-48    4     192           400            209
-60    5     240           498            259
-72    6     288           596            309
-===== ===== ============= ============== ==============
+Cycles are counted as ticks from the cycle that takes the job (tick 0). The
+first stage runs 2m jobs, one for each group n2 and user in the order
+(0, user 0), (0, user 1), (1, user 0) and so on. A job reads its 12 inputs
+and writes its 12 results. The reads of job 0 reach the buffer in ticks 1
+to 12, so ``buf_enable`` rises in the first cycle after the edge that takes
+the job. From then on reads use even ticks and writes odd ticks, and job j
+writes in ticks 24j + 19 to 24j + 41. A rotation takes one cycle with the
+cosine and one with the sine, so a result is written every two cycles.
+
+Each job writes its p-th three-point output into the file word that the
+previous job's p-th four-point read has freed, so twelve words hold two
+overlapping jobs. The slot map follows this permutation once per job. The
+four-point DFT of row ka reads t0 and t2 once into e0 and e1, and reads t1
+and t3 again for each of its four rotations.
+
+The second stage starts when the combiner has taken the announcement and
+``pt_ready`` is 1, and when the first stage has freed the lanes, which is
+always after user 0's exponent is known. It may overlap the last
+first-stage job, whose writes keep the odd ticks. Its loads read at most
+one word every two cycles. It runs as one sequence of 24 groups, user 0's
+k1 = 0 to 11 and then user 1's, one group every P cycles with P = 2m, or 6
+for m = 1 and 2. The period follows from the combiner, which needs 2 cycles
+of its bank for every point, and from the rule that two points of one
+accumulator word arrive at least 6 cycles apart.
+
+A group's words are read in the order z0, z(m/2), z1, z(m-1), z2, z(m-2),
+or z0, z1, z(m-1), z2, z(m-2) for odd m. Each word is shifted by the
+exponent as it arrives, and one half of the file receives the group as
+base+ and base- (z0 plus and minus z(m/2), or z0 twice) followed by a_n and
+b_n of each pair. The loader also sums the group's words into point k2 = 0.
+Every other output takes a cosine term on a_n and a sine term on b_n for
+each n, in both lanes at once, and outputs k and m - k are formed from the
+same four sums. The terms of one group run while the next group loads into
+the other half of the file. The first point of a pair leaves in the cycle
+after its sums are complete and the second two cycles later, so the points
+of a group leave every 2 cycles and the same k2 of successive groups P
+cycles apart. An invalid job skips the first stage.
+
+The cycle counts below were measured in the unit testbench, from the cycle
+after the edge that takes the job to the cycle of the last point, with a
+combiner that is always prepared. The first stage column gives the tick of
+its last write.
+
+===== ===== ===== ============= ============== ==============
+N     m     P     First stage   Valid job      Invalid job
+===== ===== ===== ============= ============== ==============
+12    1     6     65            188            147
+24    2     6     113           253            154
+36    3     6     161           303            156
+48    4     8     209           399            206
+60    5     10    257           497            256
+72    6     12    305           593            306
+===== ===== ===== ============= ============== ==============
 
 The 72-point job stays within the budget of 600 cycles for one narrowband
-symbol, with 4 cycles to spare.
+symbol, with 7 cycles to spare.
 
 2.7 Connection to the combiner
 ------------------------------

@@ -84,36 +84,7 @@ module cap_idft (
     endcase
   endfunction
 
-  // Coefficients of the m-point DFT by size, output k and term n, as
-  // {sine, cosine}. Unlisted entries are the angle 0.
-  function automatic logic [31:0] term_coefficient(input logic [5:0] key);
-    case (key)
-      6'd18: term_coefficient = {16'sd0, -16'sd16384};
-      6'd22: term_coefficient = {16'sd0, -16'sd16384};
-      6'd26: term_coefficient = {16'sd14189, -16'sd8192};
-      6'd27: term_coefficient = {-16'sd14189, -16'sd8192};
-      6'd28: term_coefficient = {-16'sd14189, -16'sd8192};
-      6'd29: term_coefficient = {16'sd14189, -16'sd8192};
-      6'd34: term_coefficient = {16'sd16384, 16'sd0};
-      6'd35: term_coefficient = {16'sd0, -16'sd16384};
-      6'd36: term_coefficient = {16'sd0, -16'sd16384};
-      6'd38: term_coefficient = {-16'sd16384, 16'sd0};
-      6'd39: term_coefficient = {16'sd0, -16'sd16384};
-      6'd42: term_coefficient = {16'sd15582, 16'sd5063};
-      6'd43: term_coefficient = {16'sd9630, -16'sd13255};
-      6'd44: term_coefficient = {16'sd9630, -16'sd13255};
-      6'd45: term_coefficient = {-16'sd15582, 16'sd5063};
-      6'd46: term_coefficient = {-16'sd9630, -16'sd13255};
-      6'd47: term_coefficient = {16'sd15582, 16'sd5063};
-      6'd50: term_coefficient = {16'sd14189, 16'sd8192};
-      6'd51: term_coefficient = {16'sd14189, -16'sd8192};
-      6'd52: term_coefficient = {16'sd14189, -16'sd8192};
-      6'd53: term_coefficient = {-16'sd14189, -16'sd8192};
-      6'd54: term_coefficient = {16'sd0, -16'sd16384};
-      default: term_coefficient = {16'sd0, 16'sd16384};
-    endcase
-  endfunction
-
+  // Input point n1 of first-stage read slot 3b + a
   function automatic logic [3:0] first_order(input logic [3:0] slot);
     case (slot)
       4'd0:    first_order = 4'd0;
@@ -131,6 +102,7 @@ module cap_idft (
     endcase
   endfunction
 
+  // Output point k1 of first-stage output 4ka + kb
   function automatic logic [3:0] output_point(input logic [3:0] slot);
     case (slot)
       4'd0:    output_point = 4'd0;
@@ -148,6 +120,89 @@ module cap_idft (
     endcase
   endfunction
 
+  // Second-stage read order, the point n2 of read i
+  function automatic logic [2:0] load_point(input logic [2:0] size, input logic [2:0] read);
+    logic [2:0] half;
+    half = size >> 1;
+    if (read == 3'd0) begin
+      load_point = 3'd0;
+    end else if (!size[0] && read == 3'd1) begin
+      load_point = half;
+    end else if (read[0] == size[0]) begin
+      load_point = {1'b0, read[2:1]} + {2'd0, size[0]};
+    end else begin
+      load_point = size - {1'b0, read[2:1]};
+    end
+  endfunction
+
+  // Second-stage term sequence by size and position in the period, as
+  // {marker, term, sine, start, last, pair, n[1:0], k[1:0]}. Cosine and
+  // sine terms alternate, a start opens each of the two sums, and the
+  // marker sends the precomputed point k2 = 0. Term n = 0 has a zero
+  // coefficient. Sizes 5 and 6 share two pairs, sizes 3 and 4 share one,
+  // and sizes 4 and 6 end with their middle output.
+  function automatic logic [9:0] term_sequence(input logic [2:0] size, input logic [3:0] position);
+    logic [9:0] two_pairs;
+    logic [9:0] one_pair;
+    logic [9:0] with_middle;
+    case (position)
+      4'd0:    two_pairs = 10'b0101000101;
+      4'd1:    two_pairs = 10'b1111000101;
+      4'd2:    two_pairs = 10'b0100001001;
+      4'd3:    two_pairs = 10'b0110111001;
+      4'd4:    two_pairs = 10'b0101000110;
+      4'd5:    two_pairs = 10'b0111000110;
+      4'd6:    two_pairs = 10'b0100001010;
+      4'd7:    two_pairs = 10'b0110111010;
+      default: two_pairs = 10'd0;
+    endcase
+    case (position)
+      4'd0:    one_pair = 10'b1000000000;
+      4'd1:    one_pair = 10'b0101000101;
+      4'd2:    one_pair = 10'b0111110101;
+      4'd5:    one_pair = 10'b0101000110;
+      4'd6:    one_pair = 10'b0111100110;
+      default: one_pair = 10'd0;
+    endcase
+    case (position)
+      4'd8:    with_middle = 10'b0101000111;
+      4'd9:    with_middle = 10'b0111000111;
+      4'd10:   with_middle = 10'b0100001011;
+      4'd11:   with_middle = 10'b0110101011;
+      default: with_middle = two_pairs;
+    endcase
+    case (size)
+      3'd1:    term_sequence = (position == 4'd0) ? 10'b1000000000 : 10'd0;
+      3'd2:    term_sequence = (position == 4'd0) ? 10'b1000000000 :
+                               (position == 4'd1) ? 10'b0101000001 :
+                               (position == 4'd2) ? 10'b0111100001 : 10'd0;
+      3'd3:    term_sequence = (position < 4'd3) ? one_pair : 10'd0;
+      3'd4:    term_sequence = one_pair;
+      3'd5:    term_sequence = two_pairs;
+      default: term_sequence = with_middle;
+    endcase
+  endfunction
+
+  // Angle of term n of output k, ((n k) mod m) (720 / m)
+  function automatic logic [9:0] term_angle(input logic [2:0] size, input logic [1:0] n,
+                                            input logic [1:0] k);
+    case ({size, n, k})
+      7'b011_01_01: term_angle = 10'd240;
+      7'b100_01_01: term_angle = 10'd180;
+      7'b100_01_10: term_angle = 10'd360;
+      7'b101_01_01: term_angle = 10'd144;
+      7'b101_10_01: term_angle = 10'd288;
+      7'b101_01_10: term_angle = 10'd288;
+      7'b101_10_10: term_angle = 10'd576;
+      7'b110_01_01: term_angle = 10'd120;
+      7'b110_10_01: term_angle = 10'd240;
+      7'b110_01_10: term_angle = 10'd240;
+      7'b110_10_10: term_angle = 10'd480;
+      7'b110_01_11: term_angle = 10'd360;
+      default:      term_angle = 10'd0;
+    endcase
+  endfunction
+
   function automatic logic [3:0] leading_zeros(input logic [14:0] mask);
     leading_zeros = 4'd15;
     for (int bit_index = 0; bit_index < 15; bit_index++) begin
@@ -161,526 +216,993 @@ module cap_idft (
     magnitude = value[14:0] ^ {15{value[15]}};
   endfunction
 
-  // ---------------------------------------------------------------------
-  // Declarations
-  // ---------------------------------------------------------------------
-
-  typedef enum logic [1:0] {
-    IDFT_IDLE,
-    IDFT_FIRST,
-    IDFT_WAIT,
-    IDFT_SECOND
-  } idft_state_t;
-
-  idft_state_t state;
-  logic [35:0] record;
-  logic [2:0]  size;
-  logic        erased;
-  logic [5:0]  twiddle_step;
-  logic [1:0]  pairs;
-  logic [3:0]  period;
-
-  logic [2:0]  group;
-  logic [1:0]  phase;
-  logic [3:0]  slot;
-  logic [2:0]  lead_group;
-  logic [1:0]  lead_phase;
-  logic [3:0]  lead_slot;
-  logic        lead_live;
-  logic        first_last;
-
-  logic signed [15:0] file_i [2][12];
-  logic signed [15:0] file_q [2][12];
-
-  logic [2:0]         read_valid;
-  logic [2:0]         read_user;
-  logic [1:0]         read_b [3];
-  logic [1:0]         read_a [3];
-  logic [3:0]         read_entry [3];
-  logic [2:0]         read_second;
-  logic signed [15:0] data_i;
-  logic signed [15:0] data_q;
-
-  logic signed [15:0] v0_i;
-  logic signed [15:0] v0_q;
-  logic signed [15:0] v1_i;
-  logic signed [15:0] v1_q;
-  logic               three_valid1;
-  logic               three_user1;
-  logic [1:0]         three_b1;
-  logic signed [16:0] s1_i;
-  logic signed [16:0] s1_q;
-  logic signed [16:0] d1_i;
-  logic signed [16:0] d1_q;
-  logic signed [15:0] w1_i;
-  logic signed [15:0] w1_q;
-  logic               three_valid2;
-  logic               three_user2;
-  logic [1:0]         three_b2;
-  logic signed [16:0] s2_i;
-  logic signed [16:0] s2_q;
-  logic signed [15:0] w2_i;
-  logic signed [15:0] w2_q;
-  logic signed [32:0] root_i;
-  logic signed [32:0] root_q;
-  logic signed [32:0] part_i [3];
-  logic signed [32:0] part_q [3];
-  logic               three_valid3;
-  logic               three_user3;
-  logic [1:0]         three_b3;
-  logic signed [16:0] s3_i;
-  logic signed [16:0] s3_q;
-  logic signed [15:0] w3_i;
-  logic signed [15:0] w3_q;
-
-  logic               wp0_valid;
-  logic               wp0_user;
-  logic [1:0]         wp0_ka;
-  logic [1:0]         wp0_kb;
-  logic [1:0]         wp0_quadrant;
-  logic [7:0]         wp0_step;
-  logic [7:0]         wp0_addr;
-  logic               wp1_valid;
-  logic               wp1_user;
-  logic [7:0]         wp1_addr;
-  logic               wp2_valid;
-  logic               wp2_user;
-  logic [7:0]         wp2_addr;
-  logic [14:0]        mask [2];
-  logic               write_user;
-  logic [3:0]         exponent [2];
-
-  logic signed [15:0] mult_x [4];
-  logic signed [15:0] mult_c;
-  logic signed [15:0] mult_s;
-  logic signed [31:0] product [4];
-
-  logic [4:0]         second_group;
-  logic [3:0]         second_slot;
-  logic               op_active;
-  logic               op_second_term;
-  logic [2:0]         op_k;
-  logic               op_pair;
-  logic               mp_valid;
-  logic               mp_first;
-  logic               pp_valid;
-  logic               pp_first;
-  logic signed [16:0] base_i;
-  logic signed [16:0] base_q;
-  logic signed [33:0] acc [4];
-  logic [2:0]         op_info_k [4];
-  logic [3:0]         op_info_point [4];
-  logic [3:0]         op_info_valid;
-  logic [3:0]         op_info_pair;
-  logic [3:0]         op_info_user;
-  logic               hold_due [2];
-  logic [31:0]        hold_data;
-  logic [6:0]         hold_index;
-  logic               hold_user;
-  logic [7:0]         emitted;
-  logic [7:0]         total_points;
+  function automatic logic [15:0] saturate(input logic signed [32:0] sum);
+    logic signed [16:0] rounded;
+    rounded = 17'(sum >>> 16);
+    if (rounded > 17'sd32767) begin
+      saturate = 16'h7FFF;
+    end else if (rounded < -17'sd32768) begin
+      saturate = 16'h8000;
+    end else begin
+      saturate = rounded[15:0];
+    end
+  endfunction
 
   // ---------------------------------------------------------------------
   // Job control
   // ---------------------------------------------------------------------
 
-  assign job_ready  = (state == IDFT_IDLE);
-  assign sym_record = record;
+  logic        busy;
+  logic [35:0] record;
+  logic [2:0]  size;
+  logic        erased;
+  logic        first_run;
+  logic        second_run;
+  logic [8:0]  tick;
+  logic [8:0]  gate_tick;
+  logic [8:0]  end_tick;
+  logic        second_go;
+  logic [5:0]  twiddle_step;
+  logic [3:0]  period;
+  logic [3:0]  lead;
+  logic [3:0]  job_count;
+  logic [7:0]  emitted;
+  logic [7:0]  total_points;
 
+  // Per-size schedule: the second stage starts its loads on an odd tick
+  // once the last first-stage job has freed the arithmetic, and its
+  // terms follow the loads after a fixed delay.
   always_comb begin
     case (size)
-      3'd2:    twiddle_step = 6'd30;
-      3'd3:    twiddle_step = 6'd20;
-      3'd4:    twiddle_step = 6'd15;
-      3'd5:    twiddle_step = 6'd12;
-      3'd6:    twiddle_step = 6'd10;
-      default: twiddle_step = 6'd0;
+      3'd1: begin
+        twiddle_step = 6'd0;
+        gate_tick    = 9'd44;
+        lead         = 4'd0;
+      end
+      3'd2: begin
+        twiddle_step = 6'd30;
+        gate_tick    = 9'd102;
+        lead         = 4'd5;
+      end
+      3'd3: begin
+        twiddle_step = 6'd20;
+        gate_tick    = 9'd150;
+        lead         = 4'd5;
+      end
+      3'd4: begin
+        twiddle_step = 6'd15;
+        gate_tick    = 9'd196;
+        lead         = 4'd7;
+      end
+      3'd5: begin
+        twiddle_step = 6'd12;
+        gate_tick    = 9'd244;
+        lead         = 4'd8;
+      end
+      default: begin
+        twiddle_step = 6'd10;
+        gate_tick    = 9'd290;
+        lead         = 4'd10;
+      end
     endcase
-    pairs  = 2'((size - 3'd1) >> 1);
     period = (size >= 3'd3) ? {size, 1'b0} : 4'd6;
   end
 
+  assign end_tick     = {size, 5'd0} + {1'b0, size, 4'd0} + 9'd17;
+  assign job_count    = {size, 1'b0};
   assign total_points = {size, 5'd0} - {2'd0, size, 3'd0};
-  assign first_last   = (group == size - 3'd1) && (phase == 2'd3) && (slot == 4'd11);
+  assign job_ready    = ~busy;
+  assign sym_record   = record;
+  assign second_go    = busy && !second_run && pt_ready && !sym_valid &&
+                        (erased || !first_run || (tick >= gate_tick && !tick[0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state        <= IDFT_IDLE;
-      sym_valid    <= 1'b0;
-      job_done     <= 1'b0;
-      size         <= 3'd1;
-      erased       <= 1'b0;
-      group        <= 3'd0;
-      phase        <= 2'd0;
-      slot         <= 4'd0;
-      lead_group   <= 3'd0;
-      lead_phase   <= 2'd0;
-      lead_slot    <= 4'd0;
-      lead_live    <= 1'b0;
-      second_group <= 5'd0;
-      second_slot  <= 4'd0;
+      busy       <= 1'b0;
+      sym_valid  <= 1'b0;
+      job_done   <= 1'b0;
+      size       <= 3'd1;
+      erased     <= 1'b0;
+      first_run  <= 1'b0;
+      second_run <= 1'b0;
+      tick       <= 9'd0;
     end else begin
       job_done <= 1'b0;
       if (sym_valid && sym_ready) begin
         sym_valid <= 1'b0;
       end
-
-      // Schedule counters
-      if (state == IDFT_FIRST) begin
-        if (slot == 4'd11) begin
-          slot  <= 4'd0;
-          phase <= phase + 2'd1;
-          if (phase == 2'd3) begin
-            group <= group + 3'd1;
-          end
-        end else begin
-          slot <= slot + 4'd1;
-        end
-        if (lead_slot == 4'd11) begin
-          lead_slot  <= 4'd0;
-          lead_phase <= lead_phase + 2'd1;
-          if (lead_phase == 2'd3) begin
-            lead_group <= lead_group + 3'd1;
-            if (lead_group == size - 3'd1) begin
-              lead_live <= 1'b0;
-            end
-          end
-        end else begin
-          lead_slot <= lead_slot + 4'd1;
+      if (first_run) begin
+        tick <= tick + 9'd1;
+        if (tick == end_tick) begin
+          first_run <= 1'b0;
         end
       end
-
-      if (state == IDFT_SECOND) begin
-        if (second_slot == period - 4'd1) begin
-          second_slot  <= 4'd0;
-          second_group <= second_group + 5'd1;
-        end else begin
-          second_slot <= second_slot + 4'd1;
-        end
+      if (second_go) begin
+        second_run <= 1'b1;
       end
-
-      // States
-      case (state)
-        IDFT_IDLE: begin
-          if (job_valid) begin
-            state      <= job_record[35] ? IDFT_WAIT : IDFT_FIRST;
-            sym_valid  <= 1'b1;
-            size       <= job_record[17:15];
-            erased     <= job_record[35];
-            group      <= 3'd0;
-            phase      <= 2'd0;
-            slot       <= 4'd0;
-            lead_group <= 3'd0;
-            lead_phase <= 2'd0;
-            lead_slot  <= 4'd3;
-            lead_live  <= 1'b1;
-          end
-        end
-        IDFT_FIRST: begin
-          if (first_last) begin
-            state <= IDFT_WAIT;
-          end
-        end
-        IDFT_WAIT: begin
-          if (pt_ready && !sym_valid && !buf_write) begin
-            state        <= IDFT_SECOND;
-            second_group <= 5'd0;
-            second_slot  <= 4'd0;
-          end
-        end
-        default: begin
-          if (pt_valid && pt_last) begin
-            state    <= IDFT_IDLE;
-            job_done <= 1'b1;
-          end
-        end
-      endcase
+      if (!busy && job_valid) begin
+        busy       <= 1'b1;
+        sym_valid  <= 1'b1;
+        size       <= job_record[17:15];
+        erased     <= job_record[35];
+        first_run  <= ~job_record[35];
+        second_run <= 1'b0;
+        tick       <= 9'd1;
+      end
+      if (pt_valid && pt_last) begin
+        busy       <= 1'b0;
+        second_run <= 1'b0;
+        job_done   <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDFT_IDLE && job_valid) begin
+    if (!busy && job_valid) begin
       record <= job_record;
     end
   end
 
   // ---------------------------------------------------------------------
-  // Buffer port
+  // Declarations
   // ---------------------------------------------------------------------
 
-  logic        read_now;
-  logic        read_user_now;
-  logic [7:0]  read_addr_now;
-  logic [3:0]  read_entry_now;
-  logic        second_read;
-  logic [3:0]  second_point;
+  // Working file: twelve words shared by both stages
+  logic [31:0] file [12];
+  logic [3:0]  slot_map [12];
+  logic        file_write;
+  logic [3:0]  file_slot;
+  logic [31:0] file_data;
 
-  assign second_read  = (state == IDFT_SECOND) && (second_group < 5'd24) &&
-                        (second_slot < {1'b0, size}) && !erased;
-  assign second_point = (second_group >= 5'd12) ? 4'(second_group - 5'd12)
-                                                : second_group[3:0];
+  // First-stage reads
+  logic        read_on;
+  logic [3:0]  read_job;
+  logic [3:0]  read_slot;
 
-  always_comb begin
-    read_now       = 1'b0;
-    read_user_now  = 1'b0;
-    read_addr_now  = 8'd0;
-    read_entry_now = 4'd0;
-    if (state == IDFT_FIRST && !phase[1]) begin
-      read_now      = 1'b1;
-      read_user_now = phase[0];
-      read_addr_now = (phase[0] ? 8'd72 : 8'd0) + 8'({5'd0, size} * {4'd0, first_order(slot)}) + {5'd0, group};
-    end else if (second_read) begin
-      read_now       = 1'b1;
-      read_user_now  = (second_group >= 5'd12);
-      read_addr_now  = (read_user_now ? 8'd72 : 8'd0) + 8'({5'd0, size} * {4'd0, second_point}) +
-                       {4'd0, second_slot};
-      read_entry_now = second_slot;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      buf_enable <= 1'b0;
-      buf_write  <= 1'b0;
-    end else begin
-      buf_enable <= read_now | wp2_valid;
-      buf_write  <= wp2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (wp2_valid) begin
-      buf_addr  <= wp2_addr;
-      buf_wdata <= {16'(((product[2] + product[3]) + 32'sd8192) >>> 14),
-                    16'(((product[0] - product[1]) + 32'sd8192) >>> 14)};
-    end else if (read_now) begin
-      buf_addr <= read_addr_now;
-    end
-  end
+  // Second-stage loads
+  logic        load_on;
+  logic [4:0]  load_group;
+  logic [3:0]  load_position;
 
   // Read tags, three cycles to the data
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_valid <= 3'd0;
-    end else begin
-      read_valid <= {read_valid[1:0], read_now};
+  logic [2:0]  tag_valid;
+  logic [2:0]  tag_second;
+  logic [1:0]  tag_a [3];
+  logic [1:0]  tag_b [3];
+  logic [2:0]  tag_read [3];
+  logic [2:0]  tag_half;
+  logic [1:0]  tag_user;
+  logic [3:0]  tag_shift;
+
+  // Three-point DFT
+  logic signed [15:0] v0_i;
+  logic signed [15:0] v0_q;
+  logic signed [15:0] v1_i;
+  logic signed [15:0] v1_q;
+  logic signed [18:0] c_i;
+  logic signed [18:0] c_q;
+  logic signed [16:0] d_i;
+  logic signed [16:0] d_q;
+  logic signed [17:0] p_i;
+  logic [31:0]        pending_word;
+  logic [3:0]         three_valid;
+  logic [1:0]         three_b [4];
+
+  // Four-point DFT
+  logic               consume_run;
+  logic [3:0]         consume_job;
+  logic [4:0]         consume_position;
+  logic [5:0]         job_twiddle;
+  logic [9:0]         rotate_angle;
+  logic signed [16:0] e0_i;
+  logic signed [16:0] e0_q;
+  logic signed [16:0] e1_i;
+  logic signed [16:0] e1_q;
+
+  // Term issue
+  logic               op_run;
+  logic [4:0]         op_group;
+  logic [3:0]         op_position;
+  logic [8:0]         second_tick;
+
+  // Second-stage loader
+  logic signed [15:0] hold_i;
+  logic signed [15:0] hold_q;
+  logic signed [15:0] pair_i;
+  logic signed [15:0] pair_q;
+  logic signed [15:0] other_i;
+  logic signed [15:0] other_q;
+  logic               diff_due;
+  logic signed [17:0] sum_i;
+  logic signed [17:0] sum_q;
+
+  // Block exponent
+  logic [14:0]        mask [2];
+  logic               write_user;
+  logic [3:0]         exponent [2];
+
+  // Multiply-accumulate
+  logic signed [15:0] mult_i;
+  logic signed [15:0] mult_q;
+  logic signed [15:0] coef;
+  logic signed [15:0] base_i;
+  logic signed [15:0] base_q;
+  logic signed [31:0] acc_new_i;
+  logic signed [31:0] acc_new_q;
+  logic signed [31:0] acc_old_i;
+  logic signed [31:0] acc_old_q;
+
+  // Term pipeline by stage
+  logic        o_valid;
+  logic        o_first;
+  logic        o_sine;
+  logic        o_start;
+  logic        o_last;
+  logic        o_pair;
+  logic        o_marker;
+  logic [1:0]  o_kb;
+  logic [7:0]  o_step;
+  logic        o_negate;
+  logic        o_zero;
+  logic [3:0]  o_x_slot;
+  logic [3:0]  o_y_slot;
+  logic        o_row;
+  logic [7:0]  o_address;
+  logic        o_user;
+  logic [3:0]  o_point;
+  logic [2:0]  o_k2;
+  logic        m_valid;
+  logic        m_first;
+  logic        m_sine;
+  logic        m_start;
+  logic        m_last;
+  logic        m_pair;
+  logic        m_marker;
+  logic [7:0]  m_address;
+  logic        m_user;
+  logic [3:0]  m_point;
+  logic [2:0]  m_k2;
+  logic        w_valid;
+  logic        w_first;
+  logic        w_pair;
+  logic        w_marker;
+  logic [7:0]  w_address;
+  logic        w_user;
+  logic [3:0]  w_point;
+  logic [2:0]  w_k2;
+
+  // Output
+  logic [1:0]         hold_due;
+  logic [31:0]        hold_data;
+  logic [6:0]         hold_index;
+  logic               hold_user;
+
+  // ---------------------------------------------------------------------
+  // Working file
+  // ---------------------------------------------------------------------
+
+  // A first-stage job writes its p-th three-point output into the word
+  // that the previous job's p-th four-point read has freed. The map
+  // follows that permutation once per job, after the job's last write.
+  // Words 0 and 11 are fixed points of it.
+  always_ff @(posedge clk) begin
+    if (!busy && job_valid) begin
+      for (int index = 0; index < 12; index++) begin
+        slot_map[index] <= 4'(index);
+      end
+    end else if (consume_run && consume_position == 5'd5) begin
+      slot_map[1]  <= slot_map[6];
+      slot_map[2]  <= slot_map[3];
+      slot_map[3]  <= slot_map[9];
+      slot_map[4]  <= slot_map[1];
+      slot_map[5]  <= slot_map[7];
+      slot_map[6]  <= slot_map[4];
+      slot_map[7]  <= slot_map[10];
+      slot_map[8]  <= slot_map[2];
+      slot_map[9]  <= slot_map[8];
+      slot_map[10] <= slot_map[5];
     end
   end
 
   always_ff @(posedge clk) begin
-    read_user   <= {read_user[1:0], read_user_now};
-    read_second <= {read_second[1:0], (state == IDFT_SECOND)};
-    read_b[0]   <= 2'(slot / 4'd3);
-    read_a[0]   <= 2'(slot % 4'd3);
-    read_entry[0] <= {second_group[0], 3'd0} + read_entry_now;
+    if (file_write) begin
+      file[file_slot] <= file_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Buffer reads
+  // ---------------------------------------------------------------------
+
+  // Job 0 reads in twelve consecutive cycles from the cycle that takes
+  // the job (tick 0), later jobs on odd ticks, and first-stage writes
+  // take the even ticks.
+  logic        accept_read;
+  logic        read_now;
+  logic [7:0]  read_address;
+  logic [3:0]  read_n1;
+  logic [2:0]  load_read;
+  logic        load_now;
+  logic [3:0]  load_point_k1;
+  logic        load_user;
+
+  assign accept_read   = !busy && job_valid && !job_record[35];
+  assign read_n1       = first_order(read_slot);
+  assign read_now      = accept_read || (read_on && (read_job == 4'd0 || tick[0]));
+  assign load_read     = 3'(load_position >> 1);
+  assign load_now      = load_on && !load_position[0] && (load_read < size);
+  assign load_user     = (load_group >= 5'd12);
+  assign load_point_k1 = load_user ? 4'(load_group - 5'd12) : load_group[3:0];
+
+  // Address of point p of a user's buffer half, m p + offset
+  logic       address_user;
+  logic [3:0] address_point;
+  logic [2:0] address_offset;
+
+  always_comb begin
+    if (read_now) begin
+      address_user   = read_job[0];
+      address_point  = read_n1;
+      address_offset = read_job[3:1];
+    end else begin
+      address_user   = load_user;
+      address_point  = load_point_k1;
+      address_offset = load_point(size, load_read);
+    end
+    if (accept_read) begin
+      read_address = 8'd0;
+    end else begin
+      read_address = (address_user ? 8'd72 : 8'd0) + 8'({5'd0, size} * {4'd0, address_point}) +
+                     {5'd0, address_offset};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_on       <= 1'b0;
+      read_job      <= 4'd0;
+      read_slot     <= 4'd0;
+      load_on       <= 1'b0;
+      load_group    <= 5'd0;
+      load_position <= 4'd0;
+    end else begin
+      if (!busy && job_valid) begin
+        read_on   <= ~job_record[35];
+        read_job  <= 4'd0;
+        read_slot <= 4'd1;
+      end else if (read_now) begin
+        if (read_slot == 4'd11) begin
+          read_slot <= 4'd0;
+          read_job  <= read_job + 4'd1;
+          if (read_job == job_count - 4'd1) begin
+            read_on <= 1'b0;
+          end
+        end else begin
+          read_slot <= read_slot + 4'd1;
+        end
+      end
+
+      if (second_go) begin
+        load_on       <= 1'b1;
+        load_group    <= 5'd0;
+        load_position <= 4'd0;
+      end else if (load_on) begin
+        if (load_position == period - 4'd1) begin
+          load_position <= 4'd0;
+          load_group    <= load_group + 5'd1;
+          if (load_group == 5'd23) begin
+            load_on <= 1'b0;
+          end
+        end else begin
+          load_position <= load_position + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= 3'd0;
+    end else begin
+      tag_valid <= {tag_valid[1:0], read_now | load_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_second  <= {tag_second[1:0], load_now & ~read_now};
+    tag_a[0]    <= accept_read ? 2'd0 : 2'(read_slot % 4'd3);
+    tag_b[0]    <= accept_read ? 2'd0 : 2'(read_slot / 4'd3);
+    tag_read[0] <= load_read;
+    tag_half    <= {tag_half[1:0], load_group[0]};
+    tag_user    <= {tag_user[0], load_user};
+    tag_shift   <= exponent[tag_user[1]];
     for (int stage = 1; stage < 3; stage++) begin
-      read_b[stage]     <= read_b[stage-1];
-      read_a[stage]     <= read_a[stage-1];
-      read_entry[stage] <= read_entry[stage-1];
+      tag_a[stage]    <= tag_a[stage-1];
+      tag_b[stage]    <= tag_b[stage-1];
+      tag_read[stage] <= tag_read[stage-1];
     end
   end
-
-  assign data_i = buf_rdata[15:0];
-  assign data_q = buf_rdata[31:16];
 
   // ---------------------------------------------------------------------
-  // First stage: 3-point DFTs into the register file
+  // First stage: three-point DFTs into the working file
   // ---------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      three_valid1 <= 1'b0;
-      three_valid2 <= 1'b0;
-      three_valid3 <= 1'b0;
-    end else begin
-      three_valid1 <= read_valid[2] & ~read_second[2] & (read_a[2] == 2'd2);
-      three_valid2 <= three_valid1;
-      three_valid3 <= three_valid2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_valid[2] && !read_second[2]) begin
-      if (read_a[2] == 2'd0) begin
-        v0_i <= data_i;
-        v0_q <= data_q;
-      end
-      if (read_a[2] == 2'd1) begin
-        v1_i <= data_i;
-        v1_q <= data_q;
-      end
-    end
-    three_user1 <= read_user[2];
-    three_b1    <= read_b[2];
-    s1_i        <= 17'(v1_i) + 17'(data_i);
-    s1_q        <= 17'(v1_q) + 17'(data_q);
-    d1_i        <= 17'(v1_i) - 17'(data_i);
-    d1_q        <= 17'(v1_q) - 17'(data_q);
-    w1_i        <= v0_i;
-    w1_q        <= v0_q;
-
-    three_user2 <= three_user1;
-    three_b2    <= three_b1;
-    s2_i        <= s1_i;
-    s2_q        <= s1_q;
-    w2_i        <= w1_i;
-    w2_q        <= w1_q;
-    // 28378 = 2^15 - 2^12 - 2^8 - 2^5 - 2^2 - 2^1, summed over two cycles
-    part_i[0]   <= (33'(d1_i) <<< 15) - (33'(d1_i) <<< 12);
-    part_i[1]   <= (33'(d1_i) <<< 8) + (33'(d1_i) <<< 5);
-    part_i[2]   <= (33'(d1_i) <<< 2) + (33'(d1_i) <<< 1);
-    part_q[0]   <= (33'(d1_q) <<< 15) - (33'(d1_q) <<< 12);
-    part_q[1]   <= (33'(d1_q) <<< 8) + (33'(d1_q) <<< 5);
-    part_q[2]   <= (33'(d1_q) <<< 2) + (33'(d1_q) <<< 1);
-
-    three_user3 <= three_user2;
-    three_b3    <= three_b2;
-    s3_i        <= s2_i;
-    s3_q        <= s2_q;
-    w3_i        <= w2_i;
-    w3_q        <= w2_q;
-    root_i      <= part_i[0] - part_i[1] - part_i[2];
-    root_q      <= part_q[0] - part_q[1] - part_q[2];
-  end
-
-  logic signed [18:0] p_i;
-  logic signed [18:0] p_q;
-  logic signed [19:0] c_i;
-  logic signed [19:0] c_q;
-  logic signed [19:0] u0_i;
-  logic signed [19:0] u0_q;
+  logic               arrive_first;
+  logic               arrive_second;
+  logic signed [15:0] data_i;
+  logic signed [15:0] data_q;
+  logic signed [16:0] s_i;
+  logic signed [16:0] s_q;
+  logic signed [18:0] u0_i;
+  logic signed [18:0] u0_q;
+  logic signed [16:0] root_in;
+  logic signed [17:0] root;
+  logic signed [17:0] p_q;
   logic signed [19:0] u1_i;
   logic signed [19:0] u1_q;
   logic signed [19:0] u2_i;
   logic signed [19:0] u2_q;
 
+  assign arrive_first  = tag_valid[2] & ~tag_second[2];
+  assign arrive_second = tag_valid[2] & tag_second[2];
+  assign data_i        = buf_rdata[15:0];
+  assign data_q        = buf_rdata[31:16];
+
   always_comb begin
-    p_i  = 19'((root_i + 33'sd8192) >>> 14);
-    p_q  = 19'((root_q + 33'sd8192) >>> 14);
-    c_i  = 20'(w3_i) * 20'sd2 - 20'(s3_i);
-    c_q  = 20'(w3_q) * 20'sd2 - 20'(s3_q);
-    u0_i = 20'(w3_i) * 20'sd2 + 20'(s3_i) * 20'sd2;
-    u0_q = 20'(w3_q) * 20'sd2 + 20'(s3_q) * 20'sd2;
-    u1_i = c_i - 20'(p_q);
-    u1_q = c_q + 20'(p_i);
-    u2_i = c_i + 20'(p_q);
-    u2_q = c_q - 20'(p_i);
+    s_i     = 17'(v1_i) + 17'(data_i);
+    s_q     = 17'(v1_q) + 17'(data_q);
+    u0_i    = ((19'(v0_i) + 19'(s_i)) <<< 1) + 19'sd4;
+    u0_q    = ((19'(v0_q) + 19'(s_q)) <<< 1) + 19'sd4;
+    root_in = three_valid[0] ? d_i : d_q;
+    root    = 18'((33'(root_in) * 33'sd28378 + 33'sd8192) >>> 14);
+    p_q     = root;
+    u1_i    = 20'(c_i) - 20'(p_q);
+    u1_q    = 20'(c_q) + 20'(p_i);
+    u2_i    = 20'(c_i) + 20'(p_q);
+    u2_q    = 20'(c_q) - 20'(p_i);
   end
 
-  // Register file: 3-point outputs in the first stage, m-point inputs in
-  // the second, one half for each user or group parity.
+  // Outputs t0, t1 and t2 of a triple leave 0, 2 and 4 cycles after its
+  // last input, so triples three cycles apart never share a write cycle.
+  // The constant multiplier takes d of I in the next cycle and d of Q in
+  // the one after.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      three_valid <= 4'd0;
+    end else begin
+      three_valid <= {three_valid[2:0], arrive_first && tag_a[2] == 2'd2};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (three_valid3) begin
-      file_i[three_user3][{2'd0, three_b3}]       <= 16'((u0_i + 20'sd4) >>> 3);
-      file_q[three_user3][{2'd0, three_b3}]       <= 16'((u0_q + 20'sd4) >>> 3);
-      file_i[three_user3][4'd4 + {2'd0, three_b3}] <= 16'((u1_i + 20'sd4) >>> 3);
-      file_q[three_user3][4'd4 + {2'd0, three_b3}] <= 16'((u1_q + 20'sd4) >>> 3);
-      file_i[three_user3][4'd8 + {2'd0, three_b3}] <= 16'((u2_i + 20'sd4) >>> 3);
-      file_q[three_user3][4'd8 + {2'd0, three_b3}] <= 16'((u2_q + 20'sd4) >>> 3);
+    if (arrive_first && tag_a[2] == 2'd0) begin
+      v0_i <= data_i;
+      v0_q <= data_q;
     end
-    if (read_valid[2] && read_second[2]) begin
-      file_i[read_entry[2][3]][{1'b0, read_entry[2][2:0]}] <=
-        16'(16'(data_i <<< exponent[read_user[2]]) >>> 1);
-      file_q[read_entry[2][3]][{1'b0, read_entry[2][2:0]}] <=
-        16'(16'(data_q <<< exponent[read_user[2]]) >>> 1);
+    if (arrive_first && tag_a[2] == 2'd1) begin
+      v1_i <= data_i;
+      v1_q <= data_q;
+    end
+    if (arrive_first && tag_a[2] == 2'd2) begin
+      c_i <= (19'(v0_i) <<< 1) - 19'(s_i) + 19'sd4;
+      c_q <= (19'(v0_q) <<< 1) - 19'(s_q) + 19'sd4;
+      d_i <= 17'(v1_i) - 17'(data_i);
+      d_q <= 17'(v1_q) - 17'(data_q);
+    end
+    p_i <= root;
+    // The third output of a triple and the difference of a pair wait
+    // in the same register, since the stages never overlap there.
+    if (three_valid[1]) begin
+      pending_word <= {16'(u2_q >>> 3), 16'(u2_i >>> 3)};
+    end else if (arrive_second) begin
+      pending_word <= {pair_q - other_q, pair_i - other_i};
+    end
+    three_b[0] <= tag_b[2];
+    for (int stage = 1; stage < 4; stage++) begin
+      three_b[stage] <= three_b[stage-1];
     end
   end
 
   // ---------------------------------------------------------------------
-  // First stage: 4-point DFTs and twiddles
+  // Second stage: loads into the working file
   // ---------------------------------------------------------------------
+
+  // Each group holds base+ and base- (z0 plus and minus z(m/2), or z0
+  // twice), then a and b of each pair, in six words of one half of the
+  // file. The first point of the group is summed here, and needs no
+  // saturation because six values of 15 bits sum to less than 2^17. The
+  // point leaves at the latest in the cycle in which the next group's
+  // first word restarts the sum.
+  logic signed [15:0] shifted_i;
+  logic signed [15:0] shifted_q;
+  logic [2:0]         arrive_read;
+  logic               arrive_hold;
+  logic               arrive_single;
+  logic [2:0]         arrive_entry;
+  logic [3:0]         arrive_index;
+  logic [3:0]         diff_index;
+  logic signed [17:0] sum_next_i;
+  logic signed [17:0] sum_next_q;
+
+  assign shifted_i     = erased ? 16'sd0 : 16'(16'(data_i <<< tag_shift) >>> 1);
+  assign shifted_q     = erased ? 16'sd0 : 16'(16'(data_q <<< tag_shift) >>> 1);
+  assign arrive_read   = tag_read[2];
+  assign arrive_single = size[0] && arrive_read == 3'd0;
+  assign arrive_hold   = !arrive_single && (arrive_read[0] == size[0]);
+  assign arrive_entry  = arrive_read - {2'd0, ~size[0]};
+  assign arrive_index  = (tag_half[2] ? 4'd6 : 4'd0) + {1'b0, arrive_entry};
+  assign pair_i        = arrive_single ? shifted_i : hold_i;
+  assign pair_q        = arrive_single ? shifted_q : hold_q;
+  assign other_i       = arrive_single ? 16'sd0 : shifted_i;
+  assign other_q       = arrive_single ? 16'sd0 : shifted_q;
+  assign sum_next_i    = (arrive_read == 3'd0 ? 18'sd2 : sum_i) + 18'(shifted_i);
+  assign sum_next_q    = (arrive_read == 3'd0 ? 18'sd2 : sum_q) + 18'(shifted_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wp0_valid <= 1'b0;
-      wp1_valid <= 1'b0;
-      wp2_valid <= 1'b0;
+      diff_due <= 1'b0;
     end else begin
-      wp0_valid <= (state == IDFT_FIRST) & lead_live & lead_phase[1];
-      wp1_valid <= wp0_valid;
-      wp2_valid <= wp1_valid;
+      diff_due <= arrive_second & ~arrive_hold;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [3:0] point;
-    logic [9:0] angle_next;
-    point     = output_point(lead_slot);
-    wp0_user  <= lead_phase[0];
-    wp0_ka    <= lead_slot[3:2];
-    wp0_kb    <= lead_slot[1:0];
-    angle_next = 10'({6'd0, point} * {4'd0, twiddle_step} * {7'd0, lead_group});
-    if (angle_next >= 10'd540) begin
-      wp0_quadrant <= 2'd3;
-      wp0_step     <= 8'(angle_next - 10'd540);
-    end else if (angle_next >= 10'd360) begin
-      wp0_quadrant <= 2'd2;
-      wp0_step     <= 8'(angle_next - 10'd360);
-    end else if (angle_next >= 10'd180) begin
-      wp0_quadrant <= 2'd1;
-      wp0_step     <= 8'(angle_next - 10'd180);
-    end else begin
-      wp0_quadrant <= 2'd0;
-      wp0_step     <= 8'(angle_next);
+    if (arrive_second && arrive_hold) begin
+      hold_i <= shifted_i;
+      hold_q <= shifted_q;
     end
-    wp0_addr  <= (lead_phase[0] ? 8'd72 : 8'd0) + 8'({5'd0, size} * {4'd0, point}) + {5'd0, lead_group};
-    wp1_user  <= wp0_user;
-    wp1_addr  <= wp0_addr;
-    wp2_user  <= wp1_user;
-    wp2_addr  <= wp1_addr;
+    diff_index <= arrive_index + 4'd1;
+    if (arrive_second) begin
+      sum_i <= sum_next_i;
+      sum_q <= sum_next_q;
+    end
   end
 
-  logic signed [15:0] t_i [4];
-  logic signed [15:0] t_q [4];
-  logic signed [17:0] z_i;
-  logic signed [17:0] z_q;
+  // ---------------------------------------------------------------------
+  // Working file write port
+  // ---------------------------------------------------------------------
+
+  logic [3:0] write_index;
 
   always_comb begin
-    logic signed [16:0] e0_i;
-    logic signed [16:0] e0_q;
-    logic signed [16:0] e1_i;
-    logic signed [16:0] e1_q;
-    logic signed [16:0] f0_i;
-    logic signed [16:0] f0_q;
-    logic signed [16:0] f1_i;
-    logic signed [16:0] f1_q;
-    for (int b = 0; b < 4; b++) begin
-      t_i[b] = file_i[wp0_user][{wp0_ka, 2'(b)}];
-      t_q[b] = file_q[wp0_user][{wp0_ka, 2'(b)}];
+    file_write  = 1'b0;
+    write_index = 4'd0;
+    file_data   = 32'd0;
+    if (arrive_first && tag_a[2] == 2'd2) begin
+      file_write  = 1'b1;
+      write_index = {2'd0, tag_b[2]} * 4'd3;
+      file_data   = {16'(u0_q >>> 3), 16'(u0_i >>> 3)};
+    end else if (three_valid[1]) begin
+      file_write  = 1'b1;
+      write_index = {2'd0, three_b[1]} * 4'd3 + 4'd1;
+      file_data   = {16'(u1_q >>> 3), 16'(u1_i >>> 3)};
+    end else if (three_valid[3]) begin
+      file_write  = 1'b1;
+      write_index = {2'd0, three_b[3]} * 4'd3 + 4'd2;
+      file_data   = pending_word;
+    end else if (arrive_second && !arrive_hold) begin
+      file_write  = 1'b1;
+      write_index = arrive_index;
+      file_data   = {pair_q + other_q, pair_i + other_i};
+    end else if (diff_due) begin
+      file_write  = 1'b1;
+      write_index = diff_index;
+      file_data   = pending_word;
     end
-    e0_i = 17'(t_i[0]) + 17'(t_i[2]);
-    e0_q = 17'(t_q[0]) + 17'(t_q[2]);
-    e1_i = 17'(t_i[0]) - 17'(t_i[2]);
-    e1_q = 17'(t_q[0]) - 17'(t_q[2]);
-    f0_i = 17'(t_i[1]) + 17'(t_i[3]);
-    f0_q = 17'(t_q[1]) + 17'(t_q[3]);
-    f1_i = 17'(t_i[1]) - 17'(t_i[3]);
-    f1_q = 17'(t_q[1]) - 17'(t_q[3]);
-    case (wp0_kb)
-      2'd0: begin
-        z_i = 18'(e0_i) + 18'(f0_i);
-        z_q = 18'(e0_q) + 18'(f0_q);
-      end
-      2'd1: begin
-        z_i = 18'(e1_i) - 18'(f1_q);
-        z_q = 18'(e1_q) + 18'(f1_i);
-      end
-      2'd2: begin
-        z_i = 18'(e0_i) - 18'(f0_i);
-        z_q = 18'(e0_q) - 18'(f0_q);
-      end
-      default: begin
-        z_i = 18'(e1_i) + 18'(f1_q);
-        z_q = 18'(e1_q) - 18'(f1_i);
-      end
-    endcase
+    file_slot = slot_map[write_index];
   end
 
-  // Magnitude mask of the stage output, one per user, taken from the
-  // registered write word to keep it off the multiplier path
+  // ---------------------------------------------------------------------
+  // First stage: four-point DFTs
+  // ---------------------------------------------------------------------
+
+  // One counter paces the four-point reads and the rotations of a job.
+  // The even terms t0 and t2 of row ka are read into e in the cycle
+  // before the row's first rotation (positions 0, 8 and 16), and t1 and
+  // t3 are read again for each rotation. Until the map moves on, row 0 is
+  // found by its write index. The read words are chosen a cycle ahead.
+  logic        row_next;
+  logic [1:0]  row;
+  logic [3:0]  row_x;
+  logic [3:0]  row_y;
+  logic [31:0] word_x;
+  logic [31:0] word_y;
+
+  assign row_next = (first_run && tick == 9'd13) ||
+                    (consume_run && (consume_position == 5'd7 || consume_position == 5'd15 ||
+                                     (consume_position == 5'd23 && consume_job != job_count - 4'd1)));
+  assign row      = (consume_run && consume_position == 5'd7)  ? 2'd1 :
+                    (consume_run && consume_position == 5'd15) ? 2'd2 : 2'd0;
+  assign row_x    = (row == 2'd0) ? 4'd0 : {row, 2'b00};
+  assign row_y    = (row == 2'd0) ? 4'd6 : {row, 2'b01};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      consume_run      <= 1'b0;
+      consume_job      <= 4'd0;
+      consume_position <= 5'd0;
+      job_twiddle      <= 6'd0;
+    end else begin
+      if (first_run && tick == 9'd13) begin
+        consume_run      <= 1'b1;
+        consume_job      <= 4'd0;
+        consume_position <= 5'd0;
+        job_twiddle      <= 6'd0;
+      end else if (consume_run) begin
+        if (consume_position == 5'd23) begin
+          consume_position <= 5'd0;
+          consume_job      <= consume_job + 4'd1;
+          if (consume_job[0]) begin
+            job_twiddle <= job_twiddle + twiddle_step;
+          end
+          if (consume_job == job_count - 4'd1) begin
+            consume_run <= 1'b0;
+          end
+        end else begin
+          consume_position <= consume_position + 5'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Working file read ports
+  // ---------------------------------------------------------------------
+
+  logic [3:0]         port_x;
+  logic [3:0]         port_y;
+  logic signed [16:0] row_sum_i;
+  logic signed [16:0] row_sum_q;
+  logic signed [16:0] row_difference_i;
+  logic signed [16:0] row_difference_q;
+
+  assign port_x = o_x_slot;
+  assign port_y = o_y_slot;
+  assign word_x = file[port_x];
+  assign word_y = file[port_y];
+
+  // The e terms carry the rounding constant of the four-point outputs
+  assign row_sum_i        = 17'(signed'(word_x[15:0])) + 17'(signed'(word_y[15:0])) + 17'sd4;
+  assign row_sum_q        = 17'(signed'(word_x[31:16])) + 17'(signed'(word_y[31:16])) + 17'sd4;
+  assign row_difference_i = 17'(signed'(word_x[15:0])) - 17'(signed'(word_y[15:0])) + 17'sd4;
+  assign row_difference_q = 17'(signed'(word_x[31:16])) - 17'(signed'(word_y[31:16])) + 17'sd4;
+
   always_ff @(posedge clk) begin
-    write_user <= wp2_user;
-    if (state == IDFT_IDLE) begin
+    if (o_row) begin
+      e0_i <= row_sum_i;
+      e0_q <= row_sum_q;
+      e1_i <= row_difference_i;
+      e1_q <= row_difference_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Term issue
+  // ---------------------------------------------------------------------
+
+  // A rotation is a cosine term and a sine term on the same value. A
+  // second-stage output takes a cosine term on a and a sine term on b
+  // for each pair, and its base enters as the cosine sum starts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_run          <= 1'b0;
+      op_group        <= 5'd0;
+      op_position     <= 4'd0;
+      second_tick     <= 9'd0;
+    end else begin
+      if (second_go) begin
+        second_tick <= 9'd0;
+      end else if (second_run) begin
+        second_tick <= second_tick + 9'd1;
+      end
+
+      if (second_run && !op_run && second_tick == {5'd0, lead} && op_group == 5'd0) begin
+        op_run      <= 1'b1;
+        op_position <= 4'd0;
+      end else if (op_run) begin
+        if (op_position == period - 4'd1) begin
+          op_position <= 4'd0;
+          op_group    <= op_group + 5'd1;
+          if (op_group == 5'd23) begin
+            op_run <= 1'b0;
+          end
+        end else begin
+          op_position <= op_position + 4'd1;
+        end
+      end
+      if (second_go) begin
+        op_group <= 5'd0;
+      end
+    end
+  end
+
+  logic [9:0]  sequence_word;
+  logic        issue_marker;
+  logic        issue_term;
+  logic        issue_sine;
+  logic        issue_start;
+  logic        issue_last;
+  logic        issue_pair;
+  logic [1:0]  issue_n;
+  logic [1:0]  issue_k;
+  logic [9:0]  issue_angle;
+  logic [3:0]  rotate_output;
+  logic [3:0]  rotate_point;
+  logic [3:0]  next_point;
+  logic        op_user;
+  logic [3:0]  op_point;
+  logic [3:0]  op_half;
+  logic [3:0]  issue_x;
+  logic [3:0]  issue_y;
+
+  assign sequence_word = term_sequence(size, op_position);
+  assign issue_marker  = op_run & sequence_word[9];
+  assign issue_term    = consume_run | (op_run & sequence_word[8]);
+  assign rotate_output = consume_position[4:1];
+  assign rotate_point  = output_point(rotate_output);
+  assign next_point    = output_point(rotate_output + 4'd1);
+  assign op_user       = (op_group >= 5'd12);
+  assign op_point      = op_user ? 4'(op_group - 5'd12) : op_group[3:0];
+  assign op_half       = op_group[0] ? 4'd6 : 4'd0;
+
+  // The angle of a rotation is found during the sine term of the rotation
+  // before, and the first rotation of a job has k1 = 0.
+  always_ff @(posedge clk) begin
+    if (first_run && tick == 9'd13) begin
+      rotate_angle <= 10'd0;
+    end else if (consume_run && consume_position[0]) begin
+      rotate_angle <= (consume_position == 5'd23) ? 10'd0 :
+                      10'({6'd0, next_point} * {4'd0, job_twiddle});
+    end
+  end
+
+  always_comb begin
+    if (consume_run) begin
+      issue_sine  = consume_position[0];
+      issue_start = 1'b1;
+      issue_last  = consume_position[0];
+      issue_pair  = 1'b1;
+      issue_n     = 2'd0;
+      issue_k     = 2'd0;
+      issue_angle = rotate_angle;
+    end else begin
+      issue_sine  = sequence_word[7];
+      issue_start = sequence_word[6];
+      issue_last  = sequence_word[5];
+      issue_pair  = sequence_word[4];
+      issue_n     = sequence_word[3:2];
+      issue_k     = sequence_word[1:0];
+      issue_angle = term_angle(size, issue_n, issue_k);
+    end
+
+    // Odd terms t1 and t3 of the rotation's row, or the term and base
+    // words of a second-stage output
+    if (consume_run) begin
+      if (consume_position[4:3] == 2'd0 && consume_position < 5'd6) begin
+        issue_x = 4'd3;
+        issue_y = 4'd9;
+      end else begin
+        issue_x = {consume_position[4:3], 2'b10};
+        issue_y = {consume_position[4:3], 2'b11};
+      end
+    end else begin
+      issue_x = op_half + {1'b0, issue_n, issue_sine};
+      issue_y = op_half + {3'd0, issue_k[0]};
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Term pipeline: issue, operands, multiply-accumulate, outputs
+  // ---------------------------------------------------------------------
+
+  // Stage prefixes: o for the operand cycle, m for the multiply-accumulate
+  // cycle and w for the output cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      o_valid  <= 1'b0;
+      o_marker <= 1'b0;
+      o_row    <= 1'b0;
+      m_valid  <= 1'b0;
+      m_marker <= 1'b0;
+      w_valid  <= 1'b0;
+      w_marker <= 1'b0;
+    end else begin
+      o_valid  <= issue_term;
+      o_marker <= issue_marker;
+      o_row    <= row_next;
+      m_valid  <= o_valid;
+      m_marker <= o_marker;
+      w_valid  <= m_valid & m_last;
+      w_marker <= m_marker;
+    end
+  end
+
+  // Quadrant fold of the angle, a cycle ahead of the table
+  always_ff @(posedge clk) begin
+    logic [1:0] quadrant;
+    logic [7:0] step;
+    logic [9:0] folded;
+    if (issue_angle >= 10'd540) begin
+      quadrant = 2'd3;
+      folded   = issue_angle - 10'd540;
+    end else if (issue_angle >= 10'd360) begin
+      quadrant = 2'd2;
+      folded   = issue_angle - 10'd360;
+    end else if (issue_angle >= 10'd180) begin
+      quadrant = 2'd1;
+      folded   = issue_angle - 10'd180;
+    end else begin
+      quadrant = 2'd0;
+      folded   = issue_angle;
+    end
+    step = folded[7:0];
+    if (issue_sine) begin
+      o_step   <= quadrant[0] ? 8'd180 - step : step;
+      o_negate <= quadrant[1];
+    end else begin
+      o_step   <= quadrant[0] ? step : 8'd180 - step;
+      o_negate <= quadrant[0] ^ quadrant[1];
+    end
+
+    o_first   <= consume_run;
+    o_zero    <= !consume_run && issue_n == 2'd0;
+    o_sine    <= issue_sine;
+    o_start   <= issue_start;
+    o_last    <= issue_last;
+    o_pair    <= issue_pair;
+    o_kb      <= rotate_output[1:0];
+    o_x_slot  <= slot_map[row_next ? row_x : issue_x];
+    o_y_slot  <= slot_map[row_next ? row_y : issue_y];
+    o_address <= (consume_job[0] ? 8'd72 : 8'd0) + 8'({5'd0, size} * {4'd0, rotate_point}) +
+                 {5'd0, consume_job[3:1]};
+    o_user    <= op_user;
+    o_point   <= op_point;
+    o_k2      <= {1'b0, issue_k};
+
+    m_first   <= o_first;
+    m_sine    <= o_sine;
+    m_start   <= o_start;
+    m_last    <= o_last;
+    m_pair    <= o_pair;
+    m_address <= o_address;
+    m_user    <= o_user;
+    m_point   <= o_point;
+    m_k2      <= o_k2;
+
+    w_first   <= m_first;
+    w_pair    <= m_pair;
+    w_address <= m_address;
+    w_user    <= m_user;
+    w_point   <= m_point;
+    w_k2      <= m_k2;
+  end
+
+  // Operands. Output kb of a row adds t1 and t3 to e as one sum of
+  // three, with the signs and the swap of I and Q that kb selects.
+  logic signed [17:0] z_i;
+  logic signed [17:0] z_q;
+  logic signed [17:0] row_e_i;
+  logic signed [17:0] row_e_q;
+  logic signed [17:0] t1_i;
+  logic signed [17:0] t1_q;
+  logic signed [17:0] t3_i;
+  logic signed [17:0] t3_q;
+  logic               minus_t1_i;
+  logic               minus_t3_i;
+  logic               minus_t1_q;
+  logic               minus_t3_q;
+
+  always_comb begin
+    row_e_i    = o_kb[0] ? 18'(e1_i) : 18'(e0_i);
+    row_e_q    = o_kb[0] ? 18'(e1_q) : 18'(e0_q);
+    t1_i       = 18'(signed'(o_kb[0] ? word_x[31:16] : word_x[15:0]));
+    t1_q       = 18'(signed'(o_kb[0] ? word_x[15:0] : word_x[31:16]));
+    t3_i       = 18'(signed'(o_kb[0] ? word_y[31:16] : word_y[15:0]));
+    t3_q       = 18'(signed'(o_kb[0] ? word_y[15:0] : word_y[31:16]));
+    minus_t1_i = (o_kb == 2'd1) || (o_kb == 2'd2);
+    minus_t3_i = o_kb[1];
+    minus_t1_q = o_kb[1];
+    minus_t3_q = (o_kb == 2'd1) || (o_kb == 2'd2);
+    z_i        = row_e_i + (t1_i ^ {18{minus_t1_i}}) + (t3_i ^ {18{minus_t3_i}}) +
+                 18'(minus_t1_i) + 18'(minus_t3_i);
+    z_q        = row_e_q + (t1_q ^ {18{minus_t1_q}}) + (t3_q ^ {18{minus_t3_q}}) +
+                 18'(minus_t1_q) + 18'(minus_t3_q);
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [15:0] magnitude_coef;
+    magnitude_coef = {1'b0, quarter_sine(o_step)};
+    if (!o_valid || o_zero) begin
+      coef <= 16'sd0;
+    end else begin
+      coef <= o_negate ? -magnitude_coef : magnitude_coef;
+    end
+    base_i <= signed'(word_y[15:0]);
+    base_q <= signed'(word_y[31:16]);
+    if (o_first) begin
+      if (!o_sine) begin
+        mult_i <= 16'(z_i >>> 3);
+        mult_q <= 16'(z_q >>> 3);
+      end
+    end else begin
+      mult_i <= signed'(word_x[15:0]);
+      mult_q <= signed'(word_x[31:16]);
+    end
+  end
+
+  // Multiply-accumulate. Cosine and sine terms alternate, so the sum
+  // that a term adds to is always the one written two cycles before, and
+  // each lane keeps its two sums in a pair of registers that shift every
+  // cycle. An idle cycle has a zero coefficient. A start opens the cosine
+  // sum with the rounding constant and base, and the sine sum with zero.
+  logic signed [31:0] start_i;
+  logic signed [31:0] start_q;
+  logic signed [31:0] addend_i;
+  logic signed [31:0] addend_q;
+
+  always_comb begin
+    start_i = m_first ? 32'sd8192 : (32'(base_i) <<< 14) + 32'sd32768;
+    start_q = m_first ? 32'sd8192 : (32'(base_q) <<< 14) + 32'sd32768;
+    if (m_valid && m_start) begin
+      addend_i = m_sine ? 32'sd0 : start_i;
+      addend_q = m_sine ? 32'sd0 : start_q;
+    end else begin
+      addend_i = acc_old_i;
+      addend_q = acc_old_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    acc_new_i <= addend_i + mult_i * coef;
+    acc_new_q <= addend_q + mult_q * coef;
+    acc_old_i <= acc_new_i;
+    acc_old_q <= acc_new_q;
+  end
+
+  // ---------------------------------------------------------------------
+  // Outputs
+  // ---------------------------------------------------------------------
+
+  logic signed [32:0] first_i;
+  logic signed [32:0] first_q;
+  logic signed [32:0] second_i;
+  logic signed [32:0] second_q;
+  logic [31:0]        first_word;
+  logic [31:0]        second_word;
+  logic [6:0]         first_index;
+  logic [6:0]         second_index;
+
+  // Every output ends on a sine term, so the cosine sums are the older
+  assign first_i      = 33'(acc_old_i) - 33'(acc_new_q);
+  assign first_q      = 33'(acc_old_q) + 33'(acc_new_i);
+  assign second_i     = 33'(acc_old_i) + 33'(acc_new_q);
+  assign second_q     = 33'(acc_old_q) - 33'(acc_new_i);
+  assign first_word   = {saturate(first_q), saturate(first_i)};
+  assign second_word  = {saturate(second_q), saturate(second_i)};
+  assign first_index  = {3'd0, w_point} + 7'({4'd0, w_k2} * 7'd12);
+  assign second_index = {3'd0, w_point} + 7'({4'd0, size - w_k2} * 7'd12);
+
+  // First-stage results go back to the buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buf_enable <= 1'b0;
+      buf_write  <= 1'b0;
+    end else begin
+      buf_enable <= read_now | (load_now & ~erased) | (w_valid & w_first);
+      buf_write  <= w_valid & w_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buf_wdata  <= {first_q[29:14], first_i[29:14]};
+    write_user <= w_address >= 8'd72;
+    buf_addr   <= (w_valid && w_first) ? w_address : read_address;
+  end
+
+  // Magnitude mask of the first-stage results, one per user, taken from
+  // the registered write word to keep it off the adder path
+  always_ff @(posedge clk) begin
+    if (!busy) begin
       mask[0] <= 15'd0;
       mask[1] <= 15'd0;
     end else if (buf_enable && buf_write) begin
@@ -693,247 +1215,54 @@ module cap_idft (
     if (!rst_n) begin
       exponent[0] <= 4'd0;
       exponent[1] <= 4'd0;
-    end else if (state == IDFT_WAIT && pt_ready && !sym_valid && !buf_write) begin
+    end else begin
       exponent[0] <= erased ? 4'd0 : leading_zeros(mask[0]);
       exponent[1] <= erased ? 4'd0 : leading_zeros(mask[1]);
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Second stage: operation slots
-  // ---------------------------------------------------------------------
-
-  always_comb begin
-    logic [3:0] offset;
-    op_active      = 1'b0;
-    op_second_term = 1'b0;
-    op_k           = 3'd0;
-    op_pair        = 1'b0;
-    offset         = second_slot - 4'd2;
-    if (state == IDFT_SECOND && second_group != 5'd0 && second_group <= 5'd24) begin
-      if (second_slot < 4'd2) begin
-        op_active      = 1'b1;
-        op_second_term = second_slot[0];
-      end else if (second_slot < 4'd2 + {pairs, 2'd0}) begin
-        op_active      = ~offset[1];
-        op_second_term = offset[0];
-        op_k           = {1'b0, offset[3:2]} + 3'd1;
-        op_pair        = 1'b1;
-      end else if (!size[0] && second_slot < 4'd4 + {pairs, 2'd0}) begin
-        op_active      = 1'b1;
-        op_second_term = second_slot[0];
-        op_k           = size >> 1;
-      end
-    end
-  end
-
-  // ---------------------------------------------------------------------
-  // Shared multipliers
-  // ---------------------------------------------------------------------
-
-  logic [1:0]         quadrant;
-  logic [7:0]         step;
-  logic signed [15:0] sine;
-  logic signed [15:0] cosine;
-  logic signed [15:0] coef_c;
-  logic signed [15:0] coef_s;
-  logic [2:0]         term;
-  logic [2:0]         partner;
-  logic signed [15:0] za_i;
-  logic signed [15:0] za_q;
-  logic signed [15:0] zb_i;
-  logic signed [15:0] zb_q;
-  logic               op_bank;
-
-  assign op_bank = ~second_group[0];
-  assign term    = op_second_term ? 3'd2 : 3'd1;
-  assign partner = size - term;
-
-  always_comb begin
-    quadrant = wp0_quadrant;
-    step     = wp0_step;
-    sine   = {1'b0, quarter_sine(step)};
-    cosine = {1'b0, quarter_sine(8'd180 - step)};
-    case (quadrant)
-      2'd0: begin
-        coef_c = cosine;
-        coef_s = sine;
-      end
-      2'd1: begin
-        coef_c = -sine;
-        coef_s = cosine;
-      end
-      2'd2: begin
-        coef_c = -cosine;
-        coef_s = -sine;
-      end
-      default: begin
-        coef_c = sine;
-        coef_s = -cosine;
-      end
-    endcase
-    za_i = file_i[op_bank][{1'b0, term}];
-    za_q = file_q[op_bank][{1'b0, term}];
-    zb_i = file_i[op_bank][{1'b0, partner}];
-    zb_q = file_q[op_bank][{1'b0, partner}];
-  end
-
+  // Points: an output leaves at once, the second point of a pair two
+  // cycles later, and point k2 = 0 from the loader's sum.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mp_valid <= 1'b0;
-      pp_valid <= 1'b0;
+      pt_valid <= 1'b0;
+      hold_due <= 2'd0;
+      emitted  <= 8'd0;
     end else begin
-      mp_valid <= op_active;
-      pp_valid <= mp_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (state == IDFT_SECOND) begin
-      if (op_active && {1'b0, term} <= {2'd0, pairs} && !erased) begin
-        mult_x[0] <= za_i + zb_i;
-        mult_x[1] <= za_q - zb_q;
-        mult_x[2] <= za_i - zb_i;
-        mult_x[3] <= za_q + zb_q;
-      end else begin
-        mult_x[0] <= 16'sd0;
-        mult_x[1] <= 16'sd0;
-        mult_x[2] <= 16'sd0;
-        mult_x[3] <= 16'sd0;
-      end
-    end else begin
-      mult_x[0] <= 16'(((z_i + 18'sd4) >>> 3));
-      mult_x[1] <= 16'(((z_q + 18'sd4) >>> 3));
-      mult_x[2] <= 16'(((z_i + 18'sd4) >>> 3));
-      mult_x[3] <= 16'(((z_q + 18'sd4) >>> 3));
-    end
-    if (state == IDFT_SECOND) begin
-      {mult_s, mult_c} <= term_coefficient({size, op_k[1:0], op_second_term});
-    end else begin
-      mult_c <= coef_c;
-      mult_s <= coef_s;
-    end
-    mp_first <= ~op_second_term;
-    pp_first <= mp_first;
-    product[0] <= mult_x[0] * mult_c;
-    product[1] <= mult_x[1] * mult_s;
-    product[2] <= mult_x[2] * mult_s;
-    product[3] <= mult_x[3] * mult_c;
-  end
-
-  // ---------------------------------------------------------------------
-  // Second stage: sums and outputs
-  // ---------------------------------------------------------------------
-
-  // The base term is formed in the op's second cycle and joins the sums
-  // with the first products. The rounding constant of the outputs rides on
-  // the sums that hold the base, since every output adds one of them.
-  always_ff @(posedge clk) begin
-    logic signed [16:0] half_i;
-    logic signed [16:0] half_q;
-    half_i = 17'(file_i[op_bank][{1'b0, size >> 1}]);
-    half_q = 17'(file_q[op_bank][{1'b0, size >> 1}]);
-    if (op_active && op_second_term) begin
-      if (erased) begin
-        base_i <= 17'sd0;
-        base_q <= 17'sd0;
-      end else if (size[0]) begin
-        base_i <= 17'(file_i[op_bank][0]);
-        base_q <= 17'(file_q[op_bank][0]);
-      end else if (op_k[0]) begin
-        base_i <= 17'(file_i[op_bank][0]) - half_i;
-        base_q <= 17'(file_q[op_bank][0]) - half_q;
-      end else begin
-        base_i <= 17'(file_i[op_bank][0]) + half_i;
-        base_q <= 17'(file_q[op_bank][0]) + half_q;
-      end
-    end
-    if (pp_valid) begin
-      if (pp_first) begin
-        acc[0] <= 34'(product[0]) + (34'(base_i) <<< 14) + 34'sd32768;
-        acc[1] <= 34'(product[1]);
-        acc[2] <= 34'(product[2]);
-        acc[3] <= 34'(product[3]) + (34'(base_q) <<< 14) + 34'sd32768;
-      end else begin
-        for (int index = 0; index < 4; index++) begin
-          acc[index] <= acc[index] + 34'(product[index]);
-        end
-      end
-    end
-  end
-
-  // Op data travels beside the pipeline to the output stage.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      op_info_valid <= 4'd0;
-    end else begin
-      op_info_valid <= {op_info_valid[2:0], op_active & ~op_second_term};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    op_info_k[0]     <= op_k;
-    op_info_point[0] <= (second_group > 5'd12) ? 4'(second_group - 5'd13)
-                                               : 4'(second_group - 5'd1);
-    op_info_pair[0]  <= op_pair;
-    op_info_user[0]  <= (second_group > 5'd12);
-    for (int stage = 1; stage < 4; stage++) begin
-      op_info_k[stage]     <= op_info_k[stage-1];
-      op_info_point[stage] <= op_info_point[stage-1];
-      op_info_pair[stage]  <= op_info_pair[stage-1];
-      op_info_user[stage]  <= op_info_user[stage-1];
-    end
-  end
-
-  function automatic logic [15:0] finish(input logic signed [33:0] sum);
-    logic signed [33:0] rounded;
-    rounded = sum >>> 16;
-    if (rounded > 34'sd32767) begin
-      finish = 16'h7FFF;
-    end else if (rounded < -34'sd32768) begin
-      finish = 16'h8000;
-    end else begin
-      finish = rounded[15:0];
-    end
-  endfunction
-
-  logic out_now;
-  assign out_now = op_info_valid[3];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pt_valid    <= 1'b0;
-      hold_due[0] <= 1'b0;
-      hold_due[1] <= 1'b0;
-      emitted     <= 8'd0;
-    end else begin
-      hold_due[0] <= out_now & op_info_pair[3];
-      hold_due[1] <= hold_due[0];
-      pt_valid    <= out_now | hold_due[1];
-      if (state != IDFT_SECOND) begin
+      hold_due <= {hold_due[0], w_valid & ~w_first & w_pair};
+      pt_valid <= (w_valid & ~w_first) | w_marker | hold_due[1];
+      if (!second_run) begin
         emitted <= 8'd0;
-      end else if (out_now || hold_due[1]) begin
+      end else if ((w_valid && !w_first) || w_marker || hold_due[1]) begin
         emitted <= emitted + 8'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_now) begin
-      pt_data  <= {finish(acc[3] + acc[2]), finish(acc[0] - acc[1])};
-      pt_index <= {3'd0, op_info_point[3]} + 7'({4'd0, op_info_k[3]} * 7'd12);
-      pt_user  <= op_info_user[3];
-      pt_exp   <= exponent[op_info_user[3]];
-      hold_data  <= {finish(acc[3] - acc[2]), finish(acc[0] + acc[1])};
-      hold_index <= {3'd0, op_info_point[3]} + 7'({4'd0, size - op_info_k[3]} * 7'd12);
-      hold_user  <= op_info_user[3];
+    if (w_valid && !w_first) begin
+      hold_data  <= second_word;
+      hold_index <= second_index;
+      hold_user  <= w_user;
+    end
+    if (w_marker) begin
+      pt_data  <= {sum_q[17:2], sum_i[17:2]};
+      pt_index <= {3'd0, w_point};
+      pt_user  <= w_user;
+      pt_exp   <= exponent[w_user];
     end else if (hold_due[1]) begin
       pt_data  <= hold_data;
       pt_index <= hold_index;
       pt_user  <= hold_user;
       pt_exp   <= exponent[hold_user];
+    end else begin
+      pt_data  <= first_word;
+      pt_index <= first_index;
+      pt_user  <= w_user;
+      pt_exp   <= exponent[w_user];
     end
-    pt_last <= (out_now || hold_due[1]) && (emitted == total_points - 8'd1);
+    pt_last <= ((w_valid && !w_first) || w_marker || hold_due[1]) &&
+               (emitted == total_points - 8'd1);
   end
 
 endmodule
