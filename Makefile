@@ -82,6 +82,40 @@ signoff: all
 	echo "signoff: $$failed of 3 steps failed (eq_lane, capelin, checks)"; \
 	[ $$failed -eq 0 ]
 
+# Hand-off views after make signoff: the assembled GDS and the netlists,
+# SPEF of every corner as sign-off extracted it, the constraints by mode,
+# the lane's abstract and timing views, the pin orders, and the flat
+# timing and IR drop reports. A missing file fails the target.
+HANDOFF_DIR     := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/capelin $(HANDOFF_DIR)/eq_lane $(HANDOFF_DIR)/reports
+	cp $(BUILD_DIR)/capelin/final.gds $(HANDOFF_DIR)/capelin/capelin.gds
+	cp $(BUILD_DIR)/capelin/final.def $(HANDOFF_DIR)/capelin/capelin.def
+	cp $(BUILD_DIR)/signoff/capelin/layout/final.v $(HANDOFF_DIR)/capelin/capelin.v
+	cp constraints/capelin_func.sdc constraints/capelin_shift.sdc $(HANDOFF_DIR)/capelin/
+	cp flow/capelin/pin_order.txt $(HANDOFF_DIR)/capelin/
+	cp $(BUILD_DIR)/eq_lane/final.gds $(HANDOFF_DIR)/eq_lane/eq_lane.gds
+	cp $(BUILD_DIR)/eq_lane/eq_lane.lef $(BUILD_DIR)/eq_lane/eq_lane_*.lib $(HANDOFF_DIR)/eq_lane/
+	cp $(BUILD_DIR)/signoff/eq_lane/layout/final.v $(HANDOFF_DIR)/eq_lane/eq_lane.v
+	cp constraints/eq_lane.sdc flow/eq_lane/pin_order.txt $(HANDOFF_DIR)/eq_lane/
+	for level in capelin eq_lane; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD_DIR)/signoff/$$level/parasitics/$$corner.spef \
+	      $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	  cp $(BUILD_DIR)/signoff/$$level/report.json $(HANDOFF_DIR)/reports/signoff_$$level.json; \
+	  for rail in VDD VSS; do \
+	    cp $(BUILD_DIR)/signoff/$$level/ir/$$rail.log $(HANDOFF_DIR)/reports/ir_$${level}_$$rail.log || exit 1; \
+	  done; \
+	done
+	cp $(BUILD_DIR)/checks/flat_timing/*.log $(HANDOFF_DIR)/reports/
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+
 # Landing checks: sign-off's checks of the function, the lane through
 # global placement with its stage and floorplan checks, equivalence of
 # that netlist and its early checks, then the top's early checks on its
