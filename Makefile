@@ -345,3 +345,4 @@ FORCE:
 include tb/cases.mk
 include tools/bench.mk
 include tools/checks.mk
+include tools/units.mk

@@ -37,6 +37,7 @@ Target                               Runs                             Section
 ``check-flat-timing``                timing of the flat top           4
 ``check-clocks``                     utilization and clock tree       5
 ``latency``, ``latency-netlist``     history latency, RTL and netlist 6
+``units``                            unit testbenches                 9
 ``checks``                           all of the above, one by one
 ==================================== ================================ =========
 
@@ -472,4 +473,117 @@ clock slew limit of 0.2 ns                 clock report fails, 7 pins over
 starting target of 58% at the top          clock report fails, 52.90%
 lane parasitics read for the top           clock report fails, 58,239 loaded
                                            drivers without parasitics
+========================================== ====================================
+
+9 Unit testbenches
+==================
+
+9.1 Benches
+-----------
+
+Six unit testbenches in ``tests/unit`` check one part of the design each,
+against the bit-exact models or against a model of their own. They are
+listed below.
+
+================ =============================== ==========================================
+Bench            Design                          Checks
+================ =============================== ==========================================
+``lane_tb``      ``eq_lane``                     results and history words against the lane
+                                                 model, with stalls at every port
+``lane_port_tb`` ``eq_lane``                     handshakes, ``dmrs_busy``, request order
+                                                 and result latency at the lane's ports
+``front_tb``     ingress and distributor         deals, records and fences against a model
+                                                 of the framing and dealing rules
+``xbar_tb``      crossbar and history banks      read latency of every lane and bank, and
+                                                 read data under colliding traffic
+``back_tb``      collector, IDFT, combiner,      beats to the decoder against the IDFT and
+                 accumulator banks and egress    combiner models
+``idft_tb``      IDFT                            points, their order and their pace against
+                                                 the IDFT model
+================ =============================== ==========================================
+
+``lane_port_tb`` steps through five phases in one run (steady traffic,
+stalls, backpressure with late reads, a reset in mid-traffic and
+full-scale vectors). ``front_tb`` also resets the input side in
+mid-traffic and runs in test mode, and ``idft_tb`` cuts every third job
+with a reset when ``+reset`` is given.
+
+9.2 Runs
+--------
+
+``make units`` writes the vectors of ``lane_tb``, ``back_tb`` and
+``idft_tb`` from their generators beside the benches into
+``build/units/vectors``, one folder for each generator and seed. A set is
+written again only when its generator or a model file changes.
+``lane_port_tb`` reads its two vector sets from ``tests/cases``, and the
+input side benches need no vectors. Every bench then runs in the simulator
+with 4 threads, once for each seed of ``UNITS_SEEDS`` (1 to 5) and each
+mode below. The seed is given to the simulator, to the generator and to
+the bench where it takes ``+seed``.
+
+============== ============== ================================================
+Bench          Mode           Plusargs
+============== ============== ================================================
+``lane_tb``    default        none (30% deal stalls, results and requests
+                              taken in 60% and 70% of cycles, reads up to 3
+                              cycles late)
+``lane_tb``    steady         ``+stall=0 +ready=100 +hready=100 +contention=0``
+``lane_tb``    slow           ``+stall=60 +ready=15 +hready=30 +contention=3``
+``back_tb``    default        none (decoder ready in 6 of 8 cycles)
+``back_tb``    backpressure   ``+ready=2``
+``back_tb``    open           ``+ready=8``
+``idft_tb``    plain          none (combiner always prepared)
+``idft_tb``    stall          ``+stall=40``
+``idft_tb``    reset          ``+reset``
+``idft_tb``    reset_stall    ``+reset +stall=40``
+============== ============== ================================================
+
+The other benches run in one mode each. A run passes only when the
+simulator exits with 0 within ``UNITS_TIMEOUT`` (300 s) and the log holds
+the bench's pass line. Each run prints one line with its figures and
+verdict, and the target ends with the count of runs that passed and
+failed, for example::
+
+  lane_tb slow seed 2: 336 beats, 48 results, 3607 cycles, PASS
+  units: 65 passed, 0 failed
+
+Note that ``idft_tb`` compares points with a logical inequality, so an
+unknown bit in a point is not caught. With one bit of ``pt_data`` forced
+to X from cycle 2,000 on, the bench still printed its pass line.
+
+9.3 Results
+-----------
+
+All 65 runs passed in each of two runs from an empty build folder, which
+took 58 and 73 seconds. The figures, the same in both, are given below.
+
+================ ==== ======================================================
+Bench            Runs Figures
+================ ==== ======================================================
+``lane_tb``      15   336 beats and 48 results each, 3,033 to 3,640 cycles
+``lane_port_tb`` 5    no error, 15,462 to 16,518 cycles
+``front_tb``     5    31,141 to 40,490 deals and 988 to 1,286 records
+``xbar_tb``      5    every lane and bank pair read alone in 5 cycles,
+                      10,574 to 10,774 reads checked, longest latency 8
+                      cycles and longest wait 3 under collisions
+``back_tb``      15   2,160 beats each, 108,748 to 115,887 cycles
+``idft_tb``      20   30 jobs each
+================ ==== ======================================================
+
+The target was also run on inputs in the build folder that were made wrong
+on purpose, and failed as listed below.
+
+========================================== ====================================
+Input                                      Result
+========================================== ====================================
+one lane result of seed 1 changed          the 3 ``lane_tb`` runs of seed 1
+                                           fail, result 2 differs, 62 passed
+                                           and 3 failed
+one result of ``lane_extremes`` changed    ``lane_port_tb`` fails, phase
+                                           extremes, result 5 differs
+one decoder beat of seed 1 changed         ``back_tb`` fails, 1 error in 2,160
+                                           beats
+one IDFT point of seed 1 changed           ``idft_tb`` fails, 1 error
+IDFT vectors cut after 5,000 lines         ``idft_tb`` fails, stopped at job 18
+``UNITS_TIMEOUT`` of 2 s                   ``front_tb`` fails, timed out
 ========================================== ====================================

@@ -193,7 +193,7 @@ module lane_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
-      folder = "tests/unit/lane";
+      folder = "tests/cases/lane_unit";
     end
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 30;
