@@ -67,31 +67,31 @@ end. The channel is rounded down to whole sites, so 39.84 um against the
 specification's 40 um. Where the row is wider than the square side, the
 core takes the row's width and a height that keeps 53%.
 
-The outline is derived below for the present top netlist and the lane of
+The outline is derived below for the frozen top netlist and the lane of
 section 2.1.
 
 ============================== =========== ==============================
 Item                           Area (um2)  Note
 ============================== =========== ==============================
-Standard cells, scan cells in     839,741  8,086 flip-flops
+Standard cells, scan cells in     743,625  7,405 flip-flops
 SRAM 512 x 64, 16 macros        2,401,639  784.48 x 191.34 each
 SRAM 256 x 32, 2 macros            98,977  416.64 x 118.78 each
 Lanes, 4 outlines               2,718,988  806.40 x 842.94 each
-Total                           6,059,345
-Core at 53%                    11,432,726  square side 3,381.2
+Total                           5,963,229
+Core at 53%                    11,251,375  square side 3,354.3
 Lane row                                   4 x 806.40 + 5 x 39.84 = 3,424.80
-Core as built                  11,444,038  3,424.80 x 3,341.52, 52.9%
-Die                                        3,444.96 x 3,364.20
+Core as built                  11,262,797  3,424.80 x 3,288.60, 52.9%
+Die                            11,407,227  3,444.96 x 3,311.28
 ============================== =========== ==============================
 
-The core is 1.025 times as wide as it is high. The die adds a margin of
+The core is 1.041 times as wide as it is high. The die adds a margin of
 10.08 um on the west and east and 11.34 um on the south and north.
 
 The height of the core is taken up, from the south, by the strip under the
 lanes (41.58 um), the lane row (842.94 um), the lane channel, the SRAM
 field (2,198.52 um) and the north band (50.58 um). The lane channel takes
-whatever height the outline leaves, 207.90 um at present. The floorplan
-stops with an error if it falls under 150 um.
+whatever height the outline leaves, 154.98 um in the frozen outline. The
+floorplan stops with an error if it falls under 150 um.
 
 3 Regions
 =========
@@ -105,12 +105,12 @@ Region         x                     y                     Contents
 ============== ===================== ===================== ===========================
 Lane row       39.84 to 3,384.96     41.58 to 884.52       four lanes
 Under lanes    39.84 to 3,384.96     0 to 41.58            plain: clock, reset, scan
-Lane channel   0 to 3,424.80         884.52 to 1,092.42    deal bus, crossbar lane side, collector
-West side      0 to 658.08           884.52 to 3,341.52    ingress, distributor
-SRAM field     658.08 to 2,766.88    1,092.42 to 3,290.94  16 SRAMs, bank registers
-Spine          1,442.56 to 1,982.40  1,092.42 to 3,290.94  crossbar hub, accumulator access
-East side      2,766.88 to 3,424.80  884.52 to 3,341.52    IDFT buffers and engine, combiner, egress
-North band     0 to 3,424.80         3,290.94 to 3,341.52  port registers
+Lane channel   0 to 3,424.80         884.52 to 1,039.50    deal bus, crossbar lane side, collector
+West side      0 to 658.08           884.52 to 3,288.60    ingress, distributor
+SRAM field     658.08 to 2,766.88    1,039.50 to 3,238.02  16 SRAMs, bank registers
+Spine          1,442.56 to 1,982.40  1,039.50 to 3,238.02  crossbar hub, accumulator access
+East side      2,766.88 to 3,424.80  884.52 to 3,288.60    IDFT buffers and engine, combiner, egress
+North band     0 to 3,424.80         3,238.02 to 3,288.60  port registers
 ============== ===================== ===================== ===========================
 
 4 Lane row
@@ -149,14 +149,14 @@ row of its pair for b mod 4 below 2. The rows are placed as given below.
 ====== ========== =========== ================= =================
 Row    y          Orientation West column        East column
 ====== ========== =========== ================= =================
-0      1,092.42   MX          u_hist_bank0      u_hist_bank1
-1      1,443.96   R0          u_hist_bank2      u_hist_bank3
-2      1,644.30   MX          u_hist_bank4      u_hist_bank5
-3      1,995.84   R0          u_hist_bank6      u_hist_bank7
-4      2,196.18   MX          u_acc_bank0       u_acc_bank1
-5      2,547.72   R0          u_acc_bank2       u_acc_bank3
-6      2,748.06   MX          u_acc_bank4       u_acc_bank5
-7      3,099.60   R0          u_acc_bank6       u_acc_bank7
+0      1,039.50   MX          u_hist_bank0      u_hist_bank1
+1      1,391.04   R0          u_hist_bank2      u_hist_bank3
+2      1,591.38   MX          u_hist_bank4      u_hist_bank5
+3      1,942.92   R0          u_hist_bank6      u_hist_bank7
+4      2,143.26   MX          u_acc_bank0       u_acc_bank1
+5      2,494.80   R0          u_acc_bank2       u_acc_bank3
+6      2,695.14   MX          u_acc_bank4       u_acc_bank5
+7      3,046.68   R0          u_acc_bank6       u_acc_bank7
 ====== ========== =========== ================= =================
 
 The west column spans x 658.08 to 1,442.56 and the east column x 1,982.40
@@ -198,7 +198,7 @@ spine instead of packing it beside history pair 0.
 
 The two IDFT buffers of 256 x 32 words sit on the east side, flush with
 the core's east edge at x 3,008.16. They face each other across a channel
-of 58.88 um (MX at y 1,213.38, R0 at y 1,391.04), level with the pin
+of 58.88 um (MX at y 1,160.46, R0 at y 1,338.12), level with the pin
 channel of history rows 0 and 1.
 
 6 Pins

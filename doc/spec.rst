@@ -423,6 +423,27 @@ floorplan recomputes the outline from each synthesized netlist with the
 same definition, as Top-level floorplan, section 2, shows, until the outline
 is frozen.
 
+10.3 Outline at RTL freeze
+==========================
+
+The RTL was frozen at the rework of the IDFT, after which no RTL file
+changes. The outline below follows from the frozen netlists by the
+definition of section 10.1, and it no longer moves. Starting utilization
+is measured on the floorplan database, before placement.
+
+========= ===================== ============ ===================== ============ ===========
+Level     Die (um)              Die (um2)    Core (um)             Core (um2)   Starting
+                                                                                utilization
+========= ===================== ============ ===================== ============ ===========
+eq_lane   806.40 x 842.94          679,747   796.80 x 835.38          665,631   57.4%
+capelin   3,444.96 x 3,311.28   11,407,227   3,424.80 x 3,288.60   11,262,797   52.9%
+========= ===================== ============ ===================== ============ ===========
+
+The top core takes the width of the lane row, four lanes and five plain
+channels of 39.84 um, and the height that keeps 53%, so it is 1.041 times
+as wide as it is high. The lane core is held at 796.80 um wide so that the
+row fits, and is 1.048 times as high as it is wide.
+
 =================
 11 Timing budgets
 =================
