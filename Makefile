@@ -116,11 +116,12 @@ handoff:
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
 
-# Landing checks: sign-off's checks of the function, the lane through
-# global placement with its stage and floorplan checks, equivalence of
-# that netlist and its early checks, then the top's early checks on its
-# synthesized netlist with the lane's views. Each step counts once.
-CI_STEPS := ci-function ci-lane ci-lane-views ci-top-early
+# Landing checks: sign-off's checks of the function at both levels, the
+# unit testbenches, the lane through global placement with its stage and
+# floorplan checks, equivalence of that netlist and its early checks,
+# then the top's early checks on its synthesized netlist with the lane's
+# views. Each step counts once.
+CI_STEPS := ci-function ci-lane-function ci-units ci-lane ci-lane-views ci-top-early
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -137,6 +138,12 @@ ci:
 
 ci-function:
 	signoff run signoff/capelin.toml --only lock,design,bench,coverage,mutants
+
+ci-lane-function:
+	signoff run signoff/eq_lane.toml --only lock,design,bench,coverage,mutants
+
+ci-units:
+	$(MAKE) --no-print-directory units
 
 ci-lane:
 	$(MAKE) LEVEL=eq_lane place-check floorplan-check early equiv
