@@ -47,7 +47,7 @@ a run) and a log without a summary line therefore fail the run. Each run
 prints one line, its label followed by its figures and the verdict, for
 example::
 
-  flat timing capelin func fast: hold 0.037 ns, PASS
+  flat timing capelin func fast: hold 0.058 ns, PASS
   scan trace eq_lane: FAIL: 1 problems, first eq_lane: 1 scan flops on no chain, ...
 
 ``make checks`` ends with a count of the runs that passed and failed and
@@ -321,11 +321,9 @@ Variable                          Default
 8.1 Run
 -------
 
-The results below were measured on the capelin-06b routed database with
-lane-07. The top will be routed again, and its figures will then be
-replaced. The parasitics came from sign-off's extraction of each level
-(``--only parasitics``). All 27 runs of ``make checks`` took about 40 seconds.
-26 passed and one failed, flat timing in mode ``func`` at the slow corner.
+The results below come from run capelin-13, ``make signoff`` in a clean
+checkout, which ran every check on the parasitics that the two sign-off
+runs had just extracted. All 27 runs of ``make checks`` passed.
 
 8.2 Flat timing
 ---------------
@@ -335,47 +333,40 @@ The worst slack of the flat design in each mode and corner is given below.
 ======= ======= ============ ============
 Mode    Corner  Setup        Hold
 ======= ======= ============ ============
-func    slow    -0.026 ns    0.068 ns
-func    fast                 0.037 ns
-shift   slow    1.412 ns     0.068 ns
-shift   fast                 0.037 ns
+func    slow    0.235 ns     0.168 ns
+func    fast                 0.058 ns
+shift   slow    2.199 ns     0.168 ns
+shift   fast                 0.058 ns
 ======= ======= ============ ============
 
-The one failing path runs from ``u_idft.product[0][22]`` to
-``u_idft.acc[0][33]``, a single stage of the IDFT accumulator that arrives
-at 10.557 ns against 10.531 ns required. Its launch clock arrives 0.20 ns
-later than its capture clock, and an inverter of the smallest size drives
-0.123 pF at its start with a slew of 0.77 ns. The total negative slack is
-the same 0.026 ns, so no other endpoint fails. Every hold figure comes from
-``u_acc_bank3.request_wdata[27]`` into the input of its SRAM. The worst
-setup path in mode ``shift`` is the reset from ``rst_n`` to
-``u_hist_bank6.request_valid``, under its bound of one functional period.
+The worst setup path runs inside the collector, from
+``u_collect.queue_read[0]`` to ``u_collect.buffer_received[0][6]``. The
+worst hold path at the fast corner runs from the input ``in_data[163]`` to
+its skid register in the ingress.
 
-The worst paths of each lane placement in mode ``func`` are given below.
-Paths that end at a lane's registers have the same slack in every
-placement, to 1 ps. Paths across the lane pins differ with the distance to
-the top's registers and stay positive.
+The worst paths of each lane placement in mode ``func`` at the slow corner
+are given below. Paths that end at a lane's registers have the same slack
+in every placement, to 1 ps. Paths across the lane pins differ with the
+distance to the top's registers and stay positive.
 
 ========= ============= ============= ============= ============= =============
 Instance  Setup to      Setup across  Hold to       Hold across   Hold across
           registers,    pins, slow    registers,    pins, slow    pins, fast
           slow                        slow
 ========= ============= ============= ============= ============= =============
-u_lane0   0.507 ns      0.597 ns      0.321 ns      0.661 ns      0.241 ns
-u_lane1   0.507 ns      0.859 ns      0.321 ns      0.527 ns      0.199 ns
-u_lane2   0.507 ns      0.810 ns      0.321 ns      0.617 ns      0.191 ns
-u_lane3   0.507 ns      0.790 ns      0.321 ns      0.674 ns      0.233 ns
+u_lane0   0.507 ns      0.424 ns      0.321 ns      0.663 ns      0.191 ns
+u_lane1   0.507 ns      0.424 ns      0.321 ns      0.546 ns      0.238 ns
+u_lane2   0.507 ns      0.653 ns      0.321 ns      0.526 ns      0.241 ns
+u_lane3   0.507 ns      0.445 ns      0.321 ns      0.674 ns      0.245 ns
 ========= ============= ============= ============= ============= =============
 
 The worst setup path across the pins of every lane runs from ``scan_en`` to
-the test enable of a lane clock gate. The lane timed alone with its own
-constraints gives 0.507 ns of setup slack and 0.195 ns of hold slack at the
-slow corner, and 0.093 ns of hold slack at the fast one.
+the test enable of a lane clock gate. Hold to the lane's registers is
+0.093 ns at the fast corner in every placement, as in the lane's own
+sign-off run.
 
-The top's parasitics leave 17 drivers unannotated, the outputs of the leaf
-clock buffers ``clkbuf_leaf_4_clk`` to ``clkbuf_leaf_18_clk``,
-``clkbuf_leaf_22_clk`` and ``clkbuf_leaf_30_clk``. Their nets have no load
-in the layout.
+The top's parasitics leave 9 drivers unannotated, all of them leaf clock
+buffers whose nets have no load in the layout.
 
 8.3 Scan, reset and latency
 ---------------------------
@@ -389,12 +380,11 @@ Reset simulation, 9 runs         pass, no control output unknown in 404
                                  cycles, on RTL, synthesized and final
                                  netlists, ``test_mode`` at 0 and 1
 Scan trace, lane                 pass, 4 chains of 1,011 flip-flops
-Scan trace, top                  pass, 8 chains of 3,032 to 3,033
-                                 flip-flops, each 1,010 or 1,011 of the
-                                 top's own and two chains of one lane, all
-                                 16 lane chains passed once
+Scan trace, top                  pass, 8 chains of 2,947 to 2,948
+                                 flip-flops, through all 16 lane chains,
+                                 each once
 Scan shift, lane                 pass, 4,300 bits compared, none wrong
-Scan shift, top                  pass, 24,774 bits compared, none wrong
+Scan shift, top                  pass, 24,093 bits compared, none wrong
 History latency, RTL             pass, worst uncontended read 5 cycles,
                                  worst contended read 5 cycles
 History latency, final netlists  pass, the same figures
@@ -427,7 +417,7 @@ Level     Start     Final     Insertion, slow    Insertion, fast    Skew,
                                                                     slow
 ========= ========= ========= ================== ================== =======
 eq_lane   57.39%    61.31%    1.098 to 1.351 ns  0.445 to 0.553 ns  0.254 ns
-capelin   52.90%    53.94%    2.533 to 3.129 ns  1.070 to 1.337 ns  0.595 ns
+capelin   52.91%    53.95%    2.507 to 3.056 ns  1.044 to 1.275 ns  0.549 ns
 ========= ========= ========= ================== ================== =======
 
 At the top, the clock reaches the other clock pins as listed below.
@@ -435,22 +425,19 @@ At the top, the clock reaches the other clock pins as listed below.
 ====================================== ================== ==================
 Clock pins                             Slow corner        Fast corner
 ====================================== ================== ==================
-16 SRAMs of 512 x 64                   1.642 to 2.212 ns  0.688 to 0.921 ns
-2 SRAMs of 256 x 32                    1.774 to 1.962 ns  0.731 to 0.809 ns
-4 lanes                                1.053 to 1.423 ns  0.475 to 0.661 ns
+16 SRAMs of 512 x 64                   1.606 to 1.934 ns  0.665 to 0.828 ns
+2 SRAMs of 256 x 32                    1.752 to 1.937 ns  0.759 to 0.839 ns
+4 lanes                                1.024 to 1.333 ns  0.482 to 0.618 ns
 ====================================== ================== ==================
 
 Neither level's constraints limit the clock slew, so it was not judged.
-Run with a limit added to a copy of the top's functional constraints, the
-worst clock-tree slew at the slow corner is 0.253 ns at ``u_lane3/clk``,
-and 7 pins lie over 0.2 ns (the four lane clock pins, two SRAM clock
-buffers and one tree buffer).
 
 8.5 Checks on bad inputs
 ------------------------
 
-Each check was run once on an input made wrong on purpose, and failed as
-listed below. None of these inputs is kept in the repository.
+Each check was run once on an input made wrong on purpose, on the routed
+database of capelin-06b, and failed as listed below. None of these inputs
+is kept in the repository.
 
 ========================================== ====================================
 Input                                      Result

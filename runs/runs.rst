@@ -52,6 +52,7 @@ capelin-09  capelin routed   -0.007   -0.007 +0.095 --       --    965,658  cape
 capelin-10  capelin routed   -0.055   -0.055 +0.096 --       --    967,783  capelin-07
 capelin-11  capelin routed   +0.158   0      +0.096 4        0     967,975  capelin-07
 capelin-12  capelin signoff  +0.158   0      +0.096 4        0     967,975  capelin-12
+capelin-13  capelin signoff  +0.216   0      +0.097 137      0     856,351  capelin-13
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -67,6 +68,7 @@ the widths of the spine and the pin channels, the global route reserve
 and the placement density. Their hold is the flow's, with
 a margin of 0.1 ns, at either corner. Setup and hold of the capelin-06
 runs are sign-off figures, and the TNS of capelin-06a was not read.
-The runs capelin-07 to capelin-11 share the netlist of capelin-06, and
-their setup and hold are sign-off figures. Their overflow and router
-figures were kept only for capelin-11.
+The runs capelin-07 to capelin-12 share the netlist of capelin-06, and
+capelin-13 has the reworked IDFT. The setup and hold of capelin-07 to 13
+are sign-off figures. The overflow and router figures of capelin-07 to
+capelin-10 were not kept.

@@ -7,67 +7,72 @@ repeating devices share each narrowband and are separated by joint MMSE per
 subcarrier. The top level `capelin` holds four hardened equalizer lanes
 (`eq_lane`), a history crossbar to eight 512x64 history banks, a 12- to
 72-point inverse DFT with two 256x32 buffers, and a combiner with eight
-512x64 accumulator banks. The specification is doc/spec.rst, the ports and
-formats doc/interface.rst.
+512x64 accumulator banks. The documents in doc/ are the Capelin-MUD
+specification with its chapters, the Capelin-MUD interface (ports,
+formats, reset and ordering), the integration notes and the design
+review.
 
-![Top level after detailed routing (run capelin-06b)](doc/capelin_layout.png)
+![Top level after detailed routing (run capelin-13)](doc/capelin_layout.png)
 
 ## Status
 
-The design is **not signed off**. The lane passed a whole sign-off run
-(SIGNOFF PASS, run lane-07). The top is routed and assembled with the lane
-and SRAM layouts, and its whole sign-off run fails one check so far: setup
-misses by 0.026 ns on one IDFT path. RTL is not frozen, so the outline is
-not fixed. The table below was written at commit `620f572`; each figure
-names the run that gave it, and each run record names its netlist.
+The RTL is frozen and the outline is fixed (Capelin-MUD specification, section 10.3).
+The lane is signed off (SIGNOFF PASS). The top passed every check of
+sign-off but one goal, `bench_hist_latency`, which sign-off cannot measure
+because its testbench may not reach the lanes' history ports. That goal
+stands open in tb/pending as a fault of the tool, and `make latency`
+measures it in its place (5 cycles, bound 6). The top is therefore **not
+signed off**; its verdict is SIGNOFF OPEN. Every own check of the project
+passes, flat timing across both levels included.
 
-The targets of the specification and the measured results are compared
-below.
+The figures below come from run capelin-13, `make signoff` in a clean
+checkout of commit `9d4b1c3`. Later commits changed only documents, run
+records, the unit testbenches and their data, and CI, so the RTL, the constraints
+and the flow are those of that commit. Each figure names its run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, lane | 8.333 ns, slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.507 ns, hold +0.093 ns | lane-07, sign-off | met |
-| Clock, top | same | setup -0.026 ns (1 endpoint), hold +0.037 ns | capelin-06b, sign-off | missed by 0.026 ns |
-| Flat timing across both levels | no negative slack | not run on the top | -- | open |
-| Throughput | at least 6.9 M data RE/s | 7.615 M/s | bench-01, workload run | met |
-| Uncontended history read | at most 6 cycles | 5 cycles | `make latency` on RTL; `make latency-netlist` on the top's synthesized and the lane's final netlist | met; routed top netlist not run |
-| Static IR drop, lane | 1% | 0.055% | lane-07, sign-off ir | met |
-| Static IR drop, top | 2% | run not finished | capelin-06b | open |
-| Starting utilization, lane | 58% | 57.7% | lane-07 | met |
-| Starting utilization, top | 53% | 52.9% | capelin-06b | met |
-| Channels between lanes | at most 40 um | 39.84 um | capelin-06b | met |
-| Global route overflow, top | none | 3 tracks; detailed route clean | capelin-06b | routed clean |
-| SRAM clock lead | about 1 ns | 0.73 to 1.15 ns (flow's estimate) | capelin-06b | met |
-| Cells, lane | estimate 17,000 | 17,094 | lane-07 synthesis | met |
-| Cells, top | estimate 16,000, ceiling 32,000 | about 42,200 | capelin-06b synthesis | over |
-| Pins | wide interfaces north, clock, reset and scan south | as specified | capelin-06b, floorplan check | met |
-| Routing layers | lane Metal1 to Metal4, top to Metal5 | as specified | lane-07, capelin-06b | met |
-| DRC and LVS, lane | no violation | clean | lane-07, sign-off decks | met |
-| DRC and LVS, top | no violation | run not finished | capelin-06b | open |
-| Testbench, coverage, mutants | sign-off bars | pass; top 28 of 30 and 20 of 20, lane 28 of 30 and 18 of 20 | bench-01, bench-02 | met, survivors explained |
-| Gate simulation, lane netlists | every run from random starts | 22 of 22 | lane-07, sign-off gatesim | met |
+| Clock, lane | 8.333 ns, slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.507 ns, hold +0.093 ns | capelin-13, lane sign-off | met |
+| Clock, top | same | setup +0.216 ns, hold +0.097 ns | capelin-13, sign-off | met |
+| Flat timing across both levels | no negative slack, both modes | func setup +0.235 ns, hold +0.058 ns | capelin-13, `make checks` | met |
+| Throughput | at least 6.9 M data RE/s | 7.615 M/s | capelin-13, workload run | met |
+| Uncontended history read | at most 6 cycles, every lane and bank | 5 cycles, 32 of 32 pairs | capelin-13, `make latency` on RTL and on the assembled final netlists | met; sign-off goal open (tool) |
+| Static IR drop, lane | 1% | 0.055% | capelin-13, lane sign-off | met |
+| Static IR drop, top | 2% | 0.088% | capelin-13, sign-off | met |
+| Starting utilization, lane | 58% | 57.4% | capelin-13, clock report | met |
+| Starting utilization, top | 53% | 52.9% | capelin-13, clock report | met |
+| Outline, lane | near-square, frozen | die 806.40 x 842.94 um (679,747 um2) | RTL freeze | fixed |
+| Outline, top | near-square, frozen | die 3,444.96 x 3,311.28 um (11,407,227 um2) | RTL freeze | fixed |
+| Channels between lanes | at most 40 um | 39.84 um | capelin-13 | met |
+| Routing | no violation | 0 router violations, global overflow 137 tracks | capelin-13, sign-off routing | met |
+| DRC and LVS, both levels | no violation | clean (kit's extra rules left out at the top) | capelin-13, sign-off decks | met |
+| Routing layers | lane Metal1 to Metal4, top to Metal5 | as specified | capelin-13, sign-off routing | met |
+| Pins | wide interfaces north, clock, reset and scan south | as specified | capelin-13, floorplan check | met |
+| Scan | full scan, balanced chains | lane 4 x 1,011, top 8 x 2,947 to 2,948, shift clean | capelin-13, `make checks` | met |
+| Gate simulation, both levels | every run from random starts | 22 of 22 each | capelin-13, sign-off gatesim | met |
+| Testbench, coverage, mutants | sign-off bars | top 99% lines and branches, mutants 28 of 30 and 19 of 20 | capelin-13, sign-off | met, survivors in run record bench-03 |
+| Cells, lane | estimate 17,000 | 17,094 | capelin-13 synthesis | met |
+| Cells, top | estimate 16,000, ceiling 32,000 | 35,999 | capelin-13 synthesis | over the ceiling |
+| Placed cells | about 84,000 | 131,185 (top 50,037, lanes 4 x 20,287) | capelin-13 | over |
 
 ## Open items
 
-Each open item stands in tb/pending with its figure.
-
-- Setup at the slow corner misses by 0.026 ns on one IDFT accumulator
-  stage of the top (runs/capelin-06.rst).
-- The top's whole sign-off run was still running at this commit, so its
-  routing, drop, DRC, LVS, gate simulation and record checks have no
-  result here, and the top has no row in runs/signoff.csv.
-- The top is about 42,000 cells, most of it in the inverse DFT (about
-  17,000), against a plan of 16,000.
-- No flat timing with extracted parasitics across both levels, no scan
-  shift of the routed top and no simulation of the routed top's netlist
-  have been made (doc/checks.rst lists the scripts).
-- The sign-off goal `bench_hist_latency` cannot be measured by the sign-off
-  testbench, which may not reach the lanes' history ports inside the top.
-  It stands in tb/pending as a tool item, and `make latency` measures it
-  with a monitor bound to `eq_lane`.
-- Mutant survivors that the ports cannot show are explained in
-  runs/bench-01.rst and runs/bench-02.rst; one of them (a late
-  `dmrs_busy`) needs a bench of the lane itself.
+- The sign-off goal `bench_hist_latency` has no figure, because sign-off's
+  testbench may not reach inside the design. It was tried again with
+  sign-off 1.6d and stays a tool item in tb/pending; `make latency` and
+  `make latency-netlist` measure it with a monitor bound to `eq_lane`.
+- The top synthesizes to 35,999 cells against the plan's 16,000 and the
+  ceiling of 32,000, and the whole design places about 131,000 cells
+  against about 84,000. Sign-off's size bar of 1.5 times the plan passes.
+  The IDFT rework took 6,261 cells out (run record capelin-13), and clock
+  gating its working file would take about 1,000 more.
+- The kit's extra DRC rules and its density rules were not run on the top.
+- The clock report finds 0.55 ns between the earliest and the latest top
+  register at the slow corner. Sign-off's clock checks pass, but the tree
+  builder's bound of 0.3 ns does not cover it.
+- Mutant survivors that no output can show are explained in
+  the run records bench-01 to bench-03. One IDFT survivor, a lost reset of
+  `op_run`, is caught only by the IDFT unit bench in `make units`.
 
 ## Building
 
@@ -78,14 +83,17 @@ IHP SG13G2 kit, Verilator and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: sign-off's function checks with coverage and mutants, the lane through global placement with its stage, floorplan and early checks and the equivalence proof, and the top's early checks |
+| `make ci` | the landing checks that `.ci/run` calls: sign-off's function checks with coverage and mutants at both levels, the unit testbenches, the lane through global placement with its stage, floorplan and early checks and the equivalence proof, and the top's early checks |
 | `make lane`, `make top` | each level from RTL to GDS and, for the lane, its LEF and Liberty views |
-| `make signoff` | both levels rebuilt, then `signoff run` on the lane and on the top |
-| `make checks` | the project's own checks: four-state reset simulation, scan shift, flat timing and clock report (doc/checks.rst) |
-| `make latency`, `make latency-netlist` | the history latency run with the bound monitor, on RTL and on the assembled netlists |
+| `make signoff` | both levels rebuilt, `signoff run` on the lane and on the top, then `make checks`; `SIGNOFF_FLAGS=--record` records the figures |
+| `make checks` | the project's own checks: four-state reset simulation, scan shift, flat timing, clock report and history latency (Capelin-MUD checks) |
+| `make units` | the unit testbenches |
+| `make handoff` | after `make signoff`, the hand-off views in `build/handoff` |
 | `make cases` | regenerates tests/cases from the reference model |
 
-The hand-off views are built under `build/` (a link to a cache folder,
-never committed): GDS, LEF and Liberty of the lane, netlists, SPEF and the
-constraints in constraints/. The pin order is flow/capelin/pin_order.txt.
-Run records are in runs/, the design review in doc/design_review.rst.
+The hand-off views are the assembled GDS, the netlists and SPEF of every
+corner of both levels, the constraints by mode (constraints/), the lane's
+LEF and Liberty views, the pin orders (flow/capelin/pin_order.txt and
+flow/eq_lane/pin_order.txt), and the flat timing and IR drop reports. The
+lane's port budgets are derived in Lane port budgets. Run records are in
+runs/, with the table of every run in runs/runs.rst.
