@@ -123,3 +123,27 @@ output that feeds the next chain of the same lane is given by the lane at
 40% of the period (16 ns), which leaves 8 ns for the top-level wire to the
 lane input at 24 ns. The lane itself then has 16 ns from each scan input to
 its first flip-flop.
+
+6 Proof in the four placements
+==============================
+
+The budgets hold in all four lane placements (R0, MY, R0, MY) when the
+design is timed flat, with the top's netlist and parasitics and each
+lane's netlist and parasitics read at its instance path (Capelin-MUD
+checks, section 4). The worst paths across the lane pins of each placement
+in run capelin-13 are given below, in mode ``func``.
+
+========= ============= ============= =============
+Instance  Setup, slow   Hold, slow    Hold, fast
+========= ============= ============= =============
+u_lane0   0.424 ns      0.663 ns      0.191 ns
+u_lane1   0.424 ns      0.546 ns      0.238 ns
+u_lane2   0.653 ns      0.526 ns      0.241 ns
+u_lane3   0.445 ns      0.674 ns      0.245 ns
+========= ============= ============= =============
+
+The worst setup path across the pins is ``scan_en`` to the test enable of a
+lane clock gate in every placement. Paths that end at the lane's own
+registers have the same slack in every placement, to 1 ps: 0.507 ns of
+setup at the slow corner and 0.093 ns of hold at the fast one, which are
+the lane's own sign-off figures.
