@@ -64,6 +64,13 @@ assembled final netlists, with every lane reading every bank. The figures
 of both levels were written to runs/signoff.csv. ``make handoff`` then
 gathered 30 files from the build.
 
+Sign-off's antenna check reads the abstract of the lane, which has no
+antenna figures, so a net that crosses a lane's edge is not judged there.
+The kit's antenna deck was therefore also run once by hand on the top's
+GDS, with protection diodes that only a higher metal joins left uncounted,
+as a stricter reading. It took 36 minutes and reported no marker. This run
+is not part of ``make signoff`` and was not shown to fail on a bad input.
+
 3 Not passed or not run
 =======================
 
