@@ -57,7 +57,7 @@ lane:
 	$(MAKE) LEVEL=eq_lane final views
 
 top: lane
-	$(MAKE) LEVEL=capelin final
+	$(MAKE) LEVEL=capelin final views
 
 lane-%:
 	$(MAKE) LEVEL=eq_lane $*
@@ -84,8 +84,8 @@ signoff: all
 
 # Hand-off views after make signoff: the assembled GDS and the netlists,
 # SPEF of every corner as sign-off extracted it, the constraints by mode,
-# the lane's abstract and timing views, the pin orders, and the flat
-# timing and IR drop reports. A missing file fails the target.
+# the abstract and timing views of both levels, the pin orders, and the
+# flat timing and IR drop reports. A missing file fails the target.
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -97,6 +97,7 @@ handoff:
 	cp $(BUILD_DIR)/capelin/final.def $(HANDOFF_DIR)/capelin/capelin.def
 	cp $(BUILD_DIR)/signoff/capelin/layout/final.v $(HANDOFF_DIR)/capelin/capelin.v
 	cp constraints/capelin_func.sdc constraints/capelin_shift.sdc $(HANDOFF_DIR)/capelin/
+	cp $(BUILD_DIR)/capelin/capelin.lef $(BUILD_DIR)/capelin/capelin_*.lib $(HANDOFF_DIR)/capelin/
 	cp flow/capelin/pin_order.txt $(HANDOFF_DIR)/capelin/
 	cp $(BUILD_DIR)/eq_lane/final.gds $(HANDOFF_DIR)/eq_lane/eq_lane.gds
 	cp $(BUILD_DIR)/eq_lane/eq_lane.lef $(BUILD_DIR)/eq_lane/eq_lane_*.lib $(HANDOFF_DIR)/eq_lane/

@@ -25,7 +25,11 @@ set_case_analysis 0 [get_ports test_mode]
 # ---------------------------------------------------------------------
 # Port environment
 # ---------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written without the driving cell, because it
+# would be counted again in every arc of the view at the chip level.
+if {![info exists ::env(VIEW_CORNER)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers, which

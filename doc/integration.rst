@@ -135,31 +135,38 @@ The groups and their places are given in Top-level floorplan, section 6.
 7 Hand-off views
 ================
 
-The Makefile builds the views below into ``build/capelin/``. ``make top``
-runs the layout of both levels to the final database, and ``make
-top-views`` writes the abstract and the timing views from it.
+``make top`` runs the layout of both levels to the final database and
+writes the abstract and the timing views of each level from it, one
+session for each corner. After ``make signoff``, ``make handoff`` gathers
+the views below into ``build/handoff/``, with a list of their checksums.
 
-============== ========================== ==================================
-View           File                       Target
-============== ========================== ==================================
-GDS            ``final.gds``              ``make top``
-netlist        ``final.v``                ``make top``
-SDC            ``final.sdc``              ``make top``
-SPEF           the layout flow's final    ``make top``
-               parasitics
-LEF            ``capelin.lef``            ``make top-views``
-Liberty        ``capelin_slow.lib``,      ``make top-views``
-               ``capelin_typ.lib``,
-               ``capelin_fast.lib``
-============== ========================== ==================================
+========= ============================================ =====
+View      Files                                        Level
+========= ============================================ =====
+GDS       ``capelin.gds`` (lanes and SRAMs merged),    both
+          ``eq_lane.gds``
+DEF       ``capelin.def``                              top
+Netlist   ``capelin.v``, ``eq_lane.v``, as sign-off    both
+          wrote them from each layout
+SPEF      one file for each of the slow, typical and   both
+          fast corners, from sign-off's extraction
+LEF       ``capelin.lef``, ``eq_lane.lef``             both
+Liberty   ``_slow``, ``_typ`` and ``_fast`` views      both
+SDC       ``capelin_func.sdc``, ``capelin_shift.sdc``, both
+          ``eq_lane.sdc``
+Pin order ``pin_order.txt`` of each level              both
+Reports   flat timing, IR drop of each rail, the       both
+          sign-off reports
+========= ============================================ =====
 
-The GDS view is the assembled layout, which must hold the layouts of the
-lanes and the SRAMs merged in. The constraints of the two modes are kept in
-``constraints/``, one file for ``func`` and one for ``shift``. The lane has
-the same views in ``build/eq_lane/``, built by ``make lane``.
+The timing views are written without the driving cell of the
+constraints, so that the chip level counts its own drivers once.
 
 8 Sign-off status
 =================
 
-No level of the receiver has been signed off yet. The state of each check is
-kept in the run records.
+The lane is signed off, and the top has passed every check of sign-off
+but the goal ``bench_hist_latency``, which sign-off's testbench cannot
+measure and the project's latency run covers. The flat timing of both
+levels together passes in both modes at every corner. The figures and
+their runs are kept in the run records and in the README.

@@ -84,7 +84,7 @@ IHP SG13G2 kit, Verilator and KLayout.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks that `.ci/run` calls: sign-off's function checks with coverage and mutants at both levels, the unit testbenches, the lane through global placement with its stage, floorplan and early checks and the equivalence proof, and the top's early checks |
-| `make lane`, `make top` | each level from RTL to GDS and, for the lane, its LEF and Liberty views |
+| `make lane`, `make top` | each level from RTL to GDS, with its LEF and Liberty views |
 | `make signoff` | both levels rebuilt, `signoff run` on the lane and on the top, then `make checks`; `SIGNOFF_FLAGS=--record` records the figures |
 | `make checks` | the project's own checks: four-state reset simulation, scan shift, flat timing, clock report and history latency (Capelin-MUD checks) |
 | `make units` | the unit testbenches |
@@ -92,8 +92,8 @@ IHP SG13G2 kit, Verilator and KLayout.
 | `make cases` | regenerates tests/cases from the reference model |
 
 The hand-off views are the assembled GDS, the netlists and SPEF of every
-corner of both levels, the constraints by mode (constraints/), the lane's
-LEF and Liberty views, the pin orders (flow/capelin/pin_order.txt and
+corner of both levels, the constraints by mode (constraints/), the LEF and
+Liberty views of both levels, the pin orders (flow/capelin/pin_order.txt and
 flow/eq_lane/pin_order.txt), and the flat timing and IR drop reports. The
 lane's port budgets are derived in Lane port budgets. Run records are in
 runs/, with the table of every run in runs/runs.rst.
