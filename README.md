@@ -35,7 +35,7 @@ and the flow are those of that commit. Each figure names its run.
 | Clock, lane | 8.333 ns, slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.507 ns, hold +0.093 ns | capelin-13, lane sign-off | met |
 | Clock, top | same | setup +0.216 ns, hold +0.097 ns | capelin-13, sign-off | met |
 | Flat timing across both levels | no negative slack, both modes | func setup +0.235 ns, hold +0.058 ns | capelin-13, `make checks` | met |
-| Throughput | at least 6.9 M data RE/s | 7.615 M/s | capelin-13, workload run | met |
+| Throughput | at least 6.9 M data RE/s | 7.621 M/s | capelin-13, workload run | met |
 | Uncontended history read | at most 6 cycles, every lane and bank | 5 cycles, 32 of 32 pairs | capelin-13, `make latency` on RTL and on the assembled final netlists | met; sign-off goal open (tool) |
 | Static IR drop, lane | 1% | 0.055% | capelin-13, lane sign-off | met |
 | Static IR drop, top | 2% | 0.088% | capelin-13, sign-off | met |
