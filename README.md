@@ -16,7 +16,8 @@ review.
 
 ## Status
 
-The RTL is frozen and the outline is fixed (Capelin-MUD specification, section 10.3).
+The RTL is frozen since commit `81b71a3`, and the outline is fixed
+(Capelin-MUD specification, section 10.3).
 The lane is signed off (SIGNOFF PASS). The top passed every check of
 sign-off but one goal, `bench_hist_latency`, which sign-off cannot measure
 because its testbench may not reach the lanes' history ports. That goal
@@ -26,9 +27,12 @@ signed off**; its verdict is SIGNOFF OPEN. Every own check of the project
 passes, flat timing across both levels included.
 
 The figures below come from run capelin-13, `make signoff` in a clean
-checkout of commit `9d4b1c3`. Later commits changed only documents, run
-records, the unit testbenches and their data, and CI, so the RTL, the constraints
-and the flow are those of that commit. Each figure names its run.
+checkout of commit `9d4b1c3`, which gave SIGNOFF OPEN at the top. Run
+capelin-14 repeated it on commit `65c042b`, whose constraints also leave
+the driving cell out of the timing views, and gave the same layout, byte
+for byte, and the same figures; its DRC of the top, stopped by a lack of
+memory, passed when run again alone. Later commits changed only documents
+and run records. Each figure names its run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
