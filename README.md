@@ -70,7 +70,8 @@ and run records. Each figure names its run.
   against about 84,000. Sign-off's size bar of 1.5 times the plan passes.
   The IDFT rework took 6,261 cells out (run record capelin-13), and clock
   gating its working file would take about 1,000 more.
-- The kit's extra DRC rules and its density rules were not run on the top.
+- The kit's extra DRC rules were started once on the top and stopped before
+  their end (run record capelin-14), and its density rules were not run.
 - The clock report finds 0.55 ns between the earliest and the latest top
   register at the slow corner. Sign-off's clock checks pass, but the tree
   builder's bound of 0.3 ns does not cover it.
