@@ -54,6 +54,7 @@ capelin-11  capelin routed   +0.158   0      +0.096 4        0     967,975  cape
 capelin-12  capelin signoff  +0.158   0      +0.096 4        0     967,975  capelin-12
 capelin-13  capelin signoff  +0.216   0      +0.097 137      0     856,351  capelin-13
 capelin-14  capelin signoff  +0.216   0      +0.097 137      0     856,351  capelin-14
+capelin-15  capelin release  +0.216   0      +0.097 137      0     856,351  capelin-15
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.

@@ -18,21 +18,21 @@ review.
 
 The RTL is frozen since commit `81b71a3`, and the outline is fixed
 (Capelin-MUD specification, section 10.3).
-The lane is signed off (SIGNOFF PASS). The top passed every check of
-sign-off but one goal, `bench_hist_latency`, which sign-off cannot measure
-because its testbench may not reach the lanes' history ports. That goal
-stands open in tb/pending as a fault of the tool, and `make latency`
-measures it in its place (5 cycles, bound 6). The top is therefore **not
-signed off**; its verdict is SIGNOFF OPEN. Every own check of the project
-passes, flat timing across both levels included.
+The lane is signed off (SIGNOFF PASS), also at a release. The top passed
+every check of sign-off but one goal, `bench_hist_latency`, which sign-off
+cannot measure because its testbench may not reach the lanes' history
+ports. That goal stands open in tb/pending as a fault of the tool, and
+`make latency` measures it in its place (5 cycles, bound 6). The top is
+therefore **not signed off**. Its verdict is SIGNOFF OPEN in a normal run
+and SIGNOFF FAIL at a release, which allows no open item. Every own check
+of the project passes, flat timing across both levels included.
 
 The figures below come from run capelin-13, `make signoff` in a clean
 checkout of commit `9d4b1c3`, which gave SIGNOFF OPEN at the top. Run
-capelin-14 repeated it on commit `65c042b`, whose constraints also leave
-the driving cell out of the timing views, and gave the same layout, byte
-for byte, and the same figures; its DRC of the top, stopped by a lack of
-memory, passed when run again alone. Later commits changed only documents
-and run records. Each figure names its run.
+capelin-14 repeated it on commit `65c042b`, and the release run
+capelin-15 on commit `a558358`, with every check of both levels in one
+run. Both gave the same layouts, byte for byte, and the same figures.
+Later commits changed only documents and run records. Each figure names its run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -69,7 +69,11 @@ and run records. Each figure names its run.
   ceiling of 32,000, and the whole design places about 131,000 cells
   against about 84,000. Sign-off's size bar of 1.5 times the plan passes.
   The IDFT rework took 6,261 cells out (run record capelin-13), and clock
-  gating its working file would take about 1,000 more.
+  gating its working file would take about 1,000 more. Trial syntheses of
+  the top at a higher effort, with and without the goal of area, gave
+  35,430 and 35,443 cells, so the count follows the RTL's 7,405 registers
+  and their multiplexers rather than the synthesis settings, which stay as
+  they were.
 - The kit's extra DRC rules were started once on the top and stopped before
   their end (run record capelin-14), and its density rules were not run.
 - The clock report finds 0.55 ns between the earliest and the latest top
