@@ -162,11 +162,18 @@ Reports   flat timing, IR drop of each rail, the       both
 The timing views are written without the driving cell of the
 constraints, so that the chip level counts its own drivers once.
 
+The GDS carries no metal or active fill. The kit's density rules were
+therefore not run on it, and the chip's fill must meet them over the
+receiver too. The kit's main and extra DRC rules pass on the GDS as
+handed off.
+
 8 Sign-off status
 =================
 
 The lane is signed off, and the top has passed every check of sign-off
 but the goal ``bench_hist_latency``, which sign-off's testbench cannot
-measure and the project's latency run covers. The flat timing of both
+measure and the project's latency run covers. A release run of both
+levels ends in SIGNOFF FAIL at the top for that goal alone, since a
+release allows no open item. The flat timing of both
 levels together passes in both modes at every corner. The figures and
 their runs are kept in the run records and in the README.

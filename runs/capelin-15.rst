@@ -66,8 +66,20 @@ own checks                       --           27 of 27
 
 ``make handoff`` then gathered 34 files from the run.
 
-3 Not run
+3 Extra DRC rules of the top
+============================
+
+The kit's extra rules were then run alone on the top's GDS of this run,
+with ``extra_rules = true`` in a copy of the top's configuration and
+``--only drc``, and nothing else running on the machine but small jobs.
+They found no marker::
+
+    PASS  drc          3 of 3 items passed, 3787 s
+            note: density was not checked
+    SIGNOFF PARTIAL capelin (not signed off): 1 passed; not run: ...
+
+4 Not run
 =========
 
-The kit's extra DRC rules and its density rules were not part of the run,
-as at any release of over 10,000 cells.
+The kit's density rules were not run, since the block carries no fill and
+fill is left to the chip (Capelin-MUD integration notes).

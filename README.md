@@ -49,7 +49,7 @@ Later commits changed only documents and run records. Each figure names its run.
 | Outline, top | near-square, frozen | die 3,444.96 x 3,311.28 um (11,407,227 um2) | RTL freeze | fixed |
 | Channels between lanes | at most 40 um | 39.84 um | capelin-13 | met |
 | Routing | no violation | 0 router violations, global overflow 137 tracks | capelin-13, sign-off routing | met |
-| DRC and LVS, both levels | no violation | clean (kit's extra rules left out at the top) | capelin-13, sign-off decks | met |
+| DRC and LVS, both levels | no violation | clean, with the kit's extra rules too | capelin-13 and capelin-15, sign-off decks | met |
 | Routing layers | lane Metal1 to Metal4, top to Metal5 | as specified | capelin-13, sign-off routing | met |
 | Pins | wide interfaces north, clock, reset and scan south | as specified | capelin-13, floorplan check | met |
 | Scan | full scan, balanced chains | lane 4 x 1,011, top 8 x 2,947 to 2,948, shift clean | capelin-13, `make checks` | met |
@@ -74,8 +74,9 @@ Later commits changed only documents and run records. Each figure names its run.
   35,430 and 35,443 cells, so the count follows the RTL's 7,405 registers
   and their multiplexers rather than the synthesis settings, which stay as
   they were.
-- The kit's extra DRC rules were started once on the top and stopped before
-  their end (run record capelin-14), and its density rules were not run.
+- The kit's density rules were not run, because the GDS carries no fill.
+  Its extra DRC rules, which sign-off leaves out on a die this size, were
+  run alone on the top's GDS of capelin-15 and found no marker.
 - The clock report finds 0.55 ns between the earliest and the latest top
   register at the slow corner. Sign-off's clock checks pass, but the tree
   builder's bound of 0.3 ns does not cover it.
