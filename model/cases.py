@@ -565,6 +565,36 @@ def case_resets(arithmetic):
     case.subframe(length=144, stop=(8, 5))
     case.subframe(length=144, packet_after=5, packet=packet)
     case.subframe(length=144)
+
+    # Reset in the middle of a valid IDFT job. The idle stretch ahead of
+    # symbol 6 empties the pipeline, so the job of the cut symbol starts
+    # at a fixed distance from its last beat whatever the stalls.
+    case.subframe(length=144, lengths={6: 24}, gaps={6: 600, 7: 340}, stop=(7, 0))
+    case.reset()
+
+    # Invalid jobs at once after the release
+    # The start that closes the cut subframe sends the records of all its
+    # data symbols, so the first job reaches the IDFT within about 20 cycles
+    # of the release. Its block is read out as zeros, and a point that the
+    # job fails to write shows the stale soft symbol of an earlier block.
+    case.config(packet[1])
+    case.subframe(length=144, stop=(0, 1))
+    case.config(packet[1])
+    case.subframe(length=144, packet_after=5, packet=packet[:1])
+
+    # Reset in the middle of an invalid job of narrowband 0, with the last
+    # block of narrowband 1 left in its bank
+    case.subframe(length=144, stop=(0, 1))
+    case.idle(1000)
+    case.subframe(length=144, stop=(0, 1))
+    case.idle(590)
+    case.reset()
+
+    case.config(packet[1])
+    case.subframe(length=144, stop=(0, 1))
+    case.config(packet[1])
+    case.subframe(length=144, packet_after=5, packet=packet)
+    case.subframe(length=144)
     return case
 
 
