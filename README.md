@@ -32,7 +32,8 @@ checkout of commit `9d4b1c3`, which gave SIGNOFF OPEN at the top. Run
 capelin-14 repeated it on commit `65c042b`, and the release run
 capelin-15 on commit `a558358`, with every check of both levels in one
 run. Both gave the same layouts, byte for byte, and the same figures.
-Later commits changed only documents and run records. Each figure names its run.
+Later commits changed only documents, run records and the testbench's `resets`
+case (run record bench-04). Each figure names its run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -81,8 +82,11 @@ Later commits changed only documents and run records. Each figure names its run.
   register at the slow corner. Sign-off's clock checks pass, but the tree
   builder's bound of 0.3 ns does not cover it.
 - Mutant survivors that no output can show are explained in
-  the run records bench-01 to bench-03. One IDFT survivor, a lost reset of
-  `op_run`, is caught only by the IDFT unit bench in `make units`.
+  the run records bench-01 to bench-03. The IDFT survivor of capelin-13 to
+  capelin-15, a lost reset of `op_run`, is caught by the top's testbench
+  since its `resets` case resets the design inside IDFT jobs (run record
+  bench-04, 20 of 20 control mutants). That case ran in sign-off's
+  function checks only, not yet in a whole run.
 
 ## Building
 
