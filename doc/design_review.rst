@@ -45,8 +45,8 @@ entered only from a run record.
        pair mean is folded.
      - ``users``: two users with distinct channels against the model at
        every k, including the subframes after restarts
-     - ``users`` passed on RTL in ``bench-01``. Netlists not
-       simulated.
+     - ``users`` passed in sign-off run ``capelin-16`` on RTL, the
+       synthesized netlist and the final netlist.
    * - R2
      - high
      - A new user pair on the same PRBs folded into the old pair's history.
@@ -56,8 +56,8 @@ entered only from a run record.
        change of allocation does.
      - ``users``: users changed and swapped without a change of PRBs, with
        the invalid flags and first valid results checked
-     - ``users`` passed on RTL in ``bench-01``. Netlists not
-       simulated.
+     - ``users`` passed in sign-off run ``capelin-16`` on RTL, the
+       synthesized netlist and the final netlist.
    * - R3
      - medium
      - Results flagged invalid after reset, computed from random history,
@@ -67,8 +67,8 @@ entered only from a run record.
        repetition writes the accumulator instead of adding.
      - ``reset`` and ``resets``: resets over stale SRAM contents, then the
        first block's soft symbols and scale
-     - ``reset`` and ``resets`` passed on RTL in ``bench-01``.
-       Netlists not simulated.
+     - ``reset`` and ``resets`` passed in sign-off run ``capelin-16`` on
+       RTL, the synthesized netlist and the final netlist.
    * - R4
      - high
      - A configuration packet inside a block of 4 repetitions changed the
@@ -79,8 +79,8 @@ entered only from a run record.
        Block parameters travel with the block.
      - ``config``: a packet in every subframe of a block of 4 repetitions,
        and 0 PRBs set in mid-block
-     - ``config`` passed on RTL in ``bench-01``. Netlists not
-       simulated.
+     - ``config`` passed in sign-off run ``capelin-16`` on RTL, the
+       synthesized netlist and the final netlist.
    * - R5
      - high
      - A reset in mid-symbol lost the subframe framing, because the stream
@@ -91,8 +91,8 @@ entered only from a run record.
        beat of a block.
      - ``reset`` and ``resets``: resets of the minimum length at random
        beats in mid-traffic, with the framing checked at both ports
-     - ``reset`` and ``resets`` passed on RTL in ``bench-01``.
-       Netlists not simulated.
+     - ``reset`` and ``resets`` passed in sign-off run ``capelin-16`` on
+       RTL, the synthesized netlist and the final netlist.
    * - R6
      - high
      - A narrowband symbol with fewer results than its allocation (a cut
@@ -103,7 +103,8 @@ entered only from a run record.
        an erasure. An allocation past PRB 5 is rejected.
      - ``cut``: cut symbols, a cut subframe and a rejected allocation,
        after which traffic resumes
-     - ``cut`` passed on RTL in ``bench-01``. Netlists not simulated.
+     - ``cut`` passed in sign-off run ``capelin-16`` on RTL, the
+       synthesized netlist and the final netlist.
    * - R7
      - high
      - Metal1 rails and Metal5 straps both run east-west, so about 86 of
@@ -112,8 +113,9 @@ entered only from a run record.
        Metal5 pins, at about 8% of the Metal4 tracks.
      - grid and IR drop checks of the lane's sign-off run, records
        ``runs/lane-03`` and ``runs/lane-05``
-     - Grid passed. The sign-off IR drop check has not run, and the
-       strap pitch was halved to 25.2 um on the flow's estimate.
+     - Grid passed. The static drop of the lane is 0.055% against its
+       share of 1%, with 2 um Metal4 straps every 50.4 um (``lane-05``,
+       sign-off run ``capelin-16``).
    * - R8
      - high
      - A pin channel of 70 um gave about 220 to 250 usable east-west
@@ -134,7 +136,8 @@ entered only from a run record.
        subcarrier in three or four beats, and 64-bit result ports.
      - global and detailed route of the top, record
        ``runs/capelin-03``
-     - The router left no violation. Sign-off routing has not run.
+     - The router left no violation, and sign-off's routing check
+       passed in run ``capelin-16``.
    * - S1
      - high
      - A new user pair lost nine of its twelve data symbols in the first
@@ -146,8 +149,8 @@ entered only from a run record.
        before reads.
      - ``users``: every data symbol of the first repetition after a user
        change is valid
-     - ``users`` passed on RTL in ``bench-01``. Netlists not
-       simulated.
+     - ``users`` passed in sign-off run ``capelin-16`` on RTL, the
+       synthesized netlist and the final netlist.
    * - S2
      - high
      - A configuration packet sent after reset and before the first
@@ -158,8 +161,8 @@ entered only from a run record.
        subframe 0, because an idle narrowband takes a new allocation at
        the next subframe.
      - ``config``: a packet right after reset, before the first subframe
-     - ``config`` passed on RTL in ``bench-01``. Netlists not
-       simulated.
+     - ``config`` passed in sign-off run ``capelin-16`` on RTL, the
+       synthesized netlist and the final netlist.
    * - S3
      - medium
      - The plan did not state whether an allocation ends or repeats after
@@ -169,8 +172,8 @@ entered only from a run record.
        new allocation at the next subframe, as a restart.
      - ``repeat`` and ``workload``: back-to-back blocks with and without
        renewal
-     - ``repeat`` and ``workload`` passed on RTL in ``bench-01``.
-       Netlists not simulated.
+     - ``repeat`` and ``workload`` passed in sign-off run ``capelin-16`` on
+       RTL, the synthesized netlist and the final netlist.
 
 3 Items without a fault
 =======================

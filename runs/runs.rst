@@ -55,6 +55,7 @@ capelin-12  capelin signoff  +0.158   0      +0.096 4        0     967,975  cape
 capelin-13  capelin signoff  +0.216   0      +0.097 137      0     856,351  capelin-13
 capelin-14  capelin signoff  +0.216   0      +0.097 137      0     856,351  capelin-14
 capelin-15  capelin release  +0.216   0      +0.097 137      0     856,351  capelin-15
+capelin-16  capelin signoff  +0.216   0      +0.097 137      0     856,351  capelin-16
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -74,3 +75,6 @@ The runs capelin-07 to capelin-12 share the netlist of capelin-06, and
 capelin-13 has the reworked IDFT. The setup and hold of capelin-07 to 13
 are sign-off figures. The overflow and router figures of capelin-07 to
 capelin-10 were not kept.
+
+Run record synth-01 compares synthesis settings of the top on the frozen
+RTL, with no layout, and has no row here.

@@ -1,0 +1,86 @@
+.. =====================================================================
+.. capelin-16.rst
+.. Recorded run of both levels with the new resets case
+.. =====================================================================
+
+============================================
+capelin-16: both levels with the resets case
+============================================
+
+1 Run
+=====
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` was run in a fresh
+clone of commit ``6c830bc``, the first whole run since the testbench's
+``resets`` case gained two resets inside IDFT jobs (run record bench-04).
+Both levels were rebuilt from RTL. The final DEF, the final netlist and
+the timing views of each level are byte for byte those of capelin-13 to
+capelin-15, so the layouts did not change. The run took 70 minutes.
+
+The lane is signed off, and the top stands open on its one tool item::
+
+    SIGNOFF PASS eq_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+    PASS  gatesim      22 of 22 items passed, 629 s
+    PASS  mutants      2 of 2 items passed, 1757 s
+            note: survivor 2 (all): rtl/cap_dist.sv:150: ...
+            note: survivor 29 (all): rtl/cap_combine.sv:149: ...
+    OPEN  goals        1 of 2 items passed, 0 s
+    SIGNOFF OPEN capelin (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+    checks: 27 passed, 0 failed
+
+2 Findings
+==========
+
+The new ``resets`` case passed on the top's RTL, on its synthesized
+netlist and on its final netlist, from the three random starts and the
+start from all ones of sign-off's gate-level runs. Its mutant result of
+bench-04 holds in a whole run: the top catches 20 of 20 mutants in control
+logic and 28 of 30 over all modules, and mutant 109 no longer survives.
+
+Each corner's timing view of the lane is written in a session of its own.
+The clock-to-output arcs of the three views stay apart, as listed below,
+so the fast view does not carry the slow corner's delays.
+
+=========== ====================
+View        Clock to output (ns)
+=========== ====================
+fast        0.620 to 1.520
+typical     0.924 to 2.265
+slow        1.454 to 3.478
+=========== ====================
+
+The figures of both levels are listed below. They equal those of
+capelin-13, apart from the top's mutant figure.
+
+================================ ============ ============
+Figure                           eq_lane      capelin
+================================ ============ ============
+setup, slow (ns)                 +0.507       +0.216
+hold, worst corner (ns)          +0.093       +0.097
+static IR drop                   0.055%       0.088%
+synthesized cells                17,094       35,977
+placed cells                     20,287       50,037
+power, workload (mW)             12.55        115.62
+line and branch coverage         99.0%, 99.0% 99.4%, 99.2%
+mutants caught, all              28 of 30     28 of 30
+mutants caught, control          19 of 20     20 of 20
+flat timing, func (ns)           --           setup +0.235, hold +0.058
+history read, RTL and netlists   --           5 cycles, bound 6
+own checks                       --           27 of 27
+================================ ============ ============
+
+``make handoff`` then gathered 34 files from the run, and ``make
+LEVEL=capelin floorplan-check`` on the run's build held the top to its
+floorplan and scan targets::
+
+    start utilization 52.91%, target 53%
+    floorplan targets: 0 misses
+    pins checked: 294
+    placed targets: 0 misses
+
+3 Not run
+=========
+
+The kit's extra DRC rules were left out of the top's sign-off, as in every
+run of this size, and were run alone on the same layout in capelin-15. The
+density rules were not run, because the block carries no fill.

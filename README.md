@@ -27,66 +27,70 @@ therefore **not signed off**. Its verdict is SIGNOFF OPEN in a normal run
 and SIGNOFF FAIL at a release, which allows no open item. Every own check
 of the project passes, flat timing across both levels included.
 
-The figures below come from run capelin-13, `make signoff` in a clean
-checkout of commit `9d4b1c3`, which gave SIGNOFF OPEN at the top. Run
-capelin-14 repeated it on commit `65c042b`, and the release run
-capelin-15 on commit `a558358`, with every check of both levels in one
-run. Both gave the same layouts, byte for byte, and the same figures.
-Later commits changed only documents, run records and the testbench's `resets`
-case (run record bench-04). Each figure names its run.
+The figures below come from run capelin-16, `make signoff` in a clean
+checkout of commit `6c830bc`, which gave SIGNOFF OPEN at the top with every
+check of both levels in one run. Its layouts are byte for byte those of
+capelin-13 (commit `9d4b1c3`), capelin-14 and the release run capelin-15
+(commit `a558358`), and so are its figures, apart from the top's mutant
+figure, which the testbench's `resets` case raised (run record bench-04).
+Later commits changed only documents and run records. Each figure names
+its run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, lane | 8.333 ns, slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.507 ns, hold +0.093 ns | capelin-13, lane sign-off | met |
-| Clock, top | same | setup +0.216 ns, hold +0.097 ns | capelin-13, sign-off | met |
-| Flat timing across both levels | no negative slack, both modes | func setup +0.235 ns, hold +0.058 ns | capelin-13, `make checks` | met |
-| Throughput | at least 6.9 M data RE/s | 7.621 M/s | capelin-13, workload run | met |
-| Uncontended history read | at most 6 cycles, every lane and bank | 5 cycles, 32 of 32 pairs | capelin-13, `make latency` on RTL and on the assembled final netlists | met; sign-off goal open (tool) |
-| Static IR drop, lane | 1% | 0.055% | capelin-13, lane sign-off | met |
-| Static IR drop, top | 2% | 0.088% | capelin-13, sign-off | met |
-| Starting utilization, lane | 58% | 57.4% | capelin-13, clock report | met |
-| Starting utilization, top | 53% | 52.9% | capelin-13, clock report | met |
+| Clock, lane | 8.333 ns, slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.507 ns, hold +0.093 ns | capelin-16, lane sign-off | met |
+| Clock, top | same | setup +0.216 ns, hold +0.097 ns | capelin-16, sign-off | met |
+| Flat timing across both levels | no negative slack, both modes | func setup +0.235 ns, hold +0.058 ns | capelin-16, `make checks` | met |
+| Throughput | at least 6.9 M data RE/s | 7.621 M/s | capelin-16, workload run | met |
+| Uncontended history read | at most 6 cycles, every lane and bank | 5 cycles, 32 of 32 pairs | capelin-16, `make latency` on RTL and on the assembled final netlists | met; sign-off goal open (tool) |
+| Static IR drop, lane | 1% | 0.055% | capelin-16, lane sign-off | met |
+| Static IR drop, top | 2% | 0.088% | capelin-16, sign-off | met |
+| Starting utilization, lane | 58% | 57.4% | capelin-16, clock report | met |
+| Starting utilization, top | 53% | 52.9% | capelin-16, clock report | met |
 | Outline, lane | near-square, frozen | die 806.40 x 842.94 um (679,747 um2) | RTL freeze | fixed |
 | Outline, top | near-square, frozen | die 3,444.96 x 3,311.28 um (11,407,227 um2) | RTL freeze | fixed |
-| Channels between lanes | at most 40 um | 39.84 um | capelin-13 | met |
-| Routing | no violation | 0 router violations, global overflow 137 tracks | capelin-13, sign-off routing | met |
-| DRC and LVS, both levels | no violation | clean, with the kit's extra rules too | capelin-13 and capelin-15, sign-off decks | met |
-| Routing layers | lane Metal1 to Metal4, top to Metal5 | as specified | capelin-13, sign-off routing | met |
-| Pins | wide interfaces north, clock, reset and scan south | as specified | capelin-13, floorplan check | met |
-| Scan | full scan, balanced chains | lane 4 x 1,011, top 8 x 2,947 to 2,948, shift clean | capelin-13, `make checks` | met |
-| Gate simulation, both levels | every run from random starts | 22 of 22 each | capelin-13, sign-off gatesim | met |
-| Testbench, coverage, mutants | sign-off bars | top 99% lines and branches, mutants 28 of 30 and 19 of 20 | capelin-13, sign-off | met, survivors in run record bench-03 |
-| Cells, lane | estimate 17,000 | 17,094 | capelin-13 synthesis | met |
-| Cells, top | estimate 16,000, ceiling 32,000 | 35,999 | capelin-13 synthesis | over the ceiling |
-| Placed cells | about 84,000 | 131,185 (top 50,037, lanes 4 x 20,287) | capelin-13 | over |
+| Channels between lanes | at most 40 um | 39.84 um | capelin-16 | met |
+| Routing | no violation | 0 router violations, global overflow 137 tracks | capelin-16, sign-off routing | met |
+| DRC and LVS, both levels | no violation | clean, with the kit's extra rules too | capelin-16, and capelin-15 for the extra rules | met |
+| Routing layers | lane Metal1 to Metal4, top to Metal5 | as specified | capelin-16, sign-off routing | met |
+| Pins | wide interfaces north, clock, reset and scan south | as specified | capelin-16, floorplan check | met |
+| Scan | full scan, balanced chains | lane 4 x 1,011, top 8 x 2,947 to 2,948, shift clean | capelin-16, `make checks` | met |
+| Gate simulation, both levels | every run from random starts | 22 of 22 each | capelin-16, sign-off gatesim | met |
+| Testbench, coverage, mutants | sign-off bars | top 99% lines and branches, mutants 28 of 30 and 20 of 20 | capelin-16, sign-off | met, survivors in run records bench-01 to bench-03 |
+| Cells, lane | estimate 17,000 | 17,094 | capelin-16 synthesis | met |
+| Cells, top | estimate 16,000, ceiling 32,000 | 35,999 | capelin-16 synthesis | over the ceiling, run record synth-01 |
+| Placed cells | about 84,000 | 131,185 (top 50,037, lanes 4 x 20,287) | capelin-16 | over |
 
 ## Open items
 
 - The sign-off goal `bench_hist_latency` has no figure, because sign-off's
   testbench may not reach inside the design. It was tried again with
-  sign-off 1.6d and stays a tool item in tb/pending; `make latency` and
-  `make latency-netlist` measure it with a monitor bound to `eq_lane`.
+  sign-off 1.6d, last on 2026-12-24, and stays a tool item in tb/pending;
+  `make latency` and `make latency-netlist` measure it with a monitor
+  bound to `eq_lane`.
 - The top synthesizes to 35,999 cells against the plan's 16,000 and the
   ceiling of 32,000, and the whole design places about 131,000 cells
   against about 84,000. Sign-off's size bar of 1.5 times the plan passes.
-  The IDFT rework took 6,261 cells out (run record capelin-13), and clock
-  gating its working file would take about 1,000 more. Trial syntheses of
-  the top at a higher effort, with and without the goal of area, gave
-  35,430 and 35,443 cells, so the count follows the RTL's 7,405 registers
-  and their multiplexers rather than the synthesis settings, which stay as
-  they were.
+  The IDFT rework took 6,261 cells out (run record capelin-13), and a
+  clock gate in the RTL on its working file would take about 1,000 more.
+  Trial syntheses of the top at a higher effort, with and without the goal
+  of area, gave 35,430 and 35,443 cells, and one with clock gates inferred
+  by synthesis gave 36,031, because few enabled registers share an enable
+  that arrives in time (run record synth-01). The count follows the RTL's
+  7,405 registers and their multiplexers rather than the synthesis
+  settings, which stay as they were.
 - The kit's density rules were not run, because the GDS carries no fill.
   Its extra DRC rules, which sign-off leaves out on a die this size, were
   run alone on the top's GDS of capelin-15 and found no marker.
 - The clock report finds 0.55 ns between the earliest and the latest top
   register at the slow corner. Sign-off's clock checks pass, but the tree
   builder's bound of 0.3 ns does not cover it.
-- Mutant survivors that no output can show are explained in
-  the run records bench-01 to bench-03. The IDFT survivor of capelin-13 to
+- Mutant survivors that no output can show are explained in the run
+  records bench-01 to bench-03. The IDFT survivor of capelin-13 to
   capelin-15, a lost reset of `op_run`, is caught by the top's testbench
   since its `resets` case resets the design inside IDFT jobs (run record
-  bench-04, 20 of 20 control mutants). That case ran in sign-off's
-  function checks only, not yet in a whole run.
+  bench-04). Run capelin-16 confirmed it in a whole run, on RTL and on
+  both netlists, with 20 of 20 control mutants caught.
 
 ## Building
 
