@@ -196,6 +196,34 @@ foreach clock [all_clocks] {
   }
 }
 
+# Skew of the tree alone
+# The tree builder bounds the skew without derates, so the level's own
+# registers are read again with the derates taken off. Slews keep their
+# values, since derates scale delays only.
+unset_timing_derate
+foreach clock [all_clocks] {
+  set lowest  ""
+  set highest ""
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {$master ne "NULL" && [$master isBlock]} {
+      continue
+    }
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$lowest eq "" || $early < $lowest} {
+      set lowest $early
+    }
+    if {$highest eq "" || $late > $highest} {
+      set highest $late
+    }
+  }
+  puts [format "%-10s %-6s %-6s registers without derates  insertion %6.3f to %6.3f ns  spread %6.3f ns" \
+          [get_name $clock] $mode $corner $lowest $highest [expr {$highest - $lowest}]]
+  lappend figures [format "%s registers skew without derates %.3f ns" \
+                     [get_name $clock] [expr {$highest - $lowest}]]
+}
+
 # =====================================================================
 # Clock path slew
 # =====================================================================

@@ -260,8 +260,11 @@ clock edge at every clock pin of a register, a memory and a lane. The
 SRAM clock pins are taken from the tree about 1 ns ahead of the bank
 registers, and a lane's clock pin is followed by the lane's own tree, so
 each kind is reported apart. The insertion delay and skew of record are
-those of the level's own registers. Derates are included, so the skew is
-larger than the register-to-register skew that sign-off reports. The run
+those of the level's own registers. The earliest arrival carries the early
+derate and the latest the late one, so this skew bounds the spread under
+5% OCV. The registers are then read again with the derates taken off, and
+that skew without derates is the figure of the tree itself, which the
+tree builder's bound of 0.3 ns applies to. The run
 fails if a loaded driver has no parasitics, because the parasitics would
 then belong to another layout.
 
@@ -323,7 +326,10 @@ Variable                          Default
 
 The results below come from run capelin-13, ``make signoff`` in a clean
 checkout, which ran every check on the parasitics that the two sign-off
-runs had just extracted. All 27 runs of ``make checks`` passed.
+runs had just extracted. All 27 runs of ``make checks`` passed. Run
+capelin-16 gave the same figures on the same layouts. The skews without
+derates in section 8.4 were read afterwards, by ``make check-clocks`` on
+the build of capelin-16 (run record capelin-16, section 4).
 
 8.2 Flat timing
 ---------------
@@ -410,7 +416,7 @@ latency of each pair is not reported.
 ------------------------------
 
 The utilization and the clock arrival of the level's own registers are
-given below. The figures are the same in both modes.
+given below, with derates. The figures are the same in both modes.
 
 ========= ========= ========= ================== ================== =======
 Level     Start     Final     Insertion, slow    Insertion, fast    Skew,
@@ -419,6 +425,16 @@ Level     Start     Final     Insertion, slow    Insertion, fast    Skew,
 eq_lane   57.39%    61.31%    1.098 to 1.351 ns  0.445 to 0.553 ns  0.254 ns
 capelin   52.91%    53.95%    2.507 to 3.056 ns  1.044 to 1.275 ns  0.549 ns
 ========= ========= ========= ================== ================== =======
+
+Without derates the skew of the level's registers is as listed below. The
+tree builder's bound of 0.3 ns holds at both levels.
+
+========= ============ ============
+Level     Skew, slow   Skew, fast
+========= ============ ============
+eq_lane   0.132 ns     0.058 ns
+capelin   0.271 ns     0.115 ns
+========= ============ ============
 
 At the top, the clock reaches the other clock pins as listed below.
 
