@@ -329,7 +329,7 @@ checkout, which ran every check on the parasitics that the two sign-off
 runs had just extracted. All 27 runs of ``make checks`` passed. Run
 capelin-16 gave the same figures on the same layouts. The skews without
 derates in section 8.4 were read afterwards, by ``make check-clocks`` on
-the build of capelin-16 (run record capelin-16, section 4).
+the build of capelin-16 (run record capelin-16, section 3).
 
 8.2 Flat timing
 ---------------

@@ -78,7 +78,30 @@ floorplan and scan targets::
     pins checked: 294
     placed targets: 0 misses
 
-3 Not run
+3 Clock skew without derates
+============================
+
+The clock report gave a skew of 0.549 ns among the top's registers at the
+slow corner, above the tree builder's bound of 0.3 ns, while sign-off's
+clock figure was 0.271 ns. The report puts the early derate on the
+earliest register and the late one on the latest, so its figure bounds
+the spread under 5% OCV. With commit ``0142f7d`` the report also reads the
+registers without derates. ``make check-clocks`` of that commit on this
+run's build gave the figures below, and the top's matches sign-off's::
+
+    clock report capelin func slow: ... skew 0.549 ns, ... clk registers skew without derates 0.271 ns, ... PASS
+    clock report eq_lane func slow: ... skew 0.254 ns, clk registers skew without derates 0.132 ns, ... PASS
+
+========= ============== ============== ==============
+Level     With derates   Without, slow  Without, fast
+========= ============== ============== ==============
+eq_lane   0.254 ns       0.132 ns       0.058 ns
+capelin   0.549 ns       0.271 ns       0.115 ns
+========= ============== ============== ==============
+
+Both trees therefore meet their bound, and the item left the open list.
+
+4 Not run
 =========
 
 The kit's extra DRC rules were left out of the top's sign-off, as in every
