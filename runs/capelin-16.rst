@@ -101,7 +101,35 @@ capelin   0.549 ns       0.271 ns       0.115 ns
 
 Both trees therefore meet their bound, and the item left the open list.
 
-4 Not run
+4 Placed cells
+==============
+
+The final DEF of each level was counted by kind of cell, with fill, decap
+and tap cells and the macros left out. Cells that the layout added are
+known by their instance names. The layout adds a third to the top's
+synthesized cells and a fifth to the lane's, as listed below.
+
+================================ ========== ==========
+Kind                             eq_lane    capelin
+================================ ========== ==========
+cells of the synthesized netlist 16,022     33,536
+slew, load and timing repair     2,771      9,123
+tie cells                        495        4,418
+clock tree                       690        1,544
+hold repair                      --         1,029
+port buffers                     307        242
+antenna diodes                   2          145
+total                            20,287     50,037
+================================ ========== ==========
+
+Repair of the long wires of a 3.4 mm die brings the largest share. Of the
+top's 4,418 tie cells, 3,532 hold the SRAMs' test, mask and delay inputs
+at one pin each. The floorplan had shared them in groups of eight, and
+repair during placement gave each SRAM pin a tie cell of its own again.
+The other 886 hold the reset pins of 6,836 registers without a reset
+high, most of them eight to a cell, as the floorplan shared them.
+
+5 Not run
 =========
 
 The kit's extra DRC rules were left out of the top's sign-off, as in every

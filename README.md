@@ -72,14 +72,17 @@ its run.
 - The top synthesizes to 35,999 cells against the plan's 16,000 and the
   ceiling of 32,000, and the whole design places about 131,000 cells
   against about 84,000. Sign-off's size bar of 1.5 times the plan passes.
-  The IDFT rework took 6,261 cells out (run record capelin-13), and a
-  clock gate in the RTL on its working file would take about 1,000 more.
-  Trial syntheses of the top at a higher effort, with and without the goal
-  of area, gave 35,430 and 35,443 cells, and one with clock gates inferred
-  by synthesis gave 36,031, because few enabled registers share an enable
-  that arrives in time (run record synth-01). The count follows the RTL's
-  7,405 registers and their multiplexers rather than the synthesis
-  settings, which stay as they were.
+  Of the top's 50,037 placed cells, 16,501 were added by the layout,
+  mostly repair buffers on long wires and tie cells at the SRAMs' pins
+  (run record capelin-16, section 4). The IDFT rework took 6,261 cells out
+  (run record capelin-13), and a clock gate in the RTL on its working file
+  would take about 1,000 more. Trial syntheses of the top at a higher
+  effort, with and without the goal of area, gave 35,430 and 35,443 cells,
+  and one with clock gates inferred by synthesis gave 36,031, because few
+  enabled registers share an enable that arrives in time (run record
+  synth-01). The count follows the RTL's 7,405 registers and their
+  multiplexers rather than the synthesis settings, which stay as they
+  were.
 - The kit's density rules were not run, because the GDS carries no fill.
   Its extra DRC rules, which sign-off leaves out on a die this size, were
   run alone on the top's GDS of capelin-15 and found no marker.
