@@ -21,7 +21,7 @@ The RTL is frozen since commit `81b71a3`, and the outline is fixed
 The lane is signed off (SIGNOFF PASS), also at a release. The top passed
 every check of sign-off but one goal, `bench_hist_latency`, which sign-off
 cannot measure because its testbench may not reach the lanes' history
-ports. That goal stands open in tb/pending as a fault of the tool, and
+ports. That goal stands open in signoff/pending as a fault of the tool, and
 `make latency` measures it in its place (5 cycles, bound 6). The top is
 therefore **not signed off**. Its verdict is SIGNOFF OPEN in a normal run
 and SIGNOFF FAIL at a release, which allows no open item. Every own check
@@ -59,30 +59,34 @@ its run.
 | Gate simulation, both levels | every run from random starts | 22 of 22 each | capelin-16, sign-off gatesim | met |
 | Testbench, coverage, mutants | sign-off bars | top 99% lines and branches, mutants 28 of 30 and 20 of 20 | capelin-16, sign-off | met, survivors in run records bench-01 to bench-03 |
 | Cells, lane | estimate 17,000 | 17,094 | capelin-16 synthesis | met |
-| Cells, top | estimate 16,000, ceiling 32,000 | 35,999 | capelin-16 synthesis | over the ceiling, run record synth-01 |
-| Placed cells | about 84,000 | 131,185 (top 50,037, lanes 4 x 20,287) | capelin-16 | over |
+| Cells, top | estimate 16,000, ceiling 32,000 | 33,624 logic cells in sign-off's size count, buffers and ties aside (35,999 in all) | capelin-16, sign-off size | over the ceiling by 5.1%, in signoff/pending, run record synth-01 |
+| Placed cells | about 84,000 | 98,088 logic cells on all levels in sign-off's count; 131,185 placed (top 50,037, lanes 4 x 20,287) | capelin-16 | over, in signoff/pending |
 
 ## Open items
 
 - The sign-off goal `bench_hist_latency` has no figure, because sign-off's
   testbench may not reach inside the design. It was tried again with
-  sign-off 1.6d, last on 2026-12-24, and stays a tool item in tb/pending;
+  sign-off 1.6d, last on 2026-12-24, and stays a tool item in signoff/pending;
   `make latency` and `make latency-netlist` measure it with a monitor
   bound to `eq_lane`.
-- The top synthesizes to 35,999 cells against the plan's 16,000 and the
-  ceiling of 32,000, and the whole design places about 131,000 cells
-  against about 84,000. Sign-off's size bar of 1.5 times the plan passes.
+- The top has 33,624 logic cells in sign-off's size count, buffers and
+  ties aside (35,999 cells in all), against the plan's 16,000 and the
+  ceiling of 32,000, and all levels hold 98,088 logic cells and place
+  131,185 cells against about 84,000. Both misses stand in signoff/pending
+  with their figures. Sign-off's size bar of 1.5 times the ceiling passes.
   Of the top's 50,037 placed cells, 16,501 were added by the layout,
   mostly repair buffers on long wires and tie cells at the SRAMs' pins
-  (run record capelin-16, section 4). The IDFT rework took 6,261 cells out
-  (run record capelin-13), and a clock gate in the RTL on its working file
-  would take about 1,000 more. Trial syntheses of the top at a higher
-  effort, with and without the goal of area, gave 35,430 and 35,443 cells,
-  and one with clock gates inferred by synthesis gave 36,031, because few
-  enabled registers share an enable that arrives in time (run record
-  synth-01). The count follows the RTL's 7,405 registers and their
-  multiplexers rather than the synthesis settings, which stay as they
-  were.
+  (run record capelin-16, section 4). Four attempts missed the ceiling:
+  the IDFT rework took 6,261 cells out (run record capelin-13); trial
+  syntheses at a higher effort, with and without the goal of area, gave
+  33,058 and 33,064 logic cells; one with clock gates inferred by synthesis
+  gave 33,545, because few enabled registers share an enable that arrives
+  in time; and one at a higher effort that also lets synthesis merge twin
+  registers gave 32,546, still over, and would take 30 of the RTL's
+  registers out of the netlist (run record synth-01). The count follows the
+  RTL's 7,405 registers and their multiplexers rather than the synthesis
+  settings, which stay as they were. A clock gate in the RTL on the IDFT's
+  working file would take about 1,000 cells more, but the RTL is frozen.
 - The kit's density rules were not run, because the GDS carries no fill.
   Its extra DRC rules, which sign-off leaves out on a die this size, were
   run alone on the top's GDS of capelin-15 and found no marker.
