@@ -47,8 +47,8 @@ its run.
 | Static IR drop, top | 2% | 0.088% | capelin-16, sign-off | met |
 | Starting utilization, lane | 58% | 57.4% | capelin-16, clock report | met |
 | Starting utilization, top | 53% | 52.9% | capelin-16, clock report | met |
-| Outline, lane | near-square, frozen | die 806.40 x 842.94 um (679,747 um2) | RTL freeze | fixed |
-| Outline, top | near-square, frozen | die 3,444.96 x 3,311.28 um (11,407,227 um2) | RTL freeze | fixed |
+| Outline, lane | near-square, frozen | die 806.40 x 842.94 um (679,747 um2), core 796.80 x 835.38 um (665,631 um2) | RTL freeze; die area as sign-off read it in capelin-16 | fixed |
+| Outline, top | near-square, frozen | die 3,444.96 x 3,311.28 um (11,407,227 um2), core 3,424.80 x 3,288.60 um (11,262,797 um2) | RTL freeze; die area as sign-off read it in capelin-16 | fixed |
 | Register clock skew, slow corner | tree builder's bound 0.3 ns | lane 0.132 ns, top 0.271 ns without derates (0.254 and 0.549 ns under 5% OCV) | capelin-16 build, clock report | met |
 | Channels between lanes | at most 40 um | 39.84 um | capelin-16 | met |
 | Routing | no violation | 0 router violations, global overflow 137 tracks | capelin-16, sign-off routing | met |
