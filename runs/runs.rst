@@ -56,6 +56,7 @@ capelin-13  capelin signoff  +0.216   0      +0.097 137      0     856,351  cape
 capelin-14  capelin signoff  +0.216   0      +0.097 137      0     856,351  capelin-14
 capelin-15  capelin release  +0.216   0      +0.097 137      0     856,351  capelin-15
 capelin-16  capelin signoff  +0.216   0      +0.097 137      0     856,351  capelin-16
+capelin-17  capelin signoff  +0.216   0      +0.097 137      0     856,351  capelin-17
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.

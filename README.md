@@ -29,12 +29,14 @@ of the project passes, flat timing across both levels included.
 
 The figures below come from run capelin-16, `make signoff` in a clean
 checkout of commit `6c830bc`, which gave SIGNOFF OPEN at the top with every
-check of both levels in one run. Its layouts are byte for byte those of
-capelin-13 (commit `9d4b1c3`), capelin-14 and the release run capelin-15
-(commit `a558358`), and so are its figures, apart from the top's mutant
-figure, which the testbench's `resets` case raised (run record bench-04).
-Later commits changed only documents and run records. Each figure names
-its run.
+check of both levels in one run. Run capelin-17, the same command on commit
+`e432203`, which moved the pending list to signoff/pending, rebuilt byte
+for byte the same layouts and gave the same verdicts and figures. The
+layouts are also those of capelin-13 (commit `9d4b1c3`), capelin-14 and the
+release run capelin-15 (commit `a558358`), and so are the figures, apart
+from the top's mutant figure, which the testbench's `resets` case raised
+(run record bench-04). Later commits changed only documents and run
+records. Each figure names its run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
