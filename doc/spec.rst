@@ -82,25 +82,39 @@ them as zero, which the decoder sees as an erasure.
 2.3 Throughput budget
 =====================
 
-The rates below set the throughput budget. A lane takes the same 40 cycles
-for a DMRS subcarrier as for a data subcarrier.
+The rates below set the throughput budget. The lane's budget is 40 cycles
+for every subcarrier, DMRS or data, and its design takes 33 cycles for a
+data subcarrier (Equalizer lane, section 3.3). The IDFT takes 593 cycles
+from a 72-point job of both users to its last point, and the next job one
+cycle later (Output side, section 2.6).
 
 ============================= ==================================== ============
 Quantity                      Derivation                           Value
 ============================= ==================================== ============
 data resource elements needed 576 x 12 symbols x 1,000 per second  6.912 M/s
-lane rate, both users         120 MHz / 40 cycles                  3 M/s
-four lanes                    4 x 3 M/s                            12 M/s
+lane rate, budget             4 lanes x 120 MHz / 40 cycles        12 M/s
+lane rate, design             4 lanes x 120 MHz / 33 cycles        14.5 M/s
+IDFT rate                     72 points x 120 MHz / 594 cycles     14.5 M/s
+collector                     one result every 4 cycles            30 M/s
+deal bus                      3 beats a data subcarrier            40 M/s
 lane occupancy per subframe   14 x 576 x 40 / 4 of 120,000 cycles  80,640 (67%)
-IDFT, one narrowband symbol   budget for both users, 72 points     600 cycles
-lanes' peak, same quantity    72 x 40 / 4                          720 cycles
-IDFT load per symbol          8 x 600 of 8,571 cycles              4,800 (56%)
+IDFT load per symbol          8 x 594 of 8,571 cycles              4,752 (55%)
 ============================= ==================================== ============
 
-Data alone takes 58% of the lanes' peak rate, and the DMRS symbols bring
-their occupancy to the figure above. The IDFT schedule of Output side,
-section 2.6, meets its budget, so the IDFT keeps ahead of the lanes even
-when all four work on one narrowband.
+The collector fills one IDFT buffer while the IDFT works on the other, so
+the IDFT and the lanes run side by side, at the same rate of one
+narrowband symbol every 594 cycles. The IDFT is therefore busy through
+every data symbol and sets the sustained rate, with the lanes a few
+cycles behind it. The DMRS symbols, which have no IDFT work, occupy only
+the lanes.
+
+The workload run of the top's testbench sends two subframes with every
+narrowband allocated in full and an input that never stalls. It measured
+13.496 M data resource elements per second, 95% above the rate needed.
+Over the run's window the IDFT held a job in 92.2% of the cycles, the
+collector had both buffers taken in 89.1%, and the lanes' deal ports were
+busy in 59 to 76%. The ingress and the deal bus were busy in 12%, and the
+egress in 4% (run record rate-01).
 
 2.4 Flow control
 ================
@@ -426,10 +440,13 @@ is frozen.
 10.3 Outline at RTL freeze
 ==========================
 
-The RTL was frozen at the rework of the IDFT, after which no RTL file
-changes. The outline below follows from the frozen netlists by the
-definition of section 10.1, and it no longer moves. Starting utilization
-is measured on the floorplan database, before placement.
+The RTL was frozen at the rework of the IDFT. One fault was fixed after
+the freeze, in the collector's release of an IDFT buffer (section 2.3 and
+run record rate-01), and it moved the top's netlist by 29 cells. The
+outline below follows from the frozen netlists by the definition of
+section 10.1. The layout flow holds it as fixed figures, so it no longer
+moves. Starting utilization is measured on the floorplan database, before
+placement.
 
 ========= ===================== ============ ===================== ============ ===========
 Level     Die (um)              Die (um2)    Core (um)             Core (um2)   Starting
@@ -443,6 +460,51 @@ The top core takes the width of the lane row, four lanes and five plain
 channels of 39.84 um, and the height that keeps 53%, so it is 1.041 times
 as wide as it is high. The lane core is held at 796.80 um wide so that the
 row fits, and is 1.048 times as high as it is wide.
+
+10.4 Size at RTL freeze
+=======================
+
+The first estimate of section 10.2 left out most of the top's 7,405
+registers, so the planned size is corrected to what the frozen netlists
+hold. No function was added or removed to meet either figure. The sizes
+are given below beside the first estimates. Placed cells are counted
+without fill and tap cells.
+
+============================ ============== ================ ====================
+Quantity                     First estimate Frozen netlists  Source
+============================ ============== ================ ====================
+lane, synthesized cells      17,000         17,000 (17,094)  run capelin-16
+top, synthesized cells       16,000         36,000 (36,028)  rate-01 netlist
+all levels, synthesized      84,000         104,000          4 lanes and the top
+lane, placed cells           \-             about 20,300     run capelin-16
+top, placed cells            \-             about 50,000     run capelin-16
+all levels, placed cells     84,000         about 131,000    4 lanes and the top
+============================ ============== ================ ====================
+
+The top's cells are shared among its units as listed below, from the
+synthesis trial of run record synth-01 that kept the hierarchy (36,747
+cells in all, against 35,999 for the same RTL synthesized flat).
+
+=========================================== ========
+Unit                                        Cells
+=========================================== ========
+IDFT (``cap_idft``)                         12,008
+history crossbar (``cap_xbar``)             6,116
+combiner (``cap_combine``)                  5,384
+ingress and its skid buffers                3,564
+distributor and its configuration           2,539
+accumulator banks, 8                        2,468
+collector (``cap_collect``)                 2,324
+history banks, 8                            1,112
+egress (``cap_egress``)                     596
+SRAM wrappers, 18                           568
+top level, reset synchronizer, clock gates  68
+=========================================== ========
+
+The layout adds about 14,000 cells to the top, mostly repair buffers on the
+long wires between the SRAM field and the lanes, tie cells at the SRAMs'
+pins and the clock tree (run capelin-16, section 4). The size limits of
+sign-off are set at twice these corrected sizes.
 
 =================
 11 Timing budgets

@@ -83,6 +83,7 @@ module cap_collect (
   logic [1:0]    pick_lane;
   logic          free_found;
   logic          free_index;
+  logic          allocate;
 
   logic          idft_has_buffer;
   logic          idft_buffer;
@@ -244,6 +245,8 @@ module cap_collect (
     end
   end
 
+  assign allocate = (take_state == TAKE_IDLE) & pick_found & needs_buffer[pick_lane];
+
   for (genvar b = 0; b < 2; b++) begin : g_complete
     assign buffer_complete[b] = (buffer_state[b] == BUF_FILL) & buffer_has_record[b] &
                                 (buffer_received[b] == buffer_record[b][14:8]);
@@ -280,7 +283,7 @@ module cap_collect (
       idft_buffer     <= 1'b0;
     end else begin
       // Allocation at the grant
-      if (take_state == TAKE_IDLE && pick_found && needs_buffer[pick_lane]) begin
+      if (allocate) begin
         buffer_state[free_index]      <= BUF_FILL;
         buffer_has_record[free_index] <= 1'b0;
         buffer_received[free_index]   <= 7'd0;
@@ -301,28 +304,30 @@ module cap_collect (
         buffer_has_record[attach_index] <= 1'b1;
       end
 
+      // Release ahead of the hand-over, because the IDFT can free one buffer
+      // and take the other at the same edge.
+      if (job_done && idft_has_buffer) begin
+        buffer_state[idft_buffer] <= BUF_FREE;
+        idft_has_buffer           <= 1'b0;
+      end
+
       // Hand-over
+      // A buffer allocated at the same edge is the oldest one filling after it.
       if (job_valid && job_ready) begin
         idft_has_buffer <= offer_buffer;
         idft_buffer     <= oldest;
         if (offer_buffer) begin
           buffer_state[oldest] <= BUF_IDFT;
-          if (buffer_state[~oldest] == BUF_FILL) begin
+          if (buffer_state[~oldest] == BUF_FILL || (allocate && free_index == ~oldest)) begin
             oldest <= ~oldest;
           end
         end
-      end
-
-      // Release
-      if (job_done && idft_has_buffer) begin
-        buffer_state[idft_buffer] <= BUF_FREE;
-        idft_has_buffer           <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_state == TAKE_IDLE && pick_found && needs_buffer[pick_lane]) begin
+    if (allocate) begin
       buffer_symbol[free_index] <= {lane_res_tag[16*pick_lane+15 -: 5],
                                     lane_res_tag[16*pick_lane+10 -: 3]};
     end
