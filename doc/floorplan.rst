@@ -106,10 +106,10 @@ Region         x                     y                     Contents
 Lane row       39.84 to 3,384.96     41.58 to 884.52       four lanes
 Under lanes    39.84 to 3,384.96     0 to 41.58            plain: clock, reset, scan
 Lane channel   0 to 3,424.80         884.52 to 1,039.50    deal bus, crossbar lane side, collector
-West side      0 to 658.08           884.52 to 3,288.60    ingress, distributor
-SRAM field     658.08 to 2,766.88    1,039.50 to 3,238.02  16 SRAMs, bank registers
-Spine          1,442.56 to 1,982.40  1,039.50 to 3,238.02  crossbar hub, accumulator access
-East side      2,766.88 to 3,424.80  884.52 to 3,288.60    IDFT buffers and engine, combiner, egress
+West side      0 to 627.84           884.52 to 3,288.60    ingress, distributor
+SRAM field     627.84 to 2,797.12    1,039.50 to 3,238.02  16 SRAMs, bank registers
+Spine          1,412.32 to 2,012.64  1,039.50 to 3,238.02  crossbar hub, accumulator access
+East side      2,797.12 to 3,424.80  884.52 to 3,288.60    IDFT buffers and engine, combiner, egress
 North band     0 to 3,424.80         3,238.02 to 3,288.60  port registers
 ============== ===================== ===================== ===========================
 
@@ -159,8 +159,8 @@ Row    y          Orientation West column        East column
 7      3,046.68   R0          u_acc_bank6       u_acc_bank7
 ====== ========== =========== ================= =================
 
-The west column spans x 658.08 to 1,442.56 and the east column x 1,982.40
-to 2,766.88. Each pin channel is 160.20 um high and holds the request and
+The west column spans x 627.84 to 1,412.32 and the east column x 2,012.64
+to 2,797.12. Each pin channel is 160.20 um high and holds the request and
 capture registers of its four banks. The pairs are 9.00 um apart, which
 the keep-outs of section 7 fill.
 
@@ -169,8 +169,8 @@ runs north-south in the spine on Metal2 and Metal4, because Metal5 is the
 only signal layer over a macro and runs east-west. Each bank's buses then
 turn into its pin channel on Metal3 and Metal5. The spine and the pin
 channels were widened until the global route fitted, as the table below
-shows for the present netlist (run record capelin-05). Overflow is the
-global route's count of tracks over the capacity that it plans with.
+shows for the netlist of run record capelin-05. Overflow is the global
+route's count of tracks over the capacity that it plans with.
 
 ============ ============= ============ ============= ==========
 Spine (um)   Pin channel   Reserve      Placement     Overflow
@@ -188,7 +188,31 @@ two banks on one side, more than the 280 of the plan, because part of each
 bank's request selection is placed in the channel with its register. A
 channel of 160.20 um has 381 tracks on each of Metal3 and Metal5, 686 of
 which global routing plans with after its reserve of 10%. The spine has
-1,124 vertical tracks on each of Metal2 and Metal4 (0.48 um apart).
+1,250 vertical tracks on each of Metal2 and Metal4 (0.48 um apart).
+
+The last 100 um of every pin channel at the spine, its mouth, is kept free
+of cells by a soft placement blockage, which repair buffers may still use.
+Every bus of the channel turns into the spine there, and cells placed in
+the mouth added their own wires to the busiest gcells of the die. The
+first layout of the fixed netlist overflowed by 327 tracks, nearly all at
+the mouth of the channel between history rows 0 and 1. The rails' via
+stacks to the TopMetal1 straps are two cuts wide, because at the full
+4 um of a strap they took about half of the vertical tracks of a gcell on
+Metal2 and Metal4 beside every strap. The remaining track over capacity
+lies in the spine level with that channel, where the read buses of the
+eight history banks meet the crossbar's selection. The steps on the
+fixed netlist are given below, with the overflow after the repairs of
+the global route stage (run record route-01).
+
+============ ============ ============ ==========
+Spine (um)   Mouth kept   Rail stacks  Overflow
+             free (um)    (cuts wide)
+============ ============ ============ ==========
+540          0            full                327
+540          60           full                 44
+600          100          full                  9
+600          100          2                     1
+============ ============ ============ ==========
 
 The reserve that global routing holds back for the detailed router is
 30% during placement and 10% at global routing, because the top's wires
@@ -231,6 +255,7 @@ east.
 
 Every macro has a keep-out of 5 um on each side, as an instance halo and
 as a hard placement blockage, and the rows stop 5 um short of it. The
+pin channels' mouths of section 5 carry soft blockages. The
 band of the lane row, from the core's south edge to the lanes' north
 edge, has no rows at all. Its strip under the lanes and its channels
 beside and between them carry only wires, and no rail is left there

@@ -42,6 +42,8 @@ export CORNERS              = slow fast
 # Floorplan
 # =====================================================================
 export TOP_UTILIZATION      ?= 0.53
+# Core frozen with the RTL (specification, section 10.3)
+export TOP_CORE_SIZE         = 3424.80 3288.60
 export TOP_DIE_MARGIN       ?= 10
 export TOP_LANE_GAP          = 40
 export TOP_PIN_LAYER         = Metal2
@@ -50,8 +52,9 @@ export MACRO_PLACE_HALO      = 5 5
 # Widths in um of the spine between the SRAM columns and of the pin
 # channels between facing macros, set by the global route of the
 # crossbar buses (floorplan document, section 5)
-export SPINE_WIDTH           = 540
+export SPINE_WIDTH           = 600
 export PIN_CHANNEL           = 160
+export CHANNEL_MOUTH         = 100
 
 export PRE_FLOORPLAN_TCL     = $(CAPELIN_FLOW)/floorplan.tcl
 export MAKE_TRACKS           = $(FLOW_COMMON)/tracks.tcl
@@ -66,7 +69,9 @@ export PDN_TCL               = $(CAPELIN_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(CAPELIN_FLOW)/route_capacity.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CAPELIN_FLOW)/route_final.tcl
 export ROUTE_RESERVE         = 0.10
+export LANE_DIODE            = sg13g2_antennanp
 
 # =====================================================================
 # Placement

@@ -77,6 +77,13 @@ if {$lane_count} {
 
 set core_width  [expr {ceil($width / $site_width - 1e-6) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+puts [format "Netlist outline: core %.2f x %.2f um" $core_width $core_height]
+
+# The core was frozen with the RTL. Later netlists keep it, and the
+# utilization printed below shows how far they moved from the target.
+if {[info exists ::env(TOP_CORE_SIZE)]} {
+  lassign $::env(TOP_CORE_SIZE) core_width core_height
+}
 
 set margin_x [expr {ceil($::env(TOP_DIE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(TOP_DIE_MARGIN) / $row_height) * $row_height}]

@@ -125,6 +125,23 @@ foreach banks [list $history $accumulator] first_pair {0 2} {
   }
 }
 
+# Channel mouths
+# Every bus of a bank pair turns from its pin channel into the spine, so
+# the last CHANNEL_MOUTH um of each channel at the spine are kept for
+# those wires. The blockage is soft: repair buffers may still go there.
+set mouth $::env(CHANNEL_MOUTH)
+if {$mouth > 0} {
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set y0 [expr {$core_y + $field_y + $pair * ($pair_h + $pair_gap) + $sram_h + $halo}]
+    set y1 [expr {$y0 + $pin_channel - 2 * $halo}]
+    set west [expr {$core_x + $field_x + $sram_w}]
+    set east [expr {$west + $spine}]
+    foreach {x0 x1} [list [expr {$west - $mouth}] $west $east [expr {$east + $mouth}]] {
+      create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+    }
+  }
+}
+
 # ---------------------------------------------------------------------
 # IDFT buffers on the east side
 # ---------------------------------------------------------------------

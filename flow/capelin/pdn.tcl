@@ -24,7 +24,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0  -pitch 60.0 -offset 15.0 -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0  -pitch 60.0 -offset 15.0 -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rail stacks are two cuts wide. At the full 4 um of a strap they took
+# eight of the 15 vertical tracks of a spine gcell on Metal2 and Metal4.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ---------------------------------------------------------------------

@@ -25,12 +25,14 @@ export TNS_END_PERCENT   = 100
 # =====================================================================
 # Floorplan
 # =====================================================================
-# The core follows the measured netlist with scan cells in, at 58% start
-# utilization, so floorplan.tcl sets the die and core areas. The width
-# is held at 796.80 um so that the top's lane row fits its own outline.
+# The core followed the measured netlist with scan cells in, at 58% start
+# utilization, until it was frozen with the RTL (specification, section
+# 10.3). The width is held at 796.80 um so that the top's lane row fits
+# its own outline.
 export PRE_FLOORPLAN_TCL   = $(LANE_FLOW)/floorplan.tcl
 export LANE_UTILIZATION    = 0.58
 export LANE_CORE_WIDTH     = 796.80
+export LANE_CORE_HEIGHT    = 835.38
 export LANE_MARGIN_X       = 4.80
 export LANE_MARGIN_Y       = 3.78
 export MAKE_TRACKS         = $(COMMON_FLOW)/tracks.tcl

@@ -36,6 +36,13 @@ set site_width 0.48
 set row_height 3.78
 set width  [expr {round($::env(LANE_CORE_WIDTH) / $site_width) * $site_width}]
 set height [expr {ceil($area / $::env(LANE_UTILIZATION) / $width / $row_height) * $row_height}]
+puts [format "lane core of the netlist: %.2f x %.2f um" $width $height]
+
+# The core was frozen with the RTL. Later netlists keep it, and the start
+# utilization printed below shows how far they moved from the target.
+if {[info exists ::env(LANE_CORE_HEIGHT)]} {
+  set height $::env(LANE_CORE_HEIGHT)
+}
 
 set margin_x $::env(LANE_MARGIN_X)
 set margin_y $::env(LANE_MARGIN_Y)
