@@ -3,24 +3,8 @@
 # Utilization, clock latency, skew and clock slew
 # ---------------------------------------------------------------------
 
-proc fail {message} {
-  puts "clock report: FAIL: $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc readable {path} {
-  if {![file readable $path]} {
-    fail "missing file $path"
-  }
-  return $path
-}
+set script_label "clock report"
+source [file join [file dirname [info script]] script_setup.tcl]
 
 # =====================================================================
 # Layout

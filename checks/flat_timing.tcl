@@ -3,24 +3,8 @@
 # Flat timing across both levels of the hierarchy
 # ---------------------------------------------------------------------
 
-proc fail {message} {
-  puts "flat timing: FAIL: $message"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    fail "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc readable {path} {
-  if {![file readable $path]} {
-    fail "missing file $path"
-  }
-  return $path
-}
+set script_label "flat timing"
+source [file join [file dirname [info script]] script_setup.tcl]
 
 # =====================================================================
 # Netlists
@@ -156,7 +140,7 @@ foreach check $checks {
   report_checks -path_delay $side -group_path_count 3 -sort_by_slack -digits 3 -fields {slew capacitance}
   lappend figures [format "%s %.3f ns" $check $worst]
   if {$worst < 0} {
-    lappend failures [format "%s %s, total %.3f ns" $check [worst_path $side] $total]
+    lappend failures [format "negative %s slack %s, total %.3f ns" $check [worst_path $side] $total]
   }
 }
 
@@ -183,8 +167,13 @@ foreach block $blocks {
   }
 }
 
+# Each lane pin against the lane's own budgets
+if {[llength $blocks] > 0} {
+  source [file join [file dirname [info script]] lane_budgets.tcl]
+}
+
 if {[llength $failures] > 0} {
-  fail "negative slack, [join $failures {, }]"
+  fail [join $failures {, }]
 }
 puts "flat timing: [join $figures {, }], PASS"
 exit 0

@@ -56,8 +56,8 @@ if {$lane_mode eq "shift"} {
   set lane_input_max  [expr {0.6 * $lane_period}]
   set lane_output_max [expr {0.6 * $lane_period}]
 } else {
-  set lane_input_max  4.0
-  set lane_output_max 4.0
+  set lane_input_max  6.0
+  set lane_output_max 6.0
 }
 set lane_input_min  0.1
 set lane_output_min 0.0

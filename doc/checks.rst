@@ -207,8 +207,20 @@ The constraints are ``constraints/capelin_func.sdc`` and
 removal. Each session prints the worst slack and total negative slack of
 each check and its worst paths. For each lane instance it also prints the
 worst path that ends at the lane's registers and the worst path that
-crosses the lane's pins, so the one lane constraint set is seen to hold in
-each of the four placements.
+crosses the lane's pins.
+
+``checks/lane_budgets.tcl`` then holds every signal pin of each lane
+instance to the lane's port budgets, so the one lane constraint set is
+seen to hold in each of the four placements. The budgets are read from
+``constraints/eq_lane.sdc`` in the mode of the session, in an interpreter
+of their own that only records the SDC commands. Each pin's share of the
+top level counts from the instance's own mean register clock arrival,
+with the rules and sign conventions of Lane port budgets, section 6.1.
+The session prints the instance's mean, the worst input and output pin of
+each check with its margin, the pins that were not compared and why, and
+every pin over its budget. ``FLAT_BUDGET_OVERRIDE`` replaces budgets for
+one run (for example ``FLAT_BUDGET_OVERRIDE=input_max=22.0``), to see the
+check fail.
 
 4.2 Pass rule
 -------------
@@ -220,7 +232,12 @@ A session fails on any of the following:
 - a driver with loads whose net is not wholly annotated,
 - constraints without a clock,
 - a register without a clock, an unconstrained endpoint, a combinational
-  loop, or a register clocked by more than one clock.
+  loop, or a register clocked by more than one clock,
+- a lane pin outside its budget, or timed at the top while the lane's
+  constraints hold it constant,
+- a lane constraint that the recorder does not understand, a lane clock
+  at another period than the top's, or a timer report line that is not
+  understood.
 
 A driver whose net has no load carries no wire and has no parasitics. Such
 drivers are listed in the log and do not fail the run.

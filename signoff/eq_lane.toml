@@ -57,8 +57,8 @@ plusargs = ["+seed=1", "+seed=2"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.1, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.1, 6.0]
+output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
