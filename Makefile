@@ -69,53 +69,84 @@ top-%:
 # the project's own checks on the parasitics that sign-off extracted.
 # Every step runs after a failed one, and make fails if any step failed.
 # SIGNOFF_FLAGS=--record writes both runs' figures to runs/signoff.csv.
+# The stricter antenna reading of the top's GDS takes most of an hour on
+# one core, so it runs beside the two sign-off runs.
 SIGNOFF_FLAGS ?=
 
 signoff: all
 	@failed=0; \
+	mkdir -p $(ANTENNA_DIR); \
+	$(MAKE) --no-print-directory -s check-antenna-capelin > $(ANTENNA_DIR)/step.log 2>&1 & \
+	antenna=$$!; \
 	signoff run signoff/eq_lane.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) -D build=$(BUILD_DIR) \
 	  --out $(BUILD_DIR)/signoff/eq_lane || failed=$$((failed + 1)); \
 	signoff run signoff/capelin.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) -D build=$(BUILD_DIR) \
 	  -D lane_report=$(BUILD_DIR)/signoff/eq_lane/report.json \
 	  --out $(BUILD_DIR)/signoff/capelin || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory checks || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 3 steps failed (eq_lane, capelin, checks)"; \
+	$(MAKE) --no-print-directory checks CHECK_SKIP=check-antenna-capelin || failed=$$((failed + 1)); \
+	wait $$antenna || failed=$$((failed + 1)); \
+	tail -1 $(ANTENNA_DIR)/step.log; \
+	echo "signoff: $$failed of 4 steps failed (eq_lane, capelin, checks, antenna)"; \
 	[ $$failed -eq 0 ]
 
-# Hand-off views after make signoff: the assembled GDS and the netlists,
-# SPEF of every corner as sign-off extracted it, the constraints by mode,
-# the abstract and timing views of both levels, the pin orders, and the
-# flat timing and IR drop reports. A missing file fails the target.
-HANDOFF_DIR     := $(BUILD_DIR)/handoff
+# Hand-off views after make signoff: the assembled GDS with its blocks
+# checked, the netlists, SPEF of every corner as sign-off extracted it,
+# the constraints of each mode as the timer resolved them and read back,
+# the abstract and timing views of both levels, the pin orders and port
+# budgets, and the flat timing reports, which hold the pin-by-pin budget
+# check, and IR drop reports. MANIFEST.csv lists every file. A missing
+# file fails the target.
+HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
+HANDOFF_RUN     ?=
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_SRAM_GDS = $(foreach m,$(SRAMS),--macro $(m)=$(SRAM_DIR)/gds/$(m).gds)
+
+# The commit of the checkout, marked where tracked files differ from it
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- || echo +modified)
 
 .PHONY: handoff
 handoff:
+	@[ -n "$(HANDOFF_RUN)" ] || { echo "handoff: FAIL: HANDOFF_RUN is not set (for example HANDOFF_RUN=capelin-18)"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/capelin $(HANDOFF_DIR)/eq_lane $(HANDOFF_DIR)/reports
 	cp $(BUILD_DIR)/capelin/final.gds $(HANDOFF_DIR)/capelin/capelin.gds
 	cp $(BUILD_DIR)/capelin/final.def $(HANDOFF_DIR)/capelin/capelin.def
-	cp $(BUILD_DIR)/signoff/capelin/layout/final.v $(HANDOFF_DIR)/capelin/capelin.v
-	cp constraints/capelin_func.sdc constraints/capelin_shift.sdc $(HANDOFF_DIR)/capelin/
-	cp $(BUILD_DIR)/capelin/capelin.lef $(BUILD_DIR)/capelin/capelin_*.lib $(HANDOFF_DIR)/capelin/
-	cp flow/capelin/pin_order.txt $(HANDOFF_DIR)/capelin/
 	cp $(BUILD_DIR)/eq_lane/final.gds $(HANDOFF_DIR)/eq_lane/eq_lane.gds
-	cp $(BUILD_DIR)/eq_lane/eq_lane.lef $(BUILD_DIR)/eq_lane/eq_lane_*.lib $(HANDOFF_DIR)/eq_lane/
-	cp $(BUILD_DIR)/signoff/eq_lane/layout/final.v $(HANDOFF_DIR)/eq_lane/eq_lane.v
-	cp constraints/eq_lane.sdc flow/eq_lane/pin_order.txt $(HANDOFF_DIR)/eq_lane/
 	for level in capelin eq_lane; do \
+	  cp $(BUILD_DIR)/signoff/$$level/layout/final.v $(HANDOFF_DIR)/$$level/$$level.v || exit 1; \
+	  cp $(BUILD_DIR)/$$level/$$level.lef flow/$$level/pin_order.txt $(HANDOFF_DIR)/$$level/ || exit 1; \
+	  for view in slow typ fast; do \
+	    cp $(BUILD_DIR)/$$level/$${level}_$$view.lib $(HANDOFF_DIR)/$$level/ || exit 1; \
+	  done; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    cp $(BUILD_DIR)/signoff/$$level/parasitics/$$corner.spef \
 	      $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef || exit 1; \
 	  done; \
-	  cp $(BUILD_DIR)/signoff/$$level/report.json $(HANDOFF_DIR)/reports/signoff_$$level.json; \
+	  cp $(BUILD_DIR)/signoff/$$level/report.json $(HANDOFF_DIR)/reports/signoff_$$level.json || exit 1; \
 	  for rail in VDD VSS; do \
 	    cp $(BUILD_DIR)/signoff/$$level/ir/$$rail.log $(HANDOFF_DIR)/reports/ir_$${level}_$$rail.log || exit 1; \
 	  done; \
 	done
-	cp $(BUILD_DIR)/checks/flat_timing/*.log $(HANDOFF_DIR)/reports/
-	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+	for run in $(FLAT_RUNS); do \
+	  cp $(FLAT_DIR)/$(FLAT_LEVEL)_$$run.log $(HANDOFF_DIR)/reports/flat_timing_$(FLAT_LEVEL)_$$run.log || exit 1; \
+	done
+	$(HANDOFF_PYTHON) checks/handoff_gds.py --gds $(HANDOFF_DIR)/capelin/capelin.gds --top capelin \
+	  --netlist $(HANDOFF_DIR)/capelin/capelin.v --macro eq_lane=$(HANDOFF_DIR)/eq_lane/eq_lane.gds \
+	  $(HANDOFF_SRAM_GDS) --threads $(NUM_CORES) > $(HANDOFF_DIR)/reports/handoff_gds.log 2>&1 || \
+	  { tail -15 $(HANDOFF_DIR)/reports/handoff_gds.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/reports/handoff_gds.log
+	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-read
+	@commit='$(HANDOFF_COMMIT)'; \
+	[ -n "$${commit%+modified}" ] || { echo "handoff: FAIL: no commit for the manifest"; exit 1; }; \
+	cd $(HANDOFF_DIR) && { \
+	  echo "file,bytes,sha256,run,commit"; \
+	  find . -type f ! -name MANIFEST.csv -printf '%P\n' | LC_ALL=C sort | while read -r file; do \
+	    echo "$$file,$$(stat -c %s $$file),$$(sha256sum < $$file | cut -d ' ' -f 1),$(HANDOFF_RUN),$$commit"; \
+	  done; \
+	} > MANIFEST.csv
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF_DIR)/MANIFEST.csv) - 1)) files of run $(HANDOFF_RUN) in $(HANDOFF_DIR)"
 
 # Landing checks: sign-off's checks of the function at both levels, the
 # unit testbenches, the lane through global placement with its stage and
@@ -353,4 +384,6 @@ FORCE:
 include tb/cases.mk
 include tools/bench.mk
 include tools/checks.mk
+include tools/handoff.mk
+include checks/antenna.mk
 include tools/units.mk

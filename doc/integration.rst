@@ -137,35 +137,207 @@ The groups and their places are given in Top-level floorplan, section 6.
 
 ``make top`` runs the layout of both levels to the final database and
 writes the abstract and the timing views of each level from it, one
-session for each corner. After ``make signoff``, ``make handoff`` gathers
-the views below into ``build/handoff/``, with a list of their checksums.
+session for each corner. After ``make signoff``, ``make handoff
+HANDOFF_RUN=NAME`` gathers the views into ``build/handoff/`` (or the folder
+that ``HANDOFF_DIR`` names), writes the constraints of each mode, checks
+the views and lists every file in ``MANIFEST.csv``. The target fails on a
+missing file, on a failed check, and when ``HANDOFF_RUN`` is not set.
 
-========= ============================================ =====
-View      Files                                        Level
-========= ============================================ =====
-GDS       ``capelin.gds`` (lanes and SRAMs merged),    both
-          ``eq_lane.gds``
-DEF       ``capelin.def``                              top
-Netlist   ``capelin.v``, ``eq_lane.v``, as sign-off    both
-          wrote them from each layout
-SPEF      one file for each of the slow, typical and   both
-          fast corners, from sign-off's extraction
-LEF       ``capelin.lef``, ``eq_lane.lef``             both
-Liberty   ``_slow``, ``_typ`` and ``_fast`` views      both
-SDC       ``capelin_func.sdc``, ``capelin_shift.sdc``, both
-          ``eq_lane.sdc``
-Pin order ``pin_order.txt`` of each level              both
-Reports   flat timing, IR drop of each rail, the       both
-          sign-off reports
-========= ============================================ =====
+7.1 Files
+---------
 
-The timing views are written without the driving cell of the
-constraints, so that the chip level counts its own drivers once.
+The files of the hand-off are listed below, where LEVEL stands for
+``capelin`` or ``eq_lane``.
 
-The GDS carries no metal or active fill. The kit's density rules were
-therefore not run on it, and the chip's fill must meet them over the
-receiver too. The kit's main and extra DRC rules pass on the GDS as
-handed off.
+========== ===================================== ===========================
+View       Files                                 Use
+========== ===================================== ===========================
+GDS        ``capelin.gds`` (lanes and SRAMs      chip assembly
+           merged), ``eq_lane.gds``
+DEF        ``capelin.def``                       chip floorplan
+Netlist    ``LEVEL.v``, as sign-off wrote it     timing with the SPEF, gate
+           from each layout, antenna diodes      simulation
+           included
+SPEF       ``LEVEL_slow_1p08V_125C.spef``,       timing of the netlist
+           ``LEVEL_typ_1p20V_25C.spef``,
+           ``LEVEL_fast_1p32V_m40C.spef``
+LEF        ``LEVEL.lef``                         chip floorplan and routing
+Liberty    ``LEVEL_slow.lib``,                   chip timing with the block
+           ``LEVEL_typ.lib``,                    as one cell
+           ``LEVEL_fast.lib``
+SDC        ``LEVEL_func.sdc``,                   timing of the netlist with
+           ``LEVEL_shift.sdc``                   its SPEF
+Budgets    ``LEVEL_func_budgets.txt``,           port budgets and clock
+           ``LEVEL_shift_budgets.txt``           arrival
+Pin order  ``pin_order.txt``                     chip floorplan, section 6
+Reports    ``reports/``: flat timing of each     review
+           mode and corner, IR drop of each
+           rail, the sign-off reports, the logs
+           of the hand-off checks
+Manifest   ``MANIFEST.csv``                      file list with checksums
+========== ===================================== ===========================
+
+Each row of the manifest gives a file's path, its size in bytes, its
+SHA-256 checksum, the run named by ``HANDOFF_RUN`` and the commit of the
+checkout that ran the target. ``+modified`` follows the commit when
+tracked files differed from it. The checksums can be verified in the
+hand-off folder with the command below::
+
+    tail -n +2 MANIFEST.csv | awk -F, '{print $3 "  " $1}' | sha256sum -c
+
+The LEF abstracts block every routing layer that the level uses over the
+whole outline. The lane has its signal pins on Metal4 and its supply pins
+on Metal5. The top has its signal pins on Metal2 and its supply pins on
+TopMetal1 and TopMetal2. The GDS carries no metal or active fill.
+
+7.2 Constraints
+---------------
+
+The constraints in ``constraints/`` serve the flow and sign-off, and are
+not handed off. The lane's file takes its mode from the environment, and
+both levels take the mean clock arrival from a helper of the sign-off
+installation. For the hand-off, the timer reads the working file of each
+mode on the hand-off netlist with its SPEF at all three corners, with the
+clock propagated, and writes the constraints as it holds them. The written
+files hold plain SDC commands alone and need no environment variable and
+no other file.
+
+Every figure in the written files is resolved. The port delays count from
+the clock at one reference pin, the register clock pin whose arrival is
+nearest the mean at every corner. A single number could not stand for the
+mean, because it moves with the corner (at the top 2.79 ns at slow and
+1.16 ns at fast in capelin-17). The budget file of each level and mode
+gives the reference pin, the mean arrival and the pin's own arrival at
+each corner, and the budgets of every port group. The driving cell
+(``sg13g2_buf_4`` of the slow library) and the load of 20 fF are kept, as
+sign-off times them. The clock is propagated, so the files apply to the
+routed netlist and not to a new layout. The reasons for the case analysis
+and for the bound on ``rst_n`` are given in the working files.
+
+The modes of the written files are summarized below.
+
+===================== ======== ==================== ========================
+SDC                   Period   Case analysis        Port delays
+===================== ======== ==================== ========================
+``capelin_func.sdc``  8.333 ns ``test_mode`` = 0    inputs 3.3 ns, outputs
+                                                    4.2 ns, minimum 0,
+                                                    ``rst_n`` bounded to
+                                                    8.333 ns
+``capelin_shift.sdc`` 40 ns    ``scan_en`` = 1,     20 ns, minimum 0,
+                               ``test_mode`` = 1    ``rst_n`` bounded to
+                                                    8.333 ns
+``eq_lane_func.sdc``  8.333 ns none                 4.0 ns, minimum 0.1 ns
+                                                    at inputs and 0 at
+                                                    outputs
+``eq_lane_shift.sdc`` 40 ns    ``scan_en`` = 1      24 ns, minimums as in
+                                                    func
+===================== ======== ==================== ========================
+
+7.3 Corners and models
+----------------------
+
+Each view assumes the kit's models of the corner below, and the SPEF
+capacitance unit in pF. The SRAMs have Liberty views of their own at all
+three corners, and their fast view is characterized at -55 C where the
+cells' is at -40 C, as the kit provides them.
+
+====== =================== =================== ==================== ======
+Corner Cells               SRAMs               Lane                 SPEF C
+====== =================== =================== ==================== ======
+slow   ``slow_1p08V_125C`` ``slow_1p08V_125C`` ``eq_lane_slow.lib`` 1.12
+typ    ``typ_1p20V_25C``   ``typ_1p20V_25C``   ``eq_lane_typ.lib``  1.00
+fast   ``fast_1p32V_m40C`` ``fast_1p32V_m55C`` ``eq_lane_fast.lib`` 0.88
+====== =================== =================== ==================== ======
+
+The three SPEF files of a level come from one extraction with the kit's
+rules. They differ only in the capacitance unit of their header, so the
+slow and fast corners scale every capacitance by 1.12 and 0.88 and keep
+the resistance.
+
+The Liberty views of the lane are timing abstracts of its routed layout,
+each written in a session of its own corner. They leave out the driving
+cell of the constraints, so that the level above counts its own drivers
+once. The lane's own tree latency is inside the arcs, and the source
+latency is left to the top. The top's views are written in the same way
+from the top with the lanes by their Liberty, so they rest on the lane's
+abstract.
+
+Figures that rest on an abstract or on the typical corner alone are
+estimates. They are listed below, with the figures of capelin-17, beside
+the figure that measures the same thing without the abstract, where one
+exists.
+
+========================== ========================== =====================
+Estimate                   Rests on                   Measured counterpart
+========================== ========================== =====================
+Setup and hold of the top  the lane's Liberty         flat timing of both
+in sign-off and in the     abstract                   netlists in
+read check                                            ``reports/``
+Arcs of the top's Liberty  the lane's Liberty         none
+views                      abstract
+Power, 115.6 mW at the top the typical corner, each   none
+and 12.55 mW for each lane lane as the total of its
+                           own run
+Static IR drop, 0.055% in  the typical power above    none
+the lane and 0.088% at the
+top
+========================== ========================== =====================
+
+In scan shift the case analysis on ``scan_en`` stops at the lane's pins,
+because the lane's abstract cannot carry it inside, and the timer warns of
+it when it times the top. The top's shift figures are therefore estimates
+too, and the flat timing of shift covers the lanes.
+
+7.4 Checks on the hand-off
+--------------------------
+
+``make handoff`` runs the checks below on the files of the hand-off
+folder. Each writes its log into ``reports/``.
+
+=========== ================================= ============================
+Check       What it shows                     Fails on
+=========== ================================= ============================
+GDS         ``capelin.gds`` has the one top   another top cell, a count
+            cell ``capelin``, each block is   that differs from the
+            placed as often as ``capelin.v``  netlist, a layer on which a
+            instantiates it (4 lanes, 16 and  block differs, an empty cell
+            2 SRAMs), and each block, taken   placed in the top
+            flat, equals its own GDS on every
+            layer (``eq_lane.gds`` and the
+            kit's SRAMs)
+SDC written the timer reads the working file  a missing file, no clock, a
+            of the mode and writes it         port delay or bound that the
+            resolved, with the budget file    script does not understand
+Read        a fresh session loads only the    any warning or error of the
+            hand-off netlist, its SPEF, the   read, with its line, a
+            lane's Liberty and the kit's, and missing file, a read that
+            reads each written SDC            stops early, no clock
+=========== ================================= ============================
+
+The read check also prints the worst setup and hold slack over the three
+corners, for comparison with sign-off. In capelin-17 these equaled
+sign-off's figures within 1 ps at both levels and in both modes (the
+top's are estimates, section 7.3). The check was seen to fail on a written
+file with a line that names a port which does not exist, and reported it
+at that line. The read check runs in the timer of the flow, and the same
+script passed in the open OpenSTA on the lane's functional file and the
+top's shift file.
+
+Cells of the same name in several merged files become one cell in the
+top's GDS, which then holds the shapes of each copy. This is the case for
+the kit's cells inside the lane's GDS and for the sub-cells that both SRAM
+types share, and is harmless. The GDS check compares the merged geometry
+of each layer, so a shape that other shapes cover, and text labels, are
+not compared.
+
+The hand-off itself gets no DRC or LVS run, because sign-off ran both on
+the same GDS (section 8). Sign-off's DRC and LVS of the top take the SRAMs
+as the kit's black boxes, and the lane as checked in its own sign-off. The
+kit's density rules were not run, because the GDS carries no fill, and the
+chip's fill must meet them over the receiver too. The kit's extra DRC
+rules are left out of the top's sign-off on a die of this size. They pass
+on the lane's GDS in its own sign-off, and were run alone on the top's GDS
+of capelin-15.
 
 8 Sign-off status
 =================
