@@ -126,7 +126,7 @@ CHECK_STEPS = check-xprop-eq_lane-rtl check-xprop-capelin-rtl check-xprop-capeli
               $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run)) \
               $(foreach level,$(CLOCK_LEVELS),check-clocks-$(level)-start \
                 $(foreach run,$(CLOCK_RUNS),check-clocks-$(level)-$(run))) \
-              latency latency-netlist
+              latency latency-netlist throughput check-antenna-capelin
 
 .PHONY: checks check-xprop check-scan check-flat-timing check-clocks \
         check-xprop-rtl check-xprop-synth check-xprop-final \
@@ -134,7 +134,7 @@ CHECK_STEPS = check-xprop-eq_lane-rtl check-xprop-capelin-rtl check-xprop-capeli
 
 checks:
 	@passed=0; failed=0; missed=""; \
-	for step in $(CHECK_STEPS); do \
+	for step in $(filter-out $(CHECK_SKIP),$(CHECK_STEPS)); do \
 	  if $(MAKE) --no-print-directory -s $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
@@ -219,7 +219,12 @@ check-scan-%:
 # which it extracts the parasitics, so every net name matches. The flow's
 # own final netlist leaves out the antenna diodes. FLAT_LEVEL=eq_lane
 # times the lane alone.
+#
+# At the top, every lane pin is also held to the lane's budgets, read from
+# the lane's constraints of the same mode. FLAT_BUDGET_OVERRIDE replaces
+# budgets for a run, for example "input_max=3.5 output_min=0.1" in ns.
 FLAT_LEVEL ?= capelin
+FLAT_BUDGET_OVERRIDE ?=
 FLAT_DIR    = $(CHECKS_DIR)/flat_timing
 FLAT_RUNS   = func_slow func_fast shift_slow shift_fast
 FLAT_CHECKS_slow = setup hold
@@ -243,7 +248,8 @@ check-flat-timing-%:
 	  FLAT_NETLISTS="$(FLAT_NETLISTS_$(FLAT_LEVEL))" FLAT_BLOCKS="$(FLAT_BLOCKS_$(FLAT_LEVEL))" \
 	  FLAT_SPEF=$(CHECK_SPEF_$(FLAT_LEVEL)_$(flat_corner)) \
 	  FLAT_BLOCK_SPEF=$(CHECK_SPEF_eq_lane_$(flat_corner)) \
-	  FLAT_SDC=$(CHECK_SDC_$(FLAT_LEVEL)_$(flat_mode)))
+	  FLAT_SDC=$(CHECK_SDC_$(FLAT_LEVEL)_$(flat_mode)) FLAT_LANE_SDC=$(CHECK_SDC_eq_lane_$(flat_mode)) \
+	  FLAT_BUDGET_OVERRIDE="$(FLAT_BUDGET_OVERRIDE)")
 
 # =====================================================================
 # Clock tree and utilization
