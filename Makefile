@@ -149,11 +149,11 @@ handoff:
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF_DIR)/MANIFEST.csv) - 1)) files of run $(HANDOFF_RUN) in $(HANDOFF_DIR)"
 
 # Landing checks: sign-off's checks of the function at both levels, the
-# unit testbenches, the lane through global placement with its stage and
-# floorplan checks, equivalence of that netlist and its early checks,
-# then the top's early checks on its synthesized netlist with the lane's
-# views. Each step counts once.
-CI_STEPS := ci-function ci-lane-function ci-units ci-lane ci-lane-views ci-top-early
+# unit testbenches, the workload's rate, the lane through global
+# placement with its stage and floorplan checks, equivalence of that
+# netlist and its early checks, then the top's early checks on its
+# synthesized netlist with the lane's views. Each step counts once.
+CI_STEPS := ci-function ci-lane-function ci-units ci-throughput ci-lane ci-lane-views ci-top-early
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -176,6 +176,9 @@ ci-lane-function:
 
 ci-units:
 	$(MAKE) --no-print-directory units
+
+ci-throughput:
+	$(MAKE) --no-print-directory throughput
 
 ci-lane:
 	$(MAKE) LEVEL=eq_lane place-check floorplan-check early equiv

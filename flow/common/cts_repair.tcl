@@ -16,6 +16,26 @@ if {[info exists ::env(CLOCK_EDIT_TCL)]} {
   source $::env(CLOCK_EDIT_TCL)
 }
 
+# Port buffers
+# Repair took out the buffer between a lane port and its first register
+# where the port budget pressed, which sign-off's port check forbids, so
+# every buffer that drives or is driven by a signal port is held.
+set held 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+puts "Port buffers held through repair: $held"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
