@@ -607,3 +607,72 @@ one IDFT point of seed 1 changed           ``idft_tb`` fails, 1 error
 IDFT vectors cut after 5,000 lines         ``idft_tb`` fails, stopped at job 18
 ``UNITS_TIMEOUT`` of 2 s                   ``front_tb`` fails, timed out
 ========================================== ====================================
+
+10 Stricter antenna reading
+===========================
+
+10.1 Run
+--------
+
+Sign-off checks the antennas of the top against the lane's abstract, which
+states no antenna figures, so a net that crosses a lane edge is not judged
+there. ``make check-antenna-capelin`` covers those nets. It reads the top's
+assembled GDS (``ANTENNA_GDS``, by default ``build/capelin/final.gds``)
+through both levels with a stricter reading of the PDK's KLayout antenna
+deck, in deep mode on 4 threads.
+
+The PDK's deck takes a net as protected when any diffusion is on it, and
+then applies the limits with a protection diode to every layer. A driver
+that only a higher metal joins therefore protects the lower metals too.
+This is the case at a lane edge, because the lane's pins are on Metal4 and
+the wires of either level below it meet the other level's driver only
+through the pin. The stricter copy takes no net as protected as a whole. A
+layer's area counts toward the ratio wherever the net, joined only up to
+that layer, has no diffusion of more than 0.16 um², and the limits without
+a diode (Ant.b and Ant.d) apply to every net. The copy is made from the
+PDK's deck at run time by four edits and is not kept in the repository.
+
+10.2 Pass rule
+--------------
+
+The run fails on any marker of any rule. It also fails when one of the
+four edits does not change exactly one line of the PDK's deck, when
+KLayout or the GDS is missing, when KLayout exits with an error, when the
+report is unreadable, names another top cell or lacks one of the deck's 31
+rules, and on a time-out (``ANTENNA_TIMEOUT``, 5,400 s). The log is
+``build/checks/antenna/capelin.log``. The folder ``capelin`` beside it
+holds the edited deck, KLayout's log, the report ``antenna.lyrdb`` and
+``markers.txt``, which lists the markers by rule and the 20 worst gate
+locations in the top's coordinates. A gate over the limit at one metal is
+over it at every higher metal too, so the summary line gives the number of
+gate locations beside the number of markers, for example::
+
+  antenna strict capelin: FAIL: 7 markers on 1 gates (Ant.b_Metal1 1, Ant.b_Metal2 1, Ant.b_Metal3 1, 4 more rules), see ...
+
+10.3 Results
+------------
+
+On the top's GDS of the layout of capelin-13 to capelin-17, which has 145
+antenna diodes at the top and 2 in each lane, the run passed with no
+marker. KLayout took 39 minutes, nearly all of it on one core, and at most
+8.7 GiB. The outcomes are given below, beside those on two small layouts
+made for the check and on broken inputs.
+
+============================================= ================================
+Input                                         Result
+============================================= ================================
+top of capelin-13 to capelin-17               0 markers in 31 rules, PASS
+900 um² of Metal1 on a gate, driver on Metal2 PDK's deck 0 markers, this run
+                                              7 markers on 1 gate, FAIL
+9 um² of Metal1 on the same gate              0 markers, PASS
+PDK deck with its diode test changed          edit 1 changed 0 lines, FAIL
+no KLayout, wrong top cell, 1 s time-out      FAIL, each with its reason
+report cut short                              FAIL, unreadable report
+============================================= ================================
+
+The margin was read once by hand, with the limits of Ant.b and Ant.d
+halved. 2,553 gates then exceeded the halved limit. The worst ratio was
+199.999 against the limit of 200, on a top net away from the lanes. The
+worst net across a lane edge reached 199.3, counted through Metal4 at a
+lane gate 5 um inside the north edge of ``u_lane1``. The worst gate of the
+top within 20 um of a lane reached 196.4, and its net was not traced.

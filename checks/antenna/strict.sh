@@ -26,7 +26,11 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -r "$gds" ] || fail "missing layout $gds"
 command -v "$klayout" > /dev/null || fail "no $klayout on the path"
 
+# KLayout takes a relative report path from the layout's folder, so every
+# path is made absolute first.
 mkdir -p "$out" || fail "cannot write $out"
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 rm -f "$out"/strict*.drc "$out/antenna.lyrdb" "$out/markers.txt"
 
 # =====================================================================
