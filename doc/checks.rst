@@ -656,7 +656,9 @@ On the top's GDS of the layout of capelin-13 to capelin-17, which has 145
 antenna diodes at the top and 2 in each lane, the run passed with no
 marker. KLayout took 39 minutes, nearly all of it on one core, and at most
 8.7 GiB. The outcomes are given below, beside those on two small layouts
-made for the check and on broken inputs.
+made for the check and on broken inputs. The small layouts are written by
+``tests/cases/antenna/layouts.py`` (``$PYTHON_EXE layouts.py FOLDER``) and
+are read with ``ANTENNA_GDS`` set to one of them.
 
 ============================================= ================================
 Input                                         Result
