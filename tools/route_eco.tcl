@@ -18,3 +18,62 @@ repair_routed_timing \
   -route_args [list -droute_end_iter 64]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# ---------------------------------------------------------------------
+# Delay cells near their load limit
+# ---------------------------------------------------------------------
+# Sign-off extracts the slow corner at 1.12 times the nominal
+# capacitance, which the repair above does not see. A delay cell that hold
+# repair left on a long wire passed here at 285 fF and failed sign-off's
+# 300 fF (capelin-18), so every delay cell loaded past 88% of the kit's
+# 300 fF gets a buffer after it, and only the new cells move.
+set eco_load_limit [expr {0.88 * 0.3}]
+set eco_loaded {}
+foreach inst [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"] {
+  set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  with_output_to_variable text [list report_net -corner slow -digits 4 [get_full_name $net]]
+  if {![regexp {Total capacitance: *([0-9.]+)} $text -> load]} {
+    error "no load in the report of [get_full_name $net]"
+  }
+  if {$load > $eco_load_limit} {
+    lappend eco_loaded [get_full_name $net]
+  }
+}
+puts "Delay cells loaded past [format %.3f $eco_load_limit] pF: [llength $eco_loaded]"
+
+if {[llength $eco_loaded] > 0} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+
+  global_route -start_incremental
+  set touched {}
+  foreach name $eco_loaded {
+    set buffer [insert_buffer -net $name -buffer_cell sg13g2_buf_2 -buffer_name eco_load -net_name eco_load]
+    foreach pin {A X} {
+      lappend touched [[[$buffer findITerm $pin] getNet] getName]
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64
+  puts "Delay cells buffered: $touched"
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
