@@ -17,24 +17,28 @@ if {[info exists ::env(CLOCK_EDIT_TCL)]} {
 }
 
 # Port buffers
-# Repair took out the buffer between a lane port and its first register
-# where the port budget pressed, which sign-off's port check forbids, so
-# every buffer that drives or is driven by a signal port is held.
-set held 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr held
+# In the lane, repair took out the buffer between a port and its first
+# register where the port budget pressed, which sign-off's port check
+# forbids, so there every buffer on a signal port's net is held. At the
+# top the same hold kept repair from the port paths, and it moved
+# register clocks instead: the registers' skew rose from 0.52 to 1.00 ns.
+if {[info exists ::env(HOLD_PORT_BUFFERS)] && $::env(HOLD_PORT_BUFFERS)} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr held
+      }
     }
   }
+  puts "Port buffers held through repair: $held"
 }
-puts "Port buffers held through repair: $held"
 
 repair_timing_helper
 detailed_placement

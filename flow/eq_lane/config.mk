@@ -60,6 +60,7 @@ export SCAN_CHAINS                   = 4
 export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON_FLOW)/cts_repair.tcl
+export HOLD_PORT_BUFFERS      = 1
 
 # =====================================================================
 # Routing
