@@ -19,9 +19,8 @@ if {[info exists ::env(CLOCK_EDIT_TCL)]} {
 # Port buffers
 # In the lane, repair took out the buffer between a port and its first
 # register where the port budget pressed, which sign-off's port check
-# forbids, so there every buffer on a signal port's net is held. At the
-# top the same hold kept repair from the port paths, and it moved
-# register clocks instead: the registers' skew rose from 0.52 to 1.00 ns.
+# forbids, so there every buffer on a signal port's net is held. The
+# top's port paths have no such pressure, and its buffers stay free.
 if {[info exists ::env(HOLD_PORT_BUFFERS)] && $::env(HOLD_PORT_BUFFERS)} {
   set held 0
   foreach bterm [[ord::get_db_block] getBTerms] {
