@@ -203,48 +203,51 @@ arrival of ``rst_n`` from the reset synchronizer is compared.
 6.2 Results
 -----------
 
-The budgets do not hold in the present layout. In mode ``func`` at the
-slow corner 137 lane pins are over their setup budgets, in all four
-placements, while every hold budget and every budget of mode ``shift`` is
-met. The flat slack across the lane pins stays positive (Capelin-MUD
-checks, section 8.2), because the lane's own paths behind those pins are
-shorter than the lane's share of the period. The worst pin of each
-placement, mode, corner and check in run capelin-16 is given below, in
-nanoseconds.
+The budgets do not hold in the present layout. In run capelin-19, 38 lane
+pins are outside their budgets in mode ``func`` at the slow corner and 36
+at the fast corner, while the flat slack across the lane pins stays
+positive (Capelin-MUD checks, section 8.2). The top needs up to 6.399 ns
+after a handshake output of ``u_lane0`` against the output budget of
+6.0 ns, and up to 0.289 ns of hold after the mean clock arrival of
+``u_lane0`` against the output minimum of 0 ns. The top's registers there
+are clocked late, up to 3.782 ns at the slow corner against the lanes'
+1.261 to 1.613 ns (run record capelin-19, section 4). The worst pin of
+each placement, mode, corner and check is given below, in nanoseconds.
 
-====== ====== ===== ======== ================== ======= ======= ========
-Mode   Corner Check Instance Worst pin          Top     Budget  Margin
-====== ====== ===== ======== ================== ======= ======= ========
-func   slow   setup u_lane0  ``res_tag[12]``    6.431   4.000   -2.431
-func   slow   setup u_lane1  ``sub_ready``      5.430   4.000   -1.430
-func   slow   setup u_lane2  ``scan_in[0]``     5.696   4.000   -1.696
-func   slow   setup u_lane3  ``res_tag[13]``    5.759   4.000   -1.759
-func   slow   hold  u_lane0  ``hreq_wdata[51]`` 0.070   0.000   0.070
-func   slow   hold  u_lane1  ``hreq_addr[11]``  0.013   0.000   0.013
-func   slow   hold  u_lane2  ``hreq_wdata[13]`` 0.080   0.000   0.080
-func   slow   hold  u_lane3  ``hreq_wdata[19]`` 0.254   0.000   0.254
-func   fast   hold  u_lane0  ``scan_in[0]``     0.137   0.100   0.037
-func   fast   hold  u_lane1  ``scan_in[3]``     0.156   0.100   0.056
-func   fast   hold  u_lane2  ``scan_in[3]``     0.155   0.100   0.055
-func   fast   hold  u_lane3  ``scan_in[3]``     0.162   0.100   0.062
-shift  slow   setup u_lane0  ``scan_in[2]``     21.017  24.000  2.983
-shift  slow   setup u_lane1  ``scan_in[0]``     22.007  24.000  1.993
-shift  slow   setup u_lane2  ``scan_in[0]``     22.396  24.000  1.604
-shift  slow   setup u_lane3  ``scan_in[2]``     21.090  24.000  2.910
-shift  slow   hold  u_lane0  ``hreq_wdata[51]`` 0.070   0.000   0.070
-shift  slow   hold  u_lane1  ``hreq_addr[11]``  0.013   0.000   0.013
-shift  slow   hold  u_lane2  ``hreq_wdata[13]`` 0.080   0.000   0.080
-shift  slow   hold  u_lane3  ``hreq_wdata[19]`` 0.254   0.000   0.254
-shift  fast   hold  u_lane0  ``scan_in[0]``     0.137   0.100   0.037
-shift  fast   hold  u_lane1  ``scan_in[3]``     0.156   0.100   0.056
-shift  fast   hold  u_lane2  ``scan_in[3]``     0.155   0.100   0.055
-shift  fast   hold  u_lane3  ``scan_in[3]``     0.162   0.100   0.062
-====== ====== ===== ======== ================== ======= ======= ========
+====== ====== ===== ======== =================== ======= ======= ========
+Mode   Corner Check Instance Worst pin           Top     Budget  Margin
+====== ====== ===== ======== =================== ======= ======= ========
+func   slow   setup u_lane0  ``res_tag[8]``      6.399   6.000   -0.399
+func   slow   setup u_lane1  ``res_tag[10]``     5.123   6.000   0.877
+func   slow   setup u_lane2  ``scan_in[0]``      5.185   6.000   0.815
+func   slow   setup u_lane3  ``sub_data[2]``     5.313   6.000   0.687
+func   slow   hold  u_lane0  ``hreq_wdata[12]``  -0.289  0.000   -0.289
+func   slow   hold  u_lane1  ``res_tag[8]``      -0.047  0.000   -0.047
+func   slow   hold  u_lane2  ``hreq_addr[11]``   -0.128  0.000   -0.128
+func   slow   hold  u_lane3  ``hreq_wdata[15]``  0.246   0.000   0.246
+func   fast   hold  u_lane0  ``hreq_wdata[12]``  -0.127  0.000   -0.127
+func   fast   hold  u_lane1  ``res_tag[8]``      0.009   0.000   0.009
+func   fast   hold  u_lane2  ``hreq_addr[11]``   -0.057  0.000   -0.057
+func   fast   hold  u_lane3  ``hreq_wdata[15]``  0.029   0.000   0.029
+shift  slow   setup u_lane0  ``scan_in[2]``      21.149  24.000  2.851
+shift  slow   setup u_lane1  ``scan_in[2]``      21.359  24.000  2.641
+shift  slow   setup u_lane2  ``scan_in[0]``      21.885  24.000  2.115
+shift  slow   setup u_lane3  ``scan_in[2]``      21.132  24.000  2.868
+====== ====== ===== ======== =================== ======= ======= ========
 
-The mean clock arrival of the instances is 2.292 to 2.510 ns at the slow
-corner and 1.023 to 1.113 ns at the fast one, with ``u_lane3`` the
-earliest. The pins over budget in mode ``func`` are counted below by
-group.
+The input pins keep their budgets in every case, with at least 0.687 ns
+of setup margin in mode ``func`` and 0.102 ns of hold margin. The hold
+figures of mode ``shift`` equal those of mode ``func``. In the setup rows
+of mode ``func`` the worst pin is given over inputs and outputs together.
+
+Before the budgets were moved, run capelin-16 had 137 pins over their
+setup budgets of 4.0 ns, up to 2.431 ns over at ``u_lane0/res_tag[12]``,
+with every hold budget met. Its figures follow.
+
+In capelin-16 the mean clock arrival of the instances was 2.292 to
+2.510 ns at the slow corner and 1.023 to 1.113 ns at the fast one, with
+``u_lane3`` the earliest. Its pins over budget in mode ``func`` are
+counted below by group.
 
 ========================================== ======= ======= ======= =======
 Pins                                       u_lane0 u_lane1 u_lane2 u_lane3
@@ -258,7 +261,7 @@ Pins                                       u_lane0 u_lane1 u_lane2 u_lane3
 total                                      31      18      19      69
 ========================================== ======= ======= ======= =======
 
-Three causes stand behind these pins. The deal bus reaches ``u_lane3``,
+Three causes stood behind these pins. The deal bus reaches ``u_lane3``,
 the lane farthest from the distributor, through weak repeaters whose slews
 approach 1 ns, and takes up to 5.7 ns against the 4.0 ns of section 4. The
 result tags and the handshake outputs do not meet a register at the top,

@@ -10,18 +10,23 @@ Capelin-MUD checks
 1 Checks
 ========
 
-Sign-off judges most of what the layout must meet. Five checks of the
-project cover the rest: a four-state simulation of reset, a scan shift
-through every chain, timing of the flat design across both levels, a
-report of utilization and of the clock tree, and the history latency run.
+Sign-off judges most of what the layout must meet. The project's own
+checks cover the rest: a four-state simulation of reset, a scan shift
+through every chain, timing of the flat design across both levels with
+every lane pin held to its port budget, a report of utilization and of
+the clock tree, the history latency runs, the sustained rate of the
+workload, and a stricter antenna reading of the top's GDS.
 Each runs from the repository's root once the build exists, reads only
 files of the build and of the PDK, and writes its logs to ``build/checks``
-(the latency runs to ``build/latency``). The commands stand in
+(the latency and rate runs to ``build/latency`` and ``build/throughput``).
+The commands stand in
 ``tools/checks.mk`` and ``tools/bench.mk``, and the tools' own README names
 the tool of each step.
 
 ``make signoff`` builds both levels, runs sign-off on ``eq_lane`` and then
-on ``capelin``, and then runs every check with ``make checks``. The flat
+on ``capelin``, and then runs every check with ``make checks``. The
+stricter antenna reading, which takes most of an hour, runs beside the two
+sign-off runs instead of after them. The flat
 timing and the clock report read the parasitics that these sign-off runs
 extract, one file a corner under ``build/signoff/NAME/parasitics``. Every
 step runs even after an earlier one has failed, and the make fails if any
@@ -37,6 +42,8 @@ Target                               Runs                             Section
 ``check-flat-timing``                timing of the flat top           4
 ``check-clocks``                     utilization and clock tree       5
 ``latency``, ``latency-netlist``     history latency, RTL and netlist 6
+``throughput``                       sustained rate, RTL              11
+``check-antenna-capelin``            stricter antenna reading         10
 ``units``                            unit testbenches                 9
 ``checks``                           all of the above, one by one
 ==================================== ================================ =========
@@ -306,7 +313,25 @@ read from its acceptance to its answer. The testbench fails the run if an
 uncontended read takes more than the specification's 6 cycles, a contended
 one more than 8, or if any lane has not read every bank uncontended. The
 make target also fails if the worst uncontended read exceeds
-``LATENCY_BOUND`` (6 unless set tighter).
+``LATENCY_BOUND`` (6 unless set tighter), or if the log lacks the worst
+contended read or a lane's counts. Its summary line gives the worst
+uncontended and contended reads and the number of lane and bank pairs read
+uncontended.
+
+The run ``latency`` places one narrowband's subcarriers so that every lane
+reads every bank in turn, and its single-point symbols put the lanes'
+requests on the same edges, so that reads also contend. The specification's
+bound of 6 cycles is a target that sign-off does not measure, because no
+testbench at the top's ports can see a lane's history read, and these two
+runs are the check that measures it.
+
+The netlist run reads the final netlists of the top and the lane as the
+layout flow wrote them, with the kit's cell models and the SRAMs'
+behavioural models, in zero-delay simulation with ``-nospecify``. It
+therefore shows the function and the cycle count of the routed netlist,
+with its scan and repair cells and the SRAM wrappers' tie-offs, but not
+its delays, which flat timing judges. The SRAMs run on the kit's
+behavioural models, without timing checks.
 
 7 Inputs
 ========
@@ -341,12 +366,11 @@ Variable                          Default
 8.1 Run
 -------
 
-The results below come from run capelin-13, ``make signoff`` in a clean
+The results below come from run capelin-19, ``make signoff`` in a clean
 checkout, which ran every check on the parasitics that the two sign-off
-runs had just extracted. All 27 runs of ``make checks`` passed. Run
-capelin-16 gave the same figures on the same layouts. The skews without
-derates in section 8.4 were read afterwards, by ``make check-clocks`` on
-the build of capelin-16 (run record capelin-16, section 3).
+runs had just extracted. Of the 28 runs of ``make checks``, 24 passed. The
+four flat timing runs failed on the pin-by-pin lane budgets alone, with
+positive flat slack, and the stricter antenna reading beside them passed.
 
 8.2 Flat timing
 ---------------
@@ -356,16 +380,20 @@ The worst slack of the flat design in each mode and corner is given below.
 ======= ======= ============ ============
 Mode    Corner  Setup        Hold
 ======= ======= ============ ============
-func    slow    0.235 ns     0.168 ns
-func    fast                 0.058 ns
-shift   slow    2.199 ns     0.168 ns
-shift   fast                 0.058 ns
+func    slow    0.193 ns     0.026 ns
+func    fast                 0.007 ns
+shift   slow    1.193 ns     0.150 ns
+shift   fast                 0.019 ns
 ======= ======= ============ ============
 
-The worst setup path runs inside the collector, from
-``u_collect.queue_read[0]`` to ``u_collect.buffer_received[0][6]``. The
-worst hold path at the fast corner runs from the input ``in_data[163]`` to
-its skid register in the ingress.
+The worst setup path runs inside the crossbar, from
+``u_xbar.hreq_ready[3]`` to ``u_xbar.ingress_wdata[250]``. The worst hold
+path in mode ``func`` runs from ``scan_en`` to a crossbar register, and in
+mode ``shift`` from an input ``in_data`` bit to its skid register. The
+lane pins' budgets are reported in Lane port budgets, section 6.2.
+
+The table below is that of run capelin-13, with the layout before the
+route plan of run record route-01.
 
 The worst paths of each lane placement in mode ``func`` at the slow corner
 are given below. Paths that end at a lane's registers have the same slack
@@ -433,34 +461,31 @@ latency of each pair is not reported.
 ------------------------------
 
 The utilization and the clock arrival of the level's own registers are
-given below, with derates. The figures are the same in both modes.
+given below, with derates, from run capelin-19. The figures are the same
+in both modes.
 
 ========= ========= ========= ================== ================== =======
 Level     Start     Final     Insertion, slow    Insertion, fast    Skew,
                                                                     slow
 ========= ========= ========= ================== ================== =======
-eq_lane   57.39%    61.31%    1.098 to 1.351 ns  0.445 to 0.553 ns  0.254 ns
-capelin   52.91%    53.95%    2.507 to 3.056 ns  1.044 to 1.275 ns  0.549 ns
+eq_lane   57.36%    61.76%    1.043 to 1.287 ns  0.422 to 0.537 ns  0.244 ns
+capelin   52.93%    54.11%    2.629 to 3.782 ns  1.112 to 1.588 ns  1.153 ns
 ========= ========= ========= ================== ================== =======
 
-Without derates the skew of the level's registers is as listed below. The
-tree builder's bound of 0.3 ns holds at both levels.
-
-========= ============ ============
-Level     Skew, slow   Skew, fast
-========= ============ ============
-eq_lane   0.132 ns     0.058 ns
-capelin   0.271 ns     0.115 ns
-========= ============ ============
+Without derates the skew of the lane's registers is 0.128 ns at the slow
+corner, inside the tree builder's bound of 0.3 ns, and that of the top's
+0.833 ns, outside it (0.271 ns in capelin-16). The report does not fail on
+the skew. The top's latest registers sit on the crossbar's lane side
+(run record capelin-19, section 4).
 
 At the top, the clock reaches the other clock pins as listed below.
 
 ====================================== ================== ==================
 Clock pins                             Slow corner        Fast corner
 ====================================== ================== ==================
-16 SRAMs of 512 x 64                   1.606 to 1.934 ns  0.665 to 0.828 ns
-2 SRAMs of 256 x 32                    1.752 to 1.937 ns  0.759 to 0.839 ns
-4 lanes                                1.024 to 1.333 ns  0.482 to 0.618 ns
+16 SRAMs of 512 x 64                   1.675 to 2.552 ns  0.714 to 1.099 ns
+2 SRAMs of 256 x 32                    2.347 to 2.594 ns  1.026 to 1.134 ns
+4 lanes                                1.261 to 1.613 ns  0.529 to 0.717 ns
 ====================================== ================== ==================
 
 Neither level's constraints limit the clock slew, so it was not judged.
@@ -469,7 +494,8 @@ Neither level's constraints limit the clock slew, so it was not judged.
 ------------------------
 
 Each check was run once on an input made wrong on purpose, on the routed
-database of capelin-06b, and failed as listed below. None of these inputs
+database of capelin-06b unless the row names another run, and failed as
+listed below. None of these inputs
 is kept in the repository.
 
 ========================================== ====================================
@@ -488,6 +514,8 @@ chain flip-flop without a clock            trace passes, shift fails, chain 2
 ``hreq_write`` without reset, held         reset simulation fails in 404 of
                                            404 cycles
 latency bound of 4                         both latency runs fail, worst 5
+lane input budget of 21.5 ns in ``shift``  flat timing fails, ``u_lane2/scan_in[0]``
+(capelin-19)                               0.385 ns over
 clock slew limit of 0.05 ns                clock report fails, 10,689 pins over
 clock slew limit of 0.2 ns                 clock report fails, 7 pins over
 starting target of 58% at the top          clock report fails, 52.90%
@@ -678,3 +706,27 @@ halved. 2,553 gates then exceeded the halved limit. The worst ratio was
 worst net across a lane edge reached 199.3, counted through Metal4 at a
 lane gate 5 um inside the north edge of ``u_lane1``. The worst gate of the
 top within 20 um of a lane reached 196.4, and its net was not traced.
+
+11 Sustained rate
+=================
+
+``make throughput`` runs the top's testbench on the RTL with the case
+``workload`` and a rate monitor bound into ``capelin``. The workload sends
+two subframes with every narrowband allocated in full, and its input never
+stalls. The monitor counts, for every link from the input port to the
+output port, the cycles in which a transfer moved, stalled or was idle,
+and over the testbench's measuring window the busy cycles of each unit: a
+moved beat for the ingress, the distributor, the combiner and the egress,
+``sub_ready`` low for each lane's front, both buffers taken for the
+collector and a job held for the IDFT. It names the unit with the highest
+busy share as the limiting one.
+
+The run passes on the testbench's pass line and a rate of at least
+``THROUGHPUT_FLOOR`` (12.0 M data resource elements per second, the
+specification's budget for four lanes). A missing figure, a crash or a
+time-out fails it. Its summary line gives the rate, the floor, and the
+limiting unit with its busy share. It failed at 7.621 M/s on the collector
+of the RTL freeze, whose faults run record rate-01 describes. The monitor
+reads the collector's buffer states by name, so the run is made on RTL
+only.
+

@@ -205,8 +205,8 @@ no other file.
 Every figure in the written files is resolved. The port delays count from
 the clock at one reference pin, the register clock pin whose arrival is
 nearest the mean at every corner. A single number could not stand for the
-mean, because it moves with the corner (at the top 2.79 ns at slow and
-1.16 ns at fast in capelin-17). The budget file of each level and mode
+mean, because it moves with the corner (at the top 3.12 ns at slow and
+1.31 ns at fast in capelin-19). The budget file of each level and mode
 gives the reference pin, the mean arrival and the pin's own arrival at
 each corner, and the budgets of every port group. The driving cell
 (``sg13g2_buf_4`` of the slow library) and the load of 20 fF are kept, as
@@ -263,7 +263,7 @@ from the top with the lanes by their Liberty, so they rest on the lane's
 abstract.
 
 Figures that rest on an abstract or on the typical corner alone are
-estimates. They are listed below, with the figures of capelin-17, beside
+estimates. They are listed below, with the figures of capelin-19, beside
 the figure that measures the same thing without the abstract, where one
 exists.
 
@@ -275,11 +275,11 @@ in sign-off and in the     abstract                   netlists in
 read check                                            ``reports/``
 Arcs of the top's Liberty  the lane's Liberty         none
 views                      abstract
-Power, 115.6 mW at the top the typical corner, each   none
-and 12.55 mW for each lane lane as the total of its
+Power, 131.5 mW at the top the typical corner, each   none
+and 14.84 mW for each lane lane as the total of its
                            own run
-Static IR drop, 0.055% in  the typical power above    none
-the lane and 0.088% at the
+Static IR drop, 0.034% in  the typical power above    none
+the lane and 0.125% at the
 top
 ========================== ========================== =====================
 
@@ -315,8 +315,8 @@ Read        a fresh session loads only the    any warning or error of the
 =========== ================================= ============================
 
 The read check also prints the worst setup and hold slack over the three
-corners, for comparison with sign-off. In capelin-17 these equaled
-sign-off's figures within 1 ps at both levels and in both modes (the
+corners, for comparison with sign-off. In capelin-19 these equaled
+sign-off's figures within 2 ps at both levels and in both modes (the
 top's are estimates, section 7.3). The check was seen to fail on a written
 file with a line that names a port which does not exist, and reported it
 at that line. The read check runs in the timer of the flow, and the same
@@ -342,10 +342,13 @@ of capelin-15.
 8 Sign-off status
 =================
 
-The lane is signed off, and the top has passed every check of sign-off
-but the goal ``bench_hist_latency``, which sign-off's testbench cannot
-measure and the project's latency run covers. A release run of both
-levels ends in SIGNOFF FAIL at the top for that goal alone, since a
-release allows no open item. The flat timing of both
-levels together passes in both modes at every corner. The figures and
-their runs are kept in the run records and in the README.
+Both levels are signed off: ``make signoff`` in a clean checkout gave
+SIGNOFF PASS for ``eq_lane`` and for ``capelin`` in run capelin-19, and
+the release runs of both levels on that build are recorded in the run
+record. The project's own checks passed there, except the pin-by-pin lane
+budget check of flat timing, which finds lane outputs whose hold at the
+top needs more than the lane's budget gives (Lane port budgets, section
+6). The flat timing of both levels together has positive setup and hold
+slack in both modes at every corner. The open items stand in the README
+and in signoff/pending, and the figures and their runs in the run
+records.

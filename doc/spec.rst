@@ -442,7 +442,7 @@ is frozen.
 
 The RTL was frozen at the rework of the IDFT. One fault was fixed after
 the freeze, in the collector's release of an IDFT buffer (section 2.3 and
-run record rate-01), and it moved the top's netlist by 29 cells. The
+run record rate-01), and it moved the top's netlist by a few tens of cells. The
 outline below follows from the frozen netlists by the definition of
 section 10.1. The layout flow holds it as fixed figures, so it no longer
 moves. Starting utilization is measured on the floorplan database, before
@@ -473,8 +473,8 @@ without fill and tap cells.
 ============================ ============== ================ ====================
 Quantity                     First estimate Frozen netlists  Source
 ============================ ============== ================ ====================
-lane, synthesized cells      17,000         17,000 (17,094)  run capelin-16
-top, synthesized cells       16,000         36,000 (36,028)  rate-01 netlist
+lane, synthesized cells      17,000         17,000 (17,082)  run capelin-19
+top, synthesized cells       16,000         36,000 (36,042)  run capelin-19
 all levels, synthesized      84,000         104,000          4 lanes and the top
 lane, placed cells           \-             about 20,300     run capelin-16
 top, placed cells            \-             about 50,000     run capelin-16
@@ -503,7 +503,9 @@ top level, reset synchronizer, clock gates  68
 
 The layout adds about 14,000 cells to the top, mostly repair buffers on the
 long wires between the SRAM field and the lanes, tie cells at the SRAMs'
-pins and the clock tree (run capelin-16, section 4). The size limits of
+pins and the clock tree (run capelin-16, section 4). Run capelin-19, with
+the lane edge diodes, placed 20,338 cells in each lane and 51,743 at the
+top, 133,095 in all. The size limits of
 sign-off are set at twice these corrected sizes.
 
 =================

@@ -57,6 +57,9 @@ capelin-14  capelin signoff  +0.216   0      +0.097 137      0     856,351  cape
 capelin-15  capelin release  +0.216   0      +0.097 137      0     856,351  capelin-15
 capelin-16  capelin signoff  +0.216   0      +0.097 137      0     856,351  capelin-16
 capelin-17  capelin signoff  +0.216   0      +0.097 137      0     856,351  capelin-17
+route-01    capelin grt      +0.289   0      --     2        --    --       route-01
+capelin-18  capelin signoff  +0.202   0      +0.089 2        0     876,448  capelin-18
+capelin-19  capelin release  +0.194   0      +0.092 2        0     867,940  capelin-19
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -75,7 +78,11 @@ runs are sign-off figures, and the TNS of capelin-06a was not read.
 The runs capelin-07 to capelin-12 share the netlist of capelin-06, and
 capelin-13 has the reworked IDFT. The setup and hold of capelin-07 to 13
 are sign-off figures. The overflow and router figures of capelin-07 to
-capelin-10 were not kept.
+capelin-10 were not kept. The row route-01 is the kept layout of that
+record at global route, with the flow's setup slack after its repairs,
+and the record lists the layouts tried before it. Capelin-18 and
+capelin-19 give sign-off figures, and the overflow after the global route
+stage's repairs.
 
 Run record synth-01 compares synthesis settings of the top on the frozen
 RTL, with no layout, and has no row here.
