@@ -443,15 +443,16 @@ History latency, final netlists  pass, the same figures
 
 In both latency runs every lane read every bank uncontended, and no request
 waited more than 1 cycle for ``hreq_ready``. The number of uncontended
-reads of each lane from each bank is given below, the same in both runs.
+reads of each lane from each bank in the RTL run is given below. The
+netlist run counted one read more of lane 3 from bank 0 (113).
 
 ====== ===== ===== ===== ===== ===== ===== ===== =====
 Lane   Bank0 Bank1 Bank2 Bank3 Bank4 Bank5 Bank6 Bank7
 ====== ===== ===== ===== ===== ===== ===== ===== =====
-0      211   112   68    112   203   104   72    96
-1      116   203   112   68    112   207   96    68
-2      80    112   203   112   68    100   207   96
-3      112   68    112   203   112   72    96    199
+0      211   108   72    108   207   104   72    96
+1      116   207   108   72    108   207   96    68
+2      80    108   207   108   72    100   207   96
+3      112   72    108   207   108   72    96    199
 ====== ===== ===== ===== ===== ===== ===== ===== =====
 
 The monitor keeps only the worst latency over all lanes and banks, so the

@@ -304,8 +304,8 @@ The lead as built is given in the run records.
 10 Status
 =========
 
-The figures of sections 2 to 5 come from the present netlists of both
-levels, laid out to detailed routing. The outline meets 53% at the top
-and 58% in the lane to within the rounding of whole rows, and every
-plain channel between lanes is 39.84 um. The outline will move with the
-netlists until RTL freeze.
+The figures of sections 2 to 5 come from the frozen netlists of both
+levels, laid out to detailed routing in run capelin-19. The outline is
+held as fixed core sizes in the flow of each level, at 52.93% starting
+utilization at the top and 57.36% in the lane, and every plain channel
+between lanes is 39.84 um.
