@@ -71,7 +71,7 @@ if {[llength $eco_loaded] > 0} {
   }
   global_route -end_incremental
   detailed_route -droute_end_iter 64
-  puts "Delay cells buffered: $touched"
+  puts "Nets on both sides of the new buffers: [lsort -unique $touched]"
 
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   report_worst_slack -max -digits 3
