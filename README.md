@@ -30,8 +30,9 @@ project's own checks fails. The pin-by-pin lane port budget check of flat
 timing finds 38 lane pins where the top uses more than the lane's budget,
 while the flat slack across both levels stays positive. The other own
 checks pass, the stricter antenna reading and the latency and rate runs
-included. Later commits changed only documents, run records and the
-pending list.
+included. Later commits changed only documents, run records, the
+pending list, and the comment of one flow script and a log line of the
+routed repair, which leave the layout as it was.
 
 The figures below come from run capelin-19, `make signoff` in a clean checkout
 of commit `f146464` (run record capelin-19). Each figure names its run.
@@ -50,7 +51,7 @@ of commit `f146464` (run record capelin-19). Each figure names its run.
 | Starting utilization, top | 53% | 52.93% | capelin-19, clock report | met |
 | Outline, lane | die frozen at 679,747 um2 | die 806.40 x 842.94 um (679,747 um2), core 796.80 x 835.38 um | capelin-19, sign-off goal | met |
 | Outline, top | die frozen at 11,407,227 um2 | die 3,444.96 x 3,311.28 um (11,407,227 um2), core 3,424.80 x 3,288.60 um | capelin-19, sign-off goal | met |
-| Register clock skew, slow corner | tree builder's bound 0.3 ns | lane 0.128 ns, top 0.833 ns without derates | capelin-19, clock report | lane met, top over (not judged by sign-off) |
+| Register clock skew, slow corner | tree builder's bound 0.3 ns | lane 0.128 ns, top 0.833 ns without derates | capelin-19, clock report | lane met; top over, not judged by sign-off, in signoff/pending |
 | Channels between lanes | at most 40 um | 39.84 um | capelin-19 | met |
 | Routing | no violation | 0 router violations; global overflow 2 tracks, down from 137 | capelin-19, sign-off routing; run record route-01 | met; overflow open, in signoff/pending |
 | Antennas across the lane edges | no marker | 0 markers by the stricter reading of the top's GDS, which stands in for sign-off's antenna check where a net crosses a lane edge; 588 + 734 lane edge diodes | capelin-19, `make signoff` | met |
@@ -77,6 +78,9 @@ of commit `f146464` (run record capelin-19). Each figure names its run.
   left the tree builder as before, so the spread grew in the repairs that
   follow it, and the cause is still open. The lane's handshake outputs
   also feed selection logic up to 21 cells deep at the top.
+- The top's register clock skew is 0.833 ns without derates, over the
+  tree builder's bound of 0.3 ns; it stands in signoff/pending with the
+  budget miss that it causes.
 - Global routing of the top leaves 2 tracks over its planned capacity,
   down from 137, which the detailed router clears (run record route-01).
 - The kit's density rules were not run, because the GDS carries no fill,
