@@ -27,6 +27,29 @@ proc ::sram_mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# Latest clock arrival over the level's own registers, lowest and highest
+proc ::sram_register_spread {} {
+  set lowest ""
+  set highest ""
+  foreach pin [all_registers -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {$master ne "NULL" && [$master isBlock]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {$lowest eq "" || $late < $lowest} {
+      set lowest $late
+    }
+    if {$highest eq "" || $late > $highest} {
+      set highest $late
+    }
+  }
+  return [list $lowest $highest]
+}
+
+lassign [::sram_register_spread] lowest highest
+puts [format "sram clock: registers %.3f to %.3f ns before the edit" $lowest $highest]
+
 # ---------------------------------------------------------------------
 # Capture registers of each read
 # ---------------------------------------------------------------------
@@ -64,6 +87,7 @@ foreach sram $srams {
   set clock_pin [$sram findITerm A_CLK]
   set branch [$clock_pin getNet]
   set chosen $branch
+  set chosen_driver ""
   while {1} {
     set driver {}
     foreach iterm [$branch getITerms] {
@@ -75,6 +99,7 @@ foreach sram $srams {
       break
     }
     set chosen $branch
+    set chosen_driver $driver
     set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
     set loads [expr {[llength [$branch getITerms]] - 1}]
     if {[::sram_arrival $driver_pin] + 0.15 <= $target && $loads < $fanout_limit} {
@@ -87,9 +112,19 @@ foreach sram $srams {
     set branch [$input getNet]
   }
 
+  # The buffer stands beside the branch's driver, so that the wire to the
+  # SRAM hangs on the new buffer. Placed at the SRAM, it left that wire on
+  # the branch: six SRAMs on one branch gave it 0.56 pF and a 0.45 ns
+  # slew, and every register below it came 0.5 ns late (capelin-19).
+  if {$chosen_driver eq ""} {
+    error "sram clock: no driven branch above $name"
+  }
+  lassign [$chosen_driver getAvgXY] found x y
+  if {!$found} {
+    lassign [[$chosen_driver getInst] getLocation] x y
+  }
   $clock_pin disconnect
   $clock_pin connect $chosen
-  lassign [$clock_pin getAvgXY] found x y
   set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/A_CLK] \
     -buffer_name sram_clock_buffer -net_name sram_clock \
@@ -106,3 +141,5 @@ foreach entry $report {
   set arrival [::sram_arrival $name/A_CLK]
   puts [format "sram clock: %-40s lead %.3f ns" $name [expr {$target + $lead - $arrival}]]
 }
+lassign [::sram_register_spread] lowest highest
+puts [format "sram clock: registers %.3f to %.3f ns after the edit" $lowest $highest]
