@@ -65,6 +65,7 @@ export POST_MACRO_PLACE_TCL  = $(CAPELIN_FLOW)/pins.tcl
 export PIN_ORDER_FILE        = $(CAPELIN_FLOW)/pin_order.txt
 export TAPCELL_TCL           = $(CAPELIN_FLOW)/rows.tcl
 export PDN_TCL               = $(CAPELIN_FLOW)/pdn.tcl
+export POST_PDN_TCL          = $(CAPELIN_FLOW)/pdn_channel.tcl
 
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
