@@ -61,6 +61,7 @@ foreach inst [$block getInsts] {
 }
 
 set report {}
+set branch_drivers {}
 foreach sram $srams {
   set name [$sram getName]
   set captures {}
@@ -130,6 +131,26 @@ foreach sram $srams {
     -buffer_name sram_clock_buffer -net_name sram_clock \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   lappend report [list $name $target]
+  lappend branch_drivers [$chosen_driver getInst]
+}
+
+# ---------------------------------------------------------------------
+# Branch drivers
+# ---------------------------------------------------------------------
+# The tree builder sized each branch's driver for the loads that it had.
+# Seven SRAM buffers on a branch driven by a one-fold buffer gave it a
+# slew of 0.46 ns, and the registers below it 0.4 ns more insertion than
+# the rest (run record capelin-21, section 1). Each driver that takes an
+# SRAM buffer becomes the strongest cell of its kind.
+foreach inst [lsort -unique $branch_drivers] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_(?:buf|inv))_[0-9]+$} $master -> kind]} {
+    continue
+  }
+  if {$master ne "${kind}_16"} {
+    replace_cell [$inst getName] ${kind}_16
+    puts "sram clock: [$inst getName] $master to ${kind}_16"
+  }
 }
 
 # ---------------------------------------------------------------------
