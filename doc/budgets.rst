@@ -203,42 +203,52 @@ arrival of ``rst_n`` from the reset synchronizer is compared.
 6.2 Results
 -----------
 
-The budgets do not hold in the present layout. In run capelin-19, 38 lane
-pins are outside their budgets in mode ``func`` at the slow corner and 36
-at the fast corner, while the flat slack across the lane pins stays
-positive (Capelin-MUD checks, section 8.2). The top needs up to 6.399 ns
-after a handshake output of ``u_lane0`` against the output budget of
-6.0 ns, and up to 0.289 ns of hold after the mean clock arrival of
-``u_lane0`` against the output minimum of 0 ns. The top's registers there
-are clocked late, up to 3.782 ns at the slow corner against the lanes'
-1.261 to 1.613 ns (run record capelin-19, section 4). The worst pin of
-each placement, mode, corner and check is given below, in nanoseconds.
+The budgets hold in the present layout. In run capelin-21 every signal pin
+of the four placements is inside its budgets, in both modes and at both
+corners (Capelin-MUD checks, section 8.2). The tightest pins are
+``u_lane0/scan_en``, whose top-level share is 5.578 ns against the input
+budget of 6.0 ns, and ``u_lane0/hreq_wdata[55]``, 0.070 ns inside its
+hold budget at the fast corner. The worst pin of each placement, mode,
+corner and check is given below, in nanoseconds, with the inputs and
+outputs of each instance taken together.
 
 ====== ====== ===== ======== =================== ======= ======= ========
 Mode   Corner Check Instance Worst pin           Top     Budget  Margin
 ====== ====== ===== ======== =================== ======= ======= ========
-func   slow   setup u_lane0  ``res_tag[8]``      6.399   6.000   -0.399
-func   slow   setup u_lane1  ``res_tag[10]``     5.123   6.000   0.877
-func   slow   setup u_lane2  ``scan_in[0]``      5.185   6.000   0.815
-func   slow   setup u_lane3  ``sub_data[2]``     5.313   6.000   0.687
-func   slow   hold  u_lane0  ``hreq_wdata[12]``  -0.289  0.000   -0.289
-func   slow   hold  u_lane1  ``res_tag[8]``      -0.047  0.000   -0.047
-func   slow   hold  u_lane2  ``hreq_addr[11]``   -0.128  0.000   -0.128
-func   slow   hold  u_lane3  ``hreq_wdata[15]``  0.246   0.000   0.246
-func   fast   hold  u_lane0  ``hreq_wdata[12]``  -0.127  0.000   -0.127
-func   fast   hold  u_lane1  ``res_tag[8]``      0.009   0.000   0.009
-func   fast   hold  u_lane2  ``hreq_addr[11]``   -0.057  0.000   -0.057
-func   fast   hold  u_lane3  ``hreq_wdata[15]``  0.029   0.000   0.029
-shift  slow   setup u_lane0  ``scan_in[2]``      21.149  24.000  2.851
-shift  slow   setup u_lane1  ``scan_in[2]``      21.359  24.000  2.641
-shift  slow   setup u_lane2  ``scan_in[0]``      21.885  24.000  2.115
-shift  slow   setup u_lane3  ``scan_in[2]``      21.132  24.000  2.868
+func   slow   setup u_lane0  ``scan_en``         5.578   6.000   0.422
+func   slow   setup u_lane1  ``res_tag[10]``     5.355   6.000   0.645
+func   slow   setup u_lane2  ``scan_en``         5.122   6.000   0.878
+func   slow   setup u_lane3  ``res_tag[8]``      5.510   6.000   0.490
+func   slow   hold  u_lane0  ``hreq_wdata[55]``  0.130   0.000   0.130
+func   slow   hold  u_lane1  ``hreq_addr[9]``    0.243   0.000   0.243
+func   slow   hold  u_lane2  ``hreq_wdata[15]``  0.281   0.000   0.281
+func   slow   hold  u_lane3  ``res_data[58]``    0.446   0.000   0.446
+func   fast   hold  u_lane0  ``hreq_wdata[55]``  0.070   0.000   0.070
+func   fast   hold  u_lane1  ``hreq_wdata[50]``  0.106   0.000   0.106
+func   fast   hold  u_lane2  ``hreq_wdata[15]``  0.102   0.000   0.102
+func   fast   hold  u_lane3  ``scan_in[0]``      0.201   0.100   0.101
+shift  slow   setup u_lane0  ``scan_in[2]``      20.929  24.000  3.071
+shift  slow   setup u_lane1  ``scan_in[2]``      21.421  24.000  2.579
+shift  slow   setup u_lane2  ``scan_in[0]``      21.663  24.000  2.337
+shift  slow   setup u_lane3  ``scan_in[2]``      21.085  24.000  2.915
 ====== ====== ===== ======== =================== ======= ======= ========
 
-The input pins keep their budgets in every case, with at least 0.687 ns
-of setup margin in mode ``func`` and 0.102 ns of hold margin. The hold
-figures of mode ``shift`` equal those of mode ``func``. In the setup rows
-of mode ``func`` the worst pin is given over inputs and outputs together.
+In run capelin-20, the layout before the power grid change and the clock
+branch sizing of run record capelin-21, the tightest pins were
+``u_lane0/res_tag[10]`` at 5.959 ns against 6.0 ns and
+``u_lane2/hreq_wdata[19]``, 0.041 ns inside its hold budget at the fast
+corner.
+
+The hold figures of mode ``shift`` equal those of mode ``func``. An input's
+hold share is its earliest arrival after the mean clock arrival, held to
+the input minimum of 0.1 ns, and an output's is held to the output
+minimum of 0 ns.
+
+Run capelin-19 had 38 pins over their budgets in mode ``func``, up to
+0.399 ns over in setup at ``u_lane0/res_tag[8]`` and 0.289 ns in hold at
+``u_lane0/hreq_wdata[12]``. Its top-level registers were clocked up to
+0.5 ns late behind an overloaded tree branch, which the fix of run record
+capelin-20 removed; the budgets themselves were not changed.
 
 Before the budgets were moved, run capelin-16 had 137 pins over their
 setup budgets of 4.0 ns, up to 2.431 ns over at ``u_lane0/res_tag[12]``,

@@ -366,11 +366,13 @@ Variable                          Default
 8.1 Run
 -------
 
-The results below come from run capelin-19, ``make signoff`` in a clean
-checkout, which ran every check on the parasitics that the two sign-off
-runs had just extracted. Of the 28 runs of ``make checks``, 24 passed. The
-four flat timing runs failed on the pin-by-pin lane budgets alone, with
-positive flat slack, and the stricter antenna reading beside them passed.
+The results below come from run capelin-21, ``make signoff`` in a clean
+checkout of commit ``6ca1a8d``, which ran every check on the parasitics
+that the two sign-off runs had just extracted. All 28 runs of ``make
+checks`` passed, the four flat timing runs with the pin-by-pin lane
+budgets included, and so did the stricter antenna reading beside them.
+In run capelin-19 the four flat timing runs had failed on the lane
+budgets, which the clock tree fix of run record capelin-20 cured.
 
 8.2 Flat timing
 ---------------
@@ -380,17 +382,21 @@ The worst slack of the flat design in each mode and corner is given below.
 ======= ======= ============ ============
 Mode    Corner  Setup        Hold
 ======= ======= ============ ============
-func    slow    0.193 ns     0.026 ns
-func    fast                 0.007 ns
-shift   slow    1.193 ns     0.150 ns
-shift   fast                 0.019 ns
+func    slow    0.449 ns     0.271 ns
+func    fast                 0.092 ns
+shift   slow    2.132 ns     0.271 ns
+shift   fast                 0.092 ns
 ======= ======= ============ ============
 
-The worst setup path runs inside the crossbar, from
-``u_xbar.hreq_ready[3]`` to ``u_xbar.ingress_wdata[250]``. The worst hold
-path in mode ``func`` runs from ``scan_en`` to a crossbar register, and in
-mode ``shift`` from an input ``in_data`` bit to its skid register. The
-lane pins' budgets are reported in Lane port budgets, section 6.2.
+The worst setup path in mode ``func`` runs inside a lane's multiplier,
+from ``u_apply.u_mult.b_q[1]`` to ``u_apply.u_mult.product[30]``, with the
+same slack in every lane; in mode ``shift`` it is the recovery of an
+accumulator bank's register from ``rst_n``. The worst hold path at the
+slow corner runs from an accumulator bank's write data register to its
+SRAM, and at the fast corner inside every lane, from
+``u_accept.fill_slot[0]`` to ``u_slots.g_slot[2].refs_q[2]``, as in the
+lane's own sign-off. The lane pins' budgets are reported in Lane port
+budgets, section 6.2.
 
 The table below is that of run capelin-13, with the layout before the
 route plan of run record route-01.
@@ -462,7 +468,7 @@ latency of each pair is not reported.
 ------------------------------
 
 The utilization and the clock arrival of the level's own registers are
-given below, with derates, from run capelin-19. The figures are the same
+given below, with derates, from run capelin-21. The figures are the same
 in both modes.
 
 ========= ========= ========= ================== ================== =======
@@ -470,23 +476,26 @@ Level     Start     Final     Insertion, slow    Insertion, fast    Skew,
                                                                     slow
 ========= ========= ========= ================== ================== =======
 eq_lane   57.36%    61.76%    1.043 to 1.287 ns  0.422 to 0.537 ns  0.244 ns
-capelin   52.93%    54.11%    2.629 to 3.782 ns  1.112 to 1.588 ns  1.153 ns
+capelin   52.93%    54.24%    2.296 to 2.894 ns  0.975 to 1.222 ns  0.597 ns
 ========= ========= ========= ================== ================== =======
 
 Without derates the skew of the lane's registers is 0.128 ns at the slow
-corner, inside the tree builder's bound of 0.3 ns, and that of the top's
-0.833 ns, outside it (0.271 ns in capelin-16). The report does not fail on
-the skew. The top's latest registers sit on the crossbar's lane side
-(run record capelin-19, section 4).
+corner, inside the tree builder's aim of 0.3 ns, and that of the top's
+0.339 ns, over it (0.275 ns in capelin-20). The report does not fail on
+the skew, sign-off does not judge it, and the specification sets no limit
+on it; run record capelin-21, section 7, traces the top's latest and
+earliest registers. In capelin-19 the top's skew without derates was
+0.833 ns, because the wires to six SRAM clock buffers hung on one branch
+of the tree (run record capelin-20, section 1).
 
 At the top, the clock reaches the other clock pins as listed below.
 
 ====================================== ================== ==================
 Clock pins                             Slow corner        Fast corner
 ====================================== ================== ==================
-16 SRAMs of 512 x 64                   1.675 to 2.552 ns  0.714 to 1.099 ns
-2 SRAMs of 256 x 32                    2.347 to 2.594 ns  1.026 to 1.134 ns
-4 lanes                                1.261 to 1.613 ns  0.529 to 0.717 ns
+16 SRAMs of 512 x 64                   1.431 to 1.851 ns  0.597 to 0.807 ns
+2 SRAMs of 256 x 32                    1.600 to 1.778 ns  0.682 to 0.758 ns
+4 lanes                                1.094 to 1.454 ns  0.498 to 0.623 ns
 ====================================== ================== ==================
 
 Neither level's constraints limit the clock slew, so it was not judged.
@@ -517,6 +526,8 @@ chain flip-flop without a clock            trace passes, shift fails, chain 2
 latency bound of 4                         both latency runs fail, worst 5
 lane input budget of 21.5 ns in ``shift``  flat timing fails, ``u_lane2/scan_in[0]``
 (capelin-19)                               0.385 ns over
+lane output budget of 5.9 ns in ``func``   flat timing fails, ``u_lane0/res_tag[10]``
+(capelin-20)                               0.059 ns over
 clock slew limit of 0.05 ns                clock report fails, 10,689 pins over
 clock slew limit of 0.2 ns                 clock report fails, 7 pins over
 starting target of 58% at the top          clock report fails, 52.90%

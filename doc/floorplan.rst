@@ -198,11 +198,11 @@ first layout of the fixed netlist overflowed by 327 tracks, nearly all at
 the mouth of the channel between history rows 0 and 1. The rails' via
 stacks to the TopMetal1 straps are two cuts wide, because at the full
 4 um of a strap they took about half of the vertical tracks of a gcell on
-Metal2 and Metal4 beside every strap. The remaining track over capacity
-lies in the spine level with that channel, where the read buses of the
-eight history banks meet the crossbar's selection. The steps on the
-fixed netlist are given below, with the overflow after the repairs of
-the global route stage (run record route-01).
+Metal2 and Metal4 beside every strap. The tracks that remained over
+capacity lay on strap columns in the channel above the lane row, where
+every rail now keeps every second stack (section 8). The steps on the
+fixed netlist are given below, with the overflow of the global route
+that detailed routing follows (run record route-01).
 
 ============ ============ ============ ==========
 Spine (um)   Mouth kept   Rail stacks  Overflow
@@ -212,6 +212,8 @@ Spine (um)   Mouth kept   Rail stacks  Overflow
 540          60           full                 44
 600          100          full                  9
 600          100          2                     1
+600          100          2, halved in          0
+                          the channel
 ============ ============ ============ ==========
 
 The reserve that global routing holds back for the detailed router is
@@ -283,29 +285,46 @@ TopMetal2  horizontal 4.0      60        over the whole core
 Both SRAM supplies (VDD! and VDDARRAY!) run from VDD. The Metal5 straps
 start 6 um above the macro's lower edge, so that in either orientation
 one VDD strap crosses the short VDD! pin of the periphery. A strap pair
-takes 4 um in every 40 um of Metal5 over a macro. The static drop at the
+takes 4 um in every 40 um of Metal5 over a macro.
+
+Each rail joins a TopMetal1 strap of its net through a via stack two cuts
+wide on every layer between them, which takes a track of Metal3 and two of
+Metal5. In the channel between the lane row and the lowest SRAMs, whose
+buses run east-west across every strap column, each rail keeps the stack
+at every second strap of its net only, and neighbouring rails of a net
+take turns, so each rail still meets a strap every 120 um there. A rail
+piece with fewer than three stacks keeps them all. The static drop at the
 top is limited to 2% of the supply, since the lane takes 1% of the
 specification's 3%.
 
 9 SRAM clocks
 =============
 
-The SRAM read binds the history read, and the SRAM inputs need up to
-1.05 ns of hold. Every SRAM clock pin is therefore taken from the clock
-tree about 1 ns ahead of the registers that capture its read. After the
-tree is built, the flow moves each SRAM clock pin from its leaf up the
-tree to the first branch that arrives at least 0.15 ns before the target
-and drives fewer than 8 pins, and gives it a buffer of its own beside the
-macro. The second condition keeps the tree within the cells' fanout limit
-of 8, which neighbouring banks broke when they all took one branch. The target is the mean
-late arrival of the capture registers at the slow corner less 1.0 ns.
-The lead as built is given in the run records.
+The SRAM read binds the history read, and the SRAM inputs need up to 1.05
+ns of hold. Every SRAM clock pin is therefore taken from the clock tree
+about 1 ns ahead of the registers that capture its read. After the tree is
+built, the flow moves each SRAM clock pin from its leaf up the tree to the
+first branch that arrives at least 0.15 ns before the target and drives
+fewer than 8 pins, and gives it a buffer of its own beside the branch's
+driver. The second condition keeps the tree within the cells' fanout limit
+of 8, which neighbouring banks broke when they all took one branch. The
+buffer stands at the branch, so that the wire to the macro hangs on the
+buffer and not on the branch: with the buffer beside the macro, six SRAMs
+on one branch loaded it with 0.56 pF and made every register below it 0.5
+ns late (run record capelin-20). The tree builder sized each branch's
+driver for the loads that it had, so every driver that takes an SRAM
+buffer becomes the strongest buffer or inverter of the kit: seven SRAM
+buffers on a one-fold buffer had given a slew of 0.46 ns (run record
+capelin-21). The target is the mean late arrival of the capture registers
+at the slow corner less 1.0 ns. The stage prints the lead as built and the
+range of the registers' clock arrival before and after the move, and the
+run records give them.
 
 10 Status
 =========
 
 The figures of sections 2 to 5 come from the frozen netlists of both
-levels, laid out to detailed routing in run capelin-19. The outline is
+levels, laid out to detailed routing in run capelin-21. The outline is
 held as fixed core sizes in the flow of each level, at 52.93% starting
 utilization at the top and 57.36% in the lane, and every plain channel
 between lanes is 39.84 um.

@@ -205,8 +205,8 @@ no other file.
 Every figure in the written files is resolved. The port delays count from
 the clock at one reference pin, the register clock pin whose arrival is
 nearest the mean at every corner. A single number could not stand for the
-mean, because it moves with the corner (at the top 3.12 ns at slow and
-1.31 ns at fast in capelin-19). The budget file of each level and mode
+mean, because it moves with the corner (at the top 2.56 ns at slow and
+1.09 ns at fast in capelin-21). The budget file of each level and mode
 gives the reference pin, the mean arrival and the pin's own arrival at
 each corner, and the budgets of every port group. The driving cell
 (``sg13g2_buf_4`` of the slow library) and the load of 20 fF are kept, as
@@ -263,7 +263,7 @@ from the top with the lanes by their Liberty, so they rest on the lane's
 abstract.
 
 Figures that rest on an abstract or on the typical corner alone are
-estimates. They are listed below, with the figures of capelin-19, beside
+estimates. They are listed below, with the figures of capelin-21, beside
 the figure that measures the same thing without the abstract, where one
 exists.
 
@@ -275,11 +275,11 @@ in sign-off and in the     abstract                   netlists in
 read check                                            ``reports/``
 Arcs of the top's Liberty  the lane's Liberty         none
 views                      abstract
-Power, 131.5 mW at the top the typical corner, each   none
+Power, 132.0 mW at the top the typical corner, each   none
 and 14.84 mW for each lane lane as the total of its
                            own run
 Static IR drop, 0.034% in  the typical power above    none
-the lane and 0.125% at the
+the lane and 0.117% at the
 top
 ========================== ========================== =====================
 
@@ -315,7 +315,7 @@ Read        a fresh session loads only the    any warning or error of the
 =========== ================================= ============================
 
 The read check also prints the worst setup and hold slack over the three
-corners, for comparison with sign-off. In capelin-19 these equaled
+corners, for comparison with sign-off. In capelin-21 these equaled
 sign-off's figures within 2 ps at both levels and in both modes (the
 top's are estimates, section 7.3). The check was seen to fail on a written
 file with a line that names a port which does not exist, and reported it
@@ -342,13 +342,13 @@ of capelin-15.
 8 Sign-off status
 =================
 
-Both levels are signed off: ``make signoff`` in a clean checkout gave
-SIGNOFF PASS for ``eq_lane`` and for ``capelin`` in run capelin-19, and
-the release runs of both levels on that build are recorded in the run
-record. The project's own checks passed there, except the pin-by-pin lane
-budget check of flat timing, which finds lane outputs whose hold at the
-top needs more than the lane's budget gives (Lane port budgets, section
-6). The flat timing of both levels together has positive setup and hold
-slack in both modes at every corner. The open items stand in the README
-and in signoff/pending, and the figures and their runs in the run
-records.
+Both levels are signed off: ``make signoff`` in a clean checkout of commit
+``6ca1a8d`` gave SIGNOFF PASS for ``eq_lane`` and for ``capelin`` in run
+capelin-21, every one of the project's own checks passed there, the
+pin-by-pin lane budget check of flat timing included, and the release runs
+of both levels on that build passed (run record capelin-21). The flat
+timing of both levels together has positive setup and hold slack in both
+modes at every corner, and every lane pin keeps its budgets in all four
+placements (Lane port budgets, section 6). The open items stand in the
+README, the pending list is empty, and the figures and their runs are in
+the run records.

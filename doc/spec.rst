@@ -473,8 +473,8 @@ without fill and tap cells.
 ============================ ============== ================ ====================
 Quantity                     First estimate Frozen netlists  Source
 ============================ ============== ================ ====================
-lane, synthesized cells      17,000         17,000 (17,082)  run capelin-19
-top, synthesized cells       16,000         36,000 (36,042)  run capelin-19
+lane, synthesized cells      17,000         17,000 (17,082)  run capelin-21
+top, synthesized cells       16,000         36,000 (36,042)  run capelin-21
 all levels, synthesized      84,000         104,000          4 lanes and the top
 lane, placed cells           \-             about 20,300     run capelin-16
 top, placed cells            \-             about 50,000     run capelin-16
@@ -503,9 +503,9 @@ top level, reset synchronizer, clock gates  68
 
 The layout adds about 14,000 cells to the top, mostly repair buffers on the
 long wires between the SRAM field and the lanes, tie cells at the SRAMs'
-pins and the clock tree (run capelin-16, section 4). Run capelin-19, with
-the lane edge diodes, placed 20,338 cells in each lane and 51,743 at the
-top, 133,095 in all. The size limits of
+pins and the clock tree (run capelin-16, section 4). Run capelin-21, with
+the lane edge diodes, placed 20,338 cells in each lane and 52,764 at the
+top, 134,116 in all. The size limits of
 sign-off are set at twice these corrected sizes.
 
 =================

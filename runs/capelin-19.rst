@@ -7,6 +7,10 @@
 capelin-19: SIGNOFF PASS at both levels, the run of release 1.0
 ================================================================
 
+The name release 1.0 was later withdrawn from this run's commit, since
+its lane port budget check failed, and given to commit ``6ca1a8d`` of run
+capelin-21. Run record capelin-20 gives the cause of the misses below.
+
 1 Run
 =====
 

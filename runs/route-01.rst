@@ -118,11 +118,94 @@ crossbar's selection for the four lanes, and in capelin-19 two lie in the
 lane channel under the east column's south-west corner, where the
 crossbar's lane side turns east towards lanes 2 and 3 and the collector.
 The different attempts of section 3 (the mouths, the wider spine with
-narrower stacks, and the final route) did not remove them, so the
-overflow stands in the pending list with its figure. The detailed router
-clears it.
+narrower stacks, and the final route) did not remove them, and the
+detailed router cleared them. Sections 5 and 6 find their cause in the
+rails' via stacks and remove them.
 
-5 Not run
+5 The lane channel in capelin-20
+================================
+
+The layout of run capelin-20 (commit ``47bdad3``), whose clock tree is
+fixed as that run's record says, left the final global route with 3
+tracks over capacity on 3 gcell edges, all in the lane channel just east
+of the spine: at x = 2,088.0 and 2,116.8 um, y = 957.6 to 1,029.6 um.
+Both x positions are TopMetal1 strap columns (2,095 and 2,125 um), where
+each rail's via stack takes a track of Metal3 and two of Metal5 in every
+gcell, the Metal5 pad of the top via being 0.62 um tall. Those edges offer
+26 to 28 tracks against about 30 elsewhere in the channel.
+
+The global route's guides on Metal3 and Metal5 were counted where they
+cross vertical lines through the channel's 22 gcell rows (y = 896 to
+1,051 um). The flow peaks just east of the spine::
+
+    x (um)    1,497.6  1,800.0  1,994.4  2,044.8  2,095.2  2,124.0  2,160.0  2,296.8  2,498.4  2,793.6
+    tracks        271      279      458      550      554      559      520      420      345      262
+
+At x = 2,124 um the 21 rows above the lowest carry 23 to 28 tracks each,
+so the whole line is at its capacity and no detour exists within the
+channel. The 515 nets that cross it were traced, through buffers and
+logic, back to the registers or lane pins that drive them and on to the
+registers or lane pins that they reach. 259 carry history requests and
+responses between the crossbar hub in the spine and lanes 2 and 3, 73 the
+results of lanes 2 and 3 to the collector, about 80 the collector's own
+lane selection, which the placer puts in the channel between the lanes,
+and 70 the deal bus from the distributor on the west side to lanes 2 and
+3. ``u_lane3/res_data[0]``, for instance, reaches
+``u_collect.hold_data[0]`` at x = 1,993 um through a repair buffer at
+x = 2,912 um. Placing the collector's selection east of the line would
+swap the results of lanes 2 and 3 for those of lanes 0 to 2 on the
+crossing, so no placement of it lowers the flow. The channel's height of
+155 um is what the frozen outline leaves (Capelin-MUD floorplan, section
+2); the attempt of section 3 that gave the channel 20 um more, with a
+north band of 30 um, still left 5 tracks. The tracks lost to the rails' via
+stacks at the strap columns were what remained to win.
+
+6 Rail stacks in the channel
+============================
+
+Commit ``237bc9a`` leaves out every second rail via stack in the channel
+between the lane row and the lowest SRAMs (Capelin-MUD floorplan, section
+8): each rail keeps the stack at every second strap of its net, and
+neighbouring rails take turns. Run capelin-21 laid out the netlists of
+capelin-20 with this grid and with the SRAM clock fix of its own record.
+The congestion map, summed over squares of 100 um as in section 2, and the
+figures of the global route stage were:
+
+================================ ========================= ========== ==========
+Square (um)                      Place                     capelin-20 capelin-21
+================================ ========================= ========== ==========
+2,000 to 2,100, 1,000 to 1,100   lane channel, by spine    1          0
+2,100 to 2,200, 900 to 1,000     lane channel, by spine    2          0
+total                                                      3          0
+================================ ========================= ========== ==========
+
+=========================================== ============== ==============
+Figure                                      capelin-20     capelin-21
+=========================================== ============== ==============
+overflow, first global route                3 tracks       0 tracks
+overflow, final global route                3 tracks       0 tracks
+tightest area, final global route           116%           115%
+wire length, final global route             7,450,325 um   7,460,182 um
+repair buffers at global route, design      288            298
+rules
+cells resized for setup at global route     819            1,498
+hold buffers at global route                23             362
+flow setup slack after global route repair  +0.843 ns      +0.618 ns
+flow setup slack, final                     +0.700 ns      +0.658 ns
+sign-off setup slack                        +0.570 ns      +0.552 ns
+flow static IR drop estimate, VDD           0.34%          0.37%
+sign-off static IR drop                     0.159%         0.117%
+detailed route violations                   0              0
+=========================================== ============== ==============
+
+Detailed routing therefore starts from a global route with no overflow.
+The rails of the channel lost half their stacks, and the static drop stays
+far inside the top's share of 2%. The placement and the clock tree were
+built anew on the changed grid, and the hold repair at global route found
+116 endpoints short of its margin of 0.1 ns (94 in capelin-20), most of
+them scan and SRAM data inputs, which took 362 buffers.
+
+7 Not run
 =========
 
 The IR drop and the sign-off figures of each step in section 3 were not

@@ -60,6 +60,8 @@ capelin-17  capelin signoff  +0.216   0      +0.097 137      0     856,351  cape
 route-01    capelin grt      +0.289   0      --     2        --    --       route-01
 capelin-18  capelin signoff  +0.202   0      +0.089 2        0     876,448  capelin-18
 capelin-19  capelin release  +0.194   0      +0.092 2        0     867,940  capelin-19
+capelin-20  capelin signoff  +0.570   0      +0.092 3        0     879,042  capelin-20
+capelin-21  capelin release  +0.552   0      +0.111 0        0     882,078  capelin-21
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -80,9 +82,11 @@ capelin-13 has the reworked IDFT. The setup and hold of capelin-07 to 13
 are sign-off figures. The overflow and router figures of capelin-07 to
 capelin-10 were not kept. The row route-01 is the kept layout of that
 record at global route, with the flow's setup slack after its repairs,
-and the record lists the layouts tried before it. Capelin-18 and
-capelin-19 give sign-off figures, and the overflow after the global route
-stage's repairs.
+and the record lists the layouts tried before it. Capelin-18 to
+capelin-21 give sign-off figures, and the overflow of the final global
+route after the repairs. Capelin-20 has the SRAM clock fix of its record,
+and capelin-21 the thinned rail stacks of run record route-01, section 6,
+and is the run of release 1.0.
 
 Run record synth-01 compares synthesis settings of the top on the frozen
 RTL, with no layout, and has no row here.

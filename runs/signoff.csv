@@ -1,19 +1,19 @@
 name,figure,value
 capelin,bench_cycles,136794
 capelin,bench_mre_per_s,13.496
-capelin,cell_area_um2,875185
+capelin,cell_area_um2,889323
 capelin,core_area_um2,8.23349e+06
 capelin,die_area_um2,1.14072e+07
 capelin,excepted_endpoints,1160
 capelin,exceptions,7
-capelin,hold_slack_ns,0.091507
+capelin,hold_slack_ns,0.110991
 capelin,max_delays_ns,8.333
 capelin,period_ns,8.333
-capelin,power_mw,131.491
-capelin,setup_slack_ns,0.193547
+capelin,power_mw,131.956
+capelin,setup_slack_ns,0.551508
 capelin,synth_cells,36042
 capelin,timed_endpoints,42151
-capelin,wire_length_um,6.30151e+06
+capelin,wire_length_um,6.33692e+06
 eq_lane,bench_cycles,136794
 eq_lane,bench_mre_per_s,13.496
 eq_lane,cell_area_um2,411123

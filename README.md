@@ -12,80 +12,73 @@ specification with its chapters, the Capelin-MUD interface (ports,
 formats, reset and ordering), the integration notes and the design
 review.
 
-![Top level after detailed routing (run capelin-19)](doc/capelin_layout.png)
+![Top level after detailed routing (run capelin-21)](doc/capelin_layout.png)
 
 ## Status
 
-Both levels are signed off by the project's sign-off command: `make
-signoff` in a clean checkout of commit `f146464` (run capelin-19) gave
-SIGNOFF PASS for `eq_lane` and for `capelin`, and the release runs on
-that build passed the release bars at both levels (SIGNOFF PASS with 29
-and 31 checks). Commit `f146464` is **release 1.0**.
+Both levels are signed off. `make signoff` in a clean checkout of commit
+`6ca1a8d` (run capelin-21) gave SIGNOFF PASS for `eq_lane` and for
+`capelin`, and every one of the project's own checks passed, the
+pin-by-pin lane port budgets, the stricter antenna reading and the latency
+and rate runs included. The release runs on that build passed the release
+bars at both levels (SIGNOFF PASS with 29 and 31 checks), and `make handoff` gathered the
+hand-off views from it. Commit `6ca1a8d` is **release 1.0**, and
+signoff/pending is empty. Commit `f146464` (run capelin-19) had been named
+release 1.0 before, while its flat timing failed the lane port budgets and
+its global route left overflow; the name is withdrawn from it. Run record
+capelin-20 gives the clock tree fault behind the budget misses, and run
+records route-01 and capelin-21 the cause and the fix of the overflow.
 The RTL is frozen since commit `81b71a3`, apart from the collector fix of
 run record rate-01, and the outline of both levels is fixed
-(Capelin-MUD specification, section 10.3).
+(Capelin-MUD specification, section 10.3). Later commits change only
+documents and run records, which leave the layout as it was.
 
-The design is **not yet signed off as a whole**, because one of the
-project's own checks fails. The pin-by-pin lane port budget check of flat
-timing finds 38 lane pins where the top uses more than the lane's budget,
-while the flat slack across both levels stays positive. The other own
-checks pass, the stricter antenna reading and the latency and rate runs
-included. Later commits changed only documents, run records, the
-pending list, and the comment of one flow script and a log line of the
-routed repair, which leave the layout as it was.
-
-The figures below come from run capelin-19, `make signoff` in a clean checkout
-of commit `f146464` (run record capelin-19). Each figure names its run.
+The figures below come from run capelin-21, `make signoff` in a clean
+checkout of commit `6ca1a8d` (run record capelin-21). Each figure names its
+run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, lane | 8.333 ns, slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.289 ns, hold +0.093 ns | capelin-19, lane sign-off | met |
-| Clock, top | same | setup +0.194 ns, hold +0.092 ns | capelin-19, sign-off | met |
-| Flat timing across both levels | no negative slack, both modes | func setup +0.193 ns, hold +0.007 ns; shift setup +1.193 ns, hold +0.019 ns | capelin-19, `make checks` | met |
-| Lane port budgets, pin by pin | every pin of the four placements within the lane's budgets | 38 pins over in func at the slow corner, worst 0.399 ns over in setup and 0.289 ns in hold | capelin-19, `make checks` | open, in signoff/pending |
-| Throughput | at least 6.9 M data RE/s; budget 12 M/s | 13.496 M/s, set by the IDFT (busy 92.2%) | capelin-19, workload run and `make throughput` | met |
-| Uncontended history read | at most 6 cycles, every lane and bank | 5 cycles (contended 5), 32 of 32 pairs | capelin-19, `make latency` and `make latency-netlist`, which measure this target for sign-off | met |
-| Static IR drop, lane | 1% | 0.034% | capelin-19, lane sign-off | met |
-| Static IR drop, top | 2% | 0.125% | capelin-19, sign-off | met |
-| Starting utilization, lane | 58% | 57.36% | capelin-19, clock report | met |
-| Starting utilization, top | 53% | 52.93% | capelin-19, clock report | met |
-| Outline, lane | die frozen at 679,747 um2 | die 806.40 x 842.94 um (679,747 um2), core 796.80 x 835.38 um | capelin-19, sign-off goal | met |
-| Outline, top | die frozen at 11,407,227 um2 | die 3,444.96 x 3,311.28 um (11,407,227 um2), core 3,424.80 x 3,288.60 um | capelin-19, sign-off goal | met |
-| Register clock skew, slow corner | tree builder's bound 0.3 ns | lane 0.128 ns, top 0.833 ns without derates | capelin-19, clock report | lane met; top over, not judged by sign-off, in signoff/pending |
-| Channels between lanes | at most 40 um | 39.84 um | capelin-19 | met |
-| Routing | no violation | 0 router violations; global overflow 2 tracks, down from 137 | capelin-19, sign-off routing; run record route-01 | met; overflow open, in signoff/pending |
-| Antennas across the lane edges | no marker | 0 markers by the stricter reading of the top's GDS, which stands in for sign-off's antenna check where a net crosses a lane edge; 588 + 734 lane edge diodes | capelin-19, `make signoff` | met |
-| DRC and LVS, both levels | no violation | clean | capelin-19 | met |
-| Routing layers | lane Metal1 to Metal4, top to Metal5 | as specified | capelin-19, sign-off routing | met |
-| Pins | wide interfaces north, clock, reset and scan south | as specified | capelin-19, floorplan check | met |
-| Scan | full scan, balanced chains | lane 4 x 1,011, top 8 x 2,947 to 2,948, shift clean | capelin-19, `make checks` | met |
-| Gate simulation, both levels | every run from random starts | 22 of 22 each | capelin-19, sign-off gatesim | met |
-| Testbench, coverage, mutants | sign-off bars | top 99.4% lines, 99.2% branches, 93% of mutants (95% of control) | capelin-19, sign-off | met |
-| Cells, lane | planned 17,000, ceiling 34,000 | 17,082 synthesized, 20,338 placed | capelin-19 | met |
-| Cells, top | planned 36,000, ceiling 72,000 | 36,042 synthesized (33,549 logic), 51,743 placed | capelin-19 | met |
-| Placed cells, all levels | about 131,000 | 133,095 | capelin-19 | met |
-| Hand-off views | readable on their own | 48 files, every constraint file read back with no message | capelin-19, `make handoff` | met |
+| Clock, lane | 8.333 ns, slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.289 ns, hold +0.093 ns | capelin-21, lane sign-off | met |
+| Clock, top | same | setup +0.552 ns, hold +0.111 ns | capelin-21, sign-off | met |
+| Flat timing across both levels | no negative slack, both modes | func setup +0.449 ns, hold +0.092 ns; shift setup +2.132 ns, hold +0.092 ns | capelin-21, `make checks` | met |
+| Lane port budgets, pin by pin | every pin of the four placements within the lane's budgets | every pin inside; tightest margins 0.422 ns in setup (`u_lane0/scan_en`) and 0.070 ns in hold (`u_lane0/hreq_wdata[55]`, fast corner) | capelin-21, `make checks` | met |
+| Throughput | at least 6.9 M data RE/s; budget 12 M/s | 13.496 M/s, set by the IDFT (busy 92.2%) | capelin-21, workload run and `make throughput` | met |
+| Uncontended history read | at most 6 cycles, every lane and bank | 5 cycles (contended 5), 32 of 32 pairs | capelin-21, `make latency` and `make latency-netlist`, which measure this target for sign-off | met |
+| Static IR drop, lane | 1% | 0.034% | capelin-21, lane sign-off | met |
+| Static IR drop, top | 2% | 0.117% | capelin-21, sign-off | met |
+| Starting utilization, lane | 58% | 57.36% | capelin-21, clock report | met |
+| Starting utilization, top | 53% | 52.93% | capelin-21, clock report | met |
+| Outline, lane | die frozen at 679,747 um2 | die 806.40 x 842.94 um (679,747 um2), core 796.80 x 835.38 um | capelin-21, sign-off goal | met |
+| Outline, top | die frozen at 11,407,227 um2 | die 3,444.96 x 3,311.28 um (11,407,227 um2), core 3,424.80 x 3,288.60 um | capelin-21, sign-off goal | met |
+| Register clock skew, slow corner | no limit in the specification; the tree builder aims at 0.3 ns | lane 0.128 ns, top 0.339 ns without derates | capelin-21, clock report | top over the tree builder's aim; open item |
+| Channels between lanes | at most 40 um | 39.84 um | capelin-21 | met |
+| Routing | no violation; detailed routing starts with no global route overflow | 0 router violations; global overflow 0 tracks, down from 137 in capelin-17 | capelin-21, sign-off routing; run record route-01 | met |
+| Antennas across the lane edges | no marker | 0 markers by the stricter reading of the top's GDS, which stands in for sign-off's antenna check where a net crosses a lane edge; 588 + 734 lane edge diodes | capelin-21, `make signoff` | met |
+| DRC and LVS, both levels | no violation | clean | capelin-21 | met |
+| Routing layers | lane Metal1 to Metal4, top to Metal5 | as specified | capelin-21, sign-off routing | met |
+| Pins | wide interfaces north, clock, reset and scan south | as specified | capelin-21, floorplan check | met |
+| Scan | full scan, balanced chains | lane 4 x 1,011, top 8 x 2,947 to 2,948, shift clean | capelin-21, `make checks` | met |
+| Gate simulation, both levels | every run from random starts | 22 of 22 each | capelin-21, sign-off gatesim | met |
+| Testbench, coverage, mutants | sign-off bars | top 99.4% lines, 99.2% branches, 93% of mutants (95% of control) | capelin-21, sign-off | met |
+| Cells, lane | planned 17,000, ceiling 34,000 | 17,082 synthesized, 20,338 placed | capelin-21 | met |
+| Cells, top | planned 36,000, ceiling 72,000 | 36,042 synthesized (33,549 logic), 52,764 placed | capelin-21 | met |
+| Placed cells, all levels | about 131,000 | 134,116 | capelin-21 | met |
+| Hand-off views | readable on their own | 48 files, every constraint file read back in a fresh session with no message | capelin-21, `make handoff` | met |
 
 ## Open items
 
-- The pin-by-pin lane port budget check fails on 38 lane pins in mode
-  func at the slow corner and 36 at the fast one (run record capelin-19,
-  section 4). The budgets were moved from 4.0 to 6.0 ns once, which took
-  the count from 137 to 16 pins in capelin-18. The rest follows the top's
-  clock tree: its registers spread over 2.629 to 3.782 ns of insertion,
-  0.833 ns without derates against 0.271 ns in capelin-16, and the latest
-  sit on the crossbar's lane side behind a slow tree branch. The tree
-  left the tree builder as before, so the spread grew in the repairs that
-  follow it, and the cause is still open. The lane's handshake outputs
-  also feed selection logic up to 21 cells deep at the top.
-- The top's register clock skew is 0.833 ns without derates, over the
-  tree builder's bound of 0.3 ns; it stands in signoff/pending with the
-  budget miss that it causes.
-- Global routing of the top leaves 2 tracks over its planned capacity,
-  down from 137, which the detailed router clears (run record route-01).
-- The kit's density rules were not run, because the GDS carries no fill,
-  and its extra DRC rules, which sign-off leaves out on a die this size,
-  were last run alone on the top's GDS of capelin-15.
+- The top's registers spread over 0.339 ns of clock insertion without
+  derates at the slow corner, over the tree builder's aim of 0.3 ns
+  (0.275 ns in capelin-20). The specification sets no limit on it and
+  sign-off does not judge it; setup, hold and every lane port budget are
+  met with it. The spread lies across the stages of the tree, with no
+  overloaded branch (run record capelin-21, section 7).
+- The kit's extra DRC rules, which sign-off leaves out on a die of this
+  size, were last run alone on the top's GDS of run capelin-15; a run on
+  this layout was started beside sign-off, stopped for lack of memory,
+  and not repeated (run record capelin-21, section 9).
+- The kit's density rules were not run, because the GDS carries no fill.
 - Mutant survivors that no output can show are explained in the run
   records bench-01 to bench-03.
 
