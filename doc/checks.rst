@@ -480,11 +480,11 @@ capelin   52.93%    54.24%    2.296 to 2.894 ns  0.975 to 1.222 ns  0.597 ns
 ========= ========= ========= ================== ================== =======
 
 Without derates the skew of the lane's registers is 0.128 ns at the slow
-corner, inside the tree builder's aim of 0.3 ns, and that of the top's
-0.339 ns, over it (0.275 ns in capelin-20). The report does not fail on
-the skew, sign-off does not judge it, and the specification sets no limit
-on it; run record capelin-21, section 7, traces the top's latest and
-earliest registers. In capelin-19 the top's skew without derates was
+corner, inside the tree builder's bound of 0.3 ns, and that of the top's
+0.339 ns, over it (0.275 ns in capelin-20), which stands in
+signoff/pending. The report does not fail on the skew and sign-off does
+not judge it; run record capelin-21, section 7, traces the top's latest
+and earliest registers. In capelin-19 the top's skew without derates was
 0.833 ns, because the wires to six SRAM clock buffers hung on one branch
 of the tree (run record capelin-20, section 1).
 

@@ -350,5 +350,5 @@ of both levels on that build passed (run record capelin-21). The flat
 timing of both levels together has positive setup and hold slack in both
 modes at every corner, and every lane pin keeps its budgets in all four
 placements (Lane port budgets, section 6). The open items stand in the
-README, the pending list is empty, and the figures and their runs are in
-the run records.
+README, the pending list holds the top's register clock skew, and the
+figures and their runs are in the run records.

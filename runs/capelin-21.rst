@@ -248,9 +248,8 @@ The other checks gave the lines below::
 
 The top's registers spread over 0.339 ns of clock insertion without
 derates at the slow corner, against 0.275 ns in capelin-20 and the tree
-builder's aim of 0.3 ns. Sign-off does not judge this figure and the
-specification sets no limit on it, while setup, hold and every lane port
-budget are met. The latest register, ``u_xbar.lane_stage1[13]``, and the
+builder's bound of 0.3 ns. Sign-off does not judge this figure, and
+setup, hold and every lane port budget are met with it. The latest register, ``u_xbar.lane_stage1[13]``, and the
 earliest, ``u_combine.queue_data[0][10]``, were traced up the tree with
 the sign-off parasitics and no derates: 2.563 and 2.224 ns. Both paths
 pass the same number of stages, every branch has a slew under 0.16 ns,
@@ -258,7 +257,7 @@ and the difference is spread over the stages, such as a buffer at
 (2,303, 1,380) um that drives a single load 574 um west, in the spine; the
 SRAM branches of section 1.2 arrive at 1.305 and 1.191 ns with slews of
 0.049 and 0.039 ns. No single branch is overloaded as in capelin-19, and
-the spread stands as an open item.
+the spread stands in signoff/pending with its figure and this cause.
 
 The top placed 588 + 734 lane edge diodes, as in capelin-20.
 

@@ -21,13 +21,16 @@ Both levels are signed off. `make signoff` in a clean checkout of commit
 `capelin`, and every one of the project's own checks passed, the
 pin-by-pin lane port budgets, the stricter antenna reading and the latency
 and rate runs included. The release runs on that build passed the release
-bars at both levels (SIGNOFF PASS with 29 and 31 checks), and `make handoff` gathered the
-hand-off views from it. Commit `6ca1a8d` is **release 1.0**, and
-signoff/pending is empty. Commit `f146464` (run capelin-19) had been named
-release 1.0 before, while its flat timing failed the lane port budgets and
-its global route left overflow; the name is withdrawn from it. Run record
-capelin-20 gives the clock tree fault behind the budget misses, and run
-records route-01 and capelin-21 the cause and the fix of the overflow.
+bars at both levels (SIGNOFF PASS with 29 and 31 checks), and `make
+handoff` gathered the hand-off views from it. Commit `6ca1a8d` is
+**release 1.0**. signoff/pending holds one row, the top's register clock
+skew of 0.339 ns over the tree builder's bound of 0.3 ns, which neither
+sign-off nor the project's checks judge. Commit `f146464` (run capelin-19)
+had been named release 1.0 before, while its flat timing failed the lane
+port budgets and its global route left overflow; the name is withdrawn
+from it. Run record capelin-20 gives the clock tree fault behind the
+budget misses, and run records route-01 and capelin-21 the cause and the
+fix of the overflow.
 The RTL is frozen since commit `81b71a3`, apart from the collector fix of
 run record rate-01, and the outline of both levels is fixed
 (Capelin-MUD specification, section 10.3). Later commits change only
@@ -51,7 +54,7 @@ run.
 | Starting utilization, top | 53% | 52.93% | capelin-21, clock report | met |
 | Outline, lane | die frozen at 679,747 um2 | die 806.40 x 842.94 um (679,747 um2), core 796.80 x 835.38 um | capelin-21, sign-off goal | met |
 | Outline, top | die frozen at 11,407,227 um2 | die 3,444.96 x 3,311.28 um (11,407,227 um2), core 3,424.80 x 3,288.60 um | capelin-21, sign-off goal | met |
-| Register clock skew, slow corner | no limit in the specification; the tree builder aims at 0.3 ns | lane 0.128 ns, top 0.339 ns without derates | capelin-21, clock report | top over the tree builder's aim; open item |
+| Register clock skew, slow corner | tree builder's bound 0.3 ns | lane 0.128 ns, top 0.339 ns without derates | capelin-21, clock report | lane met; top over, not judged by sign-off, in signoff/pending |
 | Channels between lanes | at most 40 um | 39.84 um | capelin-21 | met |
 | Routing | no violation; detailed routing starts with no global route overflow | 0 router violations; global overflow 0 tracks, down from 137 in capelin-17 | capelin-21, sign-off routing; run record route-01 | met |
 | Antennas across the lane edges | no marker | 0 markers by the stricter reading of the top's GDS, which stands in for sign-off's antenna check where a net crosses a lane edge; 588 + 734 lane edge diodes | capelin-21, `make signoff` | met |
@@ -69,11 +72,11 @@ run.
 ## Open items
 
 - The top's registers spread over 0.339 ns of clock insertion without
-  derates at the slow corner, over the tree builder's aim of 0.3 ns
-  (0.275 ns in capelin-20). The specification sets no limit on it and
-  sign-off does not judge it; setup, hold and every lane port budget are
-  met with it. The spread lies across the stages of the tree, with no
-  overloaded branch (run record capelin-21, section 7).
+  derates at the slow corner, over the tree builder's bound of 0.3 ns
+  (0.275 ns in capelin-20); it stands in signoff/pending after two
+  attempts. Sign-off does not judge it, and setup, hold and every lane
+  port budget are met with it. The spread lies across the stages of the
+  tree, with no overloaded branch (run record capelin-21, section 7).
 - The kit's extra DRC rules, which sign-off leaves out on a die of this
   size, were last run alone on the top's GDS of run capelin-15; a run on
   this layout was started beside sign-off, stopped for lack of memory,
