@@ -226,7 +226,7 @@ SDC                   Period   Case analysis        Port delays
 ``capelin_shift.sdc`` 40 ns    ``scan_en`` = 1,     20 ns, minimum 0,
                                ``test_mode`` = 1    ``rst_n`` bounded to
                                                     8.333 ns
-``eq_lane_func.sdc``  8.333 ns none                 4.0 ns, minimum 0.1 ns
+``eq_lane_func.sdc``  8.333 ns none                 6.0 ns, minimum 0.1 ns
                                                     at inputs and 0 at
                                                     outputs
 ``eq_lane_shift.sdc`` 40 ns    ``scan_en`` = 1      24 ns, minimums as in
