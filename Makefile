@@ -221,7 +221,7 @@ stage_script = $(3) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/$(1) \
                RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan place cts grt route final views \
-        place-check floorplan-check early picture layout-picture equiv netlist
+        place-check floorplan-check early picture layout-picture clock-picture equiv netlist
 
 # =====================================================================
 # Content stamps
@@ -372,6 +372,13 @@ layout-picture:
 	  PICTURE_PNG=$(CURDIR)/doc/$(LEVEL)_layout.png PICTURE_PIXELS=800 \
 	  TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$($(LEVEL)_LEFS)" \
 	  $(PICTURE_EXE) -no_init -exit flow/common/picture.tcl > $(OUT)/layout_picture.log 2>&1
+
+# Clock tree picture of the final layout, clock nets alone
+clock-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(OUT)/final.def) \
+	  PICTURE_PNG=$(CURDIR)/doc/$(LEVEL)_clock_tree.png PICTURE_PIXELS=800 PICTURE_CLOCK=1 \
+	  TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$($(LEVEL)_LEFS)" \
+	  $(PICTURE_EXE) -no_init -exit flow/common/picture.tcl > $(OUT)/clock_picture.log 2>&1
 
 # The last netlist of the landing flow against the RTL
 equiv: place-check

@@ -180,6 +180,128 @@ foreach clock [all_clocks] {
   }
 }
 
+# Gated and ungated registers
+# A gate takes its clock ahead of the ungated registers by its own delay
+# and its sub-tree's insertion, so both kinds must arrive together and
+# keep the mean arrival that the port budgets count from. A register is
+# gated when its clock pin traces back through buffers and inverters to
+# a clock gate cell.
+proc clock_source_kind {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  set seen 0
+  while {$net ne "" && $seen < 64} {
+    set name [get_full_name $net]
+    if {[info exists ::clock_net_kind($name)]} {
+      return $::clock_net_kind($name)
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      set ::clock_net_kind($name) ungated
+      return ungated
+    }
+    set master [get_property [get_cells -of_objects [lindex $driver 0]] ref_name]
+    if {[string match *lgcp* $master]} {
+      set ::clock_net_kind($name) gated
+      return gated
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      fail "clock pin [get_full_name $pin] traces back to $master"
+    }
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects [lindex $driver 0]] -filter "direction == input"]
+    set net [get_nets -quiet -of_objects [lindex $inputs 0]]
+    incr seen
+  }
+  fail "clock pin [get_full_name $pin] has no traceable source"
+}
+
+foreach clock [all_clocks] {
+  set kinds [dict create gated {0 {} {} 0.0} ungated {0 {} {} 0.0}]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {$master ne "NULL" && ([$master isBlock] || [string match RM_* [$master getName]])} {
+      continue
+    }
+    set kind  [clock_source_kind $pin]
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    lassign [dict get $kinds $kind] count lowest highest total
+    if {$lowest eq "" || $early < $lowest} {
+      set lowest $early
+    }
+    if {$highest eq "" || $late > $highest} {
+      set highest $late
+    }
+    dict set kinds $kind [list [incr count] $lowest $highest [expr {$total + $late}]]
+  }
+  set all_count 0
+  set all_total 0.0
+  dict for {kind values} $kinds {
+    lassign $values count lowest highest total
+    if {$count == 0} {
+      puts [format "%-10s %-6s %-6s %-8s registers      0 pins" [get_name $clock] $mode $corner $kind]
+      continue
+    }
+    incr all_count $count
+    set all_total [expr {$all_total + $total}]
+    puts [format "%-10s %-6s %-6s %-8s registers %6d pins  insertion %6.3f to %6.3f ns  mean %6.3f ns" \
+            [get_name $clock] $mode $corner $kind $count $lowest $highest [expr {$total / $count}]]
+    lappend figures [format "%s %s registers %d, mean %.3f ns" [get_name $clock] $kind $count [expr {$total / $count}]]
+  }
+  if {$all_count > 0} {
+    puts [format "%-10s %-6s %-6s all      registers %6d pins  mean late arrival %6.3f ns" \
+            [get_name $clock] $mode $corner $all_count [expr {$all_total / $all_count}]]
+  }
+}
+
+# SRAM clock lead
+# Each SRAM takes its clock ahead of the registers that drive its inputs
+# and of those that capture its outputs. The lead is read against both
+# groups, through their gates, as the mean register arrival less the
+# macro's clock arrival.
+set macro_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match RM_* [get_property $cell ref_name]]} {
+    dict set macro_clock_pins [get_full_name $cell] $pin
+  }
+}
+foreach macro [get_cells -quiet -filter "ref_name =~ RM_*"] {
+  if {![dict exists $macro_clock_pins [get_full_name $macro]]} {
+    fail "no clock pin on SRAM [get_full_name $macro]"
+  }
+  set macro_arrival [get_property [dict get $macro_clock_pins [get_full_name $macro]] arrival_max_rise]
+  set inputs  [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set request {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property -quiet $start is_clock] == 1 || [sta::is_clock $start]} {
+      lappend request $start
+    }
+  }
+  set capture {}
+  foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $end]
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+      lappend capture $pin
+    }
+  }
+  set line [format "sram lead %-6s %-6s %-40s clock %6.3f ns" $mode $corner [get_full_name $macro] $macro_arrival]
+  foreach {label pins} [list request $request capture $capture] {
+    set pins [lsort -unique $pins]
+    if {[llength $pins] == 0} {
+      append line "  $label none"
+      continue
+    }
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $pins]}]
+    append line [format "  %s %d pins lead %6.3f ns" $label [llength $pins] [expr {$mean - $macro_arrival}]]
+  }
+  puts $line
+}
+
 # Skew of the tree alone
 # The tree builder bounds the skew without derates, so the level's own
 # registers are read again with the derates taken off. Slews keep their

@@ -16,6 +16,14 @@ read_def $::env(PICTURE_DEF)
 set options [list -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false}]
 
+# Clock tree picture
+# Only the clock nets are drawn, over the cells and macros.
+if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)} {
+  lappend options -display_option {{Nets/Signal} false} \
+    -display_option {{Nets/Reset} false} \
+    -display_option {{Nets/Clock} true}
+}
+
 # Scale from the picture's width in pixels, if given. The image holds a
 # margin of about 9% around the die.
 set resolution 1.0
