@@ -102,8 +102,10 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SRAM_GDS = $(foreach m,$(SRAMS),--macro $(m)=$(SRAM_DIR)/gds/$(m).gds)
 
-# The commit of the checkout, marked where tracked files differ from it
-HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- || echo +modified)
+# The commit of the checkout, marked where tracked files differ from it.
+# The run table is left out, since a recorded sign-off run rewrites it
+# before the hand-off is gathered.
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)runs/signoff.csv' || echo +modified)
 
 .PHONY: handoff
 handoff:
