@@ -73,6 +73,7 @@ module eq_lane #(
   ) u_accept (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .sub_valid     (sub_valid),
     .sub_ready     (sub_ready),
     .sub_data      (sub_data),
@@ -111,6 +112,7 @@ module eq_lane #(
   ) u_hist_port (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .slot_valid    (slot_valid),
     .slot_filled   (slot_filled),
     .slot_fetched  (slot_fetched),
@@ -398,6 +400,7 @@ module eq_lane #(
   lane_result u_result (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (apply_valid),
     .in_ready  (apply_ready),
     .in_data   (apply_data),

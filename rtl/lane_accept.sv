@@ -9,6 +9,7 @@ module lane_accept #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 sub_valid,
   output logic                 sub_ready,
@@ -34,6 +35,7 @@ module lane_accept #(
 
   logic fire;
   logic in_valid;
+  logic beat_clk;
 
   assign fire = sub_valid && sub_ready;
 
@@ -45,11 +47,16 @@ module lane_accept #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      beat_data <= sub_data;
-      beat_tag  <= sub_tag;
-    end
+  cap_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= sub_data;
+    beat_tag  <= sub_tag;
   end
 
   // ------------------------------------------------------------------

@@ -9,6 +9,7 @@ module lane_hist_port #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // slot states
   input  logic [(1 << SLOT_BITS)-1:0]      slot_valid,
@@ -59,6 +60,7 @@ module lane_hist_port #(
   // ------------------------------------------------------------------
 
   logic rsp_valid_q;
+  logic response_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,10 +70,15 @@ module lane_hist_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hrsp_valid) begin
-      rsp_data <= hrsp_data;
-    end
+  cap_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (hrsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_data <= hrsp_data;
   end
 
   // ------------------------------------------------------------------
@@ -163,6 +170,8 @@ module lane_hist_port #(
   logic                 load;
   logic [9:0]           subcarrier;
   logic [8:0]           group_base;
+  logic                 request_enable;
+  logic                 request_clk;
 
   assign load        = !hreq_valid || hreq_ready;
   assign write_issue = load && write_want;
@@ -183,12 +192,20 @@ module lane_hist_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_issue || read_issue) begin
-      hreq_addr[11:9] <= subcarrier[2:0];
-      hreq_addr[8:0]  <= group_base + 9'(write_want ? write_word : reads_issued);
-      hreq_wdata      <= write_data;
-    end
+  // address and write data
+  assign request_enable = write_issue || read_issue;
+
+  cap_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    hreq_addr[11:9] <= subcarrier[2:0];
+    hreq_addr[8:0]  <= group_base + 9'(write_want ? write_word : reads_issued);
+    hreq_wdata      <= write_data;
   end
 
 endmodule

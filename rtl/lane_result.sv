@@ -6,6 +6,7 @@
 module lane_result (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -22,6 +23,7 @@ module lane_result (
   // no register outside this module. The lost cycle is far below the
   // spacing of results.
   logic push;
+  logic result_clk;
 
   assign in_ready = !res_valid;
   assign push     = in_valid && !res_valid;
@@ -36,11 +38,16 @@ module lane_result (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      res_data <= in_data;
-      res_tag  <= in_tag;
-    end
+  cap_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    res_data <= in_data;
+    res_tag  <= in_tag;
   end
 
 endmodule
