@@ -225,17 +225,33 @@ module lane_gram (
   logic [15:0] noise_hold;
   logic [15:0] tag_hold;
   logic [15:0] part [8];
+  logic        job_clk;
+  logic        hold_clk;
+  logic        out_clk;
 
   // the next job may start before this one is transferred
-  always_ff @(posedge clk) begin
-    if (start) begin
-      noise_q <= noise;
-      tag_q   <= tag;
-    end
-    if (issue_last) begin
-      noise_hold <= noise_q;
-      tag_hold   <= tag_q;
-    end
+  cap_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  cap_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (issue_last),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    noise_q <= noise;
+    tag_q   <= tag;
+  end
+
+  always_ff @(posedge hold_clk) begin
+    noise_hold <= noise_q;
+    tag_hold   <= tag_q;
   end
 
   function automatic logic signed [15:0] sat16(input logic signed [35:0] value);
@@ -284,12 +300,17 @@ module lane_gram (
     end
   end
 
+  cap_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
   // order: g00, g11, g01 I and Q, v0 I and Q, v1 I and Q
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      out_gram <= {part[7], part[6], part[5], part[4], part[3], part[2], part[1], part[0]};
-      out_tag  <= tag_hold;
-    end
+  always_ff @(posedge out_clk) begin
+    out_gram <= {part[7], part[6], part[5], part[4], part[3], part[2], part[1], part[0]};
+    out_tag  <= tag_hold;
   end
 
 endmodule
