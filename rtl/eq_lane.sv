@@ -364,16 +364,17 @@ module eq_lane #(
   assign back_start = gram_valid && apply_idle;
 
   lane_recip u_recip (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (back_start),
-    .g00   (gram[15:0]),
-    .g11   (gram[31:16]),
-    .g01_i (gram[47:32]),
-    .g01_q (gram[63:48]),
-    .done  (recip_done),
-    .recip (recip),
-    .shift (recip_shift)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (back_start),
+    .g00     (gram[15:0]),
+    .g11     (gram[31:16]),
+    .g01_i   (gram[47:32]),
+    .g01_q   (gram[63:48]),
+    .done    (recip_done),
+    .recip   (recip),
+    .shift   (recip_shift)
   );
 
   lane_apply u_apply (

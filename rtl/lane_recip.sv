@@ -6,6 +6,7 @@
 module lane_recip (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
 
   // held by the Gram unit for the first three steps
@@ -113,16 +114,38 @@ module lane_recip (
 
   logic signed [32:0] det_sum;
   logic        [29:0] det_q;
+  logic               sum_enable;
+  logic               sum_clk;
+  logic               det_enable;
+  logic               det_clk;
 
-  always_ff @(posedge clk) begin
+  assign sum_enable = step == 5'd2 || step == 5'd3 || step == 5'd4;
+  assign det_enable = step == 5'd5;
+
+  cap_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  cap_clock_gate u_det_gate (
+    .clk         (clk),
+    .enable      (det_enable),
+    .test_enable (scan_en),
+    .gated_clk   (det_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (step == 5'd2) begin
       det_sum <= 33'(product);
-    end else if (step == 5'd3 || step == 5'd4) begin
+    end else begin
       det_sum <= det_sum - 33'(product);
     end
-    if (step == 5'd5) begin
-      det_q <= (det_sum < 33'sd1) ? 30'd1 : det_sum[29:0];
-    end
+  end
+
+  always_ff @(posedge det_clk) begin
+    det_q <= (det_sum < 33'sd1) ? 30'd1 : det_sum[29:0];
   end
 
   // ------------------------------------------------------------------
@@ -132,6 +155,13 @@ module lane_recip (
   logic [4:0]  shift_d;
   logic [29:0] det_norm;
   logic [60:0] det_wide;
+  logic        norm_enable;
+  logic        norm_clk;
+  logic        mant_enable;
+  logic        mant_clk;
+
+  assign norm_enable = step == 5'd6;
+  assign mant_enable = step == 5'd7;
 
   always_comb begin
     shift_d = 5'd30;
@@ -144,14 +174,27 @@ module lane_recip (
 
   assign det_wide = {31'd0, det_norm} << shift;
 
-  always_ff @(posedge clk) begin
-    if (step == 5'd6) begin
-      shift    <= shift_d;
-      det_norm <= det_q;
-    end
-    if (step == 5'd7) begin
-      mant <= det_wide[30:16];
-    end
+  cap_clock_gate u_norm_gate (
+    .clk         (clk),
+    .enable      (norm_enable),
+    .test_enable (scan_en),
+    .gated_clk   (norm_clk)
+  );
+
+  cap_clock_gate u_mant_gate (
+    .clk         (clk),
+    .enable      (mant_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mant_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    shift    <= shift_d;
+    det_norm <= det_q;
+  end
+
+  always_ff @(posedge mant_clk) begin
+    mant <= det_wide[30:16];
   end
 
   // ------------------------------------------------------------------
@@ -159,6 +202,8 @@ module lane_recip (
   // ------------------------------------------------------------------
 
   logic [14:0] seed;
+  logic        recip_enable;
+  logic        recip_clk;
 
   always_comb begin
     case (mant[13:8])
@@ -230,10 +275,19 @@ module lane_recip (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  assign recip_enable = step == 5'd8 || step == 5'd13 || step == 5'd17;
+
+  cap_clock_gate u_recip_gate (
+    .clk         (clk),
+    .enable      (recip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (recip_clk)
+  );
+
+  always_ff @(posedge recip_clk) begin
     if (step == 5'd8) begin
       recip_q <= {1'b0, seed};
-    end else if (step == 5'd13 || step == 5'd17) begin
+    end else begin
       recip_q <= newton_r[15:0];
     end
   end
