@@ -380,6 +380,7 @@ module eq_lane #(
   lane_apply u_apply (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (back_start),
     .gram       (gram),
     .tag        (gram_tag),

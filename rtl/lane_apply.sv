@@ -6,6 +6,7 @@
 module lane_apply (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // job from the Gram unit, whose results are held until taken
   input  logic         start,
@@ -39,6 +40,7 @@ module lane_apply (
   logic signed [15:0] v1_i;
   logic signed [15:0] v1_q;
   logic [15:0]        tag_q;
+  logic               tag_clk;
 
   assign g00   = gram[15:0];
   assign g11   = gram[31:16];
@@ -49,10 +51,15 @@ module lane_apply (
   assign v1_i  = gram[111:96];
   assign v1_q  = gram[127:112];
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      tag_q <= tag;
-    end
+  cap_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_q <= tag;
   end
 
   // ------------------------------------------------------------------
@@ -67,6 +74,8 @@ module lane_apply (
   logic       busy;
   logic [4:0] step;
   logic       advance;
+  logic       out_tag_enable;
+  logic       out_tag_clk;
 
   assign idle    = !busy;
   assign taken   = advance && step == 5'd11;
@@ -94,10 +103,17 @@ module lane_apply (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && step == 5'(LAST_STEP)) begin
-      out_tag <= tag_q;
-    end
+  assign out_tag_enable = advance && step == 5'(LAST_STEP);
+
+  cap_clock_gate u_out_tag_gate (
+    .clk         (clk),
+    .enable      (out_tag_enable),
+    .test_enable (scan_en),
+    .gated_clk   (out_tag_clk)
+  );
+
+  always_ff @(posedge out_tag_clk) begin
+    out_tag <= tag_q;
   end
 
   // ------------------------------------------------------------------
@@ -196,6 +212,9 @@ module lane_apply (
   logic signed [33:0] numerator [4];
   logic [1:0]         acc_term;
   logic [1:0]         acc_numerator;
+  logic               acc_clk;
+  logic [3:0]         numerator_enable;
+  logic [3:0]         numerator_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,13 +253,35 @@ module lane_apply (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      acc <= acc_next;
-      if (acc_term == 2'd2) begin
-        numerator[acc_numerator] <= acc_next;
-      end
+  cap_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc <= acc_next;
+  end
+
+  // the third term completes a numerator
+  for (genvar n = 0; n < 4; n++) begin : g_numerator
+    assign numerator_enable[n] = stage_valid[1] && acc_term == 2'd2 && acc_numerator == 2'(n);
+
+    cap_clock_gate u_numerator_gate (
+      .clk         (clk),
+      .enable      (numerator_enable[n]),
+      .test_enable (scan_en),
+      .gated_clk   (numerator_clk[n])
+    );
+
+    logic signed [33:0] word_q;
+
+    always_ff @(posedge numerator_clk[n]) begin
+      word_q <= acc_next;
     end
+
+    assign numerator[n] = word_q;
   end
 
   // ------------------------------------------------------------------
@@ -250,14 +291,23 @@ module lane_apply (
   logic signed [63:0] shifted;
   logic signed [46:0] rounded;
   logic [1:0]         part;
+  logic               shifted_enable;
+  logic               shifted_clk;
 
   assign part    = 2'(step - 5'd13);
   assign rounded = (47'(shifted >>> 17) + 47'sd1) >>> 1;
 
-  always_ff @(posedge clk) begin
-    if (step >= 5'd13 && step <= 5'd16) begin
-      shifted <= 64'(numerator[part]) <<< shift;
-    end
+  assign shifted_enable = step >= 5'd13 && step <= 5'd16;
+
+  cap_clock_gate u_shifted_gate (
+    .clk         (clk),
+    .enable      (shifted_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shifted_clk)
+  );
+
+  always_ff @(posedge shifted_clk) begin
+    shifted <= 64'(numerator[part]) <<< shift;
   end
 
   always_comb begin
@@ -292,14 +342,27 @@ module lane_apply (
     end
   end
 
-  always_ff @(posedge clk) begin
-    case (step)
-      5'd16:   out_data[15:0]  <= clipped;
-      5'd17:   out_data[31:16] <= clipped;
-      5'd18:   out_data[47:32] <= clipped;
-      5'd19:   out_data[63:48] <= clipped;
-      default: ;
-    endcase
+  logic [3:0] data_enable;
+  logic [3:0] data_clk;
+
+  // one 16-bit part on each of steps 16 to 19
+  for (genvar k = 0; k < 4; k++) begin : g_data
+    assign data_enable[k] = step == 5'(16 + k);
+
+    cap_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk[k])
+    );
+
+    logic [15:0] part_q;
+
+    always_ff @(posedge data_clk[k]) begin
+      part_q <= clipped;
+    end
+
+    assign out_data[16*k +: 16] = part_q;
   end
 
 endmodule
