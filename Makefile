@@ -399,3 +399,4 @@ include tools/checks.mk
 include tools/handoff.mk
 include checks/antenna.mk
 include tools/units.mk
+include tools/power.mk
