@@ -222,7 +222,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 stage_script = $(3) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/$(1) \
                RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place cts grt route final views \
+.PHONY: synth floorplan place cts grt route final views correlate \
         place-check floorplan-check early picture layout-picture clock-picture equiv netlist
 
 # =====================================================================
@@ -334,6 +334,42 @@ $(OUT)/$(LEVEL)_%.lib: $(RESULTS)/6_final.odb
 
 $(OUT)/$(LEVEL).lef: $(RESULTS)/6_final.odb
 	$(call stage_script,write_views.tcl,views_lef,STAGE_DB=$< VIEW_LEF=$(abspath $@)) > /dev/null
+
+# =====================================================================
+# Timing against sign-off
+# =====================================================================
+# Slack of every sign-off endpoint in the flow's own parasitics, one
+# corner a session, for the repair margins of config.mk. CORRELATE_DB
+# and CORRELATE_SIGNOFF can name another build, whose top then needs
+# LANE_VIEW at that build's lane.
+CORRELATE_DB      ?= $(RESULTS)/6_final.odb
+CORRELATE_SPEF    ?= $(dir $(CORRELATE_DB))6_final.spef
+CORRELATE_SIGNOFF ?= $(BUILD_DIR)/signoff/$(LEVEL)/timing/func
+CORRELATE_DIR     ?= $(OUT)/correlation
+CORRELATE_VIEWS   ?= placement global_route extracted
+CORRELATE_WINDOWS ?= max 1.0 min 0.3
+
+CORRELATE_FOLDER_slow := slow_1p08V_125C
+CORRELATE_FOLDER_fast := fast_1p32V_m40C
+CORRELATE_SIDES_slow  := max min
+CORRELATE_SIDES_fast  := min
+
+# $(call correlate_run,VIEW,CORNER)
+define correlate_run
+	$(call stage_script,correlate_timing.tcl,correlate_$(1)_$(2),STAGE_DB=$(abspath $(CORRELATE_DB)) \
+	  STAGE_SPEF=$(abspath $(CORRELATE_SPEF)) STAGE_CORNER=$(2) CORRELATE_VIEW=$(1) \
+	  CORRELATE_SIDES="$(CORRELATE_SIDES_$(2))" CORRELATE_WINDOWS="$(CORRELATE_WINDOWS)" \
+	  CORRELATE_SDC=$(abspath $(SDC)) \
+	  CORRELATE_FACTS=$(abspath $(CORRELATE_SIGNOFF))/$(CORRELATE_FOLDER_$(2))/sta.tsv \
+	  CORRELATE_TABLE=$(abspath $(CORRELATE_DIR))/$(1)_$(2).tsv) \
+	  > $(CORRELATE_DIR)/$(1)_$(2).log || { tail -5 $(CORRELATE_DIR)/$(1)_$(2).log; exit 1; }
+	@grep -E '^(repair cells|correlation|  [+-])' $(CORRELATE_DIR)/$(1)_$(2).log
+
+endef
+
+correlate:
+	@mkdir -p $(CORRELATE_DIR)
+	$(foreach view,$(CORRELATE_VIEWS),$(foreach corner,slow fast,$(call correlate_run,$(view),$(corner))))
 
 # =====================================================================
 # Checks

@@ -3,9 +3,13 @@
 # Saved stage with its libraries and constraints
 # ---------------------------------------------------------------------
 
-# One corner alone when VIEW_CORNER names it, else every corner of the flow
+# One corner alone when VIEW_CORNER or STAGE_CORNER names it, else every
+# corner of the flow. The constraints drop the driving cell for VIEW_CORNER
+# only, since a timing view must not count it twice.
 if {[info exists ::env(VIEW_CORNER)]} {
   set ::stage_corners [list $::env(VIEW_CORNER)]
+} elseif {[info exists ::env(STAGE_CORNER)]} {
+  set ::stage_corners [list $::env(STAGE_CORNER)]
 } else {
   set ::stage_corners $::env(CORNERS)
 }
