@@ -93,11 +93,15 @@ export POST_IO_PLACEMENT_TCL          = $(CAPELIN_FLOW)/pins.tcl
 # Clock tree and repair
 # =====================================================================
 export CTS_CLUSTER_SIZE       = 8
-export HOLD_SLACK_MARGIN      = 0.1
 
-# Sign-off read the IDFT paths 0.14 to 0.21 ns worse than the flow's
-# extraction did (capelin-07 to 09), so every repair keeps 0.25 ns in hand.
-export SETUP_SLACK_MARGIN     = 0.25
+# Repair margins
+# Each covers the worst 1% of the amount by which the global route's
+# estimate reads an endpoint better than sign-off does, among endpoints
+# near failing (run record margin-01). Setup takes 0.555 ns, all on SRAM
+# read paths, whose estimated load is about half of the extracted one.
+# Hold takes 0.052 ns at the fast corner.
+export SETUP_SLACK_MARGIN     = 0.56
+export HOLD_SLACK_MARGIN      = 0.06
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
 

@@ -19,8 +19,15 @@ export FLOW_SDC_FILE    = $(SDC_FILE)
 # Corners
 # =====================================================================
 export CORNERS           = slow fast
-export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT   = 100
+
+# Repair margins
+# Each covers the worst 1% of the amount by which the global route's
+# estimate reads an endpoint better than sign-off does, among endpoints
+# near failing: 0.006 ns of setup at the slow corner and 0.058 ns of
+# hold at the fast one (run record margin-01).
+export SETUP_SLACK_MARGIN = 0.01
+export HOLD_SLACK_MARGIN  = 0.06
 
 # =====================================================================
 # Floorplan
