@@ -6,7 +6,8 @@
 # Runs after detailed routing, on extracted wires, and routes the
 # touched nets again. It keeps a setup margin because sign-off extracts
 # the slow corner at 1.12 times the nominal capacitance, and read the
-# worst IDFT paths 0.14 to 0.21 ns worse than the flow (capelin-07 to 09).
+# worst 1% of the endpoints near failing up to 0.301 ns worse than this
+# extraction (run record margin-01).
 set eco_margin $::env(ROUTE_ECO_SETUP_MARGIN)
 set eco_hold   $::env(ROUTE_ECO_HOLD_MARGIN)
 
