@@ -62,6 +62,8 @@ capelin-18  capelin signoff  +0.202   0      +0.089 2        0     876,448  cape
 capelin-19  capelin release  +0.194   0      +0.092 2        0     867,940  capelin-19
 capelin-20  capelin signoff  +0.570   0      +0.092 3        0     879,042  capelin-20
 capelin-21  capelin release  +0.552   0      +0.111 0        0     882,078  capelin-21
+margin-01a  eq_lane final    +0.268   0      +0.099 7        0     414,032  margin-01
+margin-01b  capelin final    +0.403   0      +0.079 0        0     860,296  margin-01
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -86,7 +88,9 @@ and the record lists the layouts tried before it. Capelin-18 to
 capelin-21 give sign-off figures, and the overflow of the final global
 route after the repairs. Capelin-20 has the SRAM clock fix of its record,
 and capelin-21 the thinned rail stacks of run record route-01, section 6,
-and is the run of release 1.0.
+and is the run of release 1.0. The margin-01 rows have the repair margins
+measured against sign-off, with the setup and hold of sign-off's timing
+check alone.
 
 Run record synth-01 compares synthesis settings of the top on the frozen
 RTL, with no layout, and has no row here.
