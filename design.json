@@ -2,6 +2,7 @@
  "top": "capelin",
  "files": [
   "rtl/cap_clock_gate.sv",
+  "rtl/cap_gated_words.sv",
   "rtl/lane_mult.sv",
   "rtl/lane_accept.sv",
   "rtl/lane_hist_port.sv",

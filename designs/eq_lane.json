@@ -29,6 +29,7 @@
  "bench": {
   "top": "capelin_tb",
   "files": [
+   "rtl/cap_gated_words.sv",
    "rtl/cap_sram_512x64.sv",
    "rtl/cap_sram_256x32.sv",
    "rtl/cap_reset_sync.sv",
