@@ -26,8 +26,9 @@ UNITS_SRAMS = -DFUNCTIONAL \
               $(UNITS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
 UNITS_LANE_RTL = $(shell $(UNITS_PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/eq_lane.json)
-UNITS_BACK_RTL = $(addprefix $(CURDIR)/rtl/,cap_sram_512x64.sv cap_sram_256x32.sv cap_collect.sv \
-                   cap_idft.sv cap_combine.sv cap_acc_bank.sv cap_egress.sv)
+UNITS_BACK_RTL = $(addprefix $(CURDIR)/rtl/,cap_clock_gate.sv cap_gated_words.sv cap_sram_512x64.sv \
+                   cap_sram_256x32.sv cap_collect.sv cap_idft.sv cap_combine.sv cap_acc_bank.sv \
+                   cap_egress.sv)
 
 # =====================================================================
 # Benches
@@ -85,7 +86,7 @@ UNIT_FIGURE_xbar_tb         = s/^\(reads checked .*\)$$/\1/p
 
 # The generator prints the line and beat counts that the bench takes as
 # plusargs, and they are kept beside the vectors.
-UNIT_FILES_back_tb          = $(UNITS_SRAMS) $(UNITS_BACK_RTL) $(CURDIR)/tests/unit/back/back_tb.sv
+UNIT_FILES_back_tb          = $(UNITS_CELLS) $(UNITS_SRAMS) $(UNITS_BACK_RTL) $(CURDIR)/tests/unit/back/back_tb.sv
 UNIT_FOLDER_back_tb         = $(UNITS_VECTORS)/back/$(1)
 UNIT_VECTORS_back_tb        = $(addprefix $(UNITS_VECTORS)/back/$(1)/,back_lines.hex back_beats.hex plusargs)
 UNIT_ARGS_back_tb           = +seed=$(1) $$(cat $(UNITS_VECTORS)/back/$(1)/plusargs)
@@ -97,7 +98,8 @@ UNIT_PASS_back_tb           = ^PASS back_tb
 UNIT_FIGURE_back_tb         = s/^PASS back_tb //p
 
 # idft_tb
-UNIT_FILES_idft_tb          = $(CURDIR)/rtl/cap_idft.sv $(CURDIR)/tests/unit/back/idft_tb.sv
+UNIT_FILES_idft_tb          = $(UNITS_CELLS) $(addprefix $(CURDIR)/rtl/,cap_clock_gate.sv cap_gated_words.sv \
+                              cap_idft.sv) $(CURDIR)/tests/unit/back/idft_tb.sv
 UNIT_FOLDER_idft_tb         = $(UNITS_VECTORS)/idft/$(1)
 UNIT_VECTORS_idft_tb        = $(UNITS_VECTORS)/idft/$(1)/idft_vectors.hex
 UNIT_ARGS_idft_tb           =
