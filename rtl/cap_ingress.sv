@@ -6,6 +6,7 @@
 module cap_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -44,6 +45,7 @@ module cap_ingress (
   cap_ingress_skid #(.WIDTH(196)) u_pin_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_data   ({in_kind, in_first, in_last, in_data}),
@@ -102,6 +104,8 @@ module cap_ingress (
   logic [2:0] prb_here;
   logic [3:0] index_here;
   logic       over_here;
+  logic       count_load;
+  logic       count_clk;
 
   assign symbol_here = main_first ? 4'd0 : symbol;
   assign sub_here    = main_first ? 10'd0 : sub;
@@ -109,50 +113,61 @@ module cap_ingress (
   assign prb_here    = main_first ? 3'd0 : prb;
   assign index_here  = main_first ? 4'd0 : index;
   assign over_here   = main_first ? 1'b0 : sub_over;
+  assign count_load  = load_frame && is_sample;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_first <= 1'b0;
-      in_frame   <= 1'b0;
-      sub_over   <= 1'b0;
-      symbol     <= 4'd0;
-      sub        <= 10'd0;
-      nb         <= 3'd0;
-      prb        <= 3'd0;
-      index      <= 4'd0;
     end else begin
       if (main_pop && main_first && (is_sample || (is_config && !config_reject))) begin
         seen_first <= 1'b1;
       end
+    end
+  end
 
-      if (load_frame && is_sample) begin
-        if (main_last) begin
-          symbol   <= symbol_here + 4'd1;
-          in_frame <= (symbol_here != 4'd13);
-          sub      <= 10'd0;
-          nb       <= 3'd0;
-          prb      <= 3'd0;
-          index    <= 4'd0;
-          sub_over <= 1'b0;
-        end else begin
-          symbol   <= symbol_here;
-          in_frame <= 1'b1;
-          sub      <= sub_here + 10'd1;
-          sub_over <= over_here || (sub_here == 10'd575);
-          if (index_here == 4'd11) begin
-            index <= 4'd0;
-            if (prb_here == 3'd5) begin
-              prb <= 3'd0;
-              nb  <= nb_here + 3'd1;
-            end else begin
-              prb <= prb_here + 3'd1;
-              nb  <= nb_here;
-            end
+  cap_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      sub_over <= 1'b0;
+      symbol   <= 4'd0;
+      sub      <= 10'd0;
+      nb       <= 3'd0;
+      prb      <= 3'd0;
+      index    <= 4'd0;
+    end else begin
+      if (main_last) begin
+        symbol   <= symbol_here + 4'd1;
+        in_frame <= (symbol_here != 4'd13);
+        sub      <= 10'd0;
+        nb       <= 3'd0;
+        prb      <= 3'd0;
+        index    <= 4'd0;
+        sub_over <= 1'b0;
+      end else begin
+        symbol   <= symbol_here;
+        in_frame <= 1'b1;
+        sub      <= sub_here + 10'd1;
+        sub_over <= over_here || (sub_here == 10'd575);
+        if (index_here == 4'd11) begin
+          index <= 4'd0;
+          if (prb_here == 3'd5) begin
+            prb <= 3'd0;
+            nb  <= nb_here + 3'd1;
           end else begin
-            index <= index_here + 4'd1;
-            prb   <= prb_here;
-            nb    <= nb_here;
+            prb <= prb_here + 3'd1;
+            nb  <= nb_here;
           end
+        end else begin
+          index <= index_here + 4'd1;
+          prb   <= prb_here;
+          nb    <= nb_here;
         end
       end
     end
@@ -165,6 +180,7 @@ module cap_ingress (
   cap_ingress_skid #(.WIDTH(220)) u_frame_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (load_frame),
     .in_ready  (frame_ready),
     .in_data   ({is_config,

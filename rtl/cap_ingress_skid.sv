@@ -8,6 +8,7 @@ module cap_ingress_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -27,6 +28,9 @@ module cap_ingress_skid #(
   logic             skid_load;
   logic             out_valid_next;
   logic             skid_valid_next;
+  logic             output_load;
+  logic             output_clk;
+  logic             skid_clk;
 
   assign take            = in_valid && in_ready;
   assign pop             = out_valid && out_ready;
@@ -35,6 +39,7 @@ module cap_ingress_skid #(
   assign skid_load       = take && out_valid && !pop;
   assign out_valid_next  = main_from_input || main_from_skid || (out_valid && !pop);
   assign skid_valid_next = skid_load || (skid_valid && !pop);
+  assign output_load     = main_from_skid || main_from_input;
 
   // Ready is 1 while the skid entry is empty, so it never depends on
   // out_ready in the same cycle.
@@ -50,18 +55,32 @@ module cap_ingress_skid #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Output register
+  cap_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (main_from_skid) begin
       out_data <= skid_data;
-    end else if (main_from_input) begin
+    end else begin
       out_data <= in_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_data <= in_data;
-    end
+  // Skid register
+  cap_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

@@ -60,6 +60,7 @@ module capelin (
   cap_ingress u_ingress (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
     .in_kind     (in_kind),

@@ -54,6 +54,7 @@ module front_tb;
   cap_ingress u_ingress (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (1'b0),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
     .in_kind     (in_kind),
