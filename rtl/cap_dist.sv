@@ -204,6 +204,8 @@ module cap_dist (
 
   logic [63:0] header;
   logic [7:0]  tag_here;
+  logic        deal_load;
+  logic        deal_clk;
 
   assign header = {22'd0,
                    active_noise[beat_nb],
@@ -219,27 +221,41 @@ module cap_dist (
                      is_dmrs,
                      beat_step};
 
+  assign deal_load = load_header || load_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sub_valid <= 4'b0000;
-      sub_tag   <= 8'd0;
     end else begin
       if (load_header) begin
         sub_valid <= 4'b0001 << lane_choice;
-        sub_tag   <= tag_here;
       end else if (load_data) begin
         sub_valid <= 4'b0001 << deal_lane;
-        sub_tag   <= tag_here;
       end else if (bus_moves) begin
         sub_valid <= 4'b0000;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  cap_clock_gate u_deal_gate (
+    .clk         (clk),
+    .enable      (deal_load),
+    .test_enable (scan_en),
+    .gated_clk   (deal_clk)
+  );
+
+  always_ff @(posedge deal_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sub_tag <= 8'd0;
+    end else begin
+      sub_tag <= tag_here;
+    end
+  end
+
+  always_ff @(posedge deal_clk) begin
     if (load_header) begin
       sub_data <= header;
-    end else if (load_data) begin
+    end else begin
       case (beat_step)
         2'd1:    sub_data <= beat_data[63:0];
         2'd2:    sub_data <= beat_data[127:64];
@@ -252,9 +268,19 @@ module cap_dist (
   // Lane choice and fence
   // ===================================================================
 
+  // Beat count, on the deal bus gate
+  always_ff @(posedge deal_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_step <= 2'd0;
+    end else if (load_header) begin
+      beat_step <= 2'd1;
+    end else begin
+      beat_step <= take_sample ? 2'd0 : beat_step + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_step    <= 2'd0;
       deal_lane    <= 2'd0;
       lane_next    <= 2'd0;
       fence_armed  <= 1'b0;
@@ -262,11 +288,8 @@ module cap_dist (
       quiet_cycles <= 3'd0;
     end else begin
       if (load_header) begin
-        beat_step <= 2'd1;
         deal_lane <= lane_choice;
         lane_next <= lane_choice + 2'd1;
-      end else if (load_data) begin
-        beat_step <= take_sample ? 2'd0 : beat_step + 2'd1;
       end
 
       // The fence is armed when a symbol that dealt DMRS work ends, either
@@ -303,6 +326,7 @@ module cap_dist (
   logic        record_load;
   logic [2:0]  record_nb_here;
   logic [6:0]  record_count;
+  logic        record_clk;
 
   // Records still owed in this data symbol, by narrowband
   assign flushing      = (flush_mode != FlushNone);
@@ -334,24 +358,37 @@ module cap_dist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-      rec_data  <= 36'd0;
     end else begin
       if (record_load) begin
         rec_valid <= 1'b1;
-        rec_data  <= {!has_mean[record_nb_here],
-                      active_user1[record_nb_here],
-                      active_user0[record_nb_here],
-                      active_rep[record_nb_here],
-                      repetition[record_nb_here] == ((5'd1 << active_rep[record_nb_here]) - 5'd1),
-                      repetition[record_nb_here] == 5'd0,
-                      record_symbol,
-                      active_prbs[record_nb_here],
-                      record_count,
-                      sequence_number,
-                      record_nb_here};
       end else if (rec_ready) begin
         rec_valid <= 1'b0;
       end
+    end
+  end
+
+  cap_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_data <= 36'd0;
+    end else begin
+      rec_data <= {!has_mean[record_nb_here],
+                   active_user1[record_nb_here],
+                   active_user0[record_nb_here],
+                   active_rep[record_nb_here],
+                   repetition[record_nb_here] == ((5'd1 << active_rep[record_nb_here]) - 5'd1),
+                   repetition[record_nb_here] == 5'd0,
+                   record_symbol,
+                   active_prbs[record_nb_here],
+                   record_count,
+                   sequence_number,
+                   record_nb_here};
     end
   end
 

@@ -164,7 +164,6 @@ module cap_dist_config (
     if (!rst_n) begin
       renewed      <= 8'h00;
       idle         <= 8'hff;
-      repetition   <= '0;
       restart      <= 8'hff;
       has_mean     <= 8'h00;
       symbol3_done <= 8'h00;
@@ -173,11 +172,8 @@ module cap_dist_config (
         if (apply) begin
           symbol3_done[n] <= 1'b0;
           if (boundary[n]) begin
-            renewed[n]    <= 1'b0;
-            idle[n]       <= !take[n];
-            repetition[n] <= 5'd0;
-          end else begin
-            repetition[n] <= repetition[n] + 5'd1;
+            renewed[n] <= 1'b0;
+            idle[n]    <= !take[n];
           end
           if (restart_event[n]) begin
             restart[n]  <= 1'b1;
@@ -194,6 +190,21 @@ module cap_dist_config (
             restart[n]  <= 1'b0;
             has_mean[n] <= 1'b1;
           end
+        end
+      end
+    end
+  end
+
+  // Repetition counts load on apply alone, so they share the tuning gate.
+  always_ff @(posedge tuning_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repetition <= '0;
+    end else begin
+      for (int n = 0; n < 8; n++) begin
+        if (boundary[n]) begin
+          repetition[n] <= 5'd0;
+        end else begin
+          repetition[n] <= repetition[n] + 5'd1;
         end
       end
     end
