@@ -6,6 +6,7 @@
 module cap_acc_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req_valid,
   input  logic        req_write,
   input  logic [8:0]  req_addr,
@@ -20,6 +21,7 @@ module cap_acc_bank (
   logic [63:0] request_wdata;
   logic        read_pending;
   logic [63:0] sram_rdata;
+  logic        request_clk;
 
   // Request register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -32,11 +34,16 @@ module cap_acc_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_valid) begin
-      request_addr  <= req_addr;
-      request_wdata <= req_wdata;
-    end
+  cap_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_addr  <= req_addr;
+    request_wdata <= req_wdata;
   end
 
   // Macro

@@ -6,6 +6,7 @@
 module cap_xbar (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [3:0]       hreq_valid,
   output logic [3:0]       hreq_ready,
@@ -54,15 +55,31 @@ module cap_xbar (
 
   // The bank field is decoded on entry to keep the compare off the
   // arbitration path, which drives the long wires to the pin channels.
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (lane_take[lane]) begin
-        ingress_write[lane] <= hreq_write[lane];
-        ingress_addr[lane]  <= hreq_addr[lane][8:0];
-        ingress_wdata[lane] <= hreq_wdata[lane];
-        ingress_bank[lane]  <= 8'b0000_0001 << hreq_addr[lane][11:9];
-      end
+  for (genvar lane = 0; lane < 4; lane++) begin : g_ingress
+    logic        ingress_clk;
+    logic        entry_write;
+    logic [8:0]  entry_addr;
+    logic [63:0] entry_wdata;
+    logic [7:0]  entry_bank;
+
+    cap_clock_gate u_ingress_gate (
+      .clk         (clk),
+      .enable      (lane_take[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (ingress_clk)
+    );
+
+    always_ff @(posedge ingress_clk) begin
+      entry_write <= hreq_write[lane];
+      entry_addr  <= hreq_addr[lane][8:0];
+      entry_wdata <= hreq_wdata[lane];
+      entry_bank  <= 8'b0000_0001 << hreq_addr[lane][11:9];
     end
+
+    assign ingress_write[lane] = entry_write;
+    assign ingress_addr[lane]  = entry_addr;
+    assign ingress_wdata[lane] = entry_wdata;
+    assign ingress_bank[lane]  = entry_bank;
   end
 
   assign xbar_empty = ~|ingress_full;

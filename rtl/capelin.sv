@@ -250,6 +250,7 @@ module capelin (
   cap_xbar u_xbar (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .hreq_valid (hreq_valid),
     .hreq_ready (hreq_ready),
     .hreq_write (hreq_write),
@@ -463,6 +464,7 @@ module capelin (
   cap_acc_bank u_acc_bank0 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[0]),
     .req_write (acc_req_write[0]),
     .req_addr  (acc_req_addr[8:0]),
@@ -474,6 +476,7 @@ module capelin (
   cap_acc_bank u_acc_bank1 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[1]),
     .req_write (acc_req_write[1]),
     .req_addr  (acc_req_addr[17:9]),
@@ -485,6 +488,7 @@ module capelin (
   cap_acc_bank u_acc_bank2 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[2]),
     .req_write (acc_req_write[2]),
     .req_addr  (acc_req_addr[26:18]),
@@ -496,6 +500,7 @@ module capelin (
   cap_acc_bank u_acc_bank3 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[3]),
     .req_write (acc_req_write[3]),
     .req_addr  (acc_req_addr[35:27]),
@@ -507,6 +512,7 @@ module capelin (
   cap_acc_bank u_acc_bank4 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[4]),
     .req_write (acc_req_write[4]),
     .req_addr  (acc_req_addr[44:36]),
@@ -518,6 +524,7 @@ module capelin (
   cap_acc_bank u_acc_bank5 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[5]),
     .req_write (acc_req_write[5]),
     .req_addr  (acc_req_addr[53:45]),
@@ -529,6 +536,7 @@ module capelin (
   cap_acc_bank u_acc_bank6 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[6]),
     .req_write (acc_req_write[6]),
     .req_addr  (acc_req_addr[62:54]),
@@ -540,6 +548,7 @@ module capelin (
   cap_acc_bank u_acc_bank7 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[7]),
     .req_write (acc_req_write[7]),
     .req_addr  (acc_req_addr[71:63]),

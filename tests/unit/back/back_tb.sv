@@ -10,6 +10,7 @@ module back_tb;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
+  logic          scan_en = 1'b0;
 
   logic [3:0]    lane_res_valid;
   logic [3:0]    lane_res_ready;
@@ -84,6 +85,7 @@ module back_tb;
     cap_acc_bank u_bank (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .req_valid (bank_req_valid[b]),
       .req_write (bank_req_write[b]),
       .req_addr  (bank_req_addr[9*b +: 9]),

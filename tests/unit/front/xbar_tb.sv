@@ -27,6 +27,7 @@ module xbar_tb;
   cap_xbar u_xbar (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .hreq_valid (hreq_valid),
     .hreq_ready (hreq_ready),
     .hreq_write (hreq_write),
