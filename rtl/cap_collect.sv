@@ -6,6 +6,7 @@
 module cap_collect (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Lane results
   input  logic [3:0]   lane_res_valid,
@@ -49,24 +50,24 @@ module cap_collect (
     TAKE_WORD1
   } take_state_t;
 
-  buffer_state_t buffer_state [2];
-  logic [7:0]    buffer_symbol [2];
-  logic [6:0]    buffer_received [2];
-  logic          buffer_bad [2];
-  logic          buffer_has_record [2];
-  logic [35:0]   buffer_record [2];
-  logic          buffer_complete [2];
-  logic          oldest;
+  buffer_state_t    buffer_state [2];
+  logic [1:0][7:0]  buffer_symbol;
+  logic [6:0]       buffer_received [2];
+  logic             buffer_bad [2];
+  logic             buffer_has_record [2];
+  logic [1:0][35:0] buffer_record;
+  logic             buffer_complete [2];
+  logic             oldest;
 
-  logic [35:0]   queue_data [4];
-  logic [1:0]    queue_read;
-  logic [1:0]    queue_write;
-  logic [2:0]    queue_count;
-  logic          queue_push;
-  logic          queue_pop;
-  logic [35:0]   queue_head;
-  logic          queue_head_valid;
-  logic          queue_head_empty;
+  logic [3:0][35:0] queue_data;
+  logic [1:0]       queue_read;
+  logic [1:0]       queue_write;
+  logic [2:0]       queue_count;
+  logic             queue_push;
+  logic             queue_pop;
+  logic [35:0]      queue_head;
+  logic             queue_head_valid;
+  logic             queue_head_empty;
 
   take_state_t   take_state;
   logic [1:0]    grant_lane;
@@ -75,6 +76,8 @@ module cap_collect (
   logic [63:0]   hold_data;
   logic [6:0]    hold_point;
   logic          hold_invalid;
+  logic          hold_load;
+  logic          hold_clk;
 
   logic [3:0]    writable;
   logic [3:0]    writable_buffer;
@@ -126,11 +129,14 @@ module cap_collect (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_write] <= rec_data;
-    end
-  end
+  cap_gated_words #(.WORDS(4), .WIDTH(36)) u_queue (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .write       (queue_push),
+    .write_index (queue_write),
+    .write_data  (rec_data),
+    .words       (queue_data)
+  );
 
   // ---------------------------------------------------------------------
   // Writable results
@@ -221,12 +227,19 @@ module cap_collect (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_state == TAKE_GRANT) begin
-      hold_data    <= lane_res_data[64*grant_lane +: 64];
-      hold_point   <= lane_res_tag[16*grant_lane +: 7];
-      hold_invalid <= lane_res_tag[16*grant_lane + 7];
-    end
+  assign hold_load = (take_state == TAKE_GRANT);
+
+  cap_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data    <= lane_res_data[64*grant_lane +: 64];
+    hold_point   <= lane_res_tag[16*grant_lane +: 7];
+    hold_invalid <= lane_res_tag[16*grant_lane + 7];
   end
 
   // ---------------------------------------------------------------------
@@ -326,15 +339,23 @@ module cap_collect (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (allocate) begin
-      buffer_symbol[free_index] <= {lane_res_tag[16*pick_lane+15 -: 5],
-                                    lane_res_tag[16*pick_lane+10 -: 3]};
-    end
-    if (queue_head_valid && !queue_head_empty && attach_found) begin
-      buffer_record[attach_index] <= queue_head;
-    end
-  end
+  cap_gated_words #(.WORDS(2), .WIDTH(8)) u_symbols (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .write       (allocate),
+    .write_index (free_index),
+    .write_data  ({lane_res_tag[16*pick_lane+15 -: 5], lane_res_tag[16*pick_lane+10 -: 3]}),
+    .words       (buffer_symbol)
+  );
+
+  cap_gated_words #(.WORDS(2), .WIDTH(36)) u_records (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .write       (queue_head_valid && !queue_head_empty && attach_found),
+    .write_index (attach_index),
+    .write_data  (queue_head),
+    .words       (buffer_record)
+  );
 
   // ---------------------------------------------------------------------
   // Buffers

@@ -373,6 +373,7 @@ module capelin (
   cap_collect u_collect (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .lane_res_valid (res_valid),
     .lane_res_ready (res_ready),
     .lane_res_data  (res_data),
