@@ -6,6 +6,7 @@
 module cap_idft (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Buffer hand-over from the collector
   input  logic         job_valid,
@@ -248,6 +249,10 @@ module cap_idft (
   logic [3:0]  job_count;
   logic [7:0]  emitted;
   logic [7:0]  total_points;
+  logic        job_load;
+  logic        job_clk;
+  logic        tick_load;
+  logic        tick_clk;
 
   // Per-size schedule: the second stage starts its loads on an odd tick
   // once the last first-stage job has freed the arithmetic, and its
@@ -292,6 +297,8 @@ module cap_idft (
   assign job_count    = {size, 1'b0};
   assign total_points = {size, 5'd0} - {2'd0, size, 3'd0};
   assign job_ready    = ~busy;
+  assign job_load     = !busy && job_valid;
+  assign tick_load    = first_run || job_load;
   assign sym_record   = record;
   assign second_go    = busy && !second_run && pt_ready && !sym_valid &&
                         (erased || !first_run || (tick >= gate_tick && !tick[0]));
@@ -301,33 +308,24 @@ module cap_idft (
       busy       <= 1'b0;
       sym_valid  <= 1'b0;
       job_done   <= 1'b0;
-      size       <= 3'd1;
-      erased     <= 1'b0;
       first_run  <= 1'b0;
       second_run <= 1'b0;
-      tick       <= 9'd0;
     end else begin
       job_done <= 1'b0;
       if (sym_valid && sym_ready) begin
         sym_valid <= 1'b0;
       end
-      if (first_run) begin
-        tick <= tick + 9'd1;
-        if (tick == end_tick) begin
-          first_run <= 1'b0;
-        end
+      if (first_run && tick == end_tick) begin
+        first_run <= 1'b0;
       end
       if (second_go) begin
         second_run <= 1'b1;
       end
-      if (!busy && job_valid) begin
+      if (job_load) begin
         busy       <= 1'b1;
         sym_valid  <= 1'b1;
-        size       <= job_record[17:15];
-        erased     <= job_record[35];
         first_run  <= ~job_record[35];
         second_run <= 1'b0;
-        tick       <= 9'd1;
       end
       if (pt_valid && pt_last) begin
         busy       <= 1'b0;
@@ -337,10 +335,43 @@ module cap_idft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!busy && job_valid) begin
-      record <= job_record;
+  cap_clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (tick_load),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick <= 9'd0;
+    end else if (job_load) begin
+      tick <= 9'd1;
+    end else begin
+      tick <= tick + 9'd1;
     end
+  end
+
+  // Job fields
+  cap_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_load),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      size   <= 3'd1;
+      erased <= 1'b0;
+    end else begin
+      size   <= job_record[17:15];
+      erased <= job_record[35];
+    end
+  end
+
+  always_ff @(posedge job_clk) begin
+    record <= job_record;
   end
 
   // ---------------------------------------------------------------------
@@ -348,11 +379,16 @@ module cap_idft (
   // ---------------------------------------------------------------------
 
   // Working file: twelve words shared by both stages
-  logic [31:0] file [12];
-  logic [3:0]  slot_map [12];
-  logic        file_write;
-  logic [3:0]  file_slot;
-  logic [31:0] file_data;
+  logic [11:0][31:0] file;
+  logic [3:0]        slot_map [12];
+  logic [3:0]        map_first;
+  logic [3:0]        map_inner [1:10];
+  logic [3:0]        map_last;
+  logic              map_load;
+  logic              map_clk;
+  logic              file_write;
+  logic [3:0]        file_slot;
+  logic [31:0]       file_data;
 
   // First-stage reads
   logic        read_on;
@@ -484,31 +520,56 @@ module cap_idft (
   // A first-stage job writes its p-th three-point output into the word
   // that the previous job's p-th four-point read has freed. The map
   // follows that permutation once per job, after the job's last write.
-  // Words 0 and 11 are fixed points of it.
-  always_ff @(posedge clk) begin
-    if (!busy && job_valid) begin
-      for (int index = 0; index < 12; index++) begin
-        slot_map[index] <= 4'(index);
+  // Words 0 and 11 are fixed points of it, so they load only with a job.
+  assign map_load = job_load || (consume_run && consume_position == 5'd5);
+
+  always_ff @(posedge job_clk) begin
+    map_first <= 4'd0;
+    map_last  <= 4'd11;
+  end
+
+  cap_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (map_load),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
+    if (job_load) begin
+      for (int index = 1; index < 11; index++) begin
+        map_inner[index] <= 4'(index);
       end
-    end else if (consume_run && consume_position == 5'd5) begin
-      slot_map[1]  <= slot_map[6];
-      slot_map[2]  <= slot_map[3];
-      slot_map[3]  <= slot_map[9];
-      slot_map[4]  <= slot_map[1];
-      slot_map[5]  <= slot_map[7];
-      slot_map[6]  <= slot_map[4];
-      slot_map[7]  <= slot_map[10];
-      slot_map[8]  <= slot_map[2];
-      slot_map[9]  <= slot_map[8];
-      slot_map[10] <= slot_map[5];
+    end else begin
+      map_inner[1]  <= slot_map[6];
+      map_inner[2]  <= slot_map[3];
+      map_inner[3]  <= slot_map[9];
+      map_inner[4]  <= slot_map[1];
+      map_inner[5]  <= slot_map[7];
+      map_inner[6]  <= slot_map[4];
+      map_inner[7]  <= slot_map[10];
+      map_inner[8]  <= slot_map[2];
+      map_inner[9]  <= slot_map[8];
+      map_inner[10] <= slot_map[5];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (file_write) begin
-      file[file_slot] <= file_data;
+  always_comb begin
+    slot_map[0] = map_first;
+    for (int index = 1; index < 11; index++) begin
+      slot_map[index] = map_inner[index];
     end
+    slot_map[11] = map_last;
   end
+
+  cap_gated_words #(.WORDS(12), .WIDTH(32)) u_file (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .write       (file_write),
+    .write_index (file_slot),
+    .write_data  (file_data),
+    .words       (file)
+  );
 
   // ---------------------------------------------------------------------
   // Buffer reads
@@ -642,9 +703,21 @@ module cap_idft (
   logic signed [19:0] u1_q;
   logic signed [19:0] u2_i;
   logic signed [19:0] u2_q;
+  logic               v0_load;
+  logic               v1_load;
+  logic               cd_load;
+  logic               pending_load;
+  logic               v0_clk;
+  logic               v1_clk;
+  logic               cd_clk;
+  logic               pending_clk;
 
   assign arrive_first  = tag_valid[2] & ~tag_second[2];
   assign arrive_second = tag_valid[2] & tag_second[2];
+  assign v0_load       = arrive_first && tag_a[2] == 2'd0;
+  assign v1_load       = arrive_first && tag_a[2] == 2'd1;
+  assign cd_load       = arrive_first && tag_a[2] == 2'd2;
+  assign pending_load  = three_valid[1] || arrive_second;
   assign data_i        = buf_rdata[15:0];
   assign data_q        = buf_rdata[31:16];
 
@@ -674,32 +747,66 @@ module cap_idft (
     end
   end
 
+  cap_clock_gate u_v0_gate (
+    .clk         (clk),
+    .enable      (v0_load),
+    .test_enable (scan_en),
+    .gated_clk   (v0_clk)
+  );
+
+  cap_clock_gate u_v1_gate (
+    .clk         (clk),
+    .enable      (v1_load),
+    .test_enable (scan_en),
+    .gated_clk   (v1_clk)
+  );
+
+  cap_clock_gate u_cd_gate (
+    .clk         (clk),
+    .enable      (cd_load),
+    .test_enable (scan_en),
+    .gated_clk   (cd_clk)
+  );
+
+  always_ff @(posedge v0_clk) begin
+    v0_i <= data_i;
+    v0_q <= data_q;
+  end
+
+  always_ff @(posedge v1_clk) begin
+    v1_i <= data_i;
+    v1_q <= data_q;
+  end
+
+  always_ff @(posedge cd_clk) begin
+    c_i <= (19'(v0_i) <<< 1) - 19'(s_i) + 19'sd4;
+    c_q <= (19'(v0_q) <<< 1) - 19'(s_q) + 19'sd4;
+    d_i <= 17'(v1_i) - 17'(data_i);
+    d_q <= 17'(v1_q) - 17'(data_q);
+  end
+
   always_ff @(posedge clk) begin
-    if (arrive_first && tag_a[2] == 2'd0) begin
-      v0_i <= data_i;
-      v0_q <= data_q;
-    end
-    if (arrive_first && tag_a[2] == 2'd1) begin
-      v1_i <= data_i;
-      v1_q <= data_q;
-    end
-    if (arrive_first && tag_a[2] == 2'd2) begin
-      c_i <= (19'(v0_i) <<< 1) - 19'(s_i) + 19'sd4;
-      c_q <= (19'(v0_q) <<< 1) - 19'(s_q) + 19'sd4;
-      d_i <= 17'(v1_i) - 17'(data_i);
-      d_q <= 17'(v1_q) - 17'(data_q);
-    end
     p_i <= root;
-    // The third output of a triple and the difference of a pair wait
-    // in the same register, since the stages never overlap there.
-    if (three_valid[1]) begin
-      pending_word <= {16'(u2_q >>> 3), 16'(u2_i >>> 3)};
-    end else if (arrive_second) begin
-      pending_word <= {pair_q - other_q, pair_i - other_i};
-    end
     three_b[0] <= tag_b[2];
     for (int stage = 1; stage < 4; stage++) begin
       three_b[stage] <= three_b[stage-1];
+    end
+  end
+
+  // The third output of a triple and the difference of a pair wait
+  // in the same register, since the stages never overlap there.
+  cap_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (three_valid[1]) begin
+      pending_word <= {16'(u2_q >>> 3), 16'(u2_i >>> 3)};
+    end else begin
+      pending_word <= {pair_q - other_q, pair_i - other_i};
     end
   end
 
@@ -723,6 +830,9 @@ module cap_idft (
   logic [3:0]         diff_index;
   logic signed [17:0] sum_next_i;
   logic signed [17:0] sum_next_q;
+  logic               pair_load;
+  logic               pair_clk;
+  logic               sum_clk;
 
   assign shifted_i     = erased ? 16'sd0 : 16'(16'(data_i <<< tag_shift) >>> 1);
   assign shifted_q     = erased ? 16'sd0 : 16'(16'(data_q <<< tag_shift) >>> 1);
@@ -737,6 +847,7 @@ module cap_idft (
   assign other_q       = arrive_single ? 16'sd0 : shifted_q;
   assign sum_next_i    = (arrive_read == 3'd0 ? 18'sd2 : sum_i) + 18'(shifted_i);
   assign sum_next_q    = (arrive_read == 3'd0 ? 18'sd2 : sum_q) + 18'(shifted_q);
+  assign pair_load     = arrive_second && arrive_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -747,15 +858,31 @@ module cap_idft (
   end
 
   always_ff @(posedge clk) begin
-    if (arrive_second && arrive_hold) begin
-      hold_i <= shifted_i;
-      hold_q <= shifted_q;
-    end
     diff_index <= arrive_index + 4'd1;
-    if (arrive_second) begin
-      sum_i <= sum_next_i;
-      sum_q <= sum_next_q;
-    end
+  end
+
+  cap_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    hold_i <= shifted_i;
+    hold_q <= shifted_q;
+  end
+
+  cap_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (arrive_second),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_i <= sum_next_i;
+    sum_q <= sum_next_q;
   end
 
   // ---------------------------------------------------------------------
@@ -855,6 +982,7 @@ module cap_idft (
   logic signed [16:0] row_sum_q;
   logic signed [16:0] row_difference_i;
   logic signed [16:0] row_difference_q;
+  logic               row_clk;
 
   assign port_x = o_x_slot;
   assign port_y = o_y_slot;
@@ -867,35 +995,55 @@ module cap_idft (
   assign row_difference_i = 17'(signed'(word_x[15:0])) - 17'(signed'(word_y[15:0])) + 17'sd4;
   assign row_difference_q = 17'(signed'(word_x[31:16])) - 17'(signed'(word_y[31:16])) + 17'sd4;
 
-  always_ff @(posedge clk) begin
-    if (o_row) begin
-      e0_i <= row_sum_i;
-      e0_q <= row_sum_q;
-      e1_i <= row_difference_i;
-      e1_q <= row_difference_q;
-    end
+  cap_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (o_row),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    e0_i <= row_sum_i;
+    e0_q <= row_sum_q;
+    e1_i <= row_difference_i;
+    e1_q <= row_difference_q;
   end
 
   // ---------------------------------------------------------------------
   // Term issue
   // ---------------------------------------------------------------------
 
+  logic second_tick_load;
+  logic second_tick_clk;
+
+  assign second_tick_load = second_go || second_run;
+
+  cap_clock_gate u_second_tick_gate (
+    .clk         (clk),
+    .enable      (second_tick_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_tick_clk)
+  );
+
+  always_ff @(posedge second_tick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_tick <= 9'd0;
+    end else if (second_go) begin
+      second_tick <= 9'd0;
+    end else begin
+      second_tick <= second_tick + 9'd1;
+    end
+  end
+
   // A rotation is a cosine term and a sine term on the same value. A
   // second-stage output takes a cosine term on a and a sine term on b
   // for each pair, and its base enters as the cosine sum starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op_run          <= 1'b0;
-      op_group        <= 5'd0;
-      op_position     <= 4'd0;
-      second_tick     <= 9'd0;
+      op_run      <= 1'b0;
+      op_group    <= 5'd0;
+      op_position <= 4'd0;
     end else begin
-      if (second_go) begin
-        second_tick <= 9'd0;
-      end else if (second_run) begin
-        second_tick <= second_tick + 9'd1;
-      end
-
       if (second_run && !op_run && second_tick == {5'd0, lead} && op_group == 5'd0) begin
         op_run      <= 1'b1;
         op_position <= 4'd0;
@@ -934,6 +1082,8 @@ module cap_idft (
   logic [3:0]  op_half;
   logic [3:0]  issue_x;
   logic [3:0]  issue_y;
+  logic        angle_load;
+  logic        angle_clk;
 
   assign sequence_word = term_sequence(size, op_position);
   assign issue_marker  = op_run & sequence_word[9];
@@ -947,10 +1097,19 @@ module cap_idft (
 
   // The angle of a rotation is found during the sine term of the rotation
   // before, and the first rotation of a job has k1 = 0.
-  always_ff @(posedge clk) begin
+  assign angle_load = (first_run && tick == 9'd13) || (consume_run && consume_position[0]);
+
+  cap_clock_gate u_angle_gate (
+    .clk         (clk),
+    .enable      (angle_load),
+    .test_enable (scan_en),
+    .gated_clk   (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk) begin
     if (first_run && tick == 9'd13) begin
       rotate_angle <= 10'd0;
-    end else if (consume_run && consume_position[0]) begin
+    end else begin
       rotate_angle <= (consume_position == 5'd23) ? 10'd0 :
                       10'({6'd0, next_point} * {4'd0, job_twiddle});
     end
@@ -1091,6 +1250,8 @@ module cap_idft (
   logic               minus_t3_i;
   logic               minus_t1_q;
   logic               minus_t3_q;
+  logic               mult_load;
+  logic               mult_clk;
 
   always_comb begin
     row_e_i    = o_kb[0] ? 18'(e1_i) : 18'(e0_i);
@@ -1119,11 +1280,22 @@ module cap_idft (
     end
     base_i <= signed'(word_y[15:0]);
     base_q <= signed'(word_y[31:16]);
+  end
+
+  // A rotation keeps its value over the sine term
+  assign mult_load = !o_first || !o_sine;
+
+  cap_clock_gate u_mult_gate (
+    .clk         (clk),
+    .enable      (mult_load),
+    .test_enable (scan_en),
+    .gated_clk   (mult_clk)
+  );
+
+  always_ff @(posedge mult_clk) begin
     if (o_first) begin
-      if (!o_sine) begin
-        mult_i <= 16'(z_i >>> 3);
-        mult_q <= 16'(z_q >>> 3);
-      end
+      mult_i <= 16'(z_i >>> 3);
+      mult_q <= 16'(z_q >>> 3);
     end else begin
       mult_i <= signed'(word_x[15:0]);
       mult_q <= signed'(word_x[31:16]);
@@ -1171,6 +1343,10 @@ module cap_idft (
   logic [31:0]        second_word;
   logic [6:0]         first_index;
   logic [6:0]         second_index;
+  logic               emitted_load;
+  logic               emitted_clk;
+  logic               hold_load;
+  logic               hold_clk;
 
   // Every output ends on a sine term, so the cosine sums are the older
   assign first_i      = 33'(acc_old_i) - 33'(acc_new_q);
@@ -1201,14 +1377,29 @@ module cap_idft (
 
   // Magnitude mask of the first-stage results, one per user, taken from
   // the registered write word to keep it off the adder path
-  always_ff @(posedge clk) begin
-    if (!busy) begin
-      mask[0] <= 15'd0;
-      mask[1] <= 15'd0;
-    end else if (buf_enable && buf_write) begin
-      mask[write_user] <= mask[write_user] | magnitude(buf_wdata[15:0]) |
-                          magnitude(buf_wdata[31:16]);
+  for (genvar user = 0; user < 2; user++) begin : g_mask
+    logic        mask_load;
+    logic        mask_clk;
+    logic [14:0] entry;
+
+    assign mask_load = !busy || (buf_enable && buf_write && (write_user == user[0]));
+
+    cap_clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (mask_load),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      if (!busy) begin
+        entry <= 15'd0;
+      end else begin
+        entry <= entry | magnitude(buf_wdata[15:0]) | magnitude(buf_wdata[31:16]);
+      end
     end
+
+    assign mask[user] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1227,24 +1418,49 @@ module cap_idft (
     if (!rst_n) begin
       pt_valid <= 1'b0;
       hold_due <= 2'd0;
-      emitted  <= 8'd0;
     end else begin
       hold_due <= {hold_due[0], w_valid & ~w_first & w_pair};
       pt_valid <= (w_valid & ~w_first) | w_marker | hold_due[1];
-      if (!second_run) begin
-        emitted <= 8'd0;
-      end else if ((w_valid && !w_first) || w_marker || hold_due[1]) begin
-        emitted <= emitted + 8'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_valid && !w_first) begin
-      hold_data  <= second_word;
-      hold_index <= second_index;
-      hold_user  <= w_user;
+  // Point count
+  assign emitted_load = !second_run || (w_valid && !w_first) || w_marker || hold_due[1];
+
+  cap_clock_gate u_emitted_gate (
+    .clk         (clk),
+    .enable      (emitted_load),
+    .test_enable (scan_en),
+    .gated_clk   (emitted_clk)
+  );
+
+  always_ff @(posedge emitted_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emitted <= 8'd0;
+    end else if (!second_run) begin
+      emitted <= 8'd0;
+    end else begin
+      emitted <= emitted + 8'd1;
     end
+  end
+
+  // Second point of a pair
+  assign hold_load = w_valid && !w_first;
+
+  cap_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data  <= second_word;
+    hold_index <= second_index;
+    hold_user  <= w_user;
+  end
+
+  always_ff @(posedge clk) begin
     if (w_marker) begin
       pt_data  <= {sum_q[17:2], sum_i[17:2]};
       pt_index <= {3'd0, w_point};

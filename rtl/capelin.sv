@@ -395,6 +395,7 @@ module capelin (
   cap_idft u_idft (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .job_valid  (job_valid),
     .job_ready  (job_ready),
     .job_record (job_record),

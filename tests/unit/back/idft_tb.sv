@@ -10,6 +10,7 @@ module idft_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
   logic         job_valid;
   logic         job_ready;
   logic [35:0]  job_record;
