@@ -6,6 +6,7 @@
 module cap_combine (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Narrowband symbol announcement from the IDFT
   input  logic         sym_valid,
@@ -102,36 +103,36 @@ module cap_combine (
   logic [63:0] merged;
   logic        write_due;
 
-  out_state_t  out_state;
-  logic [13:0] queue_data [8];
-  logic [2:0]  queue_read;
-  logic [2:0]  queue_write;
-  logic [3:0]  queue_count;
-  logic        queue_push;
-  logic        queue_pop;
-  logic [2:0]  out_bank;
-  logic [2:0]  out_prbs;
-  logic [3:0]  out_users [2];
-  logic        out_user;
-  logic [3:0]  out_symbol;
-  logic [4:0]  out_word;
-  logic        out_req_valid;
-  logic [8:0]  out_req_addr;
-  logic [3:0]  r_valid;
-  logic [3:0]  r_exponent;
-  logic [3:0]  r_first;
-  logic [3:0]  r_last;
-  logic [3:0]  r_user [4];
-  logic [3:0]  scale;
-  logic [63:0] out_rsp;
-  logic [2:0]  in_flight;
+  out_state_t       out_state;
+  logic [7:0][13:0] queue_data;
+  logic [2:0]       queue_read;
+  logic [2:0]       queue_write;
+  logic [3:0]       queue_count;
+  logic             queue_push;
+  logic             queue_pop;
+  logic [2:0]       out_bank;
+  logic [2:0]       out_prbs;
+  logic [3:0]       out_users [2];
+  logic             out_user;
+  logic [3:0]       out_symbol;
+  logic [4:0]       out_word;
+  logic             out_req_valid;
+  logic [8:0]       out_req_addr;
+  logic [3:0]       r_valid;
+  logic [3:0]       r_exponent;
+  logic [3:0]       r_first;
+  logic [3:0]       r_last;
+  logic [3:0]       r_user [4];
+  logic [3:0]       scale;
+  logic [63:0]      out_rsp;
+  logic [2:0]       in_flight;
 
-  logic [73:0] beats [4];
-  logic [1:0]  beat_read;
-  logic [1:0]  beat_write;
-  logic [2:0]  beat_count;
-  logic        beat_push;
-  logic        beat_pop;
+  logic [3:0][73:0] beats;
+  logic [1:0]       beat_read;
+  logic [1:0]       beat_write;
+  logic [2:0]       beat_count;
+  logic             beat_push;
+  logic             beat_pop;
 
   // ---------------------------------------------------------------------
   // Soft symbol arithmetic
@@ -251,10 +252,20 @@ module cap_combine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (acc_state == ACC_IDLE && sym_valid && sym_ready) begin
-      record <= sym_record;
-    end
+  logic record_load;
+  logic record_clk;
+
+  assign record_load = (acc_state == ACC_IDLE) && sym_valid && sym_ready;
+
+  cap_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record <= sym_record;
   end
 
   // Exponent words return four cycles after the request is registered.
@@ -383,14 +394,31 @@ module cap_combine (
 
   always_ff @(posedge clk) begin
     if (write_due) begin
-      acc_req_addr  <= merged_addr;
-      acc_req_wdata <= merged;
+      acc_req_addr <= merged_addr;
     end else if (point_valid) begin
       acc_req_addr <= point_addr;
-    end else if (acc_state == ACC_READ) begin
-      acc_req_addr <= 9'd432 + (step[0] ? 9'd12 : 9'd0) + {5'd0, symbol};
     end else begin
-      acc_req_addr  <= 9'd432 + (step[0] ? 9'd12 : 9'd0) + {5'd0, symbol};
+      acc_req_addr <= 9'd432 + (step[0] ? 9'd12 : 9'd0) + {5'd0, symbol};
+    end
+  end
+
+  // The write word holds through point reads and exponent reads
+  logic wdata_load;
+  logic wdata_clk;
+
+  assign wdata_load = write_due || !(point_valid || (acc_state == ACC_READ));
+
+  cap_clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (wdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    if (write_due) begin
+      acc_req_wdata <= merged;
+    end else begin
       acc_req_wdata <= (mode[step[0]] == MODE_WRITE) ? {59'd0, 1'b1, point_exp[step[0]]}
                                                      : 64'd0;
     end
@@ -424,11 +452,14 @@ module cap_combine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_write] <= {record[34:27], record[17:15], bank};
-    end
-  end
+  cap_gated_words #(.WORDS(8), .WIDTH(14)) u_queue (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .write       (queue_push),
+    .write_index (queue_write),
+    .write_data  ({record[34:27], record[17:15], bank}),
+    .words       (queue_data)
+  );
 
   // ---------------------------------------------------------------------
   // Readout
@@ -436,11 +467,15 @@ module cap_combine (
 
   logic       out_issue;
   logic [4:0] out_words;
+  logic       readout_load;
+  logic       readout_clk;
+  logic       out_address_clk;
 
-  assign out_words = {1'b0, out_prbs, 1'b0} + {2'd0, out_prbs};
-  assign out_issue = (out_state == OUT_RUN) &&
-                     ({1'b0, beat_count} + {1'b0, in_flight} < 4'd4);
-  assign queue_pop = (out_state == OUT_DRAIN) && (in_flight == 3'd0) && !out_req_valid;
+  assign out_words    = {1'b0, out_prbs, 1'b0} + {2'd0, out_prbs};
+  assign out_issue    = (out_state == OUT_RUN) &&
+                        ({1'b0, beat_count} + {1'b0, in_flight} < 4'd4);
+  assign queue_pop    = (out_state == OUT_DRAIN) && (in_flight == 3'd0) && !out_req_valid;
+  assign readout_load = (out_state == OUT_IDLE) && (queue_count != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -449,16 +484,12 @@ module cap_combine (
       out_user      <= 1'b0;
       out_symbol    <= 4'd0;
       out_word      <= 5'd0;
-      out_bank      <= 3'd0;
-      out_prbs      <= 3'd1;
     end else begin
       out_req_valid <= out_issue;
       case (out_state)
         OUT_IDLE: begin
           if (queue_count != 4'd0) begin
             out_state  <= OUT_RUN;
-            out_bank   <= queue_data[queue_read][2:0];
-            out_prbs   <= queue_data[queue_read][5:3];
             out_user   <= 1'b0;
             out_symbol <= 4'd0;
             out_word   <= 5'd31;
@@ -491,18 +522,43 @@ module cap_combine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_state == OUT_IDLE && queue_count != 4'd0) begin
-      out_users[0] <= queue_data[queue_read][9:6];
-      out_users[1] <= queue_data[queue_read][13:10];
+  // Block fields
+  cap_clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (readout_load),
+    .test_enable (scan_en),
+    .gated_clk   (readout_clk)
+  );
+
+  always_ff @(posedge readout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_bank <= 3'd0;
+      out_prbs <= 3'd1;
+    end else begin
+      out_bank <= queue_data[queue_read][2:0];
+      out_prbs <= queue_data[queue_read][5:3];
     end
-    if (out_issue) begin
-      if (out_word == 5'd31) begin
-        out_req_addr <= 9'd432 + (out_user ? 9'd12 : 9'd0) + {5'd0, out_symbol};
-      end else begin
-        out_req_addr <= (out_user ? 9'd216 : 9'd0) + 9'({5'd0, out_symbol} * 9'd18) +
-                        {4'd0, out_word};
-      end
+  end
+
+  always_ff @(posedge readout_clk) begin
+    out_users[0] <= queue_data[queue_read][9:6];
+    out_users[1] <= queue_data[queue_read][13:10];
+  end
+
+  // Read address
+  cap_clock_gate u_out_address_gate (
+    .clk         (clk),
+    .enable      (out_issue),
+    .test_enable (scan_en),
+    .gated_clk   (out_address_clk)
+  );
+
+  always_ff @(posedge out_address_clk) begin
+    if (out_word == 5'd31) begin
+      out_req_addr <= 9'd432 + (out_user ? 9'd12 : 9'd0) + {5'd0, out_symbol};
+    end else begin
+      out_req_addr <= (out_user ? 9'd216 : 9'd0) + 9'({5'd0, out_symbol} * 9'd18) +
+                      {4'd0, out_word};
     end
   end
 
@@ -560,11 +616,14 @@ module cap_combine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_push) begin
-      beats[beat_write] <= {r_last[3], r_first[3], scale, r_user[3], out_rsp};
-    end
-  end
+  cap_gated_words #(.WORDS(4), .WIDTH(74)) u_beats (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .write       (beat_push),
+    .write_index (beat_write),
+    .write_data  ({r_last[3], r_first[3], scale, r_user[3], out_rsp}),
+    .words       (beats)
+  );
 
   // ---------------------------------------------------------------------
   // Bank requests

@@ -6,6 +6,7 @@
 module cap_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Readout beats
   input  logic        beat_valid,
@@ -34,10 +35,16 @@ module cap_egress (
   logic             skid_valid;
   logic             take;
   logic             give;
+  logic             head_load;
+  logic             skid_load;
+  logic             head_clk;
+  logic             skid_clk;
 
   assign beat_word = {beat_last, beat_first, beat_scale, beat_user, beat_data};
   assign take      = beat_valid & beat_ready;
   assign give      = out_valid & out_ready;
+  assign head_load = give ? (skid_valid | take) : (take & ~out_valid);
+  assign skid_load = give ? (skid_valid & take) : (take & out_valid);
 
   // Valid bits
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,29 +66,33 @@ module cap_egress (
 
   // Head register
   // It is reset because out_first and out_last must be known after reset.
-  always_ff @(posedge clk or negedge rst_n) begin
+  cap_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_word <= '0;
-    end else if (give) begin
-      if (skid_valid) begin
-        head_word <= skid_word;
-      end else if (take) begin
-        head_word <= beat_word;
-      end
-    end else if (take & ~out_valid) begin
+    end else if (give & skid_valid) begin
+      head_word <= skid_word;
+    end else begin
       head_word <= beat_word;
     end
   end
 
   // Skid register
-  always_ff @(posedge clk) begin
-    if (give) begin
-      if (skid_valid & take) begin
-        skid_word <= beat_word;
-      end
-    end else if (take & out_valid) begin
-      skid_word <= beat_word;
-    end
+  cap_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= beat_word;
   end
 
   assign {out_last, out_first, out_scale, out_user, out_data} = head_word;

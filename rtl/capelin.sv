@@ -438,6 +438,7 @@ module capelin (
   cap_combine u_combine (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .sym_valid      (sym_valid),
     .sym_ready      (sym_ready),
     .sym_record     (sym_record),
@@ -566,6 +567,7 @@ module capelin (
   cap_egress u_egress (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .beat_valid (egress_valid),
     .beat_ready (egress_ready),
     .beat_data  (egress_data),
