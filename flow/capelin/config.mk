@@ -78,8 +78,11 @@ export LANE_DIODE            = sg13g2_antennanp
 # Placement
 # =====================================================================
 # A lower target spreads the crossbar hub in the spine, whose wires set
-# the global route there.
-export PLACE_DENSITY                 ?= 0.35
+# the global route there. The gated netlist of release 1.1 has about
+# 8,000 fewer cells, and at 0.35 its hub packed closer and left 190 tracks
+# over capacity after global routing; at 0.30 one was left (run record
+# gating-01).
+export PLACE_DENSITY                 ?= 0.30
 export GPL_TIMING_DRIVEN              = 0
 export GPL_ROUTABILITY_DRIVEN         = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(CAPELIN_FLOW)/scan_stitch.tcl
