@@ -172,6 +172,47 @@ stitches them after placement. The top builds eight chains of
 balanced length from the top's registers and the sixteen lane chains, in the
 order given in Input side and history crossbar, section 9.
 
+Every group of at least eight register bits that loads on one enable is
+clocked through its own gate, and the enable multiplexer in front of the
+group is removed, so the registers load on every gated edge. The gate's
+enable is the condition under which the group took a new value before,
+and where one group loads under several conditions the enable is their OR
+and the selection stays behind the gate. Registers with no enable of
+their own stay ungated, and so do valid and handshake bits, since a gate
+on a valid alone could be held open without any output showing it. An
+asynchronous reset acts through a closed gate. The clock tree balances
+each gate's sub-tree against the ungated registers, so both kinds arrive
+together and the mean arrival that the port budgets count from is kept
+(Capelin-MUD checks, clock report). The reason for each group is its
+enable duty in the workload run (run record power-01).
+
+The gated groups of the lane are listed below. The slot registers of
+``lane_slots``, ``lane_ls`` and ``lane_gram`` were gated before, through
+42 gates.
+
+================== =================== =================================== ======
+Module             Gate                Enable                              Bits
+================== =================== =================================== ======
+``lane_accept``    ``u_beat_gate``     sub beat accepted                   72
+``lane_hist_port`` ``u_response_gate`` ``hrsp_valid``                      64
+``lane_hist_port`` ``u_request_gate``  write or read issued                76
+``lane_gram``      ``u_job_gate``      job start                           32
+``lane_gram``      ``u_hold_gate``     last issue                          32
+``lane_gram``      ``u_out_gate``      transfer to the solver              144
+``lane_recip``     ``u_sum_gate``      steps 2 to 4                        33
+``lane_recip``     ``u_det_gate``      step 5                              30
+``lane_recip``     ``u_norm_gate``     step 6                              35
+``lane_recip``     ``u_mant_gate``     step 7                              15
+``lane_recip``     ``u_recip_gate``    steps 8, 13 and 17                  16
+``lane_apply``     ``u_tag_gate``      job start                           16
+``lane_apply``     ``u_out_tag_gate``  last step advanced                  16
+``lane_apply``     ``u_acc_gate``      accumulate stage valid              34
+``lane_apply``     ``g_numerator[*]``  numerator word n written, 4 gates   4 x 34
+``lane_apply``     ``u_shifted_gate``  steps 13 to 16                      64
+``lane_apply``     ``g_data[*]``       result part k, step 16 + k, 4 gates 4 x 16
+``lane_result``    ``u_result_gate``   result pushed                       80
+================== =================== =================================== ======
+
 =================
 4 Top-level units
 =================
