@@ -213,6 +213,69 @@ Module             Gate                Enable                              Bits
 ``lane_result``    ``u_result_gate``   result pushed                       80
 ================== =================== =================================== ======
 
+The gated groups of the top are listed below. A word array
+(``cap_gated_words``) clocks each word through its own gate, which
+replaces the write multiplexer of every word. The repetition counts of
+the distributor share the existing gate of its tuning registers, whose
+enable is the same.
+
+========================== =========================================== ==================================== ==========
+Unit                       Gate                                        Enable                               Bits
+========================== =========================================== ==================================== ==========
+``u_ingress.u_pin_skid``   ``u_output_gate``                           output word loaded                   196
+``u_ingress.u_pin_skid``   ``u_skid_gate``                             skid loaded                          196
+``u_ingress.u_frame_skid`` ``u_output_gate``                           output word loaded                   220
+``u_ingress.u_frame_skid`` ``u_skid_gate``                             skid loaded                          220
+``u_ingress``              ``u_count_gate``                            sample beat framed                   26
+``u_dist``                 ``u_deal_gate``                             header or data loaded                74
+``u_dist``                 ``u_record_gate``                           record loaded                        36
+``u_dist.u_config``        ``u_tuning_gate``                           configuration applied (shared)       40
+``u_xbar``                 ``g_ingress[*].u_ingress_gate``             lane request taken, 4 gates          4 x 82
+``u_acc_bank*``            ``u_request_gate``                          request valid, 8 gates               8 x 73
+``u_collect``              ``u_hold_gate``                             grant taken                          72
+``u_collect``              ``u_queue.g_word[*]``                       queue word n pushed, 4 gates         4 x 36
+``u_collect``              ``u_symbols.g_word[*]``                     buffer b allocated, 2 gates          2 x 8
+``u_collect``              ``u_records.g_word[*]``                     record attached to buffer b, 2 gates 2 x 36
+``u_idft``                 ``u_job_gate``                              job loaded                           48
+``u_idft``                 ``u_tick_gate``                             first pass or job load               9
+``u_idft``                 ``u_map_gate``                              job load or map step                 40
+``u_idft``                 ``u_file.g_word[*]``                        file word n written, 12 gates        12 x 32
+``u_idft``                 ``u_v0_gate``, ``u_v1_gate``, ``u_cd_gate`` first arrival of tag 0, 1, 2         32, 32, 72
+``u_idft``                 ``u_pending_gate``                          pending word loaded                  32
+``u_idft``                 ``u_pair_gate``                             second arrival held                  32
+``u_idft``                 ``u_sum_gate``                              second arrival                       36
+``u_idft``                 ``u_row_gate``                              output row                           68
+``u_idft``                 ``u_second_tick_gate``                      second pass running                  9
+``u_idft``                 ``u_angle_gate``                            rotation step                        10
+``u_idft``                 ``u_mult_gate``                             rotation product                     32
+``u_idft``                 ``u_emitted_gate``                          output counted                       8
+``u_idft``                 ``u_hold_gate``                             output word held                     40
+``u_idft``                 ``g_mask[*].u_mask_gate``                   user mask written, 2 gates           2 x 15
+``u_combine``              ``u_record_gate``                           symbol record taken                  36
+``u_combine``              ``u_wdata_gate``                            accumulator write data due           64
+``u_combine``              ``u_queue.g_word[*]``                       queue word n pushed, 8 gates         8 x 14
+``u_combine``              ``u_readout_gate``                          readout started                      14
+``u_combine``              ``u_out_address_gate``                      readout address issued               9
+``u_combine``              ``u_beats.g_word[*]``                       beat word n pushed, 4 gates          4 x 74
+``u_egress``               ``u_head_gate``                             head word loaded                     74
+``u_egress``               ``u_skid_gate``                             skid word loaded                     74
+========================== =========================================== ==================================== ==========
+
+The gated and ungated register bits of each level are counted below in
+the synthesized netlists of release 1.1.
+
+========= ========== ============ ============ =============
+Level     Registers  Gated        Ungated      Clock gates
+========= ========== ============ ============ =============
+eq_lane   4,044      3,542        502          66
+capelin   7,405      4,359        3,046        92
+========= ========== ============ ============ =============
+
+The ungated registers load in every cycle with no enable of their own
+(the multipliers' operands, the history banks' requests and captures, the
+crossbar's lane stages and the IDFT's multiply pipeline), or are valid,
+handshake and state bits, or sit in enable groups under eight bits.
+
 =================
 4 Top-level units
 =================
