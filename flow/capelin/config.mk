@@ -92,6 +92,14 @@ export SCAN_CHAINS                    = 8
 # put back right after it.
 export POST_IO_PLACEMENT_TCL          = $(CAPELIN_FLOW)/pins.tcl
 
+# Ahead of repair the deal bus gets its repeaters at the spacing of the
+# lane budgets' derivation (Lane port budgets, section 3).
+export PRE_RESIZE_TCL                 = $(CAPELIN_FLOW)/place_edits.tcl
+export DEAL_PINS                      = sub_data* sub_tag* sub_valid
+export DEAL_REPEATER                  = sg13g2_buf_4
+export DEAL_SPACING                   = 250
+export DEAL_BAND_ROWS                 = 12
+
 # =====================================================================
 # Clock tree and repair
 # =====================================================================

@@ -1,0 +1,6 @@
+# ---------------------------------------------------------------------
+# place_edits.tcl
+# Netlist edits between global placement and repair
+# ---------------------------------------------------------------------
+
+source [file join [file dirname [info script]] deal_repeaters.tcl]
