@@ -92,8 +92,9 @@ export SCAN_CHAINS                    = 8
 # put back right after it.
 export POST_IO_PLACEMENT_TCL          = $(CAPELIN_FLOW)/pins.tcl
 
-# Ahead of repair the deal bus gets its repeaters at the spacing of the
-# lane budgets' derivation (Lane port budgets, section 3).
+# Ahead of repair the SRAM ties are shared by place and held, and the
+# deal bus gets its repeaters at the spacing of the lane budgets'
+# derivation (Lane port budgets, section 3).
 export PRE_RESIZE_TCL                 = $(CAPELIN_FLOW)/place_edits.tcl
 export DEAL_PINS                      = sub_data* sub_tag* sub_valid
 export DEAL_REPEATER                  = sg13g2_buf_4
