@@ -62,6 +62,7 @@ foreach inst [$block getInsts] {
 
 set report {}
 set branch_drivers {}
+set branch_arrival [dict create]
 foreach sram $srams {
   set name [$sram getName]
   set captures {}
@@ -124,6 +125,9 @@ foreach sram $srams {
   if {!$found} {
     lassign [[$chosen_driver getInst] getLocation] x y
   }
+  if {![dict exists $branch_arrival [$chosen_driver getInst]]} {
+    dict set branch_arrival [$chosen_driver getInst] [list $driver_pin [::sram_arrival $driver_pin]]
+  }
   $clock_pin disconnect
   $clock_pin connect $chosen
   set dbu [$block getDbUnitsPerMicron]
@@ -137,20 +141,44 @@ foreach sram $srams {
 # ---------------------------------------------------------------------
 # Branch drivers
 # ---------------------------------------------------------------------
-# The tree builder sized each branch's driver for the loads that it had.
-# Seven SRAM buffers on a branch driven by a one-fold buffer gave it a
-# slew of 0.46 ns, and the registers below it 0.4 ns more insertion than
-# the rest (run record capelin-21, section 1). Each driver that takes an
-# SRAM buffer becomes the strongest cell of its kind.
+# The tree builder sized each branch's driver for the loads that it had,
+# and the SRAM buffers hung on a branch make it later. Seven of them on a
+# one-fold buffer gave a slew of 0.46 ns and 0.4 ns more insertion below
+# it (run record capelin-21, section 1), while the strongest cell for
+# every such driver left some branches early and the top's registers
+# 0.339 ns apart. Each driver that takes SRAM buffers gets the size of
+# its kind whose output arrives nearest its arrival before the edit,
+# among the sizes with a slew under 0.15 ns, so the registers below keep
+# the insertion that the tree builder balanced.
 foreach inst [lsort -unique $branch_drivers] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(sg13g2_(?:buf|inv))_[0-9]+$} $master -> kind]} {
     continue
   }
-  if {$master ne "${kind}_16"} {
-    replace_cell [$inst getName] ${kind}_16
-    puts "sram clock: [$inst getName] $master to ${kind}_16"
+  lassign [dict get $branch_arrival $inst] pin before
+  set best ""
+  set best_gap ""
+  foreach size {1 2 4 8 16} {
+    replace_cell [$inst getName] ${kind}_$size
+    estimate_parasitics -placement
+    set arrival [::sram_arrival $pin]
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew > 0.15} {
+      continue
+    }
+    set gap [expr {abs($arrival - $before)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best ${kind}_$size
+      set best_gap $gap
+    }
   }
+  if {$best eq ""} {
+    set best ${kind}_16
+    set best_gap [expr {abs($arrival - $before)}]
+  }
+  replace_cell [$inst getName] $best
+  puts [format "sram clock: %s %s to %s, output %.3f ns before the edit, %.3f ns off" \
+    [$inst getName] $master $best $before $best_gap]
 }
 
 # ---------------------------------------------------------------------
