@@ -41,12 +41,14 @@ PNR_FLOW_VARS = OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) \
 # the last setup misses on the routed database with extracted wires.
 # The tree builder spent 1.35 ns of skew on timing at the top, which
 # sign-off then read 0.24 ns worse on the IDFT's multipliers (capelin-08),
-# so the skew is bounded. The routed repair's margins cover the worst 1%
+# so the skew is bounded. Under a bound of 0.3 ns the gated netlist's
+# registers came out 0.325 ns apart once routed, and under 0.2 ns 0.250 ns
+# (run record gating-01). The routed repair's margins cover the worst 1%
 # of the amount by which the flow's extraction reads an endpoint better
 # than sign-off does, among endpoints near failing: 0.301 ns of setup
 # and 0.046 ns of hold at the fast corner (run record margin-01).
 PNR_LEVEL_VARS_capelin = PNR_AIM=1 \
-                         CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.3" \
+                         CTS_ARGS="-sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2" \
                          POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_eco.tcl \
                          ROUTE_ECO_SETUP_MARGIN=0.31 ROUTE_ECO_HOLD_MARGIN=0.05
 
