@@ -268,9 +268,13 @@ own constraints.
 decap and tap cells, with SRAMs and lane outlines at their full size, over
 the core area of the layout. The starting utilization is taken on the
 floorplan database, whose netlist is the one that enters placement, with
-scan flip-flops in and before any buffering and the clock tree. It must lie
-within 1 point of the starting utilization that the specification sets,
-58% for the lane and 53% for the top. The final utilization is taken on
+scan flip-flops in and before any buffering and the clock tree. The
+outline was fixed at the RTL freeze of release 1.0 from the starting
+utilization that the specification sets, 58% for the lane and 53% for the
+top, and is held to that size. The gated netlists of release 1.1 are
+smaller and fill the same outline less, so the starting utilization may
+not exceed the specification's by more than 1 point, and the floorplan
+check holds each core to its frozen size. The final utilization is taken on
 the final database and is only reported. The final DEF is not used,
 because it keeps no core area, and read back its core shrinks to the rows,
 which at the top stop short of the lane row.

@@ -550,7 +550,8 @@ run record rate-01), and it moved the top's netlist by a few tens of cells. The
 outline below follows from the frozen netlists by the definition of
 section 10.1. The layout flow holds it as fixed figures, so it no longer
 moves. Starting utilization is measured on the floorplan database, before
-placement.
+placement. The gated netlists of release 1.1 keep this outline and fill
+it less (Capelin-MUD checks, section 5.1).
 
 ========= ===================== ============ ===================== ============ ===========
 Level     Die (um)              Die (um2)    Core (um)             Core (um2)   Starting

@@ -8,6 +8,7 @@
 set targets {
   utilization     0.53
   utilization_tol 0.01
+  core_size       {3424.80 3288.60}
   aspect_max      1.05
   pin_order       pin_order.txt
   pin_layers      {Metal2}

@@ -39,11 +39,19 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
   }
+  # The outline was fixed at the RTL freeze of release 1.0 from the
+  # target utilization, and is held to that size. The gated netlist of
+  # release 1.1 is smaller and fills it less, so a later netlist only
+  # has to fit it, within the tolerance above the target.
   set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
-  puts [format "start utilization %.2f%%, target %.0f%%" [expr {100 * $utilization}] \
+  puts [format "start utilization %.2f%%, outline frozen at %.0f%%" [expr {100 * $utilization}] \
     [expr {100 * [::target utilization]}]]
-  if {abs($utilization - [::target utilization]) > [::target utilization_tol]} {
+  if {$utilization - [::target utilization] > [::target utilization_tol]} {
     ::miss "start utilization"
+  }
+  lassign [::target core_size] core_width core_height
+  if {abs([::microns [$core dx]] - $core_width) > 0.01 || abs([::microns [$core dy]] - $core_height) > 0.01} {
+    ::miss "core is not the frozen $core_width x $core_height um"
   }
 
   set aspect [expr {double([$core dx]) / [$core dy]}]

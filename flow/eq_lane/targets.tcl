@@ -6,6 +6,7 @@
 set targets {
   utilization     0.58
   utilization_tol 0.01
+  core_size       {796.80 835.38}
   aspect_max      1.10
   pin_order       pin_order.txt
   pin_layers      {Metal4}
