@@ -274,7 +274,9 @@ utilization that the specification sets, 58% for the lane and 53% for the
 top, and is held to that size. The gated netlists of release 1.1 are
 smaller and fill the same outline less, so the starting utilization may
 not exceed the specification's by more than 1 point, and the floorplan
-check holds each core to its frozen size. The final utilization is taken on
+check holds each core to its frozen size. Given a copy of the lane's
+targets with a core of 806.40 um and a target of 50%, the floorplan check
+reported both misses and failed. The final utilization is taken on
 the final database and is only reported. The final DEF is not used,
 because it keeps no core area, and read back its core shrinks to the rows,
 which at the top stop short of the lane row.
