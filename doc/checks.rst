@@ -38,7 +38,7 @@ The make targets are given below.
 Target                               Runs                             Section
 ==================================== ================================ =========
 ``check-xprop``                      reset simulation, both levels    2
-``check-scan``                       chain trace and shift            3
+``check-scan``                       chains, clock gates and shift    3
 ``check-flat-timing``                timing of the flat top           4
 ``check-clocks``                     utilization and clock tree       5
 ``latency``, ``latency-netlist``     history latency, RTL and netlist 6
@@ -177,8 +177,51 @@ length is off by one, or that loses or repeats a bit behind the clock tree,
 therefore fails. The trace does not look at clock pins, so a chain
 flip-flop without a clock passes the trace and fails here.
 
+3.3 Clock gates
+---------------
+
+``checks/scan/scan_gates.py`` reads the same netlists as the trace. In
+every level it follows the SCE pin of each clock gate cell
+(``sg13g2_slgcp_1``) back through buffers and inverters, and the source
+must be the level's ``scan_en`` port, not inverted. The gate's CLK pin
+must come from the ``clk`` port in the same way. The clock pin of every
+register must come from ``clk`` or from the GCLK output of a gate, and a
+gate that clocks no register fails. At the top, the ``clk`` and
+``scan_en`` pins of each lane instance must come from the top's ports.
+With ``scan_en`` at 1 every gate is then open, so every gated register
+takes the shift clock whatever its functional enable. The log lists each
+gate with the number of registers that it clocks.
+
+The check was run on the lane's final netlist of the RTL at commit
+``e133b6b``, on the top's final netlist, whose RTL is that of release 1.0,
+with that lane, and on copies made wrong on purpose. The results are given
+below.
+
+========================================= =====================================
+Input                                     Result
+========================================= =====================================
+lane                                      pass, 66 gates on 3,542 registers,
+                                          502 registers on ``clk``
+top, with that lane                       pass, 17 gates on 576 registers,
+                                          6,829 registers on ``clk``
+lane of release 1.0                       pass, 42 gates on 2,600 registers
+lane, one SCE tied to 0                   fail on ``u_result.u_result_gate``
+lane, one gate's CLK from its enable net  fail on ``u_recip.u_mant_gate``
+top, ``scan_en`` of ``u_lane2`` tied to 0 fail on that pin, while the trace
+                                          passes
+========================================= =====================================
+
+The shift simulation of the lane copy with one SCE tied to 0 also failed,
+with 2 of 4 chains returning unknown bits. It fails only where the gate's
+functional enable is low during the shift, which this check does not
+depend on.
+
+3.4 Targets
+-----------
+
 The targets are ``check-scan-eq_lane`` (4 chains) and ``check-scan-capelin``
-(8 chains). Each runs the trace and then the simulation.
+(8 chains). Each runs the trace, the clock gate check and then the
+simulation, and stops at the first that fails.
 
 4 Flat timing
 =============

@@ -246,6 +246,22 @@ def parse_models(text):
     return cells
 
 
+def read_design(top, models, netlists):
+    """Cells and modules by name, the netlists' modules among the cells."""
+    library = {}
+    for path in models:
+        with open(path) as file:
+            library.update(parse_models(file.read()))
+    modules = {}
+    for path in netlists:
+        with open(path) as file:
+            modules.update(parse_netlist(file.read()))
+    if top not in modules:
+        raise NetlistError(f"no module {top} in the netlists")
+    library.update(modules)
+    return library, modules
+
+
 # =====================================================================
 # Connectivity of one module
 # =====================================================================
@@ -487,17 +503,7 @@ def main():
     options = arguments.parse_args()
 
     try:
-        library = {}
-        for path in options.model:
-            with open(path) as file:
-                library.update(parse_models(file.read()))
-        modules = {}
-        for path in options.netlists:
-            with open(path) as file:
-                modules.update(parse_netlist(file.read()))
-        if options.top not in modules:
-            raise NetlistError(f"no module {options.top} in the netlists")
-        library.update(modules)
+        library, modules = read_design(options.top, options.model, options.netlists)
         problems = []
         chains_of = {}
         level = analyse(options.top, modules, library, chains_of, problems)
