@@ -208,6 +208,8 @@ check-scan-%:
 	$(call check_run,$(SCAN_DIR)/$*_chains.log,scan trace $*,scan chains:,$(CHECK_PYTHON) checks/scan/scan_chains.py \
 	  --top $* $(foreach file,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),--model $(file)) \
 	  --plusargs $(SCAN_DIR)/$*.plusargs $(SCAN_NETLISTS_$*))
+	$(call check_run,$(SCAN_DIR)/$*_gates.log,scan gates $*,scan gates:,$(CHECK_PYTHON) checks/scan/scan_gates.py \
+	  --top $* $(foreach file,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),--model $(file)) $(SCAN_NETLISTS_$*))
 	$(call check_sim,$(SCAN_DIR)/$*_shift.log,scan shift $*,scan shift:,--top $(SCAN_BENCH_$*) -nospecify \
 	  $(XPROP_MODELS) $(XPROP_SRAMS) $(SCAN_NETLISTS_$*) checks/scan/scan_shift.sv \
 	  checks/scan/$(SCAN_BENCH_$*).sv -f $(SCAN_DIR)/$*.plusargs)
