@@ -29,6 +29,11 @@ UNITS_LANE_RTL = $(shell $(UNITS_PYTHON) -c 'import json,sys; print(" ".join(jso
 UNITS_BACK_RTL = $(addprefix $(CURDIR)/rtl/,cap_sram_512x64.sv cap_sram_256x32.sv cap_collect.sv \
                    cap_idft.sv cap_combine.sv cap_acc_bank.sv cap_egress.sv)
 
+# The lane of release 1.0, read from its commit, with every module of its
+# files renamed with the prefix release_
+UNITS_RELEASE      = 6ca1a8d
+UNITS_RELEASE_LANE = $(UNITS_ROOT)/release/release_lane.sv
+
 # =====================================================================
 # Benches
 # =====================================================================
@@ -36,7 +41,7 @@ UNITS_BACK_RTL = $(addprefix $(CURDIR)/rtl/,cap_sram_512x64.sv cap_sram_256x32.s
 # functions of the seed, the folder it runs in, the vectors it reads and
 # its own plusargs. The output side benches read their vectors by bare
 # file name, so they run in the vector folder.
-UNITS_BENCHES = lane_tb lane_port_tb front_tb xbar_tb back_tb idft_tb
+UNITS_BENCHES = lane_tb lane_port_tb lane_gating_tb front_tb xbar_tb back_tb idft_tb
 
 # lane_tb
 UNIT_FILES_lane_tb          = $(UNITS_CELLS) $(UNITS_LANE_RTL) tests/unit/lane/lane_tb.sv
@@ -62,6 +67,19 @@ UNIT_MODES_lane_port_tb     = phases
 UNIT_MODE_lane_port_tb_phases =
 UNIT_PASS_lane_port_tb      = ^BENCH PASS$$
 UNIT_FIGURE_lane_port_tb    = s/^\([0-9]* errors in [0-9]* cycles\)$$/\1/p
+
+# The gating bench compares every output of the lane with release 1.0's
+# in every cycle, on the lane's three case sets.
+UNIT_FILES_lane_gating_tb   = $(UNITS_CELLS) $(UNITS_LANE_RTL) $(UNITS_RELEASE_LANE) \
+                              tests/unit/lane/lane_gating_tb.sv
+UNIT_FOLDER_lane_gating_tb  = $(CURDIR)
+UNIT_VECTORS_lane_gating_tb = $(UNITS_RELEASE_LANE) $(foreach set,lane_unit lane_ports lane_extremes,\
+                                $(addprefix $(UNITS_LANE_CASES)/$(set)/,lane_beats.hex lane_memory.hex))
+UNIT_ARGS_lane_gating_tb    = +cases=$(UNITS_LANE_CASES) +seed=$(1)
+UNIT_MODES_lane_gating_tb   = compare
+UNIT_MODE_lane_gating_tb_compare =
+UNIT_PASS_lane_gating_tb    = ^BENCH PASS$$
+UNIT_FIGURE_lane_gating_tb  = s/^\([0-9]* cycles compared\), .*, \([0-9]* differ\)$$/\1, \2/p
 
 # front_tb
 UNIT_FILES_front_tb         = -f tests/unit/front/front.f
@@ -136,6 +154,18 @@ $(UNITS_VECTORS)/back/%/plusargs: tests/unit/back/back_vectors.py $(UNITS_MODEL)
 
 $(UNITS_VECTORS)/idft/%/idft_vectors.hex: tests/unit/back/idft_vectors.py $(UNITS_MODEL)
 	$(call unit_generate,idft vectors seed $*,$(UNITS_PYTHON) tests/unit/back/idft_vectors.py --out $@ --seed $*)
+
+# A checkout without the release's commit cannot make the file, and the
+# bench then fails.
+$(UNITS_RELEASE_LANE):
+	@mkdir -p $(@D)
+	@files=$$(git show $(UNITS_RELEASE):designs/eq_lane.json | \
+	    $(UNITS_PYTHON) -c 'import json,sys; print(" ".join(json.load(sys.stdin)["files"]))') && \
+	  for file in $$files; do git show $(UNITS_RELEASE):$$file || exit 1; done > $@.original && \
+	  modules=$$(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' $@.original | paste -sd '|') && \
+	  sed -E "s/\<($$modules)\>/release_\1/g" $@.original > $@.renamed && \
+	  mv $@.renamed $@ && rm $@.original || \
+	  { echo "release lane: FAIL: cannot read the RTL of commit $(UNITS_RELEASE)"; exit 1; }
 
 # =====================================================================
 # Runs
