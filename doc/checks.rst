@@ -584,32 +584,58 @@ lane parasitics read for the top           clock report fails, 58,239 loaded
 9.1 Benches
 -----------
 
-Six unit testbenches in ``tests/unit`` check one part of the design each,
-against the bit-exact models or against a model of their own. They are
-listed below.
+Seven unit testbenches in ``tests/unit`` check one part of the design each,
+against the bit-exact models, against a model of their own or against the
+lane of release 1.0. They are listed below.
 
-================ =============================== ==========================================
-Bench            Design                          Checks
-================ =============================== ==========================================
-``lane_tb``      ``eq_lane``                     results and history words against the lane
-                                                 model, with stalls at every port
-``lane_port_tb`` ``eq_lane``                     handshakes, ``dmrs_busy``, request order
-                                                 and result latency at the lane's ports
-``front_tb``     ingress and distributor         deals, records and fences against a model
-                                                 of the framing and dealing rules
-``xbar_tb``      crossbar and history banks      read latency of every lane and bank, and
-                                                 read data under colliding traffic
-``back_tb``      collector, IDFT, combiner,      beats to the decoder against the IDFT and
-                 accumulator banks and egress    combiner models
-``idft_tb``      IDFT                            points, their order and their pace against
-                                                 the IDFT model
-================ =============================== ==========================================
+================== =============================== ==========================================
+Bench              Design                          Checks
+================== =============================== ==========================================
+``lane_tb``        ``eq_lane``                     results and history words against the lane
+                                                   model, with stalls at every port
+``lane_port_tb``   ``eq_lane``                     handshakes, ``dmrs_busy``, request order
+                                                   and result latency at the lane's ports
+``lane_gating_tb`` ``eq_lane`` and the lane of     every output in every cycle against the
+                   release 1.0                     lane of release 1.0
+``front_tb``       ingress and distributor         deals, records and fences against a model
+                                                   of the framing and dealing rules
+``xbar_tb``        crossbar and history banks      read latency of every lane and bank, and
+                                                   read data under colliding traffic
+``back_tb``        collector, IDFT, combiner,      beats to the decoder against the IDFT and
+                   accumulator banks and egress    combiner models
+``idft_tb``        IDFT                            points, their order and their pace against
+                                                   the IDFT model
+================== =============================== ==========================================
 
 ``lane_port_tb`` steps through five phases in one run (steady traffic,
 stalls, backpressure with late reads, a reset in mid-traffic and
 full-scale vectors). ``front_tb`` also resets the input side in
 mid-traffic and runs in test mode, and ``idft_tb`` cuts every third job
 with a reset when ``+reset`` is given.
+
+``lane_gating_tb`` holds the clock gated lane to the function of release
+1.0, cycle for cycle. ``make`` reads the lane's files of commit ``6ca1a8d``
+from the repository into ``build/units/release/release_lane.sv``, with
+every module renamed with the prefix ``release_``, and a checkout without
+that commit fails the run. Both lanes take the same inputs, and every
+output is compared at every falling clock edge, valid or not, unknown bits
+included. The three case sets ``lane_unit``, ``lane_ports`` and
+``lane_extremes`` are each dealt at the five paces below, in percent of
+cycles, and the last pace is cut by a reset of 4 cycles at a random beat in
+mid-traffic, after which dealing resumes at the next header. Reads return
+in order 5 to 8 cycles after they are taken. The data inputs carry random
+values whenever their valid is low, so a register that loads outside its
+enable changes the outputs wherever a later step reads it.
+
+===== ============== ============== ==============
+Pace  Deal stalls    Results taken  Requests taken
+===== ============== ============== ==============
+1     30             60             70
+2     0              100            100
+3     0              4              40
+4     0              100            20
+5     60             15             30
+===== ============== ============== ==============
 
 9.2 Runs
 --------
@@ -648,7 +674,7 @@ verdict, and the target ends with the count of runs that passed and
 failed, for example::
 
   lane_tb slow seed 2: 336 beats, 48 results, 3607 cycles, PASS
-  units: 65 passed, 0 failed
+  units: 70 passed, 0 failed
 
 Note that ``idft_tb`` compares points with a logical inequality, so an
 unknown bit in a point is not caught. With one bit of ``pt_data`` forced
@@ -673,6 +699,13 @@ Bench            Runs Figures
 ``idft_tb``      20   30 jobs each
 ================ ==== ======================================================
 
+``lane_gating_tb`` was added after these runs. In one run of the target
+from an empty build folder at commit ``f5ca061``, all 70 runs passed in 75
+seconds. Each of its five runs compared 37,973 to
+38,664 cycles, with 3,774 to 3,783 beats dealt, 577 to 588 results, 5,794
+to 5,822 history requests and 3 resets in mid-traffic, and no output
+differed. A run takes about one second.
+
 The target was also run on inputs in the build folder that were made wrong
 on purpose, and failed as listed below.
 
@@ -689,7 +722,54 @@ one decoder beat of seed 1 changed         ``back_tb`` fails, 1 error in 2,160
 one IDFT point of seed 1 changed           ``idft_tb`` fails, 1 error
 IDFT vectors cut after 5,000 lines         ``idft_tb`` fails, stopped at job 18
 ``UNITS_TIMEOUT`` of 2 s                   ``front_tb`` fails, timed out
+copy of the lane RTL with the result       ``lane_gating_tb`` fails, outputs
+gate's enable held at 1                    differ from cycle 596
 ========================================== ====================================
+
+9.4 Clock gate enables
+----------------------
+
+Each of the 21 clock gate instantiations in the lane's RTL was given a
+constant enable of 0 and then of 1, one copy of the RTL at a time in the
+build folder, and ``lane_gating_tb``, ``lane_tb`` in its default mode and
+``lane_port_tb`` ran once with seed 1 on each copy. A gate in a generate
+loop had the constant in every copy of the loop. Every enable held at 0
+failed all three benches. Of the enables held at 1, the ones below failed
+at least one bench.
+
+============================================ ================== =========== ================
+Gate                                         ``lane_gating_tb`` ``lane_tb`` ``lane_port_tb``
+============================================ ================== =========== ================
+``u_apply.u_tag_gate``                       fail               pass        fail
+``u_apply.u_out_tag_gate``                   fail               pass        fail
+``u_apply.g_numerator[*].u_numerator_gate``  fail               fail        fail
+``u_apply.g_data[*].u_data_gate``            fail               fail        fail
+``u_gram.g_acc[*].u_gate``                   fail               fail        fail
+``u_gram.u_hold_gate``                       fail               fail        fail
+``u_gram.u_out_gate``                        fail               fail        fail
+``u_hist_port.u_request_gate``               fail               fail        fail
+``u_ls.u_gate``                              fail               fail        fail
+``u_recip.u_recip_gate``                     fail               fail        fail
+``u_result.u_result_gate``                   fail               pass        fail
+``u_slots.g_slot[*].g_gate[*].u_gate``       fail               fail        fail
+============================================ ================== =========== ================
+
+The other nine passed all three benches, because the extra loads are never
+read. ``u_accept.u_beat_gate`` loads the deal beat, which is read only
+while ``in_valid`` marks it. ``u_hist_port.u_response_gate`` loads the read
+data, which is read only in the cycle after ``hrsp_valid``.
+``u_apply.u_acc_gate`` loads the accumulator, which restarts from zero on
+the first term of each numerator while steps 0 to 11 advance in every
+cycle, and ``u_apply.u_shifted_gate`` loads the shifted numerator, which
+is read only in the cycle after each of steps 13 to 16.
+``u_gram.u_job_gate`` loads the noise and tag of the front slot, which
+hold from the start of a job to its last issue, where they are copied. The
+reciprocal's ``u_sum_gate``, ``u_det_gate``, ``u_norm_gate`` and
+``u_mant_gate`` load registers that are read only in the step after their
+own, or reload the same value until the next job. These nine gates save
+power without a function that any bench can observe, so a mutant that
+holds one of them open survives unless the sign-off command proves it
+equivalent.
 
 10 Stricter antenna reading
 ===========================
