@@ -11,7 +11,8 @@ module lane_gating_tb;
   localparam int REPORT_LIMIT = 10;
   localparam int RESET_CYCLES = 4;
   localparam int CONTENTION = 3;
-  localparam string CASES [3] = '{"lane_unit", "lane_ports", "lane_extremes"};
+  localparam int SMALL_SUBCARRIERS = 64;
+  localparam string CASES [4] = '{"lane_unit", "lane_ports", "lane_extremes", "small"};
 
   // ------------------------------------------------------------------
   // Clock and both lanes
@@ -256,6 +257,47 @@ module lane_gating_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // Data subcarriers with a small determinant
+  // ------------------------------------------------------------------
+
+  // A noise level of 1 to 3 with weak, sparse channels gives
+  // determinants of 1 to 31, whose top bits the case sets never reach.
+  // Samples stay small so that most results do not saturate.
+  function automatic logic [15:0] random_within(int limit);
+    return 16'($urandom_range(2 * limit)) - 16'(limit);
+  endfunction
+
+  task automatic make_small(int count);
+    int          subcarrier;
+    logic [63:0] word;
+
+    beats.delete();
+    memory.delete();
+    for (int index = 0; index < count; index++) begin
+      subcarrier = (index * 37) % 576;
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        word = '0;
+        for (int user = 0; user < 2; user++) begin
+          if ($urandom_range(3) == 0) begin
+            word[32*user +: 32] = {random_within(255), random_within(255)};
+          end
+        end
+        memory[(subcarrier % 8) * 512 + 7 * (subcarrier / 8) + antenna] = word;
+      end
+      word = 64'(subcarrier) | (64'($urandom_range(71)) << 10) | (64'($urandom_range(7)) << 17)
+           | (64'($urandom_range(31)) << 20) | (64'($urandom_range(1)) << 25)
+           | (64'($urandom_range(3, 1)) << 26);
+      beats.push_back({index == 0, 8'd0, word});
+      for (int beat = 1; beat < 3; beat++) begin
+        for (int part = 0; part < 4; part++) begin
+          word[16*part +: 16] = random_within(1023);
+        end
+        beats.push_back({1'b0, 8'(beat), word});
+      end
+    end
+  endtask
+
   // Pace in percent of cycles: deal stalls, results taken, requests taken
   task automatic run_case(string name, int stall, int ready, int hready, bit cut);
     int start;
@@ -264,7 +306,11 @@ module lane_gating_tb;
     stall_percent      = stall;
     ready_percent      = ready;
     hist_ready_percent = hready;
-    read_case(name);
+    if (name == "small") begin
+      make_small(SMALL_SUBCARRIERS);
+    end else begin
+      read_case(name);
+    end
     beat_index = 0;
     reset_lanes();
     start = cycle;
