@@ -620,9 +620,13 @@ every module renamed with the prefix ``release_``, and a checkout without
 that commit fails the run. Both lanes take the same inputs, and every
 output is compared at every falling clock edge, valid or not, unknown bits
 included. The three case sets ``lane_unit``, ``lane_ports`` and
-``lane_extremes`` are each dealt at the five paces below, in percent of
-cycles, and the last pace is cut by a reset of 4 cycles at a random beat in
-mid-traffic, after which dealing resumes at the next header. Reads return
+``lane_extremes`` and a fourth set that the bench draws itself are each
+dealt at the five paces below, in percent of cycles, and the last pace is
+cut by a reset of 4 cycles at a random beat in mid-traffic, after which
+dealing resumes at the next header. The fourth set holds 64 data
+subcarriers with a noise level of 1 to 3, weak and sparse channels and
+small samples, so the determinant's top bit lies between 0 and 4, where no
+case set reaches. Reads return
 in order 5 to 8 cycles after they are taken. The data inputs carry random
 values whenever their valid is low, so a register that loads outside its
 enable changes the outputs wherever a later step reads it.
@@ -700,11 +704,11 @@ Bench            Runs Figures
 ================ ==== ======================================================
 
 ``lane_gating_tb`` was added after these runs. In one run of the target
-from an empty build folder at commit ``f5ca061``, all 70 runs passed in 75
-seconds. Each of its five runs compared 37,973 to
-38,664 cycles, with 3,774 to 3,783 beats dealt, 577 to 588 results, 5,794
-to 5,822 history requests and 3 resets in mid-traffic, and no output
-differed. A run takes about one second.
+from an empty build folder at commit ``011d6c6``, all 70 runs passed in 80
+seconds. Each of its five runs compared 48,300 to 49,143 cycles, with 4,727
+to 4,738 beats dealt, 873 to 883 results, 7,050 to 7,082 history requests
+and 4 resets in mid-traffic, and no output differed. A run takes about one
+second.
 
 The target was also run on inputs in the build folder that were made wrong
 on purpose, and failed as listed below.
@@ -724,6 +728,10 @@ IDFT vectors cut after 5,000 lines         ``idft_tb`` fails, stopped at job 18
 ``UNITS_TIMEOUT`` of 2 s                   ``front_tb`` fails, timed out
 copy of the lane RTL with the result       ``lane_gating_tb`` fails, outputs
 gate's enable held at 1                    differ from cycle 596
+copy of the lane RTL with bit 1 of the     the 5 ``lane_gating_tb`` runs fail
+reciprocal's shift set for a top bit of    in the fourth set, the 15
+2 or less                                  ``lane_tb`` and 5 ``lane_port_tb``
+                                           runs pass
 ========================================== ====================================
 
 9.4 Clock gate enables
