@@ -8,7 +8,6 @@
 module lane_gating_tb;
 
   localparam int CASE_CYCLES = 40000;
-  localparam int REPORT_LIMIT = 10;
   localparam int RESET_CYCLES = 4;
   localparam int CONTENTION = 3;
   localparam int SMALL_SUBCARRIERS = 64;
@@ -95,6 +94,17 @@ module lane_gating_tb;
                      reference_hreq_addr, reference_hreq_wdata, reference_dmrs_busy,
                      reference_scan_out};
 
+  bit comparing = 1'b0;
+
+  output_compare #(
+    .WIDTH (OUTPUT_BITS)
+  ) u_compare (
+    .clk      (clk),
+    .enable   (comparing),
+    .outputs  (outputs),
+    .expected (expected)
+  );
+
   // ------------------------------------------------------------------
   // Vectors
   // ------------------------------------------------------------------
@@ -144,14 +154,12 @@ module lane_gating_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Ports, driven and compared on the falling edge
+  // Ports, driven on the falling edge
   // ------------------------------------------------------------------
 
   // Data inputs carry noise whenever their valid is low, so that a
   // register loading outside its enable shows at the outputs.
-  bit          comparing = 1'b0;
   int          cycle = 0;
-  int          compared = 0;
   int          beat_index = 0;
   int          dealt = 0;
   int          results = 0;
@@ -163,18 +171,6 @@ module lane_gating_tb;
 
   always @(negedge clk) begin
     cycle++;
-    if (comparing) begin
-      compared++;
-      if (outputs !== expected) begin
-        errors++;
-        if (errors <= REPORT_LIMIT) begin
-          $error("cycle %0d: outputs differ in bits %h", cycle, outputs ^ expected);
-          $display("  gated   %h", outputs);
-          $display("  release %h", expected);
-        end
-      end
-    end
-
     if (rst_n) begin
       // deal bus
       sub_valid = 1'b0;
@@ -354,8 +350,8 @@ module lane_gating_tb;
     end
 
     $display("%0d cycles compared, %0d beats, %0d results, %0d history requests, %0d resets, %0d differ",
-             compared, dealt, results, requests, cuts, errors);
-    if (errors == 0 && results > 0) begin
+             u_compare.compared, dealt, results, requests, cuts, u_compare.differ);
+    if (errors == 0 && u_compare.differ == 0 && results > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
