@@ -26,13 +26,15 @@ UNITS_SRAMS = -DFUNCTIONAL \
               $(UNITS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
 UNITS_LANE_RTL = $(shell $(UNITS_PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/eq_lane.json)
+UNITS_TOP_RTL  = $(shell $(UNITS_PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
 UNITS_BACK_RTL = $(addprefix $(CURDIR)/rtl/,cap_sram_512x64.sv cap_sram_256x32.sv cap_collect.sv \
                    cap_idft.sv cap_combine.sv cap_acc_bank.sv cap_egress.sv)
 
-# The lane of release 1.0, read from its commit, with every module of its
-# files renamed with the prefix release_
+# The lane and the top of release 1.0, read from its commit, with every
+# module of their files renamed with the prefix release_
 UNITS_RELEASE      = 6ca1a8d
 UNITS_RELEASE_LANE = $(UNITS_ROOT)/release/release_lane.sv
+UNITS_RELEASE_TOP  = $(UNITS_ROOT)/release/release_capelin.sv
 
 # =====================================================================
 # Benches
@@ -41,7 +43,7 @@ UNITS_RELEASE_LANE = $(UNITS_ROOT)/release/release_lane.sv
 # functions of the seed, the folder it runs in, the vectors it reads and
 # its own plusargs. The output side benches read their vectors by bare
 # file name, so they run in the vector folder.
-UNITS_BENCHES = lane_tb lane_port_tb lane_gating_tb front_tb xbar_tb back_tb idft_tb
+UNITS_BENCHES = lane_tb lane_port_tb lane_gating_tb capelin_gating_tb front_tb xbar_tb back_tb idft_tb
 
 # lane_tb
 UNIT_FILES_lane_tb          = $(UNITS_CELLS) $(UNITS_LANE_RTL) tests/unit/lane/lane_tb.sv
@@ -69,9 +71,9 @@ UNIT_PASS_lane_port_tb      = ^BENCH PASS$$
 UNIT_FIGURE_lane_port_tb    = s/^\([0-9]* errors in [0-9]* cycles\)$$/\1/p
 
 # The gating bench compares every output of the lane with release 1.0's
-# in every cycle, on the lane's three case sets.
+# in every cycle, on the lane's three case sets and a set of its own.
 UNIT_FILES_lane_gating_tb   = $(UNITS_CELLS) $(UNITS_LANE_RTL) $(UNITS_RELEASE_LANE) \
-                              tests/unit/lane/lane_gating_tb.sv
+                              tests/unit/common/output_compare.sv tests/unit/lane/lane_gating_tb.sv
 UNIT_FOLDER_lane_gating_tb  = $(CURDIR)
 UNIT_VECTORS_lane_gating_tb = $(UNITS_RELEASE_LANE) $(foreach set,lane_unit lane_ports lane_extremes,\
                                 $(addprefix $(UNITS_LANE_CASES)/$(set)/,lane_beats.hex lane_memory.hex))
@@ -80,6 +82,22 @@ UNIT_MODES_lane_gating_tb   = compare
 UNIT_MODE_lane_gating_tb_compare =
 UNIT_PASS_lane_gating_tb    = ^BENCH PASS$$
 UNIT_FIGURE_lane_gating_tb  = s/^\([0-9]* cycles compared\), .*, \([0-9]* differ\)$$/\1, \2/p
+
+# The top's gating bench replays one case of the top's testbench a mode,
+# about 50 s for all eleven, so it runs with one seed.
+UNITS_TOP_CASES              = workload latency reset config users sizes repeat backpressure cut \
+                               resets extremes
+UNIT_SEEDS_capelin_gating_tb = 1
+UNIT_FILES_capelin_gating_tb = $(UNITS_CELLS) $(UNITS_SRAMS) $(UNITS_TOP_RTL) $(UNITS_RELEASE_TOP) \
+                               tests/unit/common/output_compare.sv tests/unit/top/capelin_gating_tb.sv
+UNIT_FOLDER_capelin_gating_tb  = $(CURDIR)
+UNITS_TOP_CASE_DIR           = $(CURDIR)/tests/cases
+UNIT_VECTORS_capelin_gating_tb = $(UNITS_RELEASE_TOP) $(foreach case,$(UNITS_TOP_CASES),$(UNITS_TOP_CASE_DIR)/$(case)/in.hex)
+UNIT_ARGS_capelin_gating_tb  = +cases=$(UNITS_TOP_CASE_DIR) +seed=$(1)
+UNIT_MODES_capelin_gating_tb = $(UNITS_TOP_CASES)
+$(foreach case,$(UNITS_TOP_CASES),$(eval UNIT_MODE_capelin_gating_tb_$(case) = +case=$(case)))
+UNIT_PASS_capelin_gating_tb  = ^BENCH PASS$$
+UNIT_FIGURE_capelin_gating_tb = s/^case [a-z]*: \([0-9]* cycles compared\), .*, \([0-9]* differ\)$$/\1, \2/p
 
 # front_tb
 UNIT_FILES_front_tb         = -f tests/unit/front/front.f
@@ -155,17 +173,25 @@ $(UNITS_VECTORS)/back/%/plusargs: tests/unit/back/back_vectors.py $(UNITS_MODEL)
 $(UNITS_VECTORS)/idft/%/idft_vectors.hex: tests/unit/back/idft_vectors.py $(UNITS_MODEL)
 	$(call unit_generate,idft vectors seed $*,$(UNITS_PYTHON) tests/unit/back/idft_vectors.py --out $@ --seed $*)
 
+# $(call unit_release,DESIGN_FILE)
 # A checkout without the release's commit cannot make the file, and the
 # bench then fails.
-$(UNITS_RELEASE_LANE):
+define unit_release
 	@mkdir -p $(@D)
-	@files=$$(git show $(UNITS_RELEASE):designs/eq_lane.json | \
+	@files=$$(git show $(UNITS_RELEASE):$(1) | \
 	    $(UNITS_PYTHON) -c 'import json,sys; print(" ".join(json.load(sys.stdin)["files"]))') && \
 	  for file in $$files; do git show $(UNITS_RELEASE):$$file || exit 1; done > $@.original && \
 	  modules=$$(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' $@.original | paste -sd '|') && \
 	  sed -E "s/\<($$modules)\>/release_\1/g" $@.original > $@.renamed && \
 	  mv $@.renamed $@ && rm $@.original || \
-	  { echo "release lane: FAIL: cannot read the RTL of commit $(UNITS_RELEASE)"; exit 1; }
+	  { echo "$(notdir $@): FAIL: cannot read the RTL of commit $(UNITS_RELEASE)"; exit 1; }
+endef
+
+$(UNITS_RELEASE_LANE):
+	$(call unit_release,designs/eq_lane.json)
+
+$(UNITS_RELEASE_TOP):
+	$(call unit_release,design.json)
 
 # =====================================================================
 # Runs
@@ -194,8 +220,11 @@ define unit_run
 	  echo "$$label: $${figure:+$$figure, }PASS"
 endef
 
+# $(call unit_seeds,BENCH): the bench's own seeds, else UNITS_SEEDS
+unit_seeds = $(or $(UNIT_SEEDS_$(1)),$(UNITS_SEEDS))
+
 UNITS_RUNS = $(foreach bench,$(UNITS_BENCHES),$(foreach mode,$(UNIT_MODES_$(bench)),\
-               $(foreach seed,$(UNITS_SEEDS),$(bench)-$(mode)-$(seed))))
+               $(foreach seed,$(call unit_seeds,$(bench)),$(bench)-$(mode)-$(seed))))
 
 # $(call unit_target,BENCH,MODE,SEED)
 define unit_target
@@ -205,7 +234,7 @@ unit-$(1)-$(2)-$(3): $(call UNIT_VECTORS_$(1),$(3))
 endef
 
 $(foreach bench,$(UNITS_BENCHES),$(foreach mode,$(UNIT_MODES_$(bench)),\
-  $(foreach seed,$(UNITS_SEEDS),$(eval $(call unit_target,$(bench),$(mode),$(seed))))))
+  $(foreach seed,$(call unit_seeds,$(bench)),$(eval $(call unit_target,$(bench),$(mode),$(seed))))))
 
 # =====================================================================
 # Every run
