@@ -584,28 +584,30 @@ lane parasitics read for the top           clock report fails, 58,239 loaded
 9.1 Benches
 -----------
 
-Seven unit testbenches in ``tests/unit`` check one part of the design each,
-against the bit-exact models, against a model of their own or against the
-lane of release 1.0. They are listed below.
+Eight unit testbenches in ``tests/unit`` check one part of the design each,
+against the bit-exact models, against a model of their own or against
+release 1.0. They are listed below.
 
-================== =============================== ==========================================
-Bench              Design                          Checks
-================== =============================== ==========================================
-``lane_tb``        ``eq_lane``                     results and history words against the lane
-                                                   model, with stalls at every port
-``lane_port_tb``   ``eq_lane``                     handshakes, ``dmrs_busy``, request order
-                                                   and result latency at the lane's ports
-``lane_gating_tb`` ``eq_lane`` and the lane of     every output in every cycle against the
-                   release 1.0                     lane of release 1.0
-``front_tb``       ingress and distributor         deals, records and fences against a model
-                                                   of the framing and dealing rules
-``xbar_tb``        crossbar and history banks      read latency of every lane and bank, and
-                                                   read data under colliding traffic
-``back_tb``        collector, IDFT, combiner,      beats to the decoder against the IDFT and
-                   accumulator banks and egress    combiner models
-``idft_tb``        IDFT                            points, their order and their pace against
-                                                   the IDFT model
-================== =============================== ==========================================
+===================== =============================== ==========================================
+Bench                 Design                          Checks
+===================== =============================== ==========================================
+``lane_tb``           ``eq_lane``                     results and history words against the lane
+                                                      model, with stalls at every port
+``lane_port_tb``      ``eq_lane``                     handshakes, ``dmrs_busy``, request order
+                                                      and result latency at the lane's ports
+``lane_gating_tb``    ``eq_lane`` and the lane of     every output in every cycle against the
+                      release 1.0                     lane of release 1.0
+``capelin_gating_tb`` ``capelin`` and the top of      every output in every cycle against the
+                      release 1.0                     top of release 1.0
+``front_tb``          ingress and distributor         deals, records and fences against a model
+                                                      of the framing and dealing rules
+``xbar_tb``           crossbar and history banks      read latency of every lane and bank, and
+                                                      read data under colliding traffic
+``back_tb``           collector, IDFT, combiner,      beats to the decoder against the IDFT and
+                      accumulator banks and egress    combiner models
+``idft_tb``           IDFT                            points, their order and their pace against
+                                                      the IDFT model
+===================== =============================== ==========================================
 
 ``lane_port_tb`` steps through five phases in one run (steady traffic,
 stalls, backpressure with late reads, a reset in mid-traffic and
@@ -617,9 +619,9 @@ with a reset when ``+reset`` is given.
 1.0, cycle for cycle. ``make`` reads the lane's files of commit ``6ca1a8d``
 from the repository into ``build/units/release/release_lane.sv``, with
 every module renamed with the prefix ``release_``, and a checkout without
-that commit fails the run. Both lanes take the same inputs, and every
-output is compared at every falling clock edge, valid or not, unknown bits
-included. The three case sets ``lane_unit``, ``lane_ports`` and
+that commit fails the run. Both lanes take the same inputs, driven on the
+falling clock edge, and every output is compared at every rising edge,
+valid or not, unknown bits included. The three case sets ``lane_unit``, ``lane_ports`` and
 ``lane_extremes`` and a fourth set that the bench draws itself are each
 dealt at the five paces below, in percent of cycles, and the last pace is
 cut by a reset of 4 cycles at a random beat in mid-traffic, after which
@@ -640,6 +642,17 @@ Pace  Deal stalls    Results taken  Requests taken
 4     0              100            20
 5     60             15             30
 ===== ============== ============== ==============
+
+``capelin_gating_tb`` does the same for the top level, with the top of
+release 1.0 read from the file list of that commit into
+``build/units/release/release_capelin.sv``. It replays the input file of
+one case of the top's testbench (``tests/cases/CASE/in.hex``) into both
+designs, with its beats, idle gaps, output holds and resets, at the input
+and output stall rates of the case's header. The input beat carries random
+values whenever ``in_valid`` is low. A run fails on any output that
+differs, or when no beat is taken and no result leaves for 40,000 cycles.
+It needs no expected results, so it holds the clock gating of both levels
+to release 1.0 on every case as soon as the RTL changes.
 
 9.2 Runs
 --------
@@ -671,6 +684,11 @@ Bench          Mode           Plusargs
 ``idft_tb``    reset_stall    ``+reset +stall=40``
 ============== ============== ================================================
 
+``capelin_gating_tb`` runs once, with seed 1 alone, in each of the modes
+``workload``, ``latency``, ``reset``, ``config``, ``users``, ``sizes``,
+``repeat``, ``backpressure``, ``cut``, ``resets`` and ``extremes``, which
+give the case as ``+case=CASE``.
+
 The other benches run in one mode each. A run passes only when the
 simulator exits with 0 within ``UNITS_TIMEOUT`` (300 s) and the log holds
 the bench's pass line. Each run prints one line with its figures and
@@ -678,7 +696,7 @@ verdict, and the target ends with the count of runs that passed and
 failed, for example::
 
   lane_tb slow seed 2: 336 beats, 48 results, 3607 cycles, PASS
-  units: 70 passed, 0 failed
+  units: 81 passed, 0 failed
 
 Note that ``idft_tb`` compares points with a logical inequality, so an
 unknown bit in a point is not caught. With one bit of ``pt_data`` forced
@@ -703,12 +721,29 @@ Bench            Runs Figures
 ``idft_tb``      20   30 jobs each
 ================ ==== ======================================================
 
-``lane_gating_tb`` was added after these runs. In one run of the target
-from an empty build folder at commit ``011d6c6``, all 70 runs passed in 80
-seconds. Each of its five runs compared 48,300 to 49,143 cycles, with 4,727
-to 4,738 beats dealt, 873 to 883 results, 7,050 to 7,082 history requests
-and 4 resets in mid-traffic, and no output differed. A run takes about one
-second.
+The two gating benches were added after these runs. In one run of the
+target from an empty build folder at commit ``2419e33``, all 81 runs passed
+in 116 seconds. Each of the five runs of ``lane_gating_tb`` compared 48,300
+to 49,143 cycles, with 4,727 to 4,738 beats dealt, 873 to 883 results,
+7,050 to 7,082 history requests and 4 resets in mid-traffic, and took about
+one second. ``capelin_gating_tb`` compared the cycles below, about 5
+seconds a run. No output differed in any run of either bench.
+
+================ ===============
+Case             Cycles compared
+================ ===============
+``workload``     134,182
+``latency``      17,104
+``reset``        35,281
+``config``       47,985
+``users``        59,287
+``sizes``        70,666
+``repeat``       82,081
+``backpressure`` 67,808
+``cut``          60,588
+``resets``       92,092
+``extremes``     44,697
+================ ===============
 
 The target was also run on inputs in the build folder that were made wrong
 on purpose, and failed as listed below.
@@ -727,7 +762,16 @@ one IDFT point of seed 1 changed           ``idft_tb`` fails, 1 error
 IDFT vectors cut after 5,000 lines         ``idft_tb`` fails, stopped at job 18
 ``UNITS_TIMEOUT`` of 2 s                   ``front_tb`` fails, timed out
 copy of the lane RTL with the result       ``lane_gating_tb`` fails, outputs
-gate's enable held at 1                    differ from cycle 596
+gate's enable held at 1                    differ from edge 597
+copy of the RTL with the result gate's     ``capelin_gating_tb`` fails in
+enable held at 1                           ``reset`` and ``config``, passes in
+                                           ``workload``
+copy of the RTL with the distributor's     ``capelin_gating_tb`` fails in
+allocation gates held at 1                 ``config``, passes in ``reset`` and
+                                           ``workload``
+copy of the RTL with the distributor's     ``capelin_gating_tb`` fails in
+pending gates held at 0                    ``reset``, ``config`` and
+                                           ``workload``
 copy of the lane RTL with bit 1 of the     the 5 ``lane_gating_tb`` runs fail
 reciprocal's shift set for a top bit of    in the fourth set, the 15
 2 or less                                  ``lane_tb`` and 5 ``lane_port_tb``
