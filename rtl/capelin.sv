@@ -60,6 +60,7 @@ module capelin (
   cap_ingress u_ingress (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
     .in_kind     (in_kind),
@@ -249,6 +250,7 @@ module capelin (
   cap_xbar u_xbar (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .hreq_valid (hreq_valid),
     .hreq_ready (hreq_ready),
     .hreq_write (hreq_write),
@@ -371,6 +373,7 @@ module capelin (
   cap_collect u_collect (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .lane_res_valid (res_valid),
     .lane_res_ready (res_ready),
     .lane_res_data  (res_data),
@@ -392,6 +395,7 @@ module capelin (
   cap_idft u_idft (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .job_valid  (job_valid),
     .job_ready  (job_ready),
     .job_record (job_record),
@@ -434,6 +438,7 @@ module capelin (
   cap_combine u_combine (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .sym_valid      (sym_valid),
     .sym_ready      (sym_ready),
     .sym_record     (sym_record),
@@ -462,6 +467,7 @@ module capelin (
   cap_acc_bank u_acc_bank0 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[0]),
     .req_write (acc_req_write[0]),
     .req_addr  (acc_req_addr[8:0]),
@@ -473,6 +479,7 @@ module capelin (
   cap_acc_bank u_acc_bank1 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[1]),
     .req_write (acc_req_write[1]),
     .req_addr  (acc_req_addr[17:9]),
@@ -484,6 +491,7 @@ module capelin (
   cap_acc_bank u_acc_bank2 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[2]),
     .req_write (acc_req_write[2]),
     .req_addr  (acc_req_addr[26:18]),
@@ -495,6 +503,7 @@ module capelin (
   cap_acc_bank u_acc_bank3 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[3]),
     .req_write (acc_req_write[3]),
     .req_addr  (acc_req_addr[35:27]),
@@ -506,6 +515,7 @@ module capelin (
   cap_acc_bank u_acc_bank4 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[4]),
     .req_write (acc_req_write[4]),
     .req_addr  (acc_req_addr[44:36]),
@@ -517,6 +527,7 @@ module capelin (
   cap_acc_bank u_acc_bank5 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[5]),
     .req_write (acc_req_write[5]),
     .req_addr  (acc_req_addr[53:45]),
@@ -528,6 +539,7 @@ module capelin (
   cap_acc_bank u_acc_bank6 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[6]),
     .req_write (acc_req_write[6]),
     .req_addr  (acc_req_addr[62:54]),
@@ -539,6 +551,7 @@ module capelin (
   cap_acc_bank u_acc_bank7 (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .req_valid (acc_req_valid[7]),
     .req_write (acc_req_write[7]),
     .req_addr  (acc_req_addr[71:63]),
@@ -554,6 +567,7 @@ module capelin (
   cap_egress u_egress (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .beat_valid (egress_valid),
     .beat_ready (egress_ready),
     .beat_data  (egress_data),
