@@ -193,9 +193,10 @@ takes the shift clock whatever its functional enable. The log lists each
 gate with the number of registers that it clocks.
 
 The check was run on the lane's final netlist of the RTL at commit
-``e133b6b``, on the top's final netlist, whose RTL is that of release 1.0,
-with that lane, and on copies made wrong on purpose. The results are given
-below.
+``e133b6b``, on the top's final netlist, whose RTL was still that of
+release 1.0, with that lane, on the top's final netlist of the gated RTL
+at commit ``7c905d2``, and on copies made wrong on purpose. The results
+are given below.
 
 ========================================= =====================================
 Input                                     Result
@@ -204,12 +205,17 @@ lane                                      pass, 66 gates on 3,542 registers,
                                           502 registers on ``clk``
 top, with that lane                       pass, 17 gates on 576 registers,
                                           6,829 registers on ``clk``
+top at ``7c905d2``, with that lane        pass, 92 gates on 4,359 registers,
+                                          3,046 registers on ``clk``
 lane of release 1.0                       pass, 42 gates on 2,600 registers
 lane, one SCE tied to 0                   fail on ``u_result.u_result_gate``
 lane, one gate's CLK from its enable net  fail on ``u_recip.u_mant_gate``
 top, ``scan_en`` of ``u_lane2`` tied to 0 fail on that pin, while the trace
                                           passes
 ========================================= =====================================
+
+On the gated top of ``7c905d2`` the chain trace and the shift simulation
+passed as well, with 24,093 bits compared and none wrong.
 
 The shift simulation of the lane copy with one SCE tied to 0 also failed,
 with 2 of 4 chains returning unknown bits. It fails only where the gate's
