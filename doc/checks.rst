@@ -38,7 +38,7 @@ The make targets are given below.
 Target                               Runs                             Section
 ==================================== ================================ =========
 ``check-xprop``                      reset simulation, both levels    2
-``check-scan``                       chain trace and shift            3
+``check-scan``                       chains, clock gates and shift    3
 ``check-flat-timing``                timing of the flat top           4
 ``check-clocks``                     utilization and clock tree       5
 ``latency``, ``latency-netlist``     history latency, RTL and netlist 6
@@ -177,8 +177,57 @@ length is off by one, or that loses or repeats a bit behind the clock tree,
 therefore fails. The trace does not look at clock pins, so a chain
 flip-flop without a clock passes the trace and fails here.
 
+3.3 Clock gates
+---------------
+
+``checks/scan/scan_gates.py`` reads the same netlists as the trace. In
+every level it follows the SCE pin of each clock gate cell
+(``sg13g2_slgcp_1``) back through buffers and inverters, and the source
+must be the level's ``scan_en`` port, not inverted. The gate's CLK pin
+must come from the ``clk`` port in the same way. The clock pin of every
+register must come from ``clk`` or from the GCLK output of a gate, and a
+gate that clocks no register fails. At the top, the ``clk`` and
+``scan_en`` pins of each lane instance must come from the top's ports.
+With ``scan_en`` at 1 every gate is then open, so every gated register
+takes the shift clock whatever its functional enable. The log lists each
+gate with the number of registers that it clocks.
+
+The check was run on the lane's final netlist of the RTL at commit
+``e133b6b``, on the top's final netlist, whose RTL was still that of
+release 1.0, with that lane, on the top's final netlist of the gated RTL
+at commit ``7c905d2``, and on copies made wrong on purpose. The results
+are given below.
+
+========================================= =====================================
+Input                                     Result
+========================================= =====================================
+lane                                      pass, 66 gates on 3,542 registers,
+                                          502 registers on ``clk``
+top, with that lane                       pass, 17 gates on 576 registers,
+                                          6,829 registers on ``clk``
+top at ``7c905d2``, with that lane        pass, 92 gates on 4,359 registers,
+                                          3,046 registers on ``clk``
+lane of release 1.0                       pass, 42 gates on 2,600 registers
+lane, one SCE tied to 0                   fail on ``u_result.u_result_gate``
+lane, one gate's CLK from its enable net  fail on ``u_recip.u_mant_gate``
+top, ``scan_en`` of ``u_lane2`` tied to 0 fail on that pin, while the trace
+                                          passes
+========================================= =====================================
+
+On the gated top of ``7c905d2`` the chain trace and the shift simulation
+passed as well, with 24,093 bits compared and none wrong.
+
+The shift simulation of the lane copy with one SCE tied to 0 also failed,
+with 2 of 4 chains returning unknown bits. It fails only where the gate's
+functional enable is low during the shift, which this check does not
+depend on.
+
+3.4 Targets
+-----------
+
 The targets are ``check-scan-eq_lane`` (4 chains) and ``check-scan-capelin``
-(8 chains). Each runs the trace and then the simulation.
+(8 chains). Each runs the trace, the clock gate check and then the
+simulation, and stops at the first that fails.
 
 4 Flat timing
 =============
@@ -547,32 +596,75 @@ lane parasitics read for the top           clock report fails, 58,239 loaded
 9.1 Benches
 -----------
 
-Six unit testbenches in ``tests/unit`` check one part of the design each,
-against the bit-exact models or against a model of their own. They are
-listed below.
+Eight unit testbenches in ``tests/unit`` check one part of the design each,
+against the bit-exact models, against a model of their own or against
+release 1.0. They are listed below.
 
-================ =============================== ==========================================
-Bench            Design                          Checks
-================ =============================== ==========================================
-``lane_tb``      ``eq_lane``                     results and history words against the lane
-                                                 model, with stalls at every port
-``lane_port_tb`` ``eq_lane``                     handshakes, ``dmrs_busy``, request order
-                                                 and result latency at the lane's ports
-``front_tb``     ingress and distributor         deals, records and fences against a model
-                                                 of the framing and dealing rules
-``xbar_tb``      crossbar and history banks      read latency of every lane and bank, and
-                                                 read data under colliding traffic
-``back_tb``      collector, IDFT, combiner,      beats to the decoder against the IDFT and
-                 accumulator banks and egress    combiner models
-``idft_tb``      IDFT                            points, their order and their pace against
-                                                 the IDFT model
-================ =============================== ==========================================
+===================== =============================== ==========================================
+Bench                 Design                          Checks
+===================== =============================== ==========================================
+``lane_tb``           ``eq_lane``                     results and history words against the lane
+                                                      model, with stalls at every port
+``lane_port_tb``      ``eq_lane``                     handshakes, ``dmrs_busy``, request order
+                                                      and result latency at the lane's ports
+``lane_gating_tb``    ``eq_lane`` and the lane of     every output in every cycle against the
+                      release 1.0                     lane of release 1.0
+``capelin_gating_tb`` ``capelin`` and the top of      every output in every cycle against the
+                      release 1.0                     top of release 1.0
+``front_tb``          ingress and distributor         deals, records and fences against a model
+                                                      of the framing and dealing rules
+``xbar_tb``           crossbar and history banks      read latency of every lane and bank, and
+                                                      read data under colliding traffic
+``back_tb``           collector, IDFT, combiner,      beats to the decoder against the IDFT and
+                      accumulator banks and egress    combiner models
+``idft_tb``           IDFT                            points, their order and their pace against
+                                                      the IDFT model
+===================== =============================== ==========================================
 
 ``lane_port_tb`` steps through five phases in one run (steady traffic,
 stalls, backpressure with late reads, a reset in mid-traffic and
 full-scale vectors). ``front_tb`` also resets the input side in
 mid-traffic and runs in test mode, and ``idft_tb`` cuts every third job
 with a reset when ``+reset`` is given.
+
+``lane_gating_tb`` holds the clock gated lane to the function of release
+1.0, cycle for cycle. ``make`` reads the lane's files of commit ``6ca1a8d``
+from the repository into ``build/units/release/release_lane.sv``, with
+every module renamed with the prefix ``release_``, and a checkout without
+that commit fails the run. Both lanes take the same inputs, driven on the
+falling clock edge, and every output is compared at every rising edge,
+valid or not, unknown bits included. The three case sets ``lane_unit``, ``lane_ports`` and
+``lane_extremes`` and a fourth set that the bench draws itself are each
+dealt at the five paces below, in percent of cycles, and the last pace is
+cut by a reset of 4 cycles at a random beat in mid-traffic, after which
+dealing resumes at the next header. The fourth set holds 64 data
+subcarriers with a noise level of 1 to 3, weak and sparse channels and
+small samples, so the determinant's top bit lies between 0 and 4, where no
+case set reaches. Reads return
+in order 5 to 8 cycles after they are taken. The data inputs carry random
+values whenever their valid is low, so a register that loads outside its
+enable changes the outputs wherever a later step reads it.
+
+===== ============== ============== ==============
+Pace  Deal stalls    Results taken  Requests taken
+===== ============== ============== ==============
+1     30             60             70
+2     0              100            100
+3     0              4              40
+4     0              100            20
+5     60             15             30
+===== ============== ============== ==============
+
+``capelin_gating_tb`` does the same for the top level, with the top of
+release 1.0 read from the file list of that commit into
+``build/units/release/release_capelin.sv``. It replays the input file of
+one case of the top's testbench (``tests/cases/CASE/in.hex``) into both
+designs, with its beats, idle gaps, output holds and resets, at the input
+and output stall rates of the case's header. The input beat carries random
+values whenever ``in_valid`` is low. A run fails on any output that
+differs, or when no beat is taken and no result leaves for 40,000 cycles.
+It needs no expected results, so it holds the clock gating of both levels
+to release 1.0 on every case as soon as the RTL changes.
 
 9.2 Runs
 --------
@@ -604,6 +696,11 @@ Bench          Mode           Plusargs
 ``idft_tb``    reset_stall    ``+reset +stall=40``
 ============== ============== ================================================
 
+``capelin_gating_tb`` runs once, with seed 1 alone, in each of the modes
+``workload``, ``latency``, ``reset``, ``config``, ``users``, ``sizes``,
+``repeat``, ``backpressure``, ``cut``, ``resets`` and ``extremes``, which
+give the case as ``+case=CASE``.
+
 The other benches run in one mode each. A run passes only when the
 simulator exits with 0 within ``UNITS_TIMEOUT`` (300 s) and the log holds
 the bench's pass line. Each run prints one line with its figures and
@@ -611,7 +708,7 @@ verdict, and the target ends with the count of runs that passed and
 failed, for example::
 
   lane_tb slow seed 2: 336 beats, 48 results, 3607 cycles, PASS
-  units: 65 passed, 0 failed
+  units: 81 passed, 0 failed
 
 Note that ``idft_tb`` compares points with a logical inequality, so an
 unknown bit in a point is not caught. With one bit of ``pt_data`` forced
@@ -636,6 +733,30 @@ Bench            Runs Figures
 ``idft_tb``      20   30 jobs each
 ================ ==== ======================================================
 
+The two gating benches were added after these runs. In one run of the
+target from an empty build folder at commit ``2419e33``, all 81 runs passed
+in 116 seconds. Each of the five runs of ``lane_gating_tb`` compared 48,300
+to 49,143 cycles, with 4,727 to 4,738 beats dealt, 873 to 883 results,
+7,050 to 7,082 history requests and 4 resets in mid-traffic, and took about
+one second. ``capelin_gating_tb`` compared the cycles below, about 5
+seconds a run. No output differed in any run of either bench.
+
+================ ===============
+Case             Cycles compared
+================ ===============
+``workload``     134,182
+``latency``      17,104
+``reset``        35,281
+``config``       47,985
+``users``        59,287
+``sizes``        70,666
+``repeat``       82,081
+``backpressure`` 67,808
+``cut``          60,588
+``resets``       92,092
+``extremes``     44,697
+================ ===============
+
 The target was also run on inputs in the build folder that were made wrong
 on purpose, and failed as listed below.
 
@@ -652,7 +773,67 @@ one decoder beat of seed 1 changed         ``back_tb`` fails, 1 error in 2,160
 one IDFT point of seed 1 changed           ``idft_tb`` fails, 1 error
 IDFT vectors cut after 5,000 lines         ``idft_tb`` fails, stopped at job 18
 ``UNITS_TIMEOUT`` of 2 s                   ``front_tb`` fails, timed out
+copy of the lane RTL with the result       ``lane_gating_tb`` fails, outputs
+gate's enable held at 1                    differ from edge 597
+copy of the RTL with the result gate's     ``capelin_gating_tb`` fails in
+enable held at 1                           ``reset`` and ``config``, passes in
+                                           ``workload``
+copy of the RTL with the distributor's     ``capelin_gating_tb`` fails in
+allocation gates held at 1                 ``config``, passes in ``reset`` and
+                                           ``workload``
+copy of the RTL with the distributor's     ``capelin_gating_tb`` fails in
+pending gates held at 0                    ``reset``, ``config`` and
+                                           ``workload``
+copy of the lane RTL with bit 1 of the     the 5 ``lane_gating_tb`` runs fail
+reciprocal's shift set for a top bit of    in the fourth set, the 15
+2 or less                                  ``lane_tb`` and 5 ``lane_port_tb``
+                                           runs pass
 ========================================== ====================================
+
+9.4 Clock gate enables
+----------------------
+
+Each of the 21 clock gate instantiations in the lane's RTL was given a
+constant enable of 0 and then of 1, one copy of the RTL at a time in the
+build folder, and ``lane_gating_tb``, ``lane_tb`` in its default mode and
+``lane_port_tb`` ran once with seed 1 on each copy. A gate in a generate
+loop had the constant in every copy of the loop. Every enable held at 0
+failed all three benches. Of the enables held at 1, the ones below failed
+at least one bench.
+
+============================================ ================== =========== ================
+Gate                                         ``lane_gating_tb`` ``lane_tb`` ``lane_port_tb``
+============================================ ================== =========== ================
+``u_apply.u_tag_gate``                       fail               pass        fail
+``u_apply.u_out_tag_gate``                   fail               pass        fail
+``u_apply.g_numerator[*].u_numerator_gate``  fail               fail        fail
+``u_apply.g_data[*].u_data_gate``            fail               fail        fail
+``u_gram.g_acc[*].u_gate``                   fail               fail        fail
+``u_gram.u_hold_gate``                       fail               fail        fail
+``u_gram.u_out_gate``                        fail               fail        fail
+``u_hist_port.u_request_gate``               fail               fail        fail
+``u_ls.u_gate``                              fail               fail        fail
+``u_recip.u_recip_gate``                     fail               fail        fail
+``u_result.u_result_gate``                   fail               pass        fail
+``u_slots.g_slot[*].g_gate[*].u_gate``       fail               fail        fail
+============================================ ================== =========== ================
+
+The other nine passed all three benches, because the extra loads are never
+read. ``u_accept.u_beat_gate`` loads the deal beat, which is read only
+while ``in_valid`` marks it. ``u_hist_port.u_response_gate`` loads the read
+data, which is read only in the cycle after ``hrsp_valid``.
+``u_apply.u_acc_gate`` loads the accumulator, which restarts from zero on
+the first term of each numerator while steps 0 to 11 advance in every
+cycle, and ``u_apply.u_shifted_gate`` loads the shifted numerator, which
+is read only in the cycle after each of steps 13 to 16.
+``u_gram.u_job_gate`` loads the noise and tag of the front slot, which
+hold from the start of a job to its last issue, where they are copied. The
+reciprocal's ``u_sum_gate``, ``u_det_gate``, ``u_norm_gate`` and
+``u_mant_gate`` load registers that are read only in the step after their
+own, or reload the same value until the next job. These nine gates save
+power without a function that any bench can observe, so a mutant that
+holds one of them open survives unless the sign-off command proves it
+equivalent.
 
 10 Stricter antenna reading
 ===========================
