@@ -334,8 +334,7 @@ SRAM                      Macros Enabled    Writes Reads  Enabled Disabled,  Dis
 ========================= ====== ========== ====== ====== ======= ========== ==========
 
 No macro had its chip enable asserted in a cycle without a read or a write,
-so the measure of asserting the enable only with an access (Capelin-MUD
-architecture, section 10.2, item 3) has nothing to take. The idle cycles
+so asserting the enable only with an access has nothing to take. The idle cycles
 still cost power in the macros' typical Liberty. A clock edge with
 ``A_MEN`` low draws 0.354 pJ in a 512x64 macro and 0.302 pJ in a 256x32
 macro while ``A_REN`` is high, 0.554 and 0.504 pJ while ``A_WEN`` is high,
