@@ -216,10 +216,16 @@ Spine (um)   Mouth kept   Rail stacks  Overflow
                           the channel
 ============ ============ ============ ==========
 
+The gated netlist of release 1.1 has about 8,000 fewer cells at the top,
+and at the density of 0.35 its hub packed closer and left 94 gcell edges
+over capacity after the final global route. It is placed at a density of
+0.30, and the rail stacks are halved over the field of the 512x64 banks
+as in the lane channel, which leaves none (run record gating-01).
+
 The reserve that global routing holds back for the detailed router is
 30% during placement and 10% at global routing, because the top's wires
 are mostly long straight runs in the channels and the spine with few pin
-accesses. A placement density of 0.35 spreads the crossbar hub over the
+accesses. A placement density of 0.30 spreads the crossbar hub over the
 spine instead of packing it beside history pair 0.
 
 The two IDFT buffers of 256 x 32 words sit on the east side, flush with
@@ -312,19 +318,42 @@ buffer stands at the branch, so that the wire to the macro hangs on the
 buffer and not on the branch: with the buffer beside the macro, six SRAMs
 on one branch loaded it with 0.56 pF and made every register below it 0.5
 ns late (run record capelin-20). The tree builder sized each branch's
-driver for the loads that it had, so every driver that takes an SRAM
-buffer becomes the strongest buffer or inverter of the kit: seven SRAM
-buffers on a one-fold buffer had given a slew of 0.46 ns (run record
-capelin-21). The target is the mean late arrival of the capture registers
+driver for the loads that it had, and seven SRAM buffers on a one-fold
+buffer gave a slew of 0.46 ns (run record capelin-21). Each driver that
+takes SRAM buffers is therefore resized to the buffer or inverter whose
+output arrives nearest its arrival before the move, among the sizes with
+a slew under 0.15 ns, so the registers below it keep the insertion that
+the tree builder balanced (run record gating-01). The target is the mean late arrival of the capture registers
 at the slow corner less 1.0 ns. The stage prints the lead as built and the
 range of the registers' clock arrival before and after the move, and the
 run records give them.
 
-10 Status
+10 Deal bus and SRAM ties
+=========================
+
+Every net of the deal bus (``sub_data``, ``sub_tag`` and each lane's
+``sub_valid``, 76 nets) gets an ``sg13g2_buf_4`` beside its distributor
+register, which also takes the register's other loads, and one every
+250 um along its path, as the wire delay of Lane port budgets, section 3,
+assumes. The path runs straight down from the register to a trunk row in
+the lowest twelve rows of the lane channel, then east and west along it,
+and each lane pin hangs on the trunk segment above it. The repeaters are
+placed before the first repair and held through it. Repair had left the
+bus with slews near 1 ns at the slow corner, and the planned repeaters
+keep them under 0.2 ns (``flow/capelin/deal_repeaters.tcl``).
+
+The 3,532 tied SRAM inputs (test, mask and delay pins) are shared eight
+to a tie cell, by macro and polarity and in their order along the pin
+edge, just before the first repair, and the 462 ties and their nets are
+held. Repair would otherwise give every tied pin a cell of its own. No
+group spans more than 94 um (``flow/capelin/sram_ties.tcl``).
+
+11 Status
 =========
 
-The figures of sections 2 to 5 come from the frozen netlists of both
-levels, laid out to detailed routing in run capelin-21. The outline is
-held as fixed core sizes in the flow of each level, at 52.93% starting
+The figures of sections 2 to 5 come from the frozen netlists of release
+1.0, laid out to detailed routing in run capelin-21. The outline is held
+as fixed core sizes in the flow of each level, at 52.93% starting
 utilization at the top and 57.36% in the lane, and every plain channel
-between lanes is 39.84 um.
+between lanes is 39.84 um. The gated netlists of release 1.1 fill the
+same outlines to 52.33% and 54.93%.
