@@ -26,6 +26,7 @@ cap_ingress_skid two-entry skid buffer of the ingress
 cap_dist_config  configuration tables and block state
 cap_reset_sync   reset synchronizer with test bypass
 cap_clock_gate   clock gate cell wrapper
+cap_gated_words  register words, each clocked through its own gate
 cap_sram_512x64  512 x 64 single-port SRAM wrapper
 cap_sram_256x32  256 x 32 single-port SRAM wrapper
 ================ ======================================================
@@ -430,7 +431,11 @@ every register of it clears on the assertion.
 ``scan_en`` so the gated registers shift in scan. At the top the 17 gates of
 section 2.1 clock the configuration tables, whose registers have no reset
 and no load enable. Their values are used only for narrowbands that a
-configuration beat has written.
+configuration beat has written. Since release 1.1 every other group of
+eight or more register bits that loads on one enable is also clocked
+through a gate (Capelin-MUD specification, section 3.4), and
+``cap_gated_words`` holds a word array whose words each load through a
+gate on their own write, in place of a write multiplexer per word.
 
 9 Scan wiring
 =============
