@@ -829,6 +829,30 @@ power without a function that any bench can observe, so a mutant that
 holds one of them open survives unless the sign-off command proves it
 equivalent.
 
+The 34 clock gate instantiations of the top's RTL at commit ``7c905d2``
+were treated in the same way with ``capelin_gating_tb`` in the cases
+``config``, ``resets`` and ``backpressure``, the one in
+``cap_gated_words`` standing for every word array. Every enable held at 0
+failed at least one case, the IDFT's ``u_hold_gate`` only
+``backpressure``. Of the enables held at 1, the nine gates below passed
+these three cases and then the other eight as well. Their extra loads
+reach no output in any case of the top, and that they never can was not
+shown.
+
+========================== ===================================================
+Unit                       Gates
+========================== ===================================================
+accumulator banks          ``u_request_gate``
+collector                  ``u_hold_gate``
+combiner                   ``u_wdata_gate``, ``u_readout_gate``,
+                           ``u_out_address_gate``
+IDFT                       ``u_tick_gate``, ``u_v1_gate``, ``u_pair_gate``,
+                           ``u_second_tick_gate``
+========================== ===================================================
+
+The distributor's ``u_record_gate`` held at 1 passed ``config`` and
+``backpressure`` and failed ``resets``, ``repeat`` and ``cut``.
+
 10 Stricter antenna reading
 ===========================
 
