@@ -12,7 +12,8 @@ Capelin-MUD checks
 
 Sign-off judges most of what the layout must meet. The project's own
 checks cover the rest: a four-state simulation of reset, a scan shift
-through every chain, timing of the flat design across both levels with
+through every chain with a check that every clock gate opens in shift,
+timing of the flat design across both levels with
 every lane pin held to its port budget, a report of utilization and of
 the clock tree, the history latency runs, the sustained rate of the
 workload, and a stricter antenna reading of the top's GDS.
