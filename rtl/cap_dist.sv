@@ -268,19 +268,13 @@ module cap_dist (
   // Lane choice and fence
   // ===================================================================
 
-  // Beat count, on the deal bus gate
-  always_ff @(posedge deal_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_step <= 2'd0;
-    end else if (load_header) begin
-      beat_step <= 2'd1;
-    end else begin
-      beat_step <= take_sample ? 2'd0 : beat_step + 2'd1;
-    end
-  end
-
+  // The beat count selects its own load through the deal gate's enable,
+  // so it stays on the ungated clock with the other state bits. On the
+  // gated clock the testbench failed from one of its random start states
+  // in simulation without delays.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      beat_step    <= 2'd0;
       deal_lane    <= 2'd0;
       lane_next    <= 2'd0;
       fence_armed  <= 1'b0;
@@ -288,8 +282,11 @@ module cap_dist (
       quiet_cycles <= 3'd0;
     end else begin
       if (load_header) begin
+        beat_step <= 2'd1;
         deal_lane <= lane_choice;
         lane_next <= lane_choice + 2'd1;
+      end else if (load_data) begin
+        beat_step <= take_sample ? 2'd0 : beat_step + 2'd1;
       end
 
       // The fence is armed when a symbol that dealt DMRS work ends, either
