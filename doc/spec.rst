@@ -227,7 +227,7 @@ Unit                       Gate                                        Enable   
 ``u_ingress.u_frame_skid`` ``u_output_gate``                           output word loaded                   220
 ``u_ingress.u_frame_skid`` ``u_skid_gate``                             skid loaded                          220
 ``u_ingress``              ``u_count_gate``                            sample beat framed                   26
-``u_dist``                 ``u_deal_gate``                             header or data loaded                74
+``u_dist``                 ``u_deal_gate``                             header or data loaded                72
 ``u_dist``                 ``u_record_gate``                           record loaded                        36
 ``u_dist.u_config``        ``u_tuning_gate``                           configuration applied (shared)       40
 ``u_xbar``                 ``g_ingress[*].u_ingress_gate``             lane request taken, 4 gates          4 x 82

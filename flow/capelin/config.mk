@@ -117,6 +117,14 @@ export HOLD_SLACK_MARGIN      = 0.06
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
 
+# The lane outputs that feed the top's logic before any register are
+# repaired against the top's share of their budget. The lane uses about
+# 1 ns of its 2.08 ns share on them, and the gated layout left the top
+# 0.087 ns over its 6.0 ns at u_lane3/res_tag[9] (run record gating-01).
+export LANE_OUTPUT_PINS       = u_lane*/res_tag* u_lane*/res_valid u_lane*/sub_ready u_lane*/dmrs_busy u_lane*/hreq_valid
+export LANE_OUTPUT_RESERVE    = 1.0
+export LANE_SETUP_UNCERTAINTY = 0.25
+
 # Load repair aims 20% under the limits, because the routed load of an
 # SRAM read pin came out 12% over its own limit of 64 fF (capelin-06).
 export CAP_MARGIN             = 20
