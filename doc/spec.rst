@@ -268,7 +268,7 @@ the synthesized netlists of release 1.1.
 Level     Registers  Gated        Ungated      Clock gates
 ========= ========== ============ ============ =============
 eq_lane   4,044      3,542        502          66
-capelin   7,405      4,359        3,046        92
+capelin   7,405      4,357        3,048        92
 ========= ========== ============ ============ =============
 
 The ungated registers load in every cycle with no enable of their own
