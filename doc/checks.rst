@@ -348,6 +348,18 @@ tree builder's bound of 0.3 ns applies to. The run
 fails if a loaded driver has no parasitics, because the parasitics would
 then belong to another layout.
 
+The level's own registers are also reported in two groups, those behind a
+clock gate and the rest, each with its arrival range and mean, and the
+mean of all registers, which the port budgets count from. A register is
+gated when its clock pin traces back through buffers and inverters to a
+clock gate cell, and the run fails on a clock pin that traces to any other
+cell. For every SRAM the report gives the lead of its clock over the mean
+arrival of the registers that drive its inputs and over that of the
+registers that capture its outputs, both through their gates. On the
+build of release 1.0 the top's 576 gated registers had a mean arrival of
+2.684 ns and the ungated 2.688 ns at the slow corner, and the SRAM leads
+were 0.91 to 1.14 ns against both groups.
+
 Each level is reported in both modes at the slow and fast corners
 (``check-clocks-LEVEL-MODE_CORNER``), and the slow corner gives the figures
 of record.
