@@ -108,9 +108,13 @@ lane share (8.333 - 6.0 - 0.25)     2.08       2.08
 
 The table holds for a lane pin that meets a repeated wire and a
 register at the top level. Two cases in the design do not. The deal bus
-runs from the distributor on the west side to every lane, about 3 mm to
-the far pins of ``u_lane3``, and its repeaters as the layout placed them
-switch with slews near 1 ns, so it took up to 5.72 ns. The lane outputs
+runs from the distributor on the west side to every lane, up to 4.5 mm
+to the far pins of ``u_lane3``. Repair's repeaters on it switched with
+slews near 1 ns and took up to 5.72 ns (run capelin-16). Since release 1.1
+it has planned ``sg13g2_buf_4`` repeaters every 250 um, as section 3
+assumes (Capelin-MUD floorplan, section 10). The worst slew on the bus
+is 0.185 ns at the slow corner, and the top uses up to 5.247 ns before the
+deal pins of ``u_lane3`` (run capelin-22). The lane outputs
 of the handshakes (``res_valid``, ``res_tag``, ``sub_ready``,
 ``dmrs_busy`` and ``hreq_valid``) feed the selection logic of the
 collector, the distributor and the crossbar before any register, up to 21
@@ -203,35 +207,43 @@ arrival of ``rst_n`` from the reset synchronizer is compared.
 6.2 Results
 -----------
 
-The budgets hold in the present layout. In run capelin-21 every signal pin
-of the four placements is inside its budgets, in both modes and at both
-corners (Capelin-MUD checks, section 8.2). The tightest pins are
-``u_lane0/scan_en``, whose top-level share is 5.578 ns against the input
-budget of 6.0 ns, and ``u_lane0/hreq_wdata[55]``, 0.070 ns inside its
-hold budget at the fast corner. The worst pin of each placement, mode,
-corner and check is given below, in nanoseconds, with the inputs and
-outputs of each instance taken together.
+The budgets hold in the present layout. In run capelin-22 (release 1.1)
+every signal pin of the four placements is inside its budgets, in both
+modes and at both corners (Capelin-MUD checks, section 8.2). The tightest
+pins are ``u_lane0/res_tag[10]`` and ``u_lane3/res_tag[10]``, whose
+top-level share is 5.505 ns against the output budget of 6.0 ns, and
+``u_lane3/scan_in[0]``, 0.017 ns inside its hold budget at the fast
+corner. The worst pin of each placement, mode, corner and check is given
+below, in nanoseconds, with the inputs and outputs of each instance taken
+together.
 
 ====== ====== ===== ======== =================== ======= ======= ========
 Mode   Corner Check Instance Worst pin           Top     Budget  Margin
 ====== ====== ===== ======== =================== ======= ======= ========
-func   slow   setup u_lane0  ``scan_en``         5.578   6.000   0.422
-func   slow   setup u_lane1  ``res_tag[10]``     5.355   6.000   0.645
-func   slow   setup u_lane2  ``scan_en``         5.122   6.000   0.878
-func   slow   setup u_lane3  ``res_tag[8]``      5.510   6.000   0.490
-func   slow   hold  u_lane0  ``hreq_wdata[55]``  0.130   0.000   0.130
-func   slow   hold  u_lane1  ``hreq_addr[9]``    0.243   0.000   0.243
-func   slow   hold  u_lane2  ``hreq_wdata[15]``  0.281   0.000   0.281
-func   slow   hold  u_lane3  ``res_data[58]``    0.446   0.000   0.446
-func   fast   hold  u_lane0  ``hreq_wdata[55]``  0.070   0.000   0.070
-func   fast   hold  u_lane1  ``hreq_wdata[50]``  0.106   0.000   0.106
-func   fast   hold  u_lane2  ``hreq_wdata[15]``  0.102   0.000   0.102
-func   fast   hold  u_lane3  ``scan_in[0]``      0.201   0.100   0.101
-shift  slow   setup u_lane0  ``scan_in[2]``      20.929  24.000  3.071
-shift  slow   setup u_lane1  ``scan_in[2]``      21.421  24.000  2.579
-shift  slow   setup u_lane2  ``scan_in[0]``      21.663  24.000  2.337
-shift  slow   setup u_lane3  ``scan_in[2]``      21.085  24.000  2.915
+func   slow   setup u_lane0  ``res_tag[10]``     5.505   6.000   0.495
+func   slow   setup u_lane1  ``rst_n``           5.080   6.000   0.920
+func   slow   setup u_lane2  ``rst_n``           5.339   6.000   0.661
+func   slow   setup u_lane3  ``res_tag[10]``     5.505   6.000   0.495
+func   slow   hold  u_lane0  ``scan_in[0]``      0.366   0.100   0.266
+func   slow   hold  u_lane1  ``scan_out[2]``     0.477   0.000   0.477
+func   slow   hold  u_lane2  ``hreq_addr[7]``    0.165   0.000   0.165
+func   slow   hold  u_lane3  ``scan_in[0]``      0.307   0.100   0.207
+func   fast   hold  u_lane0  ``hreq_addr[7]``    0.037   0.000   0.037
+func   fast   hold  u_lane1  ``scan_in[2]``      0.258   0.100   0.158
+func   fast   hold  u_lane2  ``hreq_addr[7]``    0.036   0.000   0.036
+func   fast   hold  u_lane3  ``scan_in[0]``      0.117   0.100   0.017
+shift  slow   setup u_lane0  ``scan_in[2]``      20.861  24.000  3.139
+shift  slow   setup u_lane1  ``scan_in[0]``      21.065  24.000  2.935
+shift  slow   setup u_lane2  ``scan_in[2]``      21.025  24.000  2.975
+shift  slow   setup u_lane3  ``scan_in[2]``      20.777  24.000  3.223
 ====== ====== ===== ======== =================== ======= ======= ========
+
+In run capelin-21 (release 1.0) the tightest pins were ``u_lane0/scan_en``
+at 5.578 ns against 6.0 ns and ``u_lane0/hreq_wdata[55]``, 0.070 ns
+inside its hold budget at the fast corner. The gated layout first left
+``u_lane3/res_tag[9]`` 0.087 ns over its output budget, and the top's
+repair now holds the result tags and handshake outputs to the top's share
+(run record gating-01, section 7).
 
 In run capelin-20, the layout before the power grid change and the clock
 branch sizing of run record capelin-21, the tightest pins were

@@ -442,6 +442,17 @@ budgets included, and so did the stricter antenna reading beside them.
 In run capelin-19 the four flat timing runs had failed on the lane
 budgets, which the clock tree fix of run record capelin-20 cured.
 
+Run capelin-22, ``make signoff`` in a clean checkout of commit
+``2c4f6c4`` (release 1.1), also passed all 28 runs, the scan gate check
+of both levels among them (92 gates on 4,357 registers at the top, 66 on
+3,542 in the lane), and the stricter antenna reading. Its flat timing
+gave setup +0.283 ns and hold +0.082 ns in mode ``func`` and +2.005 ns and
++0.082 ns in mode ``shift``, and its clock report the skew of 0.302 ns
+without derates at the top and 0.132 ns in the lane. Run record
+capelin-22 gives its figures in full, and Lane port budgets, section 6.2,
+its pin-by-pin results. Sections 8.2 to 8.4 give the figures of
+capelin-21.
+
 8.2 Flat timing
 ---------------
 

@@ -16,6 +16,10 @@ below was shown with a concrete failing case, and the plan was then fixed.
 The first review looked for faults in ordinary operation, in limits and mode
 changes, and in the budgets, and found R1 to R9. R1 and R2 were found
 twice, independently. A second review of the fixed plan found S1 to S3.
+The power plan of release 1.1 (clock gating, SRAM enables, tie cells,
+repair margins and deal bus repeaters) was reviewed once in the same way,
+in ordinary operation, at resets, scan and mode changes and against the
+budgets, and found P1 to P5.
 
 2 Faults and fixes
 ==================
@@ -174,6 +178,76 @@ entered only from a run record.
        renewal
      - ``repeat`` and ``workload`` passed in sign-off run ``capelin-16`` on
        RTL, the synthesized netlist and the final netlist.
+   * - P1
+     - high
+     - Gated registers reach their clock later by the gate's delay and
+       sub-tree (about 0.4 ns) while valid bits stay ungated, so at a lane
+       port ``hrsp_valid`` and ``hrsp_data`` are captured 0.4 ns apart, more
+       than the 250 ps uncertainty. Shift-mode hold at the fast corner and
+       the top's output paths lose the same.
+     - Each gate takes its clock earlier by its delay and its sub-tree's
+       insertion, so gated and ungated registers arrive together and the
+       mean arrival, the budgets and the port skew stand.
+     - Clock report with gated and ungated arrivals apart at both levels
+       and corners, pin-by-pin lane budgets in all four placements,
+       shift-mode hold at the fast corner and the top's output port slack
+     - In run ``capelin-22`` gated and ungated registers arrived within
+       0.03 ns of each other at both levels and corners (top 2.697 and
+       2.707 ns slow, 1.161 and 1.166 ns fast; lane 1.478 and 1.448 ns,
+       0.603 and 0.589 ns). Every lane pin kept its budgets in all four
+       placements (tightest 0.495 ns in setup, 0.017 ns in hold),
+       shift-mode hold was +0.082 ns at the fast corner, and sign-off's
+       timing, ports included, met setup by +0.526 ns with a port skew of
+       0.183 ns.
+   * - P2
+     - medium
+     - A gate on the valid of a register with no enable of its own (the
+       history read capture) adds a mutant that holds the gate open, which
+       no test can catch.
+     - Only groups that already load on an enable are gated. Registers
+       with no enable, valid and handshake bits stay ungated.
+     - The list of gated groups (Capelin-MUD specification, section 3.4),
+       and mutants and coverage at both levels against the bars
+     - The list stands in the specification, section 3.4. The history
+       banks' captures at the top have no enable and stay ungated. The
+       lane's history response register loaded on ``hrsp_valid`` in
+       release 1.0, so it is gated, and holding its gate open changes no
+       output of any bench. In run ``capelin-22`` mutants stood at 93%
+       (95% of control) and coverage at 99.0 and 98.9% in the lane and
+       99.5 and 99.2% at the top, as in release 1.0.
+   * - P3
+     - low
+     - The SRAM clock lead was measured against the capture registers
+       only. With gated request registers the macro's inputs (up to
+       1.05 ns of hold) keep less than planned.
+     - The lead is measured against both the request and the capture
+       registers, through their gates.
+     - Hold at the SRAM inputs at the fast corner in sign-off, and the SRAM
+       clock pins against both register groups in the clock report
+     - In run ``capelin-22`` the worst hold at an SRAM input was +0.082 ns
+       (``u_hist_bank1.request_wdata[10]``, fast corner), and the SRAM
+       clocks led their request registers by 0.991 to 1.109 ns and their
+       capture registers by 0.961 to 1.044 ns at the slow corner.
+   * - P4
+     - low
+     - The plan said the tree above a gate toggles only with its enable.
+       Only the sub-tree below it does, and about 10 mW of the top's
+       16.8 mW tree is trunk that keeps toggling.
+     - Tree savings are counted from the sub-trees only.
+     - Power records with the tree split into trunk and gated sub-trees,
+       before and after
+     - Run records power-01 and power-02: the top's trunk fell from 17.31
+       to 10.17 mW and its gated sub-trees drew 0.73 mW; a lane's trunk
+       fell from 3.04 to 1.68 mW.
+   * - P5
+     - low
+     - The plan's figures disagreed: 13.496 M/s against a 12 M/s peak from
+       40-cycle lanes, and 8,482 top registers against 7,405.
+     - The lane rate as built (33 cycles, about 14.5 M/s peak) is stated,
+       and the 8,482 had counted 1,077 hold delay cells, now listed apart.
+     - The power record, which states the netlist its figures come from
+     - Run record power-01 names the netlists of run ``capelin-21`` and
+       counts the 1,077 hold delay cells apart from the 7,405 registers.
 
 3 Items without a fault
 =======================

@@ -64,6 +64,12 @@ capelin-20  capelin signoff  +0.570   0      +0.092 3        0     879,042  cape
 capelin-21  capelin release  +0.552   0      +0.111 0        0     882,078  capelin-21
 margin-01a  eq_lane final    +0.268   0      +0.099 7        0     414,032  margin-01
 margin-01b  capelin final    +0.403   0      +0.079 0        0     860,296  margin-01
+gating-01a  eq_lane final    +0.233   0      +0.090 --       --    394,761  gating-01
+gating-01b  capelin final    +0.679   0      +0.074 94       --    804,251  gating-01
+gating-01c  capelin final    +0.620   0      +0.089 1        --    823,482  gating-01
+gating-01d  capelin final    +0.678   0      +0.098 0        --    819,784  gating-01
+gating-01e  capelin final    +0.650   0      +0.094 0        --    816,123  gating-01
+capelin-22  capelin release  +0.526   0      +0.082 0        0     823,885  capelin-22
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -90,7 +96,13 @@ route after the repairs. Capelin-20 has the SRAM clock fix of its record,
 and capelin-21 the thinned rail stacks of run record route-01, section 6,
 and is the run of release 1.0. The margin-01 rows have the repair margins
 measured against sign-off, with the setup and hold of sign-off's timing
-check alone.
+check alone. The gating-01 rows are layouts of the gated netlists of
+release 1.1 with the flow's own timing: the lane, the top at a placement
+density of 0.35 and of 0.30, with the rail stacks thinned over the SRAM
+field, and with the SRAM ties, the deal bus repeaters and the tighter tree
+bound. Their overflow is the count of gcell edges over capacity after the
+final global route. Capelin-22 gives sign-off figures and is the run of
+release 1.1.
 
 Run record synth-01 compares synthesis settings of the top on the frozen
 RTL, with no layout, and has no row here.
