@@ -205,8 +205,8 @@ no other file.
 Every figure in the written files is resolved. The port delays count from
 the clock at one reference pin, the register clock pin whose arrival is
 nearest the mean at every corner. A single number could not stand for the
-mean, because it moves with the corner (at the top 2.56 ns at slow and
-1.09 ns at fast in capelin-21). The budget file of each level and mode
+mean, because it moves with the corner (at the top 2.57 ns at slow and
+1.11 ns at fast in capelin-22). The budget file of each level and mode
 gives the reference pin, the mean arrival and the pin's own arrival at
 each corner, and the budgets of every port group. The driving cell
 (``sg13g2_buf_4`` of the slow library) and the load of 20 fF are kept, as
@@ -263,7 +263,7 @@ from the top with the lanes by their Liberty, so they rest on the lane's
 abstract.
 
 Figures that rest on an abstract or on the typical corner alone are
-estimates. They are listed below, with the figures of capelin-21, beside
+estimates. They are listed below, with the figures of capelin-22, beside
 the figure that measures the same thing without the abstract, where one
 exists.
 
@@ -275,11 +275,11 @@ in sign-off and in the     abstract                   netlists in
 read check                                            ``reports/``
 Arcs of the top's Liberty  the lane's Liberty         none
 views                      abstract
-Power, 132.0 mW at the top the typical corner, each   none
-and 14.84 mW for each lane lane as the total of its
+Power, 93.5 mW at the top  the typical corner, each   none
+and 10.32 mW for each lane lane as the total of its
                            own run
-Static IR drop, 0.034% in  the typical power above    none
-the lane and 0.117% at the
+Static IR drop, 0.030% in  the typical power above    none
+the lane and 0.209% at the
 top
 ========================== ========================== =====================
 
@@ -315,8 +315,8 @@ Read        a fresh session loads only the    any warning or error of the
 =========== ================================= ============================
 
 The read check also prints the worst setup and hold slack over the three
-corners, for comparison with sign-off. In capelin-21 these equaled
-sign-off's figures within 2 ps at both levels and in both modes (the
+corners, for comparison with sign-off. In capelin-22 these equaled
+sign-off's figures within 1 ps at both levels and in both modes (the
 top's are estimates, section 7.3). The check was seen to fail on a written
 file with a line that names a port which does not exist, and reported it
 at that line. The read check runs in the timer of the flow, and the same
@@ -336,17 +336,21 @@ as the kit's black boxes, and the lane as checked in its own sign-off. The
 kit's density rules were not run, because the GDS carries no fill, and the
 chip's fill must meet them over the receiver too. The kit's extra DRC
 rules are left out of the top's sign-off on a die of this size. They pass
-on the lane's GDS in its own sign-off, and were run alone on the top's GDS
-of capelin-15.
+on the lane's GDS in its own sign-off, and passed alone on the top's GDS
+of release 1.0 (run record drc-01).
 
 8 Sign-off status
 =================
 
 Both levels are signed off: ``make signoff`` in a clean checkout of commit
-``6ca1a8d`` gave SIGNOFF PASS for ``eq_lane`` and for ``capelin`` in run
-capelin-21, every one of the project's own checks passed there, the
-pin-by-pin lane budget check of flat timing included, and the release runs
-of both levels on that build passed (run record capelin-21). The flat
+``2c4f6c4`` (release 1.1, with clock gating) gave SIGNOFF PASS for
+``eq_lane`` and for ``capelin`` in run capelin-22, every one of the
+project's own checks passed there, the pin-by-pin lane budget check of
+flat timing included, and the release runs of both levels on that build
+passed (run record capelin-22). Release 1.0 (commit ``6ca1a8d``, run
+capelin-21) was signed off the same way. The lane's clock latency grew
+from 1.17 to 1.40 ns at the slow corner with its gates, which its Liberty
+views carry. The flat
 timing of both levels together has positive setup and hold slack in both
 modes at every corner, and every lane pin keeps its budgets in all four
 placements (Lane port budgets, section 6). The open items stand in the

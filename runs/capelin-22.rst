@@ -1,0 +1,242 @@
+.. =====================================================================
+.. capelin-22.rst
+.. The run of release 1.1, with clock gating at both levels
+.. =====================================================================
+
+=====================================================================
+capelin-22: the run of release 1.1
+=====================================================================
+
+1 Run
+=====
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a clean
+checkout of commit ``2c4f6c4``. It rebuilt both levels from RTL and gave
+SIGNOFF PASS for both, and every one of the project's own checks passed::
+
+    SIGNOFF PASS eq_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS capelin: 30 passed; not applicable: frozen, rebuilt, faults, record
+    checks: 28 passed, 0 failed
+    antenna strict capelin: 0 markers in 31 rules, deck 2373 s, PASS
+    signoff: 0 of 4 steps failed (eq_lane, capelin, checks, antenna)
+
+The release runs then ran on that build, on both levels, and ``make
+handoff`` gathered the hand-off views (section 8). The changes since
+release 1.0 (run capelin-21, commit ``6ca1a8d``) are the clock gating of
+both levels (Capelin-MUD specification, section 3.4), the layout changes
+of run record gating-01 and the repair margins of run record margin-01.
+An earlier clean run of commit ``7ecc93a`` failed the gate simulation of
+both levels and the pin-by-pin lane budgets, and was stopped; run record
+gating-01, sections 7 and 8, gives the faults and their fixes.
+
+2 Figures
+=========
+
+The figures of both levels are given below against those of release 1.0.
+Placed cells are counted without fill and taps.
+
+=================================== ============ ============ ============ ============
+Figure                              Lane 1.0     Lane 1.1     Top 1.0      Top 1.1
+=================================== ============ ============ ============ ============
+setup, slow, ns                     +0.289       +0.184       +0.552       +0.526
+hold, fast, ns                      +0.093       +0.089       +0.111       +0.082
+workload power, mW                  14.84        10.32        131.96       93.53
+workload cycles                     136,794      136,794      136,794      136,794
+synthesized cells                   17,082       15,059       36,042       27,664
+placed cells                        20,338       18,569       52,764       42,997
+cell area, um2                      411,123      394,761      889,323      823,885
+wire length, um                     904,300      867,674      6,336,922    5,855,669
+static IR drop                      0.034%       0.030%       0.117%       0.209%
+clock latency, slow, ns             1.17         1.40         2.56         2.57
+register skew, sign-off, ns         0.128        0.132        0.339        0.302
+port skew, ns                       0.075        0.080        0.196        0.183
+lines, branches covered             99.0, 99.0%  99.0, 98.9%  99.4, 99.2%  99.5, 99.2%
+mutants caught, all and control     93, 95%      93, 95%      93, 95%      93, 95%
+=================================== ============ ============ ============ ============
+
+The top's power counts each lane at its own run's figure, so it fell from
+131.96 to 93.53 mW, 29.1% less, against the target of at most 105.6 mW.
+Placed cells at the top fell to 42,997 against the target of at most
+50,000, and over all levels to 117,273 (42,997 and four lanes of 18,569)
+against 134,116. The static drop at the top rose to 0.209% with the rail
+stacks thinned over the SRAM field, within its 2% share. Run record
+power-02 splits the power by kind and unit.
+
+3 Clock arrival
+===============
+
+The clock report gives the gated and the ungated registers apart. Its
+lines for the slow corner in mode ``func`` are::
+
+    clk  func slow  gated    registers   4357 pins  mean  2.697 ns
+    clk  func slow  ungated  registers   3048 pins  mean  2.707 ns
+    clk  func slow  all      registers   7405 pins  mean late arrival  2.701 ns
+    clk  func slow  registers without derates  insertion  2.454 to  2.756 ns  spread  0.302 ns
+
+At the fast corner the top's means are 1.161 and 1.166 ns, and in the
+lane 1.478 and 1.448 ns at the slow corner and 0.603 and 0.589 ns at the
+fast one. Gated and ungated registers therefore arrive within 0.03 ns of
+each other at both levels. The top's mean arrival moved from 2.688 to
+2.701 ns. The lane's own mean moved from 1.231 to 1.474 ns, because each
+gate adds a stage, and the top feeds the lanes earlier by about the same.
+The lane budgets count from that mean, so they did not move.
+
+Every SRAM clock leads the registers that drive its inputs by 0.991 to
+1.109 ns and those that capture its outputs by 0.961 to 1.044 ns at the
+slow corner (0.413 to 0.471 and 0.401 to 0.439 ns at the fast corner).
+The worst hold at an SRAM input is +0.082 ns at
+``u_hist_bank1.request_wdata[10]`` at the fast corner in sign-off.
+
+The top's registers spread 0.302 ns without derates at the slow corner,
+over the tree builder's bound of 0.3 ns by 2 ps. It stays in
+signoff/pending with this figure (section 7).
+
+4 Worst paths
+=============
+
+The five worst paths of each level in sign-off's reports are given below,
+setup at the slow corner and hold at the fast one, in mode ``func``.
+Sign-off reports the worst paths of each path group, so recovery paths
+from the reset sit among them.
+
+============= ===== ======== ================================================
+Level, check  Mode  Slack    Path
+============= ===== ======== ================================================
+lane setup    func  +0.184   ``scan_en`` to ``u_slots.g_slot[1].g_held[1].word_q[35]``
+lane setup    func  +0.184   ``scan_en`` to ``u_slots.g_slot[1].g_held[1].word_q[53]``
+lane setup    func  +0.185   ``scan_en`` to ``u_slots.g_slot[1].g_held[1].word_q[54]``
+lane setup    func  +0.193   ``scan_en`` to ``u_slots.g_slot[1].g_held[2].word_q[13]``
+lane setup    func  +0.211   ``scan_en`` to ``u_slots.g_slot[1].g_held[2].word_q[14]``
+lane hold     func  +0.089   ``u_gram.out_tag[15]`` to ``u_gram.tag_hold[13]``
+lane hold     func  +0.092   ``u_gram.out_tag[4]`` to ``u_gram.tag_hold[9]``
+lane hold     func  +0.096   ``u_gram.out_tag[0]`` to ``u_gram.tag_hold[11]``
+lane hold     func  +0.096   ``u_gram.out_tag[8]`` to ``u_gram.tag_hold[6]``
+lane hold     func  +0.099   ``u_ls.stage_valid[0]`` to ``u_ls.issuing``
+top setup     func  +0.526   ``u_hist_bank0`` SRAM to ``u_hist_bank0.rsp_data[10]``
+top setup     func  +0.626   ``u_acc_bank5`` SRAM to ``u_acc_bank5.rsp_data[63]``
+top setup     func  +0.678   ``u_hist_bank0`` SRAM to ``u_hist_bank0.rsp_data[8]``
+top setup     func  +0.686   ``u_hist_bank1`` SRAM to ``u_hist_bank1.rsp_data[37]``
+top setup     func  +0.688   ``u_hist_bank0`` SRAM to ``u_hist_bank0.rsp_data[15]``
+top hold      func  +0.082   ``u_hist_bank1.request_wdata[10]`` to its SRAM
+top hold      func  +0.086   ``u_hist_bank1.request_wdata[18]`` to its SRAM
+top hold      func  +0.087   ``u_hist_bank1.request_wdata[13]`` to its SRAM
+top hold      func  +0.089   ``u_hist_bank1.request_wdata[12]`` to its SRAM
+top hold      func  +0.089   ``u_hist_bank1.request_wdata[11]`` to its SRAM
+============= ===== ======== ================================================
+
+In mode ``shift`` the lane's worst setup is +13.915 ns (``hreq_ready`` to
+``u_slots.dmrs_busy``), the top's +3.017 ns (``rst_n`` to
+``u_idft.three_valid[1]``, a path with its own bound), and the holds are
+those of mode ``func``.
+
+Flat timing across both levels (``make checks``) reports the worst paths
+of each group. The worst of each mode and check are given below.
+
+===== ======= ======== =======================================================
+Mode  Check   Slack    Path
+===== ======= ======== =======================================================
+func  setup   +0.283   ``u_lane0/u_recip.det_sum[1]`` to ``u_lane0/u_recip.det_sum[32]``
+func  setup   +0.283   the same path in ``u_lane2`` and ``u_lane1``
+func  setup   +0.859   ``u_reset_sync.stage_second`` to ``u_lane3/u_hist_port.writes_issued[0]``
+func  hold    +0.082   ``u_hist_bank1.request_wdata[10]`` to its SRAM, fast
+func  hold    +0.086   ``u_hist_bank1.request_wdata[18]`` to its SRAM, fast
+func  hold    +0.087   ``u_hist_bank1.request_wdata[13]`` to its SRAM, fast
+shift setup   +2.005   ``rst_n`` to ``u_lane2/u_hist_port.writes_issued[0]``
+shift setup   +2.005   ``rst_n`` to ``u_lane2/u_hist_port.writes_issued[1]``
+shift hold    +0.082   ``u_hist_bank1.request_wdata[10]`` to its SRAM, fast
+===== ======= ======== =======================================================
+
+Flat timing times the lanes' port paths against the top's own drivers
+and loads instead of the lane's budgets, so its worst paths differ from
+the lane's own. The pin-by-pin check passed in both modes,
+with the top's worst setup share at ``u_lane0/res_tag[10]`` and
+``u_lane3/res_tag[10]``, 0.495 ns inside the budget, and its worst hold
+share at ``u_lane3/scan_in[0]``, 0.017 ns inside, at the fast corner.
+
+5 Clock gate enables
+====================
+
+The enable paths of the 92 gates at the top were timed on the final
+layout with sign-off's parasitics, setup at the slow corner and hold at
+the fast one. The worst are given below.
+
+===== ======== ===========================================================
+Check Slack    Gate
+===== ======== ===========================================================
+setup +1.485   ``u_idft.u_file.g_word[4].u_word_gate``, from ``u_idft.size[0]``
+setup +1.506   ``u_idft.u_file.g_word[5].u_word_gate``
+setup +1.573   ``u_idft.u_file.g_word[7].u_word_gate``
+hold  +0.308   ``u_idft.u_emitted_gate``, from ``u_idft.second_run``
+hold  +0.323   ``u_dist.u_config.g_active[0].u_gate``
+hold  +0.326   ``u_dist.u_config.g_active[3].u_gate``
+===== ======== ===========================================================
+
+Every gate takes its clock ahead of its registers by its delay and its
+sub-tree, so its enable has less than a period, and the worst still has
+1.485 ns. Sign-off's timing checks the same gates in its setup and hold
+items.
+
+6 Deal bus and tie cells
+========================
+
+The deal bus has 1,462 planned repeaters on 76 nets, the longest path
+4,461 um. Timed with sign-off's parasitics at the slow corner, its worst
+slew and the top's worst share of the 6.0 ns input budget at the deal
+pins of each lane are given below.
+
+=========================== ================ ================
+Figure                      capelin-21       capelin-22
+=========================== ================ ================
+worst slew on the bus       1.181 ns         0.185 ns
+nets over 0.3 ns            338 of 452       0 of 1,538
+top's share, ``u_lane0``    2.950 ns         2.309 ns
+top's share, ``u_lane1``    3.932 ns         3.516 ns
+top's share, ``u_lane2``    3.911 ns         3.599 ns
+top's share, ``u_lane3``    5.290 ns         5.247 ns
+=========================== ================ ================
+
+The shares were read with the pin-by-pin check and every input budget set
+to zero, so that it lists the share of every deal pin. The SRAM tie cells
+stay shared through repair: 3,532 tied pins on 462 tie cells.
+
+7 Open
+======
+
+The top's register skew without derates is 0.302 ns against the tree
+builder's bound of 0.3 ns. It stays in signoff/pending after three
+attempts: the SRAM clock buffers beside their branch drivers (0.275 ns,
+commit ``47bdad3``), the strongest branch drivers (0.339 ns, commit
+``6ca1a8d``), and the gated tree with the branch drivers sized to their
+arrival before the edit and a tighter tree bound (0.302 ns, this run).
+Sign-off does not judge it, and setup, hold and every lane budget are met
+with it.
+
+The kit's extra DRC rules were run alone on the top's GDS of release 1.0
+(run record drc-01). A run on this layout's GDS was started beside this
+run's sign-off and stopped for memory; its result, if run, is in run
+record drc-01.
+
+8 Release runs and hand-off
+===========================
+
+The release runs ran on the build of this run, the lane's beside the
+top's sign-off and the top's after it, each with its own output folder::
+
+    SIGNOFF PASS eq_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS capelin: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff HANDOFF_RUN=capelin-22`` then gathered 48 files, with the
+manifest naming commit ``2c4f6c4`` unmarked, and every written constraint
+file was read back in a fresh session with no message::
+
+    handoff gds: capelin, 289 cells, 4 eq_lane, 16 RM_IHPSG13_1P_512x64_c2_bm_bist, 2 RM_IHPSG13_1P_256x32_c2_bm_bist, PASS
+    handoff read capelin func: capelin capelin_func.sdc, 1 clocks, no message, PASS
+    handoff: 48 files of run capelin-22 in build/handoff
+
+The read check's worst setup and hold equal sign-off's at the top (+0.526
+and +0.082 ns) and are within 1 ps of them in the lane (+0.183 and
++0.089 ns). The mean clock arrival at the top's registers, which the
+written port delays count from, is 2.570, 1.639 and 1.107 ns at the slow,
+typical and fast corners. The floorplan check of the final layout found
+no miss, with the top's starting utilization at 52.33% of the frozen
+core.

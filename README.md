@@ -12,78 +12,89 @@ specification with its chapters, the Capelin-MUD interface (ports,
 formats, reset and ordering), the integration notes and the design
 review.
 
-![Top level after detailed routing (run capelin-21)](doc/capelin_layout.png)
+![Top level after detailed routing (run capelin-22)](doc/capelin_layout.png)
 
 ## Status
 
-Both levels are signed off. `make signoff` in a clean checkout of commit
-`6ca1a8d` (run capelin-21) gave SIGNOFF PASS for `eq_lane` and for
-`capelin`, and every one of the project's own checks passed, the
-pin-by-pin lane port budgets, the stricter antenna reading and the latency
-and rate runs included. The release runs on that build passed the release
-bars at both levels (SIGNOFF PASS with 29 and 31 checks), and `make
-handoff` gathered the hand-off views from it. Commit `6ca1a8d` is
-**release 1.0**. signoff/pending holds one row, the top's register clock
-skew of 0.339 ns over the tree builder's bound of 0.3 ns, which neither
-sign-off nor the project's checks judge. Commit `f146464` (run capelin-19)
-had been named release 1.0 before, while its flat timing failed the lane
-port budgets and its global route left overflow; the name is withdrawn
-from it. Run record capelin-20 gives the clock tree fault behind the
-budget misses, and run records route-01 and capelin-21 the cause and the
-fix of the overflow.
-The RTL is frozen since commit `81b71a3`, apart from the collector fix of
-run record rate-01, and the outline of both levels is fixed
-(Capelin-MUD specification, section 10.3). Later commits change only
-documents and run records, which leave the layout as it was.
+Both levels are signed off in two releases.
 
-The figures below come from run capelin-21, `make signoff` in a clean
-checkout of commit `6ca1a8d` (run record capelin-21). Each figure names its
-run.
+**Release 1.1** is commit `2c4f6c4` (run capelin-22). It clocks every
+group of eight or more register bits that loads on one enable through a
+clock gate at both levels (Capelin-MUD specification, section 3.4), for
+the reasons in run record power-01, and draws 93.53 mW on the workload
+against 131.96 mW in release 1.0. `make signoff` in a clean checkout of
+that commit gave SIGNOFF PASS for `eq_lane` and for `capelin`, and every
+one of the project's own checks passed, the pin-by-pin lane port budgets,
+the stricter antenna reading and the latency and rate runs included. The
+release runs on that build passed the release bars at both levels (SIGNOFF
+PASS with 29 and 31 checks), and `make handoff` gathered the 48 hand-off
+views from it. The workload takes the 136,794 cycles of release 1.0, and
+the locked testbench of release 1.0 passes unchanged. Run records
+power-02, gating-01, margin-01 and capelin-22 give the power, the layouts,
+the repair margins and the run.
 
-| Target | Limit | Measured | Run | State |
+**Release 1.0** is commit `6ca1a8d` (run capelin-21), with the ungated
+RTL. It stays buildable from its own commit.
+
+signoff/pending holds one row, the top's register clock skew of 0.302 ns
+without derates over the tree builder's bound of 0.3 ns, which neither
+sign-off nor the project's checks judge, after three attempts. The
+figures below name their run: capelin-21 for release 1.0 and capelin-22
+for release 1.1. Later commits change only documents and run records.
+
+| Target | Limit | Release 1.0 (capelin-21) | Release 1.1 (capelin-22) | State |
 |---|---|---|---|---|
-| Clock, lane | 8.333 ns, slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.289 ns, hold +0.093 ns | capelin-21, lane sign-off | met |
-| Clock, top | same | setup +0.552 ns, hold +0.111 ns | capelin-21, sign-off | met |
-| Flat timing across both levels | no negative slack, both modes | func setup +0.449 ns, hold +0.092 ns; shift setup +2.132 ns, hold +0.092 ns | capelin-21, `make checks` | met |
-| Lane port budgets, pin by pin | every pin of the four placements within the lane's budgets | every pin inside; tightest margins 0.422 ns in setup (`u_lane0/scan_en`) and 0.070 ns in hold (`u_lane0/hreq_wdata[55]`, fast corner) | capelin-21, `make checks` | met |
-| Throughput | at least 6.9 M data RE/s; budget 12 M/s | 13.496 M/s, set by the IDFT (busy 92.2%) | capelin-21, workload run and `make throughput` | met |
-| Uncontended history read | at most 6 cycles, every lane and bank | 5 cycles (contended 5), 32 of 32 pairs | capelin-21, `make latency` and `make latency-netlist`, which measure this target for sign-off | met |
-| Static IR drop, lane | 1% | 0.034% | capelin-21, lane sign-off | met |
-| Static IR drop, top | 2% | 0.117% | capelin-21, sign-off | met |
-| Starting utilization, lane | 58% | 57.36% | capelin-21, clock report | met |
-| Starting utilization, top | 53% | 52.93% | capelin-21, clock report | met |
-| Outline, lane | die frozen at 679,747 um2 | die 806.40 x 842.94 um (679,747 um2), core 796.80 x 835.38 um | capelin-21, sign-off goal | met |
-| Outline, top | die frozen at 11,407,227 um2 | die 3,444.96 x 3,311.28 um (11,407,227 um2), core 3,424.80 x 3,288.60 um | capelin-21, sign-off goal | met |
-| Register clock skew, slow corner | tree builder's bound 0.3 ns | lane 0.128 ns, top 0.339 ns without derates | capelin-21, clock report | lane met; top over, not judged by sign-off, in signoff/pending |
-| Channels between lanes | at most 40 um | 39.84 um | capelin-21 | met |
-| Routing | no violation; detailed routing starts with no global route overflow | 0 router violations; global overflow 0 tracks, down from 137 in capelin-17 | capelin-21, sign-off routing; run record route-01 | met |
-| Antennas across the lane edges | no marker | 0 markers by the stricter reading of the top's GDS, which stands in for sign-off's antenna check where a net crosses a lane edge; 588 + 734 lane edge diodes | capelin-21, `make signoff` | met |
-| DRC and LVS, both levels | no violation | clean | capelin-21 | met |
-| Routing layers | lane Metal1 to Metal4, top to Metal5 | as specified | capelin-21, sign-off routing | met |
-| Pins | wide interfaces north, clock, reset and scan south | as specified | capelin-21, floorplan check | met |
-| Scan | full scan, balanced chains | lane 4 x 1,011, top 8 x 2,947 to 2,948, shift clean | capelin-21, `make checks` | met |
-| Gate simulation, both levels | every run from random starts | 22 of 22 each | capelin-21, sign-off gatesim | met |
-| Testbench, coverage, mutants | sign-off bars | top 99.4% lines, 99.2% branches, 93% of mutants (95% of control) | capelin-21, sign-off | met |
-| Cells, lane | planned 17,000, ceiling 34,000 | 17,082 synthesized, 20,338 placed | capelin-21 | met |
-| Cells, top | planned 36,000, ceiling 72,000 | 36,042 synthesized (33,549 logic), 52,764 placed | capelin-21 | met |
-| Placed cells, all levels | about 131,000 | 134,116 | capelin-21 | met |
-| Hand-off views | readable on their own | 48 files, every constraint file read back in a fresh session with no message | capelin-21, `make handoff` | met |
+| Workload power, top, counting the four lanes | at most 105.6 mW in 1.1 (20% under 1.0) | 131.96 mW | 93.53 mW | met |
+| Workload power, lane | lower than 1.0 | 14.84 mW | 10.32 mW | met |
+| Placed cells, top, fill and taps aside | at most 50,000 in 1.1 | 52,764 | 42,997 | met |
+| Placed cells, all levels | not above 1.0 | 134,116 | 117,273 | met |
+| Workload cycles and rate | identical to 1.0 | 136,794 cycles, 13.496 M/s | 136,794 cycles, 13.496 M/s | met |
+| Clock, lane | 8.333 ns, slow corner, 5% OCV, 0.25 ns uncertainty | setup +0.289 ns, hold +0.093 ns | setup +0.184 ns, hold +0.089 ns | met |
+| Clock, top | same | setup +0.552 ns, hold +0.111 ns | setup +0.526 ns, hold +0.082 ns | met |
+| Flat timing across both levels | no negative slack, both modes | func setup +0.449 ns, hold +0.092 ns; shift setup +2.132 ns, hold +0.092 ns | func setup +0.283 ns, hold +0.082 ns; shift setup +2.005 ns, hold +0.082 ns | met |
+| Lane port budgets, pin by pin | every pin of the four placements within the lane's budgets | tightest margins 0.422 ns in setup (`u_lane0/scan_en`), 0.070 ns in hold (`u_lane0/hreq_wdata[55]`, fast) | tightest margins 0.495 ns in setup (`u_lane0/res_tag[10]`), 0.017 ns in hold (`u_lane3/scan_in[0]`, fast) | met |
+| Gated and ungated registers | arrive together, mean arrival kept | top 2.684 and 2.688 ns (576 gated) | top 2.697 and 2.707 ns (4,357 gated), lane 1.478 and 1.448 ns (3,542 gated), slow corner | met |
+| SRAM clock lead | about 1 ns, against request and capture registers | capture 0.91 to 1.14 ns | request 0.991 to 1.109 ns, capture 0.961 to 1.044 ns | met |
+| Throughput | at least 6.9 M data RE/s; budget 12 M/s | 13.496 M/s, set by the IDFT (busy 92.2%) | 13.496 M/s, the same | met |
+| Uncontended history read | at most 6 cycles, every lane and bank | 5 cycles (contended 5), 32 of 32 pairs | 5 cycles (contended 5), 32 of 32 pairs | met |
+| Static IR drop, lane | 1% | 0.034% | 0.030% | met |
+| Static IR drop, top | 2% | 0.117% | 0.209% | met |
+| Outline, lane | die frozen at 679,747 um2 | die 806.40 x 842.94 um, core 796.80 x 835.38 um | the same | met |
+| Outline, top | die frozen at 11,407,227 um2 | die 3,444.96 x 3,311.28 um, core 3,424.80 x 3,288.60 um | the same | met |
+| Starting utilization | outline fixed at RTL freeze from 58% (lane) and 53% (top) | 57.36% and 52.93% | 54.93% and 52.33% in the same outlines | met |
+| Register clock skew, slow corner | tree builder's bound 0.3 ns | lane 0.128 ns, top 0.339 ns without derates | lane 0.132 ns, top 0.302 ns without derates | lane met; top over by 2 ps, not judged by sign-off, in signoff/pending |
+| Channels between lanes | at most 40 um | 39.84 um | 39.84 um | met |
+| Routing | no violation; detailed routing starts with no global route overflow | 0 violations, overflow 0 | 0 violations, overflow 0 | met |
+| Antennas across the lane edges | no marker | 0 markers by the stricter reading of the top's GDS | 0 markers | met |
+| DRC and LVS, both levels | no violation | clean | clean | met |
+| Kit's extra DRC rules, top | no marker | 0 markers, run alone (run record drc-01) | not run to the end on this layout; a run alone was started after the hand-off (run record drc-01) | open |
+| Deal bus slew | about 0.3 ns at the slow corner | 1.181 ns | 0.185 ns | met |
+| SRAM tie cells | shared through repair | 3,532 cells | 462 cells for 3,532 pins | met |
+| Scan | full scan, balanced chains, every gate opened by `scan_en` | lane 4 x 1,011, top 8 x 2,947 to 2,948 | the same, 158 gates with their test enable on `scan_en`, shift clean | met |
+| Gate simulation, both levels | every run from random starts | 22 of 22 each | 22 of 22 each | met |
+| Testbench, coverage, mutants | sign-off bars | top 99.4% lines, 99.2% branches, 93% of mutants (95% of control) | top 99.5% lines, 99.2% branches, 93% of mutants (95% of control) | met |
+| Cells, synthesized | lane ceiling 34,000, top 72,000 | 17,082 and 36,042 | 15,059 and 27,664 | met |
+| Hand-off views | readable on their own | 48 files | 48 files, every constraint file read back in a fresh session with no message | met |
 
 ## Open items
 
-- The top's registers spread over 0.339 ns of clock insertion without
-  derates at the slow corner, over the tree builder's bound of 0.3 ns
-  (0.275 ns in capelin-20); it stands in signoff/pending after two
-  attempts. Sign-off does not judge it, and setup, hold and every lane
-  port budget are met with it. The spread lies across the stages of the
-  tree, with no overloaded branch (run record capelin-21, section 7).
+- The top's registers spread over 0.302 ns of clock insertion without
+  derates at the slow corner, 2 ps over the tree builder's bound of
+  0.3 ns; it stands in signoff/pending after three attempts (run records
+  capelin-21 and gating-01). Sign-off does not judge it, and setup, hold
+  and every lane port budget are met with it.
 - The kit's extra DRC rules, which sign-off leaves out on a die of this
-  size, were last run alone on the top's GDS of run capelin-15; a run on
-  this layout was started beside sign-off, stopped for lack of memory,
-  and not repeated (run record capelin-21, section 9).
+  size, passed alone on the top's GDS of release 1.0. On the GDS of
+  release 1.1 a first run was stopped for memory beside sign-off, and a
+  second, alone, was started after the hand-off (run record drc-01).
 - The kit's density rules were not run, because the GDS carries no fill.
 - Mutant survivors that no output can show are explained in the run
-  records bench-01 to bench-03.
+  records bench-01 to bench-03. Some clock gates of release 1.1 can be
+  held open without any output showing it, as their enable multiplexers
+  could in release 1.0 (Capelin-MUD checks, section 9.4).
+- The cause of the gate simulation failure with the distributor's beat
+  count on a gated clock was not found; the count stays ungated (run
+  record gating-01, section 8).
 
 ## Building
 
@@ -102,6 +113,9 @@ IHP SG13G2 kit, Verilator and KLayout.
 | `make throughput` | the workload with the rate monitor, against the specification's budget of 12 M/s |
 | `make handoff HANDOFF_RUN=NAME` | after `make signoff`, the hand-off views in `build/handoff`, with the constraints written and read back by the timer and a manifest |
 | `make cases` | regenerates tests/cases from the reference model |
+| `make power-duty`, `make power-split` | the enable duty of every register group in the workload, and sign-off's per-instance power split by kind, unit and clock sub-tree (run records power-01 and power-02) |
+| `make lane-correlate`, `make top-correlate` | the flow's slack of every sign-off endpoint, one corner a session, for the repair margins (run record margin-01) |
+| `make top-layout-picture`, `make top-clock-picture` | the layout picture and the clock tree picture in doc/ |
 
 The hand-off views are the assembled GDS with the lane and SRAM layouts,
 GDS, LEF and Liberty at slow, typical and fast of both levels, the final
