@@ -216,7 +216,20 @@ The kit's extra DRC rules were run alone on the top's GDS of release 1.0
 run's sign-off and stopped for memory; its result, if run, is in run
 record drc-01.
 
-8 Release runs and hand-off
+8 Pictures
+==========
+
+The layout of the top after detailed routing, and its clock nets alone,
+are shown below, as ``make top-layout-picture`` and ``make
+top-clock-picture`` drew them from the final DEF of this run.
+
+.. image:: ../doc/capelin_layout.png
+   :alt: Top level after detailed routing, run capelin-22
+
+.. image:: ../doc/capelin_clock_tree.png
+   :alt: Clock nets of the top level, run capelin-22
+
+9 Release runs and hand-off
 ===========================
 
 The release runs ran on the build of this run, the lane's beside the
