@@ -105,4 +105,6 @@ final global route. Capelin-22 gives sign-off figures and is the run of
 release 1.1.
 
 Run record synth-01 compares synthesis settings of the top on the frozen
-RTL, with no layout, and has no row here.
+RTL, with no layout, and has no row here. Run records power-01, power-02
+and drc-01 analyse the builds of capelin-21 and capelin-22 and have no
+rows of their own.
