@@ -25,9 +25,10 @@ handoff`` gathered the hand-off views (section 8). The changes since
 release 1.0 (run capelin-21, commit ``6ca1a8d``) are the clock gating of
 both levels (Capelin-MUD specification, section 3.4), the layout changes
 of run record gating-01 and the repair margins of run record margin-01.
-An earlier clean run of commit ``7ecc93a`` failed the gate simulation of
-both levels and the pin-by-pin lane budgets, and was stopped; run record
-gating-01, sections 7 and 8, gives the faults and their fixes.
+An earlier clean run of commit ``7ecc93a`` failed the lane's gate
+simulation and was stopped, and a layout of that commit failed the
+pin-by-pin lane budgets; run record gating-01, sections 7 and 8, gives
+the faults and their fixes.
 
 2 Figures
 =========

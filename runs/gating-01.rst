@@ -132,9 +132,9 @@ holds 1,456 of them on 76 nets, whose longest path is 4,499 um.
 7 Top: lane output budgets
 ==========================
 
-The first clean run of the gated design (commit ``7ecc93a``) passed
-sign-off's timing at the top, but the pin-by-pin check of flat timing
-failed four lane outputs in mode ``func`` at the slow corner::
+A layout of commit ``7ecc93a`` passed sign-off's timing at the top, but
+the pin-by-pin check of flat timing failed four lane outputs in mode
+``func`` at the slow corner::
 
     u_lane3/res_tag[9] setup 0.087 ns over
     u_lane0/res_tag[13] setup 0.087 ns over
@@ -156,9 +156,10 @@ uncertainty. The next layout passed the check with the top's worst share
 8 Gate simulation from random starts
 ====================================
 
-The same run failed sign-off's gate simulation at both levels: 20 of 22
-runs failed from the second of the three random start states, with a
-wrong result deep in the workload, for example::
+The clean run of that commit failed the lane's gate simulation, whose
+testbench runs the top's RTL around the lane's netlists: 20 of 22 runs
+failed from the second of the three random start states, with a wrong
+result deep in the workload, for example::
 
     fail synth/test=workload: fails from seed2: BENCH FAIL
     cycle 62427: block 0 (output line 0) expected data 18e8ebe9191ae817 ...
