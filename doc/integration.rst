@@ -337,7 +337,7 @@ kit's density rules were not run, because the GDS carries no fill, and the
 chip's fill must meet them over the receiver too. The kit's extra DRC
 rules are left out of the top's sign-off on a die of this size. They pass
 on the lane's GDS in its own sign-off, and passed alone on the top's GDS
-of release 1.0 (run record drc-01).
+of both releases (run record drc-01).
 
 8 Sign-off status
 =================

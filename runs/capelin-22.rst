@@ -212,10 +212,9 @@ arrival before the edit and a tighter tree bound (0.302 ns, this run).
 Sign-off does not judge it, and setup, hold and every lane budget are met
 with it.
 
-The kit's extra DRC rules were run alone on the top's GDS of release 1.0
-(run record drc-01). A run on this layout's GDS was started beside this
-run's sign-off and stopped for memory; its result, if run, is in run
-record drc-01.
+The kit's extra DRC rules, which the top's sign-off leaves out, passed
+alone on this run's GDS after the hand-off, with no marker (run record
+drc-01).
 
 8 Pictures
 ==========

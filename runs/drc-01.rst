@@ -29,6 +29,7 @@ The result of each run is given below.
 Release         Layout                     Rules   Markers  Time
 =============== ========================== ======= ======== ==========
 1.0             capelin-21, ``6ca1a8d``    862     0        4,435 s
+1.1             capelin-22, ``2c4f6c4``    862     0        3,518 s
 =============== ========================== ======= ======== ==========
 
 On release 1.1 the same run was started on the GDS of a layout of the
@@ -36,9 +37,12 @@ release commit's content (the same files, built at six threads), whose
 GDS equals that of run capelin-22 but for the dates in its header. It ran
 at one thread beside capelin-22's sign-off and was stopped after about 35
 minutes, at 15.7 GB, to keep that sign-off clear of the machine's memory
-limit. A second run, alone on the GDS of capelin-22 at four threads, was
-started after that run's hand-off and had not ended when this record was
-written, so the extra rules stand unchecked on release 1.1.
+limit. A second run, alone on the GDS of capelin-22 itself at four
+threads, started after that run's hand-off and found no marker::
+
+    PASS  drc          3 of 3 items passed, 3518 s
+            note: black boxes, not checked inside: eq_lane (passed in build/signoff/eq_lane/report.json)
+            note: density was not checked
 
 The run on release 1.0 ended as follows::
 

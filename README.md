@@ -67,7 +67,7 @@ for release 1.1. Later commits change only documents and run records.
 | Routing | no violation; detailed routing starts with no global route overflow | 0 violations, overflow 0 | 0 violations, overflow 0 | met |
 | Antennas across the lane edges | no marker | 0 markers by the stricter reading of the top's GDS | 0 markers | met |
 | DRC and LVS, both levels | no violation | clean | clean | met |
-| Kit's extra DRC rules, top | no marker | 0 markers, run alone (run record drc-01) | not run to the end on this layout; a run alone was started after the hand-off (run record drc-01) | open |
+| Kit's extra DRC rules, top | no marker | 0 markers, run alone (run record drc-01) | 0 markers, run alone on the GDS of capelin-22 after its hand-off (run record drc-01) | met |
 | Deal bus slew | about 0.3 ns at the slow corner | 1.181 ns | 0.185 ns | met |
 | SRAM tie cells | shared through repair | 3,532 cells | 462 cells for 3,532 pins | met |
 | Scan | full scan, balanced chains, every gate opened by `scan_en` | lane 4 x 1,011, top 8 x 2,947 to 2,948 | the same, 158 gates with their test enable on `scan_en`, shift clean | met |
@@ -83,10 +83,6 @@ for release 1.1. Later commits change only documents and run records.
   0.3 ns; it stands in signoff/pending after three attempts (run records
   capelin-21 and gating-01). Sign-off does not judge it, and setup, hold
   and every lane port budget are met with it.
-- The kit's extra DRC rules, which sign-off leaves out on a die of this
-  size, passed alone on the top's GDS of release 1.0. On the GDS of
-  release 1.1 a first run was stopped for memory beside sign-off, and a
-  second, alone, was started after the hand-off (run record drc-01).
 - The kit's density rules were not run, because the GDS carries no fill.
 - Mutant survivors that no output can show are explained in the run
   records bench-01 to bench-03. Some clock gates of release 1.1 can be
