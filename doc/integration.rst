@@ -93,6 +93,17 @@ the decoder.
 receiver synchronizes its release inside, so no outside synchronizer is
 needed. Its minimum length is given in the interface, section 6.2.
 
+The reset acts by level, also on the registers behind a closed clock
+gate. An event-driven simulation applies an asynchronous reset only on
+its falling edge or on a clock edge while it is low. Where a simulation
+starts the receiver's reset synchronizer at 0, as a two-state random
+start can, the internal reset never falls, and registers behind a gate
+that stays closed through reset keep their start values until their
+first load. The receiver reads none of them before that load, so its
+outputs are unaffected, but a comparison of register values after reset
+will differ. A start with ``rst_n`` high for two clock edges, or with
+unknown values, gives the falling edge.
+
 The scan ports are connected as listed below.
 
 ============= ===== ========================================================

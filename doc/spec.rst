@@ -180,7 +180,11 @@ and where one group loads under several conditions the enable is their OR
 and the selection stays behind the gate. Registers with no enable of
 their own stay ungated, and so do valid and handshake bits, since a gate
 on a valid alone could be held open without any output showing it. An
-asynchronous reset acts through a closed gate. The clock tree balances
+asynchronous reset acts through a closed gate. The distributor's two-bit
+beat count loads with the deal bus registers but stays ungated. Every
+later deal depends on its reset value, and a simulation from a random
+start can leave registers behind a closed gate unreset (integration
+notes, section 4). The clock tree balances
 each gate's sub-tree against the ungated registers, so both kinds arrive
 together and the mean arrival that the port budgets count from is kept
 (Capelin-MUD checks, clock report). The reason for each group is its

@@ -168,11 +168,49 @@ result deep in the workload, for example::
 The RTL failed the same way from that start. Swapping units for their
 release 1.0 versions one at a time found the distributor, and within it
 the beat count, which the gating had moved onto the deal bus gate. The
-count selects its own load through that gate's enable. The cause inside
-the simulation was not found. The count is a state bit, and it is back on
-the ungated clock as in release 1.0, while the deal gate keeps the 72
-bits of ``sub_data`` and ``sub_tag``. The RTL then passed every case
-from two random starts and the workload from nine.
+count is a state bit, and it is back on the ungated clock as in release
+1.0, while the deal gate keeps the 72 bits of ``sub_data`` and
+``sub_tag``. The RTL then passed every case from two random starts and
+the workload from nine.
+
+The cause lies in how the simulation applies the asynchronous reset. The
+synchronized reset ``rst_sync_n`` is a register output, and a random
+start can set it to 0. The testbench then pulls ``rst_n`` low, the
+synchronizer stays at 0, and ``rst_sync_n`` never falls. A register
+with an asynchronous reset takes it in the simulation only on that
+falling edge or on a clock edge while the reset is low. The ungated
+registers see clock edges during reset and clear. A register behind a
+gate that stays closed through reset keeps its start value until its
+first load. The deal gate opens only to deal, so a beat count that
+started at 1 dealt every later subcarrier with its beats out of step.
+The circuit applies the reset by level, through the closed gate, so this
+is a fault of the simulation alone and not of the design.
+
+A copy of commit ``b4468b0`` with the count on the deal gate again, as at
+commit ``b4c280c``'s parent, and a print of the count when the reset
+ends, ran the ``cut`` case with seed 9 from the three random starts of
+sign-off's gate simulation. The results are given below.
+
+=========== =========================== =================== ==========
+Start       Falling edge of             Beat count when the Result
+            ``rst_sync_n``              reset ends
+=========== =========================== =================== ==========
+seed 1      none                        0                   BENCH PASS
+seed 2      none                        1                   BENCH FAIL
+seed 3      at time 0                   0                   BENCH PASS
+=========== =========================== =================== ==========
+
+The failing run stopped at the first wrong block::
+
+    cycle 23206: block 3 (output line 216) expected data 0f0b0cf2f3f1f4f2
+        ... got data 0e0c0cf2f3f3f3f3
+
+The other gated registers with an asynchronous reset keep their start
+values in the same way. Every case passes from all the start states of
+sign-off's gate simulation, so no case reads one of them before its
+first load. The beat count stays on the ungated clock. Its two bits would save
+little behind the gate, and a gate opened during reset to give the
+simulation its clock edges would add logic for the simulation's sake.
 
 9 Result
 ========

@@ -88,9 +88,6 @@ for release 1.1. Later commits change only documents and run records.
   records bench-01 to bench-03. Some clock gates of release 1.1 can be
   held open without any output showing it, as their enable multiplexers
   could in release 1.0 (Capelin-MUD checks, section 9.4).
-- The cause of the gate simulation failure with the distributor's beat
-  count on a gated clock was not found; the count stays ungated (run
-  record gating-01, section 8).
 
 ## Building
 
