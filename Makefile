@@ -151,11 +151,11 @@ handoff:
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF_DIR)/MANIFEST.csv) - 1)) files of run $(HANDOFF_RUN) in $(HANDOFF_DIR)"
 
 # Landing checks: sign-off's checks of the function at both levels, the
-# unit testbenches, the workload's rate, the lane through global
-# placement with its stage and floorplan checks, equivalence of that
-# netlist and its early checks, then the top's early checks on its
+# unit testbenches, the workload's rate and enable duty, the lane through
+# global placement with its stage and floorplan checks, equivalence of
+# that netlist and its early checks, then the top's early checks on its
 # synthesized netlist with the lane's views. Each step counts once.
-CI_STEPS := ci-function ci-lane-function ci-units ci-throughput ci-lane ci-lane-views ci-top-early
+CI_STEPS := ci-function ci-lane-function ci-units ci-throughput ci-power-duty ci-lane ci-lane-views ci-top-early
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -181,6 +181,9 @@ ci-units:
 
 ci-throughput:
 	$(MAKE) --no-print-directory throughput
+
+ci-power-duty:
+	$(MAKE) --no-print-directory power-duty
 
 ci-lane:
 	$(MAKE) LEVEL=eq_lane place-check floorplan-check early equiv

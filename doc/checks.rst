@@ -16,7 +16,8 @@ through every chain with a check that every clock gate opens in shift,
 timing of the flat design across both levels with
 every lane pin held to its port budget, a report of utilization and of
 the clock tree, the history latency runs, the sustained rate of the
-workload, and a stricter antenna reading of the top's GDS.
+workload, the enable duty of the clock gates and SRAMs in the workload,
+and a stricter antenna reading of the top's GDS.
 Each runs from the repository's root once the build exists, reads only
 files of the build and of the PDK, and writes its logs to ``build/checks``
 (the latency and rate runs to ``build/latency`` and ``build/throughput``).
@@ -44,6 +45,7 @@ Target                               Runs                             Section
 ``check-clocks``                     utilization and clock tree       5
 ``latency``, ``latency-netlist``     history latency, RTL and netlist 6
 ``throughput``                       sustained rate, RTL              11
+``power-duty``                       clock gate and SRAM enables, RTL 12
 ``check-antenna-capelin``            stricter antenna reading         10
 ``units``                            unit testbenches                 9
 ``checks``                           all of the above, one by one
@@ -612,6 +614,8 @@ clock slew limit of 0.2 ns                 clock report fails, 7 pins over
 starting target of 58% at the top          clock report fails, 52.90%
 lane parasitics read for the top           clock report fails, 58,239 loaded
                                            drivers without parasitics
+collector's ``u_hold_gate`` enable held at enable duty fails, gate open in all
+1, RTL of commit ``b4468b0``               136,793 cycles
 ========================================== ====================================
 
 9 Unit testbenches
@@ -857,7 +861,7 @@ reciprocal's ``u_sum_gate``, ``u_det_gate``, ``u_norm_gate`` and
 own, or reload the same value until the next job. These nine gates save
 power without a function that any bench can observe, so a mutant that
 holds one of them open survives unless the sign-off command proves it
-equivalent.
+equivalent. The enable duty run of section 12 fails on such a gate.
 
 The 34 clock gate instantiations of the top's RTL at commit ``7c905d2``
 were treated in the same way with ``capelin_gating_tb`` in the cases
@@ -977,3 +981,25 @@ of the RTL freeze, whose faults run record rate-01 describes. The monitor
 reads the collector's buffer states by name, so the run is made on RTL
 only.
 
+12 Clock gate and SRAM enables
+==============================
+
+``make power-duty`` runs the workload on the RTL and on a flattened copy
+of both levels in which a counter stands on the enable of every register
+group, clock gate and SRAM (run record power-01 gives the tables). The
+copy must run the workload in the cycles of the RTL. The run then fails
+where a clock gate is open in every cycle of the workload, or an SRAM is
+enabled in a cycle without a read or a write. Either draws power that no
+output can show, so no testbench run and no sign-off check finds it. The
+nine gates of each level that section 9.4 lists are held to their duty
+this way, the lane's in lane 0. The run takes about 15 seconds and is a
+step of ``make ci`` and of ``make checks``.
+
+The history and accumulator banks keep the read enable high in most
+cycles while the SRAM is disabled. An SRAM enable held at 1 there reads
+in almost every cycle, which counts as reads and not as idle cycles. In
+a copy of the RTL with the enable of every 512 x 64 SRAM held at 1, the
+run failed on one idle cycle in each history bank and saw nothing in the
+accumulator banks, so the check is weak against that fault. With the
+collector's ``u_hold_gate`` enable held at 1 instead, it failed on that
+gate, as section 8.5 lists.

@@ -575,7 +575,23 @@ def count(options):
         print()
         print(rst_table(("SRAM", "Macros", "Enabled %", "Writes", "Reads", "Enabled idle",
                          "Disabled, A_WEN high", "Disabled, A_REN high"), rows))
-    print(f"enable duty: {len(table)} groups, gates and SRAMs counted in {options.log}, PASS")
+
+    # Power intent
+    # A gate held open, or an SRAM enabled without an access, changes no
+    # output, so only these counts can show it.
+    faults = []
+    for level, instance, row in table:
+        group = row["group"]
+        if group["kind"] == "gate" and row["values"][0] >= row["cycles"]:
+            faults.append(f"{instance}.{group['enable']} open in all {row['cycles']} cycles")
+        if group["kind"] == "sram" and row["values"][3] > 0:
+            faults.append(f"{instance}.{group['enable']} enabled in {row['values'][3]} cycles without an access")
+    for fault in faults:
+        print(f"enable duty: {fault}")
+    if faults:
+        raise DutyError(f"{len(faults)} clock gates or SRAMs draw power with no use, first {faults[0]}")
+    print(f"enable duty: {len(table)} groups, gates and SRAMs counted in {options.log}, "
+          f"no gate open in every cycle, no SRAM enabled without an access, PASS")
 
 
 # =====================================================================

@@ -87,7 +87,10 @@ for release 1.1. Later commits change only documents and run records.
 - Mutant survivors that no output can show are explained in the run
   records bench-01 to bench-03. Some clock gates of release 1.1 can be
   held open without any output showing it, as their enable multiplexers
-  could in release 1.0 (Capelin-MUD checks, section 9.4).
+  could in release 1.0 (Capelin-MUD checks, section 9.4). The enable duty
+  run now fails on a gate open in every cycle of the workload, but not on
+  one open in most cycles, nor on an accumulator bank's SRAM enable held
+  high (Capelin-MUD checks, section 12).
 
 ## Building
 
@@ -98,15 +101,15 @@ IHP SG13G2 kit, Verilator and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: sign-off's function checks with coverage and mutants at both levels, the unit testbenches, the workload's rate, the lane through global placement with its stage, floorplan and early checks and the equivalence proof, and the top's early checks |
+| `make ci` | the landing checks that `.ci/run` calls: sign-off's function checks with coverage and mutants at both levels, the unit testbenches, the workload's rate and enable duty, the lane through global placement with its stage, floorplan and early checks and the equivalence proof, and the top's early checks |
 | `make lane`, `make top` | each level from RTL to GDS, with its LEF and Liberty views |
 | `make signoff` | both levels rebuilt, `signoff run` on the lane and on the top, the stricter antenna reading beside them, then `make checks`; `SIGNOFF_FLAGS=--record` records the figures |
-| `make checks` | the project's own checks: four-state reset simulation, scan shift, flat timing with the lane port budgets pin by pin, clock report, history latency, sustained rate and the stricter antenna reading (Capelin-MUD checks) |
+| `make checks` | the project's own checks: four-state reset simulation, scan shift, flat timing with the lane port budgets pin by pin, clock report, history latency, sustained rate, enable duty of the clock gates and SRAMs, and the stricter antenna reading (Capelin-MUD checks) |
 | `make units` | the unit testbenches |
 | `make throughput` | the workload with the rate monitor, against the specification's budget of 12 M/s |
 | `make handoff HANDOFF_RUN=NAME` | after `make signoff`, the hand-off views in `build/handoff`, with the constraints written and read back by the timer and a manifest |
 | `make cases` | regenerates tests/cases from the reference model |
-| `make power-duty`, `make power-split` | the enable duty of every register group in the workload, and sign-off's per-instance power split by kind, unit and clock sub-tree (run records power-01 and power-02) |
+| `make power-duty`, `make power-split` | the enable duty of every register group, clock gate and SRAM in the workload, failing on a gate open in every cycle or an SRAM enabled without an access, and sign-off's per-instance power split by kind, unit and clock sub-tree (run records power-01 and power-02) |
 | `make lane-correlate`, `make top-correlate` | the flow's slack of every sign-off endpoint, one corner a session, for the repair margins (run record margin-01) |
 | `make top-layout-picture`, `make top-clock-picture` | the layout picture and the clock tree picture in doc/ |
 
