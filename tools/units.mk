@@ -37,6 +37,13 @@ UNITS_RELEASE      = 6ca1a8d
 UNITS_RELEASE_LANE = $(UNITS_ROOT)/release/release_lane.sv
 UNITS_RELEASE_TOP  = $(UNITS_ROOT)/release/release_capelin.sv
 
+# Packages and an include shared by several benches
+UNITS_COMMON        = $(CURDIR)/tests/unit/common
+UNITS_BENCH_PACKAGE = $(UNITS_COMMON)/unit_bench.sv
+UNITS_LANE_PACKAGES = $(UNITS_BENCH_PACKAGE) $(UNITS_COMMON)/lane_bench.sv
+UNITS_COMPARE       = $(UNITS_COMMON)/output_compare.sv
+UNITS_INCLUDE       = +incdir+$(UNITS_COMMON)
+
 # =====================================================================
 # Benches
 # =====================================================================
@@ -47,7 +54,8 @@ UNITS_RELEASE_TOP  = $(UNITS_ROOT)/release/release_capelin.sv
 UNITS_BENCHES = lane_tb lane_port_tb lane_gating_tb capelin_gating_tb front_tb xbar_tb back_tb idft_tb
 
 # lane_tb
-UNIT_FILES_lane_tb          = $(UNITS_CELLS) $(UNITS_LANE_RTL) tests/unit/lane/lane_tb.sv
+UNIT_FILES_lane_tb          = $(UNITS_CELLS) $(UNITS_LANE_RTL) $(UNITS_LANE_PACKAGES) $(UNITS_INCLUDE) \
+                              tests/unit/lane/lane_tb.sv
 UNIT_FOLDER_lane_tb         = $(CURDIR)
 UNIT_VECTORS_lane_tb        = $(addprefix $(UNITS_VECTORS)/lane/$(1)/,lane_beats.hex lane_memory.hex lane_results.hex)
 UNIT_ARGS_lane_tb           = +vectors=$(UNITS_VECTORS)/lane/$(1)
@@ -74,7 +82,7 @@ UNIT_FIGURE_lane_port_tb    = s/^\([0-9]* errors in [0-9]* cycles\)$$/\1/p
 # The gating bench compares every output of the lane with release 1.0's
 # in every cycle, on the lane's three case sets and a set of its own.
 UNIT_FILES_lane_gating_tb   = $(UNITS_CELLS) $(UNITS_LANE_RTL) $(UNITS_RELEASE_LANE) \
-                              tests/unit/common/output_compare.sv tests/unit/lane/lane_gating_tb.sv
+                              $(UNITS_LANE_PACKAGES) $(UNITS_COMPARE) $(UNITS_INCLUDE) tests/unit/lane/lane_gating_tb.sv
 UNIT_FOLDER_lane_gating_tb  = $(CURDIR)
 UNIT_VECTORS_lane_gating_tb = $(UNITS_RELEASE_LANE) $(foreach set,lane_unit lane_ports lane_extremes,\
                                 $(addprefix $(UNITS_LANE_CASES)/$(set)/,lane_beats.hex lane_memory.hex))
@@ -90,7 +98,7 @@ UNITS_TOP_CASES              = workload latency reset config users sizes repeat 
                                resets extremes
 UNIT_SEEDS_capelin_gating_tb = 1
 UNIT_FILES_capelin_gating_tb = $(UNITS_CELLS) $(UNITS_SRAMS) $(UNITS_TOP_RTL) $(UNITS_RELEASE_TOP) \
-                               tests/unit/common/output_compare.sv tests/unit/top/capelin_gating_tb.sv
+                               $(UNITS_BENCH_PACKAGE) $(UNITS_COMPARE) tests/unit/top/capelin_gating_tb.sv
 UNIT_FOLDER_capelin_gating_tb  = $(CURDIR)
 UNITS_TOP_CASE_DIR           = $(CURDIR)/tests/cases
 UNIT_VECTORS_capelin_gating_tb = $(UNITS_RELEASE_TOP) $(foreach case,$(UNITS_TOP_CASES),$(UNITS_TOP_CASE_DIR)/$(case)/in.hex)
@@ -122,7 +130,8 @@ UNIT_FIGURE_xbar_tb         = s/^\(reads checked .*\)$$/\1/p
 
 # The generator prints the line and beat counts that the bench takes as
 # plusargs, and they are kept beside the vectors.
-UNIT_FILES_back_tb          = $(UNITS_CELLS) $(UNITS_SRAMS) $(UNITS_BACK_RTL) $(CURDIR)/tests/unit/back/back_tb.sv
+UNIT_FILES_back_tb          = $(UNITS_CELLS) $(UNITS_SRAMS) $(UNITS_BACK_RTL) $(UNITS_INCLUDE) \
+                              $(CURDIR)/tests/unit/back/back_tb.sv
 UNIT_FOLDER_back_tb         = $(UNITS_VECTORS)/back/$(1)
 UNIT_VECTORS_back_tb        = $(addprefix $(UNITS_VECTORS)/back/$(1)/,back_lines.hex back_beats.hex plusargs)
 UNIT_ARGS_back_tb           = +seed=$(1) $$(cat $(UNITS_VECTORS)/back/$(1)/plusargs)
@@ -135,7 +144,7 @@ UNIT_FIGURE_back_tb         = s/^PASS back_tb //p
 
 # idft_tb
 UNIT_FILES_idft_tb          = $(UNITS_CELLS) $(addprefix $(CURDIR)/rtl/,cap_clock_gate.sv cap_gated_words.sv \
-                              cap_idft.sv) $(CURDIR)/tests/unit/back/idft_tb.sv
+                              cap_idft.sv) $(UNITS_INCLUDE) $(CURDIR)/tests/unit/back/idft_tb.sv
 UNIT_FOLDER_idft_tb         = $(UNITS_VECTORS)/idft/$(1)
 UNIT_VECTORS_idft_tb        = $(UNITS_VECTORS)/idft/$(1)/idft_vectors.hex
 UNIT_ARGS_idft_tb           =
