@@ -10,7 +10,7 @@ module output_compare #(
   parameter int REPORT_LIMIT = 10
 ) (
   input logic             clk,
-  input logic             enable,
+  input logic             comparing,
   input logic [WIDTH-1:0] outputs,
   input logic [WIDTH-1:0] expected
 );
@@ -24,7 +24,7 @@ module output_compare #(
   // settled in both.
   always @(posedge clk) begin
     cycle++;
-    if (enable) begin
+    if (comparing) begin
       compared++;
       if (outputs !== expected) begin
         differ++;

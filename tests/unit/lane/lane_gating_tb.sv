@@ -94,16 +94,11 @@ module lane_gating_tb;
                      reference_hreq_addr, reference_hreq_wdata, reference_dmrs_busy,
                      reference_scan_out};
 
-  bit comparing = 1'b0;
+  logic comparing = 1'b0;
 
   output_compare #(
     .WIDTH (OUTPUT_BITS)
-  ) u_compare (
-    .clk      (clk),
-    .enable   (comparing),
-    .outputs  (outputs),
-    .expected (expected)
-  );
+  ) u_compare (.*);
 
   // ------------------------------------------------------------------
   // Vectors

@@ -89,16 +89,11 @@ module capelin_gating_tb;
   assign expected = {reference_in_ready, reference_scan_out, reference_out_valid, reference_out_data,
                      reference_out_user, reference_out_scale, reference_out_first, reference_out_last};
 
-  bit comparing = 1'b0;
+  logic comparing = 1'b0;
 
   output_compare #(
     .WIDTH (OUTPUT_BITS)
-  ) u_compare (
-    .clk      (clk),
-    .enable   (comparing),
-    .outputs  (outputs),
-    .expected (expected)
-  );
+  ) u_compare (.*);
 
   // ------------------------------------------------------------------
   // Case file
