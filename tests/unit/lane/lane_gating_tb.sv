@@ -7,6 +7,9 @@
 
 module lane_gating_tb;
 
+  import unit_bench::*;
+  import lane_bench::*;
+
   localparam int CASE_CYCLES = 40000;
   localparam int RESET_CYCLES = 4;
   localparam int CONTENTION = 3;
@@ -22,27 +25,7 @@ module lane_gating_tb;
 
   always #4.1665 clk = ~clk;
 
-  logic        sub_valid = 1'b0;
-  logic [63:0] sub_data = '0;
-  logic [7:0]  sub_tag = '0;
-  logic        res_ready = 1'b0;
-  logic        hreq_ready = 1'b0;
-  logic        hrsp_valid = 1'b0;
-  logic [63:0] hrsp_data = '0;
-  logic [3:0]  scan_in = '0;
-
-  logic        sub_ready;
-  logic        res_valid;
-  logic [63:0] res_data;
-  logic [15:0] res_tag;
-  logic        hreq_valid;
-  logic        hreq_write;
-  logic [11:0] hreq_addr;
-  logic [63:0] hreq_wdata;
-  logic        dmrs_busy;
-  logic [3:0]  scan_out;
-
-  logic scan_en = 1'b0;
+  `include "lane_signals.svh"
 
   eq_lane dut (.*);
 
@@ -105,47 +88,18 @@ module lane_gating_tb;
   // ------------------------------------------------------------------
 
   logic [72:0] beats [$];
-  logic [63:0] memory [int];
   string       cases;
   int          stall_percent;
   int          ready_percent;
   int          hist_ready_percent;
-  int          seed;
   int          cuts = 0;
   int          errors = 0;
 
+  history_banks history = new();
+
   task automatic read_case(string name);
-    int          file;
-    string       line;
-    int          fence;
-    int          tag;
-    int          key;
-    logic [63:0] first;
-    logic [63:0] second;
-
-    beats.delete();
-    file = $fopen({cases, "/", name, "/lane_beats.hex"}, "r");
-    if (file == 0) begin
-      $fatal(1, "cannot read %s/%s/lane_beats.hex", cases, name);
-    end
-    while ($fgets(line, file) > 0) begin
-      if (line[0] != "/" && $sscanf(line, "%h %h %h", fence, tag, first) == 3) begin
-        beats.push_back({fence[0], tag[7:0], first});
-      end
-    end
-    $fclose(file);
-
-    memory.delete();
-    file = $fopen({cases, "/", name, "/lane_memory.hex"}, "r");
-    if (file == 0) begin
-      $fatal(1, "cannot read %s/%s/lane_memory.hex", cases, name);
-    end
-    while ($fgets(line, file) > 0) begin
-      if (line[0] != "/" && $sscanf(line, "%h %h %h", key, first, second) == 3) begin
-        memory[key] = first;
-      end
-    end
-    $fclose(file);
+    read_beats({cases, "/", name, "/lane_beats.hex"}, beats);
+    read_words({cases, "/", name, "/lane_memory.hex"}, 1, history.words);
   endtask
 
   // ------------------------------------------------------------------
@@ -160,20 +114,12 @@ module lane_gating_tb;
   int          results = 0;
   int          requests = 0;
   bit          holding = 1'b0;
-  longint      due [$];
-  logic [63:0] read_data [$];
-  longint      last_due = 0;
 
   always @(negedge clk) begin
     cycle++;
     if (rst_n) begin
       // deal bus
-      sub_valid = 1'b0;
-      if (beat_index < beats.size()) begin
-        if (holding || (!(beats[beat_index][72] && dmrs_busy) && $urandom_range(99) >= stall_percent)) begin
-          sub_valid = 1'b1;
-        end
-      end
+      sub_valid = offer_beat(beats, beat_index, holding, dmrs_busy, stall_percent);
       if (sub_valid) begin
         sub_tag  = beats[beat_index][71:64];
         sub_data = beats[beat_index][63:0];
@@ -193,30 +139,14 @@ module lane_gating_tb;
         results++;
       end
 
-      // history banks, in order and with contention
+      // history banks
       hreq_ready = $urandom_range(99) < hist_ready_percent;
       if (hreq_valid && hreq_ready) begin
         requests++;
-        if (hreq_write) begin
-          memory[int'(hreq_addr)] = hreq_wdata;
-        end else begin
-          longint when;
-          when = cycle + 5 + $urandom_range(CONTENTION);
-          if (when <= last_due) begin
-            when = last_due + 1;
-          end
-          last_due = when;
-          due.push_back(when);
-          read_data.push_back(memory.exists(int'(hreq_addr)) ? memory[int'(hreq_addr)] : 64'd0);
-        end
+        history.take(hreq_write, hreq_addr, hreq_wdata, cycle, CONTENTION);
       end
-      hrsp_valid = 1'b0;
       hrsp_data  = {$urandom, $urandom};
-      if (due.size() > 0 && due[0] == cycle) begin
-        hrsp_valid = 1'b1;
-        hrsp_data  = read_data.pop_front();
-        void'(due.pop_front());
-      end
+      hrsp_valid = history.respond(cycle, hrsp_data);
       scan_in = $urandom;
     end
   end
@@ -236,9 +166,7 @@ module lane_gating_tb;
     hreq_ready = 1'b0;
     hrsp_valid = 1'b0;
     holding    = 1'b0;
-    due.delete();
-    read_data.delete();
-    last_due = 0;
+    history.drop();
     repeat (RESET_CYCLES) @(negedge clk);
     comparing = 1'b1;
     #3.0;
@@ -264,7 +192,7 @@ module lane_gating_tb;
     logic [63:0] word;
 
     beats.delete();
-    memory.delete();
+    history.words.delete();
     for (int index = 0; index < count; index++) begin
       subcarrier = (index * 37) % 576;
       for (int antenna = 0; antenna < 4; antenna++) begin
@@ -274,7 +202,7 @@ module lane_gating_tb;
             word[32*user +: 32] = {random_within(255), random_within(255)};
           end
         end
-        memory[(subcarrier % 8) * 512 + 7 * (subcarrier / 8) + antenna] = word;
+        history.words[(subcarrier % 8) * 512 + 7 * (subcarrier / 8) + antenna] = word;
       end
       word = 64'(subcarrier) | (64'($urandom_range(71)) << 10) | (64'($urandom_range(7)) << 17)
            | (64'($urandom_range(31)) << 20) | (64'($urandom_range(1)) << 25)
@@ -306,7 +234,7 @@ module lane_gating_tb;
     reset_lanes();
     start = cycle;
     cut_beat = beats.size() / 4 + $urandom_range(beats.size() / 2);
-    while (beat_index < beats.size() || res_valid || dmrs_busy || due.size() > 0) begin
+    while (beat_index < beats.size() || res_valid || dmrs_busy || history.busy()) begin
       @(negedge clk);
       if (cut && beat_index >= cut_beat) begin
         cut = 1'b0;
@@ -327,13 +255,8 @@ module lane_gating_tb;
   // ------------------------------------------------------------------
 
   initial begin
-    if (!$value$plusargs("cases=%s", cases)) begin
-      cases = "tests/cases";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    void'($urandom(seed));
+    cases = plusarg_text("cases", "tests/cases");
+    void'($urandom(plusarg_number("seed", 1)));
 
     // each case at five paces, the slowest cut by a reset
     foreach (CASES[index]) begin
@@ -346,12 +269,7 @@ module lane_gating_tb;
 
     $display("%0d cycles compared, %0d beats, %0d results, %0d history requests, %0d resets, %0d differ",
              u_compare.compared, dealt, results, requests, cuts, u_compare.differ);
-    if (errors == 0 && u_compare.differ == 0 && results > 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_bench(errors == 0 && u_compare.differ == 0 && results > 0);
   end
 
 endmodule
