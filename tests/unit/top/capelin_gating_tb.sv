@@ -7,6 +7,8 @@
 
 module capelin_gating_tb;
 
+  import unit_bench::*;
+
   localparam int DRAIN_CYCLES = 400;
   localparam int STALL_CYCLES = 40000;
 
@@ -102,25 +104,16 @@ module capelin_gating_tb;
   logic [199:0] events [$];
   string        cases;
   string        name;
-  int           seed;
   int           in_stall_percent;
   int           out_stall_percent;
 
   task automatic read_case();
-    int           file;
-    string        line;
-    logic [199:0] event_word;
+    hex_fields rows [$];
 
-    file = $fopen({cases, "/", name, "/in.hex"}, "r");
-    if (file == 0) begin
-      $fatal(1, "cannot read %s/%s/in.hex", cases, name);
+    read_hex({cases, "/", name, "/in.hex"}, 1, rows);
+    foreach (rows[index]) begin
+      events.push_back(rows[index][0]);
     end
-    while ($fgets(line, file) > 0) begin
-      if (line[0] != "/" && $sscanf(line, "%h", event_word) == 1) begin
-        events.push_back(event_word);
-      end
-    end
-    $fclose(file);
     if (events.size() == 0 || events[0][199:197] != OPERATION_HEADER) begin
       $fatal(1, "%s/%s/in.hex has no header", cases, name);
     end
@@ -255,16 +248,9 @@ module capelin_gating_tb;
   // ------------------------------------------------------------------
 
   initial begin
-    if (!$value$plusargs("cases=%s", cases)) begin
-      cases = "tests/cases";
-    end
-    if (!$value$plusargs("case=%s", name)) begin
-      name = "reset";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    void'($urandom(seed));
+    cases = plusarg_text("cases", "tests/cases");
+    name  = plusarg_text("case", "reset");
+    void'($urandom(plusarg_number("seed", 1)));
     read_case();
 
     reset_designs(4);
@@ -272,12 +258,7 @@ module capelin_gating_tb;
 
     $display("case %s: %0d cycles compared, %0d beats, %0d results, %0d differ",
              name, u_compare.compared, beats, results, u_compare.differ);
-    if (errors == 0 && u_compare.differ == 0 && results > 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_bench(errors == 0 && u_compare.differ == 0 && results > 0);
   end
 
 endmodule
