@@ -11,25 +11,7 @@ module idft_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic         scan_en = 1'b0;
-  logic         job_valid;
-  logic         job_ready;
-  logic [35:0]  job_record;
-  logic         job_done;
-  logic         buf_enable;
-  logic         buf_write;
-  logic [7:0]   buf_addr;
-  logic [31:0]  buf_wdata;
-  logic [31:0]  buf_rdata;
-  logic         sym_valid;
-  logic         sym_ready;
-  logic [35:0]  sym_record;
-  logic         pt_valid;
-  logic         pt_ready;
-  logic [31:0]  pt_data;
-  logic [6:0]   pt_index;
-  logic         pt_user;
-  logic [3:0]   pt_exp;
-  logic         pt_last;
+  `include "idft_signals.svh"
 
   logic [63:0]  vectors [JOBS*JOB_WORDS];
   logic [31:0]  memory [256];
@@ -164,6 +146,26 @@ module idft_tb;
     end
   end
 
+  // Buffer words of the job, then the job offered until it is taken
+  task automatic offer_job();
+    for (int word = 0; word < 144; word++) begin
+      memory[word] = vectors[job*JOB_WORDS + 1 + word][31:0];
+    end
+    point      = 0;
+    last_point = -100;
+    for (int user = 0; user < 2; user++) begin
+      for (int word = 0; word < 18; word++) begin
+        word_time[user][word] = -100;
+      end
+    end
+    @(posedge clk);
+    job_record      <= vectors[job*JOB_WORDS][35:0];
+    job_valid       <= 1'b1;
+    accepted_before = accepted;
+    while (accepted == accepted_before) @(posedge clk);
+    job_valid <= 1'b0;
+  endtask
+
   initial begin
     $readmemh("idft_vectors.hex", vectors);
     if ($value$plusargs("stall=%d", stall_limit)) begin
@@ -180,22 +182,7 @@ module idft_tb;
       // A reset at a random cycle of the job, after which nothing may
       // leave until the job is offered again
       if (reset_test != 0 && job % 3 == 1) begin
-        for (int word = 0; word < 144; word++) begin
-          memory[word] = vectors[job*JOB_WORDS + 1 + word][31:0];
-        end
-        point      = 0;
-        last_point = -100;
-        for (int user = 0; user < 2; user++) begin
-          for (int word = 0; word < 18; word++) begin
-            word_time[user][word] = -100;
-          end
-        end
-        @(posedge clk);
-        job_record      <= vectors[job*JOB_WORDS][35:0];
-        job_valid       <= 1'b1;
-        accepted_before = accepted;
-        while (accepted == accepted_before) @(posedge clk);
-        job_valid <= 1'b0;
+        offer_job();
         cut_at = $urandom_range(vectors[job*JOB_WORDS][35] ? 25 * job_record[17:15] + 100
                                                            : 90 * job_record[17:15] + 20, 1);
         repeat (cut_at) @(posedge clk);
@@ -211,22 +198,7 @@ module idft_tb;
         end
       end
 
-      for (int word = 0; word < 144; word++) begin
-        memory[word] = vectors[job*JOB_WORDS + 1 + word][31:0];
-      end
-      point      = 0;
-      last_point = -100;
-      for (int user = 0; user < 2; user++) begin
-        for (int word = 0; word < 18; word++) begin
-          word_time[user][word] = -100;
-        end
-      end
-      @(posedge clk);
-      job_record      <= vectors[job*JOB_WORDS][35:0];
-      job_valid       <= 1'b1;
-      accepted_before = accepted;
-      while (accepted == accepted_before) @(posedge clk);
-      job_valid <= 1'b0;
+      offer_job();
       while (done_count <= job) @(posedge clk);
     end
     if (done_count != JOBS) begin
