@@ -52,54 +52,15 @@ module front_tb;
   );
 
   cap_ingress u_ingress (
-    .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .scan_en     (1'b0),
-    .in_valid    (in_valid),
-    .in_ready    (in_ready),
-    .in_kind     (in_kind),
-    .in_first    (in_first),
-    .in_last     (in_last),
-    .in_data     (in_data),
-    .beat_valid  (beat_valid),
-    .beat_ready  (beat_ready),
-    .beat_config (beat_config),
-    .beat_first  (beat_first),
-    .beat_last   (beat_last),
-    .beat_extra  (beat_extra),
-    .beat_sub    (beat_sub),
-    .beat_nb     (beat_nb),
-    .beat_prb    (beat_prb),
-    .beat_index  (beat_index),
-    .beat_symbol (beat_symbol),
-    .beat_data   (beat_data)
+    .rst_n   (rst_sync_n),
+    .scan_en (1'b0),
+    .*
   );
 
   cap_dist u_dist (
-    .clk         (clk),
-    .rst_n       (rst_sync_n),
-    .scan_en     (1'b0),
-    .beat_valid  (beat_valid),
-    .beat_ready  (beat_ready),
-    .beat_config (beat_config),
-    .beat_first  (beat_first),
-    .beat_last   (beat_last),
-    .beat_extra  (beat_extra),
-    .beat_sub    (beat_sub),
-    .beat_nb     (beat_nb),
-    .beat_prb    (beat_prb),
-    .beat_index  (beat_index),
-    .beat_symbol (beat_symbol),
-    .beat_data   (beat_data),
-    .sub_valid   (sub_valid),
-    .sub_ready   (sub_ready),
-    .sub_data    (sub_data),
-    .sub_tag     (sub_tag),
-    .dmrs_busy   (dmrs_busy),
-    .xbar_empty  (xbar_empty),
-    .rec_valid   (rec_valid),
-    .rec_ready   (rec_ready),
-    .rec_data    (rec_data)
+    .rst_n   (rst_sync_n),
+    .scan_en (1'b0),
+    .*
   );
 
   // ===================================================================
@@ -654,6 +615,20 @@ module front_tb;
              fences_checked, errors);
   endtask
 
+  // edges from reset release to in_ready
+  task automatic check_ready(input string name, input int expected);
+    int edges;
+
+    edges = 0;
+    while (!in_ready) begin
+      @(posedge clk);
+      edges++;
+      #1;
+    end
+    if (edges != expected) fail($sformatf("%s: in_ready rose after %0d edges", name, edges));
+    $display("%s: in_ready after %0d edges", name, edges);
+  endtask
+
   task automatic apply_reset(input int length);
     rst_n = 1'b0;
     repeat (length) @(posedge clk);
@@ -663,9 +638,20 @@ module front_tb;
     rst_n = 1'b1;
   endtask
 
+  // Packets of one beat on narrowband 4, each followed by a subframe.
+  // Columns: the fields of config_beat, then the cut symbol and length.
+  localparam int RULE_STEPS [7][10] = '{
+    '{4, 1, 4, 3, 5, 0, 2, 1000, 99, 0},
+    '{4, 1, 4, 3, 6, 0, 2, 1000, 99, 0},
+    '{4, 1, 4, 3, 6, 0, 2, 1000, 0, 312},
+    '{4, 1, 4, 2, 6, 0, 2, 1000, 1, 320},
+    '{4, 1, 4, 2, 6, 2, 2, 1000, 99, 0},
+    '{4, 0, 2, 2, 6, 0, 5, 2000, 99, 0},
+    '{4, 0, 2, 2, 6, 0, 6, 3000, 99, 0}
+  };
+
   initial begin
     int start;
-    int edges;
     errors        = 0;
     last_lane     = 3;
     gap_percent   = 10;
@@ -677,14 +663,7 @@ module front_tb;
     repeat (5) @(posedge clk);
     #2;
     rst_n = 1'b1;
-    edges = 0;
-    while (!in_ready) begin
-      @(posedge clk);
-      edges++;
-      #1;
-    end
-    if (edges != 3) fail($sformatf("in_ready rose after %0d edges", edges));
-    $display("reset: in_ready after %0d edges", edges);
+    check_ready("reset", 3);
 
     // Drop after reset, then a packet before the first subframe
     send_symbol(1'b0, 40, 1'b0);
@@ -699,23 +678,14 @@ module front_tb;
     check_empty("basic");
 
     // Directed rules on narrowband 4 (PRBs 1 to 4, subcarriers 300 to 347)
-    send(2'd2, 1'b1, 1'b1, config_beat(4, 1, 4, 3, 5, 0, 2, 1000));
-    send_subframe(99, 0);
-    send(2'd2, 1'b1, 1'b1, config_beat(4, 1, 4, 3, 6, 0, 2, 1000));
-    send_subframe(99, 0);
-    send(2'd2, 1'b1, 1'b1, config_beat(4, 1, 4, 3, 6, 0, 2, 1000));
-    send_subframe(0, 312);
-    send(2'd2, 1'b1, 1'b1, config_beat(4, 1, 4, 2, 6, 0, 2, 1000));
-    send_subframe(1, 320);
-    send(2'd2, 1'b1, 1'b1, config_beat(4, 1, 4, 2, 6, 2, 2, 1000));
-    send_subframe(99, 0);
-    send(2'd2, 1'b1, 1'b1, config_beat(4, 0, 2, 2, 6, 0, 5, 2000));
-    send_subframe(99, 0);
-    send(2'd2, 1'b1, 1'b1, config_beat(4, 0, 2, 2, 6, 0, 6, 3000));
-    send_subframe(99, 0);
-    send_subframe(99, 0);
-    send_subframe(99, 0);
-    send_subframe(99, 0);
+    foreach (RULE_STEPS[step]) begin
+      int row [10];
+
+      row = RULE_STEPS[step];
+      send(2'd2, 1'b1, 1'b1, config_beat(row[0], row[1], row[2], row[3], row[4], row[5], row[6], row[7]));
+      send_subframe(row[8], row[9]);
+    end
+    repeat (3) send_subframe(99, 0);
     drain();
     check_empty("rules");
 
@@ -782,20 +752,8 @@ module front_tb;
 
     // Synchronizer bypass in test mode
     test_mode = 1'b1;
-    rst_n = 1'b0;
-    repeat (4) @(posedge clk);
-    model_reset();
-    last_lane = 3;
-    #2;
-    rst_n = 1'b1;
-    edges = 0;
-    while (!in_ready) begin
-      @(posedge clk);
-      edges++;
-      #1;
-    end
-    if (edges != 1) fail($sformatf("in_ready rose after %0d edges in test mode", edges));
-    $display("test mode: in_ready after %0d edges", edges);
+    apply_reset(4);
+    check_ready("test mode", 1);
     send(2'd2, 1'b1, 1'b1, config_beat(6, 0, 6, 9, 10, 0, 1, 500));
     send_subframe(99, 0);
     drain();
