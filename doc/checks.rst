@@ -649,6 +649,26 @@ Bench                 Design                          Checks
                                                       the IDFT model
 ===================== =============================== ==========================================
 
+Code that more than one bench needs is kept once in ``tests/unit/common``,
+in the files below. ``lane_port_tb`` has its own vector reader and history
+model, and ``front_tb`` and ``xbar_tb`` use none of these files.
+
+===================== ==========================================================
+File                  Contents
+===================== ==========================================================
+``unit_bench.sv``     package with the plusarg reader, the vector file reader
+                      and the pass line of ``lane_tb`` and both gating benches
+``lane_bench.sv``     package with the deal rule, the lane's vector files and
+                      the history bank model of ``lane_tb`` and
+                      ``lane_gating_tb``
+``lane_signals.svh``  port signals of ``eq_lane``, included by ``lane_tb`` and
+                      ``lane_gating_tb``
+``idft_signals.svh``  port signals of the IDFT, included by ``back_tb`` and
+                      ``idft_tb``
+``output_compare.sv`` comparator of every output in every cycle, used by both
+                      gating benches
+===================== ==========================================================
+
 ``lane_port_tb`` steps through five phases in one run (steady traffic,
 stalls, backpressure with late reads, a reset in mid-traffic and
 full-scale vectors). ``front_tb`` also resets the input side in
