@@ -765,29 +765,34 @@ to X from cycle 2,000 on, the bench still printed its pass line.
 9.3 Results
 -----------
 
-All 65 runs passed in each of two runs from an empty build folder, which
-took 58 and 73 seconds. The figures, the same in both, are given below.
+All 81 runs passed in one run from an empty build folder at commit
+``b656c94``, which took 193 seconds. The figures are given below. Those of
+the benches that ran before the gating benches were added are those of
+two earlier runs, except for ``back_tb``, which took 108,748 to 115,887
+cycles before the collector fix of commit ``6d136ab`` (run record
+rate-01). Seed 1 of its default mode took 108,778 cycles at that commit's
+parent and 76,914 at the commit.
 
-================ ==== ======================================================
-Bench            Runs Figures
-================ ==== ======================================================
-``lane_tb``      15   336 beats and 48 results each, 3,033 to 3,640 cycles
-``lane_port_tb`` 5    no error, 15,462 to 16,518 cycles
-``front_tb``     5    31,141 to 40,490 deals and 988 to 1,286 records
-``xbar_tb``      5    every lane and bank pair read alone in 5 cycles,
-                      10,574 to 10,774 reads checked, longest latency 8
-                      cycles and longest wait 3 under collisions
-``back_tb``      15   2,160 beats each, 108,748 to 115,887 cycles
-``idft_tb``      20   30 jobs each
-================ ==== ======================================================
+===================== ==== =================================================
+Bench                 Runs Figures
+===================== ==== =================================================
+``lane_tb``           15   336 beats and 48 results each, 3,033 to 3,640
+                           cycles
+``lane_port_tb``      5    no error, 15,462 to 16,518 cycles
+``lane_gating_tb``    5    48,300 to 49,143 cycles compared, none differs
+``front_tb``          5    31,141 to 40,490 deals and 988 to 1,286 records
+``xbar_tb``           5    every lane and bank pair read alone in 5 cycles,
+                           10,574 to 10,774 reads checked, longest latency
+                           8 cycles and longest wait 3 under collisions
+``back_tb``           15   2,160 beats each, 76,845 to 82,660 cycles
+``idft_tb``           20   30 jobs each
+``capelin_gating_tb`` 11   the cycles below, none differs
+===================== ==== =================================================
 
-The two gating benches were added after these runs. In one run of the
-target from an empty build folder at commit ``2419e33``, all 81 runs passed
-in 116 seconds. Each of the five runs of ``lane_gating_tb`` compared 48,300
-to 49,143 cycles, with 4,727 to 4,738 beats dealt, 873 to 883 results,
-7,050 to 7,082 history requests and 4 resets in mid-traffic, and took about
-one second. ``capelin_gating_tb`` compared the cycles below, about 5
-seconds a run. No output differed in any run of either bench.
+Each run of ``lane_gating_tb`` deals 4,727 to 4,738 beats, with 873 to 883
+results, 7,050 to 7,082 history requests and 4 resets in mid-traffic (commit
+``2419e33``), and takes about one second. ``capelin_gating_tb`` compares
+the cycles below, about 5 seconds a run.
 
 ================ ===============
 Case             Cycles compared
