@@ -611,6 +611,29 @@ def case_extremes(arithmetic):
     return case
 
 
+def case_wrap(arithmetic):
+    case = Case("wrap", 112, arithmetic=arithmetic)
+    packet = [allocation(1, 0, 1, 3, 4)]
+
+    # Sequence numbers 0 and 1 in buffers 0 and 1
+    case.config(*packet)
+    case.subframe(length=84, stop=(4, 0))
+
+    # No allocation
+    case.subframe(length=84, stop=(0, 1))
+
+    # Data symbols 0 to 7 end before narrowband 1, and data symbol 8 wraps
+    # the sequence number to 0. Both buffers are then free and still carry
+    # the symbols of the first subframe. The idle stretch lets the IDFT
+    # clear the 18 records of count 0, about 160 cycles each, so that the
+    # record of data symbol 8 reaches the head of the queue before its
+    # first result.
+    case.config(*packet)
+    lengths = {2 + d: 1 for d in range(8)}
+    case.subframe(length=84, lengths=lengths, gaps={10: 2500})
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -623,6 +646,7 @@ CASES = {
     "cut": case_cut,
     "resets": case_resets,
     "extremes": case_extremes,
+    "wrap": case_wrap,
 }
 
 
