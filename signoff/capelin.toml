@@ -49,6 +49,16 @@ lib    = { slow = "$build/eq_lane/eq_lane_slow.lib", typical = "$build/eq_lane/e
 report = "$lane_report"
 
 # ------------------------------------------------------------------
+# Extra bench
+# ------------------------------------------------------------------
+# The release's eleven runs stay as design.json lists them, and sign-off
+# leaves this one out at a release.
+[[extra_bench]]
+top      = "capelin_tb"
+files    = ["tb/hist_monitor.sv", "tb/capelin_tb.sv"]
+plusargs = ["+test=wrap +seed=12"]
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 [[inserted]]
