@@ -93,9 +93,9 @@ UNIT_PASS_lane_gating_tb    = ^BENCH PASS$$
 UNIT_FIGURE_lane_gating_tb  = s/^\([0-9]* cycles compared\), .*, \([0-9]* differ\)$$/\1, \2/p
 
 # The top's gating bench replays one case of the top's testbench a mode,
-# about 50 s for all eleven, so it runs with one seed.
+# about 50 s for all twelve, so it runs with one seed.
 UNITS_TOP_CASES              = workload latency reset config users sizes repeat backpressure cut \
-                               resets extremes
+                               resets extremes wrap
 UNIT_SEEDS_capelin_gating_tb = 1
 UNIT_FILES_capelin_gating_tb = $(UNITS_CELLS) $(UNITS_SRAMS) $(UNITS_TOP_RTL) $(UNITS_RELEASE_TOP) \
                                $(UNITS_BENCH_PACKAGE) $(UNITS_COMPARE) tests/unit/top/capelin_gating_tb.sv
