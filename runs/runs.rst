@@ -70,6 +70,7 @@ gating-01c  capelin final    +0.620   0      +0.089 1        --    823,482  gati
 gating-01d  capelin final    +0.678   0      +0.098 0        --    819,784  gating-01
 gating-01e  capelin final    +0.650   0      +0.094 0        --    816,123  gating-01
 capelin-22  capelin release  +0.526   0      +0.082 0        0     823,885  capelin-22
+bench-05    capelin rtl      --       --     --     --       --    --       bench-05
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -104,7 +105,10 @@ bound. Their overflow is the count of gcell edges over capacity after the
 final global route. Capelin-22 gives sign-off figures and is the run of
 release 1.1.
 
-Run record synth-01 compares synthesis settings of the top on the frozen
-RTL, with no layout, and has no row here. Run records power-01, power-02
-and drc-01 analyse the builds of capelin-21 and capelin-22 and have no
-rows of their own.
+The row bench-05 is a run of sign-off's function checks on the RTL of
+release 1.1 with a new case, so it has no timing or layout figures. Run
+records bench-01 to bench-04 describe such runs of their time and have no
+rows. Run record synth-01 compares synthesis settings of the top on the
+frozen RTL, with no layout, and has no row here. Run records power-01,
+power-02 and drc-01 analyse the builds of capelin-21 and capelin-22 and
+have no rows of their own.
