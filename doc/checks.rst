@@ -746,8 +746,8 @@ Bench          Mode           Plusargs
 
 ``capelin_gating_tb`` runs once, with seed 1 alone, in each of the modes
 ``workload``, ``latency``, ``reset``, ``config``, ``users``, ``sizes``,
-``repeat``, ``backpressure``, ``cut``, ``resets`` and ``extremes``, which
-give the case as ``+case=CASE``.
+``repeat``, ``backpressure``, ``cut``, ``resets``, ``extremes`` and
+``wrap``, which give the case as ``+case=CASE``.
 
 The other benches run in one mode each. A run passes only when the
 simulator exits with 0 within ``UNITS_TIMEOUT`` (300 s) and the log holds
@@ -808,7 +808,12 @@ Case             Cycles compared
 ``cut``          60,588
 ``resets``       92,092
 ``extremes``     44,697
+``wrap``         5,334
 ================ ===============
+
+The mode ``wrap`` was added later. In one run of the target with it, all
+82 runs passed in 156 seconds, the other cases with the figures above, and
+no output differed.
 
 The target was also run on inputs in the build folder that were made wrong
 on purpose, and failed as listed below.

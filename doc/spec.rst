@@ -708,7 +708,15 @@ Run              What it checks
                  rejected allocation
 ``extremes``     strong, zero and collinear channels, zero noise, a packet
                  inside a symbol and beats of the reserved kind
+``wrap``         a record whose sequence number has wrapped to that of a
+                 free buffer's last symbol, reaching the collector ahead of
+                 its first result
 ================ ===========================================================
+
+The run ``wrap`` is an extra bench of the top's sign-off configuration.
+Sign-off counts it toward coverage and mutants, but does not repeat it on
+the netlists and leaves it out of a release, which judges the other eleven
+runs alone.
 
 The faults found in the design review and the runs that cover them are
 listed in the Capelin-MUD design review.

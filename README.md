@@ -38,9 +38,10 @@ RTL. It stays buildable from its own commit.
 
 signoff/pending holds one row, the top's register clock skew of 0.302 ns
 without derates over the tree builder's bound of 0.3 ns, which neither
-sign-off nor the project's checks judge, after three attempts. The
-figures below name their run: capelin-21 for release 1.0 and capelin-22
-for release 1.1. Later commits change only documents and run records.
+sign-off nor the project's checks judge, after three attempts. The figures
+below name their run: capelin-21 for release 1.0 and capelin-22 for
+release 1.1. Later commits keep the RTL, constraints and layout scripts of
+the release and change only tests, checks and documents.
 
 | Target | Limit | Release 1.0 (capelin-21) | Release 1.1 (capelin-22) | State |
 |---|---|---|---|---|
@@ -85,12 +86,15 @@ for release 1.1. Later commits change only documents and run records.
   and every lane port budget are met with it.
 - The kit's density rules were not run, because the GDS carries no fill.
 - Mutant survivors that no output can show are explained in the run
-  records bench-01 to bench-03. Some clock gates of release 1.1 can be
-  held open without any output showing it, as their enable multiplexers
-  could in release 1.0 (Capelin-MUD checks, section 9.4). The enable duty
-  run now fails on a gate open in every cycle of the workload, but not on
-  one open in most cycles, nor on an accumulator bank's SRAM enable held
-  high (Capelin-MUD checks, section 12).
+  records bench-01 to bench-03. Mutant 102 of the top, in the collector's
+  record attach, is caught by the case `wrap` (run record bench-05). That
+  case runs as an extra bench, which a release run leaves out, so such a
+  run still lists the mutant as a survivor. Some clock gates of release
+  1.1 can be held open without any output showing it, as their enable
+  multiplexers could in release 1.0 (Capelin-MUD checks, section 9.4). The
+  enable duty run now fails on a gate open in every cycle of the workload,
+  but not on one open in most cycles, nor on an accumulator bank's SRAM
+  enable held high (Capelin-MUD checks, section 12).
 
 ## Building
 
