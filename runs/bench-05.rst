@@ -132,8 +132,12 @@ bench-01 states, and also found no read with all four lanes on one bank::
 
 The same run on the unchanged RTL passed with no header out of turn.
 Mutant 29 makes ``total >= 25`` into ``total >= 24``, the change of
-bench-01's mutant 26, now on line 150. Its equivalence was not checked
-again.
+bench-01's mutant 26, now on line 150. The combiner's two softening
+functions of release 1.1, typed again in Python, gave the same soft symbol
+with and without it for every 16-bit input, every total from 0 to 63 and
+every headroom, so bench-01's reason still holds. The shifted register
+``p_shift_i`` differs at a total of 24, but only the softening step reads
+it.
 
 5 Not run
 =========
