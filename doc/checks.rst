@@ -765,8 +765,8 @@ to X from cycle 2,000 on, the bench still printed its pass line.
 9.3 Results
 -----------
 
-All 81 runs passed in one run from an empty build folder at commit
-``b656c94``, which took 193 seconds. The figures are given below. Those of
+All 82 runs passed in one run from an empty build folder at commit
+``15aa41f``, which took 149 seconds. The figures are given below. Those of
 the benches that ran before the gating benches were added are those of
 two earlier runs, except for ``back_tb``, which took 108,748 to 115,887
 cycles before the collector fix of commit ``6d136ab`` (run record
@@ -786,7 +786,7 @@ Bench                 Runs Figures
                            8 cycles and longest wait 3 under collisions
 ``back_tb``           15   2,160 beats each, 76,845 to 82,660 cycles
 ``idft_tb``           20   30 jobs each
-``capelin_gating_tb`` 11   the cycles below, none differs
+``capelin_gating_tb`` 12   the cycles below, none differs
 ===================== ==== =================================================
 
 Each run of ``lane_gating_tb`` deals 4,727 to 4,738 beats, with 873 to 883
@@ -810,10 +810,6 @@ Case             Cycles compared
 ``extremes``     44,697
 ``wrap``         5,334
 ================ ===============
-
-The mode ``wrap`` was added later. In one run of the target with it, all
-82 runs passed in 156 seconds, the other cases with the figures above, and
-no output differed.
 
 The target was also run on inputs in the build folder that were made wrong
 on purpose, and failed as listed below.
