@@ -70,6 +70,7 @@ gating-01c  capelin final    +0.620   0      +0.089 1        --    823,482  gati
 gating-01d  capelin final    +0.678   0      +0.098 0        --    819,784  gating-01
 gating-01e  capelin final    +0.650   0      +0.094 0        --    816,123  gating-01
 capelin-22  capelin release  +0.526   0      +0.082 0        0     823,885  capelin-22
+capelin-23  capelin signoff  +0.526   0      +0.082 0        0     823,885  capelin-23
 bench-05    capelin rtl      --       --     --     --       --    --       bench-05
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
@@ -103,7 +104,7 @@ density of 0.35 and of 0.30, with the rail stacks thinned over the SRAM
 field, and with the SRAM ties, the deal bus repeaters and the tighter tree
 bound. Their overflow is the count of gcell edges over capacity after the
 final global route. Capelin-22 gives sign-off figures and is the run of
-release 1.1.
+release 1.1. Capelin-23 repeats its build at a later commit.
 
 The row bench-05 is a run of sign-off's function checks on the RTL of
 release 1.1 with a new case, so it has no timing or layout figures. Run

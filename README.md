@@ -41,7 +41,10 @@ without derates over the tree builder's bound of 0.3 ns, which neither
 sign-off nor the project's checks judge, after three attempts. The figures
 below name their run: capelin-21 for release 1.0 and capelin-22 for
 release 1.1. Later commits keep the RTL, constraints and layout scripts of
-the release and change only tests, checks and documents.
+the release and change only tests, checks and documents. A clean `make
+signoff` at the later commit `0385f16` (run capelin-23) rebuilt both
+layouts byte for byte as in capelin-22 and passed sign-off at both levels
+and all 29 own checks, the enable duty run included.
 
 | Target | Limit | Release 1.0 (capelin-21) | Release 1.1 (capelin-22) | State |
 |---|---|---|---|---|
