@@ -92,7 +92,9 @@ and all 29 own checks, the enable duty run included.
   records bench-01 to bench-03. Mutant 102 of the top, in the collector's
   record attach, is caught by the case `wrap` (run record bench-05). That
   case runs as an extra bench, which a release run leaves out, so such a
-  run still lists the mutant as a survivor. Some clock gates of release
+  run still lists the mutant as a survivor. The lane's release run
+  likewise lists mutants 97 and 109, which the lane port bench, also an
+  extra bench, catches (run capelin-22). Some clock gates of release
   1.1 can be held open without any output showing it, as their enable
   multiplexers could in release 1.0 (Capelin-MUD checks, section 9.4). The
   enable duty run now fails on a gate open in every cycle of the workload,
