@@ -46,7 +46,13 @@ placed cells                        18,569                       42,997
 =================================== ============================ ============================
 
 The flat timing, the clock report and the other own checks gave the
-figures of capelin-22. The release runs and ``make handoff`` were not
-repeated, and the extra DRC rules were not run on this build. The top's
-mutant check listed the survivors 2, 29 and 102, since the case that
-catches mutant 102 (run record bench-05) came after this commit.
+figures of capelin-22. Since the final DEF is the same, the layout picture
+of capelin-22, drawn from that DEF, shows this layout as well.
+
+.. image:: ../doc/capelin_layout.png
+   :alt: Top level after detailed routing, runs capelin-22 and capelin-23
+
+The release runs and ``make handoff`` were not repeated, and the extra DRC
+rules were not run on this build. The top's mutant check listed the
+survivors 2, 29 and 102, since the case that catches mutant 102 (run
+record bench-05) came after this commit.
