@@ -137,7 +137,7 @@ foreach check $checks {
     fail "$check finds no constrained path"
   }
   puts [format "%-6s %-6s %-6s worst %8.3f ns   total %10.3f ns" $check $mode $corner $worst $total]
-  report_checks -path_delay $side -group_path_count 3 -sort_by_slack -digits 3 -fields {slew capacitance}
+  report_checks -path_delay $side -group_path_count 5 -sort_by_slack -digits 3 -fields {slew capacitance}
   lappend figures [format "%s %.3f ns" $check $worst]
   if {$worst < 0} {
     lappend failures [format "negative %s slack %s, total %.3f ns" $check [worst_path $side] $total]

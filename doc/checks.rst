@@ -264,9 +264,9 @@ Target                           Mode    Corner  Checks
 The constraints are ``constraints/capelin_func.sdc`` and
 ``constraints/capelin_shift.sdc``. Setup covers recovery, and hold covers
 removal. Each session prints the worst slack and total negative slack of
-each check and its worst paths. For each lane instance it also prints the
-worst path that ends at the lane's registers and the worst path that
-crosses the lane's pins.
+each check and its five worst paths in each path group. For each lane
+instance it also prints the worst path that ends at the lane's registers
+and the worst path that crosses the lane's pins.
 
 ``checks/lane_budgets.tcl`` then holds every signal pin of each lane
 instance to the lane's port budgets, so the one lane constraint set is
