@@ -97,8 +97,8 @@ signoff/pending with this figure (section 7).
 
 The five worst paths of each level in sign-off's reports are given below,
 setup at the slow corner and hold at the fast one, in mode ``func``.
-Sign-off reports the worst paths of each path group, so recovery paths
-from the reset sit among them.
+Sign-off's setup item covers recovery and its hold item removal, so
+recovery paths from the reset sit among them where they are the worst.
 
 ============= ===== ======== ================================================
 Level, check  Mode  Slack    Path
@@ -125,27 +125,75 @@ top hold      func  +0.089   ``u_hist_bank1.request_wdata[12]`` to its SRAM
 top hold      func  +0.089   ``u_hist_bank1.request_wdata[11]`` to its SRAM
 ============= ===== ======== ================================================
 
-In mode ``shift`` the lane's worst setup is +13.915 ns (``hreq_ready`` to
-``u_slots.dmrs_busy``), the top's +3.017 ns (``rst_n`` to
-``u_idft.three_valid[1]``, a path with its own bound), and the holds are
-those of mode ``func``.
+The five worst of mode ``shift``, at the period of 40 ns of the scan
+clock, are given below from the same reports.
 
-Flat timing across both levels (``make checks``) reports the worst paths
-of each group. The worst of each mode and check are given below.
+============= ===== ========= ===============================================
+Level, check  Mode  Slack     Path
+============= ===== ========= ===============================================
+lane setup    shift +13.915   ``hreq_ready`` to ``u_slots.dmrs_busy``
+lane setup    shift +13.920   ``rst_n`` to ``u_hist_port.writes_issued[0]``, recovery
+lane setup    shift +13.921   ``rst_n`` to ``u_hist_port.writes_issued[1]``, recovery
+lane setup    shift +13.921   ``rst_n`` to ``u_hist_port.hreq_valid``, recovery
+lane setup    shift +13.921   ``rst_n`` to ``u_hist_port.hreq_write``, recovery
+lane hold     shift +0.089    ``u_gram.out_tag[15]`` to ``u_gram.tag_hold[13]``
+lane hold     shift +0.092    ``u_gram.out_tag[4]`` to ``u_gram.tag_hold[9]``
+lane hold     shift +0.096    ``u_gram.out_tag[0]`` to ``u_gram.tag_hold[11]``
+lane hold     shift +0.096    ``u_gram.out_tag[8]`` to ``u_gram.tag_hold[6]``
+lane hold     shift +0.099    ``u_ls.stage_valid[0]`` to ``u_ls.issuing``
+top setup     shift +3.017    ``rst_n`` to ``u_idft.three_valid[1]``, recovery
+top setup     shift +3.019    ``rst_n`` to ``u_idft.three_valid[0]``, recovery
+top setup     shift +3.021    ``rst_n`` to ``u_idft.three_valid[2]``, recovery
+top setup     shift +3.023    ``rst_n`` to ``u_idft.three_valid[3]``, recovery
+top setup     shift +3.028    ``rst_n`` to ``u_idft.diff_due``, recovery
+top hold      shift +0.082    ``u_hist_bank1.request_wdata[10]`` to its SRAM
+top hold      shift +0.086    ``u_hist_bank1.request_wdata[18]`` to its SRAM
+top hold      shift +0.087    ``u_hist_bank1.request_wdata[13]`` to its SRAM
+top hold      shift +0.089    ``u_hist_bank1.request_wdata[12]`` to its SRAM
+top hold      shift +0.089    ``u_hist_bank1.request_wdata[11]`` to its SRAM
+============= ===== ========= ===============================================
+
+With ``test_mode`` at 1, ``rst_n`` reaches every reset pin without the
+synchronizer. The constraints of mode ``shift`` bound it by a maximum delay
+of 8.333 ns, one period of the functional clock, instead of a port budget,
+so its recovery paths count against 8.333 ns and not against the 40 ns of
+the scan clock. The holds of mode ``shift`` differ from those of mode
+``func`` by less than 0.1 ps.
+
+Flat timing across both levels (``make checks``) printed three paths of
+each path group in this run. It was run again on this run's layouts and
+parasitics with the check of commit ``1b81538``, which prints five, and
+gave the same worst slack in every mode and corner. The five worst of each
+mode and check are given below, setup at the slow corner and hold at the
+fast one.
 
 ===== ======= ======== =======================================================
 Mode  Check   Slack    Path
 ===== ======= ======== =======================================================
+func  setup   +0.283   ``u_lane3/u_recip.det_sum[1]`` to ``u_lane3/u_recip.det_sum[32]``
 func  setup   +0.283   ``u_lane0/u_recip.det_sum[1]`` to ``u_lane0/u_recip.det_sum[32]``
-func  setup   +0.283   the same path in ``u_lane2`` and ``u_lane1``
-func  setup   +0.859   ``u_reset_sync.stage_second`` to ``u_lane3/u_hist_port.writes_issued[0]``
-func  hold    +0.082   ``u_hist_bank1.request_wdata[10]`` to its SRAM, fast
-func  hold    +0.086   ``u_hist_bank1.request_wdata[18]`` to its SRAM, fast
-func  hold    +0.087   ``u_hist_bank1.request_wdata[13]`` to its SRAM, fast
-shift setup   +2.005   ``rst_n`` to ``u_lane2/u_hist_port.writes_issued[0]``
-shift setup   +2.005   ``rst_n`` to ``u_lane2/u_hist_port.writes_issued[1]``
-shift hold    +0.082   ``u_hist_bank1.request_wdata[10]`` to its SRAM, fast
+func  setup   +0.283   ``u_lane2/u_recip.det_sum[1]`` to ``u_lane2/u_recip.det_sum[32]``
+func  setup   +0.283   ``u_lane1/u_recip.det_sum[1]`` to ``u_lane1/u_recip.det_sum[32]``
+func  setup   +0.359   ``u_lane1/u_apply.stage_step[1][1]`` to ``u_lane1/u_apply.g_numerator[0].word_q[32]``
+func  hold    +0.082   ``u_hist_bank1.request_wdata[10]`` to its SRAM
+func  hold    +0.086   ``u_hist_bank1.request_wdata[18]`` to its SRAM
+func  hold    +0.087   ``u_hist_bank1.request_wdata[13]`` to its SRAM
+func  hold    +0.089   ``u_lane1/u_gram.out_tag[15]`` to ``u_lane1/u_gram.tag_hold[13]``
+func  hold    +0.089   ``u_lane3/u_gram.out_tag[15]`` to ``u_lane3/u_gram.tag_hold[13]``
+shift setup   +2.005   ``rst_n`` to ``u_lane2/u_hist_port.writes_issued[0]``, recovery
+shift setup   +2.005   ``rst_n`` to ``u_lane2/u_hist_port.writes_issued[1]``, recovery
+shift setup   +2.005   ``rst_n`` to ``u_lane2/u_hist_port.hreq_write``, recovery
+shift setup   +2.005   ``rst_n`` to ``u_lane2/u_hist_port.hreq_valid``, recovery
+shift setup   +2.005   ``rst_n`` to ``u_lane3/u_hist_port.writes_issued[0]``, recovery
+shift hold    +0.082   ``u_hist_bank1.request_wdata[10]`` to its SRAM
+shift hold    +0.086   ``u_hist_bank1.request_wdata[18]`` to its SRAM
+shift hold    +0.087   ``u_hist_bank1.request_wdata[13]`` to its SRAM
+shift hold    +0.089   ``u_lane1/u_gram.out_tag[15]`` to ``u_lane1/u_gram.tag_hold[13]``
+shift hold    +0.089   ``u_lane3/u_gram.out_tag[15]`` to ``u_lane3/u_gram.tag_hold[13]``
 ===== ======= ======== =======================================================
+
+In the clock's own path group, the worst setup path of mode ``shift`` in
+flat timing has +16.725 ns (``out_ready`` to ``u_egress.head_word[61]``).
 
 Flat timing times the lanes' port paths against the top's own drivers
 and loads instead of the lane's budgets, so its worst paths differ from
