@@ -616,6 +616,16 @@ lane parasitics read for the top           clock report fails, 58,239 loaded
                                            drivers without parasitics
 collector's ``u_hold_gate`` enable held at enable duty fails, gate open in all
 1, RTL of commit ``b4468b0``               136,793 cycles
+accumulator banks' SRAM enable held at 1,  enable duty fails on the baseline,
+RTL of release 1.1                         each of the eight SRAMs enabled in
+                                           128,873 or 129,353 more cycles
+accumulator banks' ``u_request_gate``      enable duty fails on the baseline,
+enable also high without a request held,   each gate open in 128,257 to 128,973
+RTL of release 1.1                         more cycles (99.5% of the run)
+a baseline line with a count that is not   enable duty fails, line 5 not
+a number                                   understood
+a baseline without one gate                enable duty fails, the gate is not
+                                           in the baseline
 ========================================== ====================================
 
 9 Unit testbenches
@@ -1025,7 +1035,23 @@ The history and accumulator banks keep the read enable high in most
 cycles while the SRAM is disabled. An SRAM enable held at 1 there reads
 in almost every cycle, which counts as reads and not as idle cycles. In
 a copy of the RTL with the enable of every 512 x 64 SRAM held at 1, the
-run failed on one idle cycle in each history bank and saw nothing in the
-accumulator banks, so the check is weak against that fault. With the
-collector's ``u_hold_gate`` enable held at 1 instead, it failed on that
-gate, as section 8.5 lists.
+two rules above failed on one idle cycle in each history bank and saw
+nothing in the accumulator banks. A gate open in all but a few cycles
+passes them too.
+
+The run therefore also compares each gate's open cycles and each SRAM's
+enabled cycles with the baseline ``checks/power/duty_baseline.tsv``, and
+fails on a count above the baseline's, on a gate or SRAM that the
+baseline does not list, on one of the baseline that was not counted, and
+on a line of the baseline that it does not understand. A count below the
+baseline's is printed and passes. The workload is one fixed run, so each
+count repeats exactly. The baseline holds the 176 gates and SRAMs of both
+levels (92 gates and 18 SRAMs of the top, 66 gates of lane 0) and is
+written by ``make power-duty-baseline`` from the last duty run; it was
+written from the RTL of release 1.1. A change meant to move a count
+writes it again in the same commit, and the commit says why. A fault
+that the RTL of release 1.1 already had stands in the baseline and is
+not found this way; run records power-01 and power-02 give the duty of
+every group as that release left it.
+
+Each fault of section 8.5 made the run fail as listed there.

@@ -97,9 +97,10 @@ and all 29 own checks, the enable duty run included.
   extra bench, catches (run capelin-22). Some clock gates of release
   1.1 can be held open without any output showing it, as their enable
   multiplexers could in release 1.0 (Capelin-MUD checks, section 9.4). The
-  enable duty run now fails on a gate open in every cycle of the workload,
-  but not on one open in most cycles, nor on an accumulator bank's SRAM
-  enable held high (Capelin-MUD checks, section 12).
+  enable duty run fails on a gate open in every cycle of the workload and
+  on any gate or SRAM enabled in more cycles than its baseline, which was
+  written from the RTL of release 1.1; a needless enable that release 1.1
+  already had stands in that baseline (Capelin-MUD checks, section 12).
 
 ## Building
 
@@ -118,7 +119,8 @@ IHP SG13G2 kit, Verilator and KLayout.
 | `make throughput` | the workload with the rate monitor, against the specification's budget of 12 M/s |
 | `make handoff HANDOFF_RUN=NAME` | after `make signoff`, the hand-off views in `build/handoff`, with the constraints written and read back by the timer and a manifest |
 | `make cases` | regenerates tests/cases from the reference model |
-| `make power-duty`, `make power-split` | the enable duty of every register group, clock gate and SRAM in the workload, failing on a gate open in every cycle or an SRAM enabled without an access, and sign-off's per-instance power split by kind, unit and clock sub-tree (run records power-01 and power-02) |
+| `make power-duty`, `make power-split` | the enable duty of every register group, clock gate and SRAM in the workload, failing on a gate open in every cycle, an SRAM enabled without an access, or a gate or SRAM enabled in more cycles than its baseline, and sign-off's per-instance power split by kind, unit and clock sub-tree (run records power-01 and power-02) |
+| `make power-duty-baseline` | writes the baseline of gate and SRAM enabled cycles from the last duty run, after a change meant to move them |
 | `make lane-correlate`, `make top-correlate` | the flow's slack of every sign-off endpoint, one corner a session, for the repair margins (run record margin-01) |
 | `make top-layout-picture`, `make top-clock-picture` | the layout picture and the clock tree picture in doc/ |
 
