@@ -11,6 +11,7 @@ POWER_BENCH   := tb/hist_monitor.sv tb/capelin_tb.sv
 POWER_LIBERTY  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                  $(foreach m,$(CHECK_SRAMS),$(CHECK_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 POWER_MODEL    = $(POWER_DIR)/model
+POWER_BASELINE ?= checks/power/duty_baseline.tsv
 
 # The lane's run is the top's, seen at lane 0, as its sign-off takes it
 POWER_INSTANCE_capelin := capelin_tb.dut
@@ -41,7 +42,14 @@ power-duty:
 	@$(CHECK_PYTHON) checks/power/enable_duty.py count --log $(POWER_DIR)/model.log --reference $(POWER_DIR)/rtl.log \
 	  --level $(POWER_MODEL)/capelin_groups.json=$(POWER_INSTANCE_capelin) \
 	  --level $(POWER_MODEL)/eq_lane_groups.json=$(POWER_INSTANCE_eq_lane) \
-	  --out $(POWER_DIR)/duty.tsv > $(POWER_DIR)/duty.txt; status=$$?; tail -1 $(POWER_DIR)/duty.txt; exit $$status
+	  --baseline $(POWER_BASELINE) --out $(POWER_DIR)/duty.tsv > $(POWER_DIR)/duty.txt; \
+	  status=$$?; grep "^enable duty:" $(POWER_DIR)/duty.txt | tail -5; exit $$status
+
+# The gate and SRAM enabled cycles of the last duty run become the
+# baseline, after a change that is meant to move them
+.PHONY: power-duty-baseline
+power-duty-baseline:
+	$(CHECK_PYTHON) checks/power/enable_duty.py baseline --duty $(POWER_DIR)/duty.tsv --out $(POWER_BASELINE)
 
 # =====================================================================
 # Power split
