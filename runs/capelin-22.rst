@@ -1,6 +1,6 @@
 .. =====================================================================
 .. capelin-22.rst
-.. The run of release 1.1, with clock gating at both levels
+.. The run of release 1.1
 .. =====================================================================
 
 =====================================================================
@@ -27,7 +27,7 @@ both levels (Capelin-MUD specification, section 3.4), the layout changes
 of run record gating-01 and the repair margins of run record margin-01.
 An earlier clean run of commit ``7ecc93a`` failed the lane's gate
 simulation and was stopped, and a layout of that commit failed the
-pin-by-pin lane budgets; run record gating-01, sections 7 and 8, gives
+pin-by-pin lane budgets. Run record gating-01, sections 7 and 8, gives
 the faults and their fixes.
 
 2 Figures
@@ -63,6 +63,22 @@ against 134,116. The static drop at the top rose to 0.209% with the rail
 stacks thinned over the SRAM field, within its 2% share. Run record
 power-02 splits the power by kind and unit.
 
+The function checks of sign-off and the project's latency runs ended as
+follows. Each level's gate simulation passed all 22 runs, the eleven
+bench runs on the synthesized and on the final netlist, from three random
+starts and from all ones::
+
+    eq_lane gatesim: 22 of 22 runs pass from seed1, seed2, seed3, ones
+    capelin gatesim: 22 of 22 runs pass from seed1, seed2, seed3, ones
+    eq_lane mutants: all 93.333 %, 28 of 30 caught (1 others proved equivalent); control 95 %, 19 of 20 caught
+    capelin mutants: all 93.333 %, 28 of 30 caught; control 95 %, 19 of 20 caught
+    latency rtl: worst uncontended read 5 cycles, bound 6, worst contended read 5 cycles, 32 of 32 lane and bank pairs read, PASS
+    latency netlist: worst uncontended read 5 cycles, bound 6, worst contended read 5 cycles, 32 of 32 lane and bank pairs read, PASS
+    throughput rtl: 13.496 M/s, floor 12.0, limiting unit idft (busy 92.2%), PASS
+
+The gate simulation and mutant lines are summarized from the items of
+sign-off's report, and the other three are the checks' own lines.
+
 3 Clock arrival
 ===============
 
@@ -89,7 +105,7 @@ The worst hold at an SRAM input is +0.082 ns at
 ``u_hist_bank1.request_wdata[10]`` at the fast corner in sign-off.
 
 The top's registers spread 0.302 ns without derates at the slow corner,
-over the tree builder's bound of 0.3 ns by 2 ps. It stays in
+over the project's target of 0.3 ns by 2 ps. It stays in
 signoff/pending with this figure (section 7).
 
 4 Worst paths
@@ -205,25 +221,34 @@ share at ``u_lane3/scan_in[0]``, 0.017 ns inside, at the fast corner.
 5 Clock gate enables
 ====================
 
-The enable paths of the 92 gates at the top were timed on the final
-layout with sign-off's parasitics, setup at the slow corner and hold at
-the fast one. The worst are given below.
+The enable paths of the 92 gates at the top and the 66 gates of the lane
+were read from sign-off's timing reports of the final layouts, setup at
+the slow corner and hold at the fast one, in mode ``func``. The three worst
+of each level and check are given below.
 
-===== ======== ===========================================================
-Check Slack    Gate
-===== ======== ===========================================================
-setup +1.485   ``u_idft.u_file.g_word[4].u_word_gate``, from ``u_idft.size[0]``
-setup +1.506   ``u_idft.u_file.g_word[5].u_word_gate``
-setup +1.573   ``u_idft.u_file.g_word[7].u_word_gate``
-hold  +0.308   ``u_idft.u_emitted_gate``, from ``u_idft.second_run``
-hold  +0.323   ``u_dist.u_config.g_active[0].u_gate``
-hold  +0.326   ``u_dist.u_config.g_active[3].u_gate``
-===== ======== ===========================================================
+===== ===== ======== ===========================================================
+Level Check Slack    Gate, from
+===== ===== ======== ===========================================================
+top   setup +1.486   ``u_idft.u_file.g_word[4].u_word_gate``, ``u_idft.size[0]``
+top   setup +1.507   ``u_idft.u_file.g_word[5].u_word_gate``, ``u_idft.size[0]``
+top   setup +1.574   ``u_idft.u_file.g_word[7].u_word_gate``, ``u_idft.size[0]``
+top   hold  +0.308   ``u_idft.u_emitted_gate``, ``u_idft.second_run``
+top   hold  +0.323   ``u_dist.u_config.g_active[0].u_gate``, ``u_dist.u_config.renewed[0]``
+top   hold  +0.326   ``u_dist.u_config.g_active[3].u_gate``, ``u_dist.u_config.renewed[3]``
+lane  setup +0.326   ``u_hist_port.u_request_gate``, input ``hreq_ready``
+lane  setup +0.673   ``u_accept.u_beat_gate``, input ``sub_valid``
+lane  setup +0.901   ``u_hist_port.u_response_gate``, input ``hrsp_valid``
+lane  hold  +0.360   ``u_apply.u_acc_gate``, ``u_apply.stage_valid[1]``
+lane  hold  +0.364   ``u_apply.g_numerator[2].u_numerator_gate``, ``u_apply.stage_step[1][1]``
+lane  hold  +0.364   ``u_apply.g_numerator[0].u_numerator_gate``, ``u_apply.stage_step[1][2]``
+===== ===== ======== ===========================================================
 
 Every gate takes its clock ahead of its registers by its delay and its
-sub-tree, so its enable has less than a period, and the worst still has
-1.485 ns. Sign-off's timing checks the same gates in its setup and hold
-items.
+sub-tree, so its enable has less than a period. At the top the worst
+still has 1.486 ns. In the lane the three worst start at input ports,
+whose budgets leave the rest of the period to the lane, and the worst
+has 0.326 ns. The next worst lane gate enable from a register has
+4.551 ns. Sign-off's setup and hold items include these paths.
 
 6 Deal bus and tie cells
 ========================
@@ -245,14 +270,18 @@ top's share, ``u_lane3``    5.290 ns         5.247 ns
 =========================== ================ ================
 
 The shares were read with the pin-by-pin check and every input budget set
-to zero, so that it lists the share of every deal pin. The SRAM tie cells
-stay shared through repair: 3,532 tied pins on 462 tie cells.
+to zero, so that it lists the share of every deal pin. The repeaters
+brought the slew down, but the top's share at the far lane fell only from
+5.290 to 5.247 ns. Its 4.46 mm of repeated wire take about 4.2 ns at the
+0.94 ns per mm of Lane port budgets, section 3, so that share is set by
+the distance and stays inside the 6.0 ns budget. The SRAM tie cells stay
+shared through repair, with 3,532 tied pins on 462 tie cells.
 
 7 Open
 ======
 
-The top's register skew without derates is 0.302 ns against the tree
-builder's bound of 0.3 ns. It stays in signoff/pending after three
+The top's register skew without derates is 0.302 ns against the
+project's target of 0.3 ns. It stays in signoff/pending after three
 attempts: the SRAM clock buffers beside their branch drivers (0.275 ns,
 commit ``47bdad3``), the strongest branch drivers (0.339 ns, commit
 ``6ca1a8d``), and the gated tree with the branch drivers sized to their
@@ -296,7 +325,19 @@ file was read back in a fresh session with no message::
 
 The read check's worst setup and hold equal sign-off's at the top (+0.526
 and +0.082 ns) and are within 1 ps of them in the lane (+0.183 and
-+0.089 ns). The mean clock arrival at the top's registers, which the
++0.089 ns) in mode ``func``. In mode ``shift`` they are +3.017 and
++0.082 ns at the top and +13.914 and +0.089 ns in the lane, against
+sign-off's +3.017, +0.082, +13.915 and +0.089 ns.
+
+The release runs left out the extra benches, as sign-off does at a
+release. The top's run listed mutants 2, 29 and 102 as survivors and the
+lane's mutants 6, 23, 97, 105 and 109, with control at 85% (17 of 20)
+in the lane against 95% in the build's own run. Mutant 102 is caught by
+the case ``wrap`` (run record bench-05), and lane mutants 97 and 109 by
+the lane port bench, both of them extra benches. The others are
+explained in run records bench-01 to bench-03, where lane mutants 23 and
+105 carry the numbers 25 and 107 (the same lines of ``lane_ls.sv`` and
+``eq_lane.sv``). The mean clock arrival at the top's registers, which the
 written port delays count from, is 2.570, 1.639 and 1.107 ns at the slow,
 typical and fast corners. The floorplan check of the final layout found
 no miss, with the top's starting utilization at 52.33% of the frozen

@@ -22,6 +22,11 @@ checks, section 12) and change documents. The run gave::
     antenna strict capelin: 0 markers in 31 rules, deck 2000 s, PASS
     signoff: 0 of 4 steps failed (eq_lane, capelin, checks, antenna)
 
+Without ``--record`` sign-off does not run its lock check, which compares
+the locked files, so this run did not check them. The lock check passed
+in run capelin-22, and the locked files have not changed since (``git
+diff 2c4f6c4 0385f16`` lists none of them).
+
 The new step passed on the workload::
 
     enable duty: 186 groups, gates and SRAMs counted in build/power/model.log,

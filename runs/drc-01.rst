@@ -1,6 +1,6 @@
 .. =====================================================================
 .. drc-01.rst
-.. Extra DRC rules of the kit on the assembled top GDS
+.. The kit's extra DRC rules on the top GDS
 .. =====================================================================
 
 =====================================================================
@@ -38,11 +38,14 @@ GDS equals that of run capelin-22 but for the dates in its header. It ran
 at one thread beside capelin-22's sign-off and was stopped after about 35
 minutes, at 15.7 GB, to keep that sign-off clear of the machine's memory
 limit. A second run, alone on the GDS of capelin-22 itself at four
-threads, started after that run's hand-off and found no marker::
+threads, started after that run's hand-off and found no marker. Only
+``drc`` ran, so sign-off calls the run partial::
 
     PASS  drc          3 of 3 items passed, 3518 s
             note: black boxes, not checked inside: eq_lane (passed in build/signoff/eq_lane/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
             note: density was not checked
+    SIGNOFF PARTIAL capelin_extra (not signed off): 1 passed; not run: ...
 
 The run on release 1.0 ended as follows::
 

@@ -38,15 +38,18 @@ gated RTL, margins of margin-01 18,569   +0.233   0.090  10.32   1.536
 Cells are placed cells without fill and taps, setup and hold the flow's
 final figures in ns, power sign-off's workload figure and the last column
 the mean clock arrival of the gated registers at the slow corner in ns.
-The ungated registers arrive 0.05 ns earlier on average in the gated
-lane, as they did in 1.0. The lane's mean arrival moved from 1.231 to
-1.53 ns, because each gate adds a stage, so the top feeds the lanes about
-0.3 ns earlier. The lane port budgets count from that mean, so they are
-unchanged. Sign-off's timing on the last row passed with setup +0.184 ns
+The arrivals of this table come from the clock report on the flow's own
+extraction. With it the ungated registers arrive 0.05 ns earlier on
+average in the gated lane, as they did in 1.0, and the lane's mean
+arrival moved from 1.231 to 1.53 ns, because each gate adds a stage, so
+the top feeds the lanes about 0.3 ns earlier. With sign-off's parasitics
+the release layout gives 1.478 ns for the gated and 1.448 ns for the
+ungated registers and a mean of 1.474 ns (run record capelin-22, section
+3). The lane port budgets count from that mean, so they are unchanged. Sign-off's timing on the last row passed with setup +0.184 ns
 and hold +0.089 ns.
 
-3 Top: congestion of the hub
-============================
+3 Congestion of the top's hub
+=============================
 
 The gated top has about 8,000 fewer cells. At the placement density of
 1.0 (0.35) its crossbar hub packed closer, and global routing failed to
@@ -77,8 +80,8 @@ the 512x64 banks now drops every second rail stack as that channel does
 (6,089 of 12,183), and the final global route has no edge over capacity.
 A density of 0.27 also cleared it but cost 0.16 ns of setup.
 
-4 Top: register skew
-====================
+4 Register skew of the top
+==========================
 
 The top's registers spread 0.339 ns without derates at the slow corner
 in release 1.0, over the tree builder's bound of 0.3 ns (signoff/pending,
@@ -111,26 +114,27 @@ more for routing, and under 0.2 ns 129.3 ps and 105.5 ps. The last row is
 the layout of the release commit, whose routed skew sign-off's parasitics
 read as 0.302 ns (run record capelin-22), 2 ps over the bound.
 
-5 Top: SRAM tie cells
-=====================
+5 SRAM tie cells of the top
+===========================
 
 The floorplan shared the top's SRAM tie cells eight to a cell, and the
 repair after placement gave every tied pin a cell of its own again, 3,532
 in all. The ties are now shared by place just before that repair and held
-through it (``flow/capelin/sram_ties.tcl``): 3,532 tied pins on 462 tie
-cells.
+through it (``flow/capelin/sram_ties.tcl``), which gives 462 tie cells
+for the 3,532 tied pins.
 
-6 Top: deal bus repeaters
-=========================
+6 Deal bus repeaters
+====================
 
 The deal bus from the distributor to the four lanes now gets planned
 repeaters (``sg13g2_buf_4``) every 250 um along the lane channel before
 repair, as the wire delay of Lane port budgets, section 3, assumes
 (``flow/capelin/deal_repeaters.tcl``). The layout of the release commit
-holds 1,456 of them on 76 nets, whose longest path is 4,499 um.
+(run capelin-22) holds 1,462 of them on 76 nets, whose longest path is
+4,461 um.
 
-7 Top: lane output budgets
-==========================
+7 Lane output budgets at the top
+================================
 
 A layout of commit ``7ecc93a`` passed sign-off's timing at the top, but
 the pin-by-pin check of flat timing failed four lane outputs in mode
@@ -148,7 +152,7 @@ top used 6.087 ns of its 6.0 ns budget. The lane means now arrive 0.1 to
 0.3 ns later against the top's registers than in capelin-21, and the
 hub spread at the lower density. The handshake outputs and result tags
 that feed the top's logic before any register (Lane port budgets,
-section 4) are now repaired against the top's share: in the repair after
+section 4) are now repaired against the top's share. In the repair after
 the clock tree their 422 capture registers take 1.0 ns more setup
 uncertainty. The next layout passed the check with the top's worst share
 0.495 ns inside its budget.
@@ -157,8 +161,8 @@ uncertainty. The next layout passed the check with the top's worst share
 ====================================
 
 The clean run of that commit failed the lane's gate simulation, whose
-testbench runs the top's RTL around the lane's netlists: 20 of 22 runs
-failed from the second of the three random start states, with a wrong
+testbench runs the top's RTL around the lane's netlists. Of its 22 runs,
+20 failed from the second of the three random start states, with a wrong
 result deep in the workload, for example::
 
     fail synth/test=workload: fails from seed2: BENCH FAIL

@@ -14,8 +14,10 @@ Each row is one run of the flow. Setup is the worst slack at the slow
 corner and hold the worst at either corner, in ns, with estimated wires up
 to global route and extracted parasitics after routing. Overflow is the
 global route's count of tracks short, and DRC the router's violations.
-Area is the standard-cell area in um2. A run that decided something has a
-record of its own.
+Area is the standard-cell area in um2. From capelin-21 on it leaves out
+the antenna diodes, which sign-off's cell area counts (889,323 um2 for
+capelin-21 and 823,885 um2 for capelin-22, in their run records). A run
+that decided something has a record of its own.
 
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 Run         Level   Stage    Setup    TNS    Hold   Overflow DRC   Area     Record
@@ -69,8 +71,15 @@ gating-01b  capelin final    +0.679   0      +0.074 94       --    804,251  gati
 gating-01c  capelin final    +0.620   0      +0.089 1        --    823,482  gating-01
 gating-01d  capelin final    +0.678   0      +0.098 0        --    819,784  gating-01
 gating-01e  capelin final    +0.650   0      +0.094 0        --    816,123  gating-01
-capelin-22  capelin release  +0.526   0      +0.082 0        0     823,885  capelin-22
-capelin-23  capelin signoff  +0.526   0      +0.082 0        0     823,885  capelin-23
+gating-01f  eq_lane final    +0.166   0      +0.093 --       --    --       gating-01
+gating-01g  capelin final    +0.338   0      --     101      --    --       gating-01
+gating-01h  capelin final    +0.515   0      --     0        --    --       gating-01
+gating-01i  capelin final    +0.703   0      --     0        --    --       gating-01
+gating-01j  capelin final    +0.669   0      --     1        --    --       gating-01
+gating-01k  capelin final    +0.652   0      --     0        --    --       gating-01
+gating-01l  capelin signoff  --       --     --     --       --    --       gating-01
+capelin-22  capelin release  +0.526   0      +0.082 0        0     816,738  capelin-22
+capelin-23  capelin signoff  +0.526   0      +0.082 0        0     816,738  capelin-23
 bench-05    capelin rtl      --       --     --     --       --    --       bench-05
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
@@ -102,8 +111,16 @@ check alone. The gating-01 rows are layouts of the gated netlists of
 release 1.1 with the flow's own timing: the lane, the top at a placement
 density of 0.35 and of 0.30, with the rail stacks thinned over the SRAM
 field, and with the SRAM ties, the deal bus repeaters and the tighter tree
-bound. Their overflow is the count of gcell edges over capacity after the
-final global route. Capelin-22 gives sign-off figures and is the run of
+bound. Row gating-01e is the layout of commit ``7ecc93a`` that failed the
+pin-by-pin lane budgets. Rows gating-01f to gating-01k are the other
+layouts of that record's tables: the lane with the repair margins of
+1.0, the top at a density of 0.35 with the margins of 1.0 and at 0.27,
+with the tree bound of 0.2 ns alone, with the SRAM branch drivers sized
+to their arrival, and with the ties and repeaters under the bound of
+0.3 ns. Their cell area was not read. Row gating-01l is the clean run of
+commit ``7ecc93a``, which was stopped once the lane's gate simulation had
+failed, so it has no figures. The overflow of the gating-01 rows is the
+count of gcell edges over capacity after the final global route. Capelin-22 gives sign-off figures and is the run of
 release 1.1. Capelin-23 repeats its build at a later commit.
 
 The row bench-05 is a run of sign-off's function checks on the RTL of
