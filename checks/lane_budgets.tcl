@@ -23,7 +23,7 @@ $recorder eval {
     error "[lindex $args 0] is not understood"
   }
 
-  # The mean-arrival helper is replaced by the word that it stands for
+  # The mean-arrival procedure is replaced by the word that it stands for
   proc source {path} {
     if {[file tail $path] ne "sdc.tcl"} {
       error "source $path is not understood"

@@ -209,7 +209,7 @@ arrival of ``rst_n`` from the reset synchronizer is compared.
 
 The budgets hold in the present layout. In run capelin-22 (release 1.1)
 every signal pin of the four placements is inside its budgets, in both
-modes and at both corners (Capelin-MUD checks, section 8.2). The tightest
+modes and at both corners (run record capelin-22, section 4). The tightest
 pins are ``u_lane0/res_tag[10]`` and ``u_lane3/res_tag[10]``, whose
 top-level share is 5.505 ns against the output budget of 6.0 ns, and
 ``u_lane3/scan_in[0]``, 0.017 ns inside its hold budget at the fast

@@ -346,7 +346,7 @@ those of the level's own registers. The earliest arrival carries the early
 derate and the latest the late one, so this skew bounds the spread under
 5% OCV. The registers are then read again with the derates taken off, and
 that skew without derates is the figure of the tree itself, which the
-tree builder's bound of 0.3 ns applies to. The run
+project's skew target of 0.3 ns applies to. The run
 fails if a loaded driver has no parasitics, because the parasitics would
 then belong to another layout.
 
@@ -452,8 +452,9 @@ gave setup +0.283 ns and hold +0.082 ns in mode ``func`` and +2.005 ns and
 +0.082 ns in mode ``shift``, and its clock report the skew of 0.302 ns
 without derates at the top and 0.132 ns in the lane. Run record
 capelin-22 gives its figures in full, and Lane port budgets, section 6.2,
-its pin-by-pin results. Sections 8.2 to 8.4 give the figures of
-capelin-21.
+its pin-by-pin results. Section 8.2 gives the flat timing of capelin-21,
+with the lane placements of capelin-13, and sections 8.3 and 8.4 the
+figures of capelin-21.
 
 8.2 Flat timing
 ---------------
@@ -561,7 +562,7 @@ capelin   52.93%    54.24%    2.296 to 2.894 ns  0.975 to 1.222 ns  0.597 ns
 ========= ========= ========= ================== ================== =======
 
 Without derates the skew of the lane's registers is 0.128 ns at the slow
-corner, inside the tree builder's bound of 0.3 ns, and that of the top's
+corner, inside the project's target of 0.3 ns, and that of the top's
 0.339 ns, over it (0.275 ns in capelin-20), which stands in
 signoff/pending. The report does not fail on the skew and sign-off does
 not judge it; run record capelin-21, section 7, traces the top's latest

@@ -115,8 +115,8 @@ entered only from a run record.
        the lane's 101 rail pairs had no path to its supply pins.
      - Vertical Metal4 straps at about 50 um pitch join the rails to the
        Metal5 pins, at about 8% of the Metal4 tracks.
-     - grid and IR drop checks of the lane's sign-off run, records
-       ``runs/lane-03`` and ``runs/lane-05``
+     - grid and IR drop checks of the lane's sign-off run, run records
+       lane-03 and lane-05
      - Grid passed. The static drop of the lane is 0.055% against its
        share of 1%, with 2 um Metal4 straps every 50.4 um (``lane-05``,
        sign-off run ``capelin-16``).
@@ -126,8 +126,8 @@ entered only from a run record.
        tracks at the spine end, against 280 wires for its two banks.
      - Pin channels of about 100 um, Metal5 drops onto the macros' Metal4
        pin band, and logic moved to the side regions to keep the outline.
-     - global and detailed route of the top, records
-       ``runs/capelin-01`` to ``runs/capelin-06``
+     - global and detailed route of the top, run records
+       capelin-01 to capelin-06
      - About 440 wires, not 280, leave the channel of history pair 0.
        Pin channels of 160 um and a 540 um spine took the global route
        overflow from 17,265 tracks to 3 (capelin-05), and the router left
@@ -138,8 +138,8 @@ entered only from a run record.
        lane channel between lanes 0 and 1.
      - One shared 64-bit deal bus with a valid and ready per lane, a
        subcarrier in three or four beats, and 64-bit result ports.
-     - global and detailed route of the top, record
-       ``runs/capelin-03``
+     - global and detailed route of the top, run record
+       capelin-03
      - The router left no violation, and sign-off's routing check
        passed in run ``capelin-16``.
    * - S1
@@ -196,9 +196,15 @@ entered only from a run record.
        2.707 ns slow, 1.161 and 1.166 ns fast; lane 1.478 and 1.448 ns,
        0.603 and 0.589 ns). Every lane pin kept its budgets in all four
        placements (tightest 0.495 ns in setup, 0.017 ns in hold),
-       shift-mode hold was +0.082 ns at the fast corner, and sign-off's
-       timing, ports included, met setup by +0.526 ns with a port skew of
-       0.183 ns.
+       shift-mode hold was +0.082 ns at the fast corner, and the top's
+       output ports kept +1.343 ns of setup at the slow corner and
+       +0.231 ns of hold at the fast one (+1.811 and +0.188 ns in release
+       1.0). The port skew was 0.183 ns at the top and 0.080 ns in the
+       lane (0.196 and 0.075 ns in release 1.0). The top's mean arrival
+       moved from 2.688 to 2.701 ns. The lane's own mean moved from 1.231
+       to 1.474 ns, because each gate adds a stage, and the top clocks
+       the lanes earlier by about as much, so the budgets, which count
+       from it, stand.
    * - P2
      - medium
      - A gate on the valid of a register with no enable of its own (the
@@ -213,8 +219,10 @@ entered only from a run record.
        lane's history response register loaded on ``hrsp_valid`` in
        release 1.0, so it is gated, and holding its gate open changes no
        output of any bench. In run ``capelin-22`` mutants stood at 93%
-       (95% of control) and coverage at 99.0 and 98.9% in the lane and
-       99.5 and 99.2% at the top, as in release 1.0.
+       (95% of control) at both levels, as in release 1.0. Coverage of
+       lines and branches was 99.0 and 98.9% in the lane, against 99.0
+       and 99.0% in release 1.0, and 99.5 and 99.2% at the top, against
+       99.4 and 99.2%.
    * - P3
      - low
      - The SRAM clock lead was measured against the capture registers
@@ -258,5 +266,5 @@ lane placements. The review of ordinary operation recomputed the rates, the
 memory capacities, the IDFT budget, the five-cycle history read and the
 fence after DMRS symbols, and found them sound. The review of budgets made
 no statement on the SRAM timing or the six-cycle read. Both are left to the
-placed timing of the top, first recorded in ``runs/capelin-02``, and to the
+placed timing of the top, first recorded in run record capelin-02, and to the
 ``latency`` run.

@@ -40,7 +40,9 @@ that the top's lane row fits, and the height is the rest of the area,
 rounded up to whole rows of 3.78 um. The die adds 4.80 um on the west and
 east and 3.78 um on the south and north.
 
-The lane outline is derived below for the present lane netlist.
+The lane outline was derived from the lane netlist of commit
+``620f572``, as given below, and frozen at RTL freeze. Section 11 gives
+the starting utilization of each release in that outline.
 
 ====================== ================ ==================================
 Item                   Value            Note

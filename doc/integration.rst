@@ -206,7 +206,7 @@ TopMetal1 and TopMetal2. The GDS carries no metal or active fill.
 
 The constraints in ``constraints/`` serve the flow and sign-off, and are
 not handed off. The lane's file takes its mode from the environment, and
-both levels take the mean clock arrival from a helper of the sign-off
+both levels take the mean clock arrival from a procedure of the sign-off
 installation. For the hand-off, the timer reads the working file of each
 mode on the hand-off netlist with its SPEF at all three corners, with the
 clock propagated, and writes the constraints as it holds them. The written
@@ -327,7 +327,8 @@ Read        a fresh session loads only the    any warning or error of the
 
 The read check also prints the worst setup and hold slack over the three
 corners, for comparison with sign-off. In capelin-22 these equaled
-sign-off's figures within 1 ps at both levels and in both modes (the
+sign-off's figures within 1 ps at both levels and in both modes (run
+record capelin-22, section 9; the
 top's are estimates, section 7.3). The check was seen to fail on a written
 file with a line that names a port which does not exist, and reported it
 at that line. The read check runs in the timer of the flow, and the same
@@ -362,8 +363,10 @@ passed (run record capelin-22). Release 1.0 (commit ``6ca1a8d``, run
 capelin-21) was signed off the same way. The lane's clock latency grew
 from 1.17 to 1.40 ns at the slow corner with its gates, which its Liberty
 views carry. The flat
-timing of both levels together has positive setup and hold slack in both
-modes at every corner, and every lane pin keeps its budgets in all four
-placements (Lane port budgets, section 6). The open items stand in the
+timing of both levels together has positive setup slack at the slow
+corner and positive hold slack at the slow and fast corners in both
+modes, and every lane pin keeps its budgets in all four placements (Lane
+port budgets, section 6). Flat timing was not run at the typical
+corner. The open items stand in the
 README, the pending list holds the top's register clock skew, and the
 figures and their runs are in the run records.

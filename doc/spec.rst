@@ -186,9 +186,13 @@ later deal depends on its reset value, and a simulation from a random
 start can leave registers behind a closed gate unreset (integration
 notes, section 4). The clock tree balances
 each gate's sub-tree against the ungated registers, so both kinds arrive
-together and the mean arrival that the port budgets count from is kept
-(Capelin-MUD checks, clock report). The reason for each group is its
-enable duty in the workload run (run record power-01).
+together (Capelin-MUD checks, clock report). At the top the mean arrival
+stays where release 1.0 had it. In the lane each gate adds a stage, so the
+lane's own mean arrival is later, by 0.24 ns at the slow corner in run
+capelin-22, and the top's tree clocks the lanes earlier by about as much.
+The port budgets count from the mean arrival, so they stand. The reason
+for each group is its enable duty in the workload run (run record
+power-01).
 
 The gated groups of the lane are listed below. The slot registers of
 ``lane_slots``, ``lane_ls`` and ``lane_gram`` were gated before, through
@@ -735,11 +739,16 @@ measure:
   placements,
 - the starting utilization against the specification's, and the clock
   arrival spread and clock slew on the final layout,
+- a check that every clock gate opens in scan shift,
+- the history latency runs and the sustained rate of the workload,
+- the enable duty of every clock gate and SRAM in the workload, against a
+  baseline,
+- a stricter reading of the antenna rules on the top's GDS,
 - a check of the placed design and the flow settings against the floorplan
   and scan targets (utilization, keep-outs, pin sides, macro orientation,
   chains and routing layers), run by ``make floorplan-check``.
 
-The first four, their pass rules and their make targets are given in
+All but the last, with their pass rules and make targets, are given in
 Capelin-MUD checks.
 
 12.3 Sign-off
@@ -751,10 +760,10 @@ checks the testbench on RTL and netlists, coverage and mutants,
 equivalence, clock-domain crossings, setup and hold in each mode and corner
 with extracted parasitics, port budgets, slew, capacitance and fanout,
 placement, routing, antennas, the power grid, static IR drop, DRC and LVS.
-The measured rate and the worst uncontended history read are sign-off goals
-of the top. The design is signed
-off when one run from a clean checkout gives a pass at both levels and the
-scripts above pass.
+The measured rate is a sign-off goal of the top, and the worst
+uncontended history read is held to its bound by the project's latency
+runs. The design is signed off when one run from a clean checkout gives a
+pass at both levels and the scripts above pass.
 
 Each landing is checked in CI by the sign-off command's lock, design and
 bench checks, by its early checks on each level's placed design, by the

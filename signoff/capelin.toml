@@ -85,7 +85,7 @@ reason = "test_mode bypasses the synchronizer, so the tester drives every reset 
 # ------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------
-# The die is 11.6 mm2, where the kit's extra rules take over an hour.
+# The die is 11.4 mm2, where the kit's extra rules take over an hour.
 # They are left out as in a release run, and every run prints so.
 [decks]
 extra_rules = false

@@ -16,7 +16,10 @@ review.
 
 ## Status
 
-Both levels are signed off in two releases.
+Both levels passed sign-off in two releases. One target of the project's
+own is missed, the top's register clock skew, which stands in
+signoff/pending, so by the project's rule the design is not signed off
+against that target (below).
 
 **Release 1.1** is commit `2c4f6c4` (run capelin-22). It clocks every
 group of eight or more register bits that loads on one enable through a
@@ -37,11 +40,14 @@ the repair margins and the run.
 RTL. It stays buildable from its own commit.
 
 signoff/pending holds one row, the top's register clock skew of 0.302 ns
-without derates over the tree builder's bound of 0.3 ns, which neither
-sign-off nor the project's checks judge, after three attempts. The figures
+without derates over the project's skew target of 0.3 ns, after three
+attempts. The target is the bound that the tree builder was given in
+release 1.0 (release 1.1 gives it 0.2 ns, to land under 0.3 ns once
+routed), and neither sign-off nor the project's checks judge it. The figures
 below name their run: capelin-21 for release 1.0 and capelin-22 for
 release 1.1. Later commits keep the RTL, constraints and layout scripts of
-the release and change only tests, checks and documents. A clean `make
+the release and change only tests, checks, documents and the extra
+benches and comments of the sign-off configuration. A clean `make
 signoff` at the later commit `0385f16` (run capelin-23) rebuilt both
 layouts byte for byte as in capelin-22 and passed sign-off at both levels
 and all 29 own checks, the enable duty run included.
@@ -57,7 +63,7 @@ and all 29 own checks, the enable duty run included.
 | Clock, top | same | setup +0.552 ns, hold +0.111 ns | setup +0.526 ns, hold +0.082 ns | met |
 | Flat timing across both levels | no negative slack, both modes | func setup +0.449 ns, hold +0.092 ns; shift setup +2.132 ns, hold +0.092 ns | func setup +0.283 ns, hold +0.082 ns; shift setup +2.005 ns, hold +0.082 ns | met |
 | Lane port budgets, pin by pin | every pin of the four placements within the lane's budgets | tightest margins 0.422 ns in setup (`u_lane0/scan_en`), 0.070 ns in hold (`u_lane0/hreq_wdata[55]`, fast) | tightest margins 0.495 ns in setup (`u_lane0/res_tag[10]`), 0.017 ns in hold (`u_lane3/scan_in[0]`, fast) | met |
-| Gated and ungated registers | arrive together, mean arrival kept | top 2.684 and 2.688 ns (576 gated) | top 2.697 and 2.707 ns (4,357 gated), lane 1.478 and 1.448 ns (3,542 gated), slow corner | met |
+| Gated and ungated registers | arrive together, with the port budgets and port skew of 1.0 | top 2.684 and 2.688 ns (576 gated), lane mean 1.231 ns, port skew top 0.196 ns, lane 0.075 ns | top 2.697 and 2.707 ns (4,357 gated), lane 1.478 and 1.448 ns (3,542 gated), slow corner, port skew top 0.183 ns, lane 0.080 ns | met, with the lane's own mean arrival 0.24 ns later and the lanes clocked earlier by about as much (Capelin-MUD specification, section 3.4) |
 | SRAM clock lead | about 1 ns, against request and capture registers | capture 0.91 to 1.14 ns | request 0.991 to 1.109 ns, capture 0.961 to 1.044 ns | met |
 | Throughput | at least 6.9 M data RE/s; budget 12 M/s | 13.496 M/s, set by the IDFT (busy 92.2%) | 13.496 M/s, the same | met |
 | Uncontended history read | at most 6 cycles, every lane and bank | 5 cycles (contended 5), 32 of 32 pairs | 5 cycles (contended 5), 32 of 32 pairs | met |
@@ -66,7 +72,7 @@ and all 29 own checks, the enable duty run included.
 | Outline, lane | die frozen at 679,747 um2 | die 806.40 x 842.94 um, core 796.80 x 835.38 um | the same | met |
 | Outline, top | die frozen at 11,407,227 um2 | die 3,444.96 x 3,311.28 um, core 3,424.80 x 3,288.60 um | the same | met |
 | Starting utilization | outline fixed at RTL freeze from 58% (lane) and 53% (top) | 57.36% and 52.93% | 54.93% and 52.33% in the same outlines | met |
-| Register clock skew, slow corner | tree builder's bound 0.3 ns | lane 0.128 ns, top 0.339 ns without derates | lane 0.132 ns, top 0.302 ns without derates | lane met; top over by 2 ps, not judged by sign-off, in signoff/pending |
+| Register clock skew, slow corner | 0.3 ns without derates, the project's target | lane 0.128 ns, top 0.339 ns without derates | lane 0.132 ns, top 0.302 ns without derates | lane met; top over by 2 ps, not judged by sign-off, in signoff/pending |
 | Channels between lanes | at most 40 um | 39.84 um | 39.84 um | met |
 | Routing | no violation; detailed routing starts with no global route overflow | 0 violations, overflow 0 | 0 violations, overflow 0 | met |
 | Antennas across the lane edges | no marker | 0 markers by the stricter reading of the top's GDS | 0 markers | met |
@@ -76,17 +82,24 @@ and all 29 own checks, the enable duty run included.
 | SRAM tie cells | shared through repair | 3,532 cells | 462 cells for 3,532 pins | met |
 | Scan | full scan, balanced chains, every gate opened by `scan_en` | lane 4 x 1,011, top 8 x 2,947 to 2,948 | the same, 158 gates with their test enable on `scan_en`, shift clean | met |
 | Gate simulation, both levels | every run from random starts | 22 of 22 each | 22 of 22 each | met |
-| Testbench, coverage, mutants | sign-off bars | top 99.4% lines, 99.2% branches, 93% of mutants (95% of control) | top 99.5% lines, 99.2% branches, 93% of mutants (95% of control) | met |
+| Testbench, coverage, mutants | sign-off bars | top 99.4% lines, 99.2% branches, 93% of mutants (95% of control), lane 99.0% and 99.0%, 93% (95%) | top 99.5% lines, 99.2% branches, 93% of mutants (95% of control), lane 99.0% and 98.9%, 93% (95%) | met |
 | Cells, synthesized | lane ceiling 34,000, top 72,000 | 17,082 and 36,042 | 15,059 and 27,664 | met |
 | Hand-off views | readable on their own | 48 files | 48 files, every constraint file read back in a fresh session with no message | met |
 
 ## Open items
 
 - The top's registers spread over 0.302 ns of clock insertion without
-  derates at the slow corner, 2 ps over the tree builder's bound of
-  0.3 ns; it stands in signoff/pending after three attempts (run records
-  capelin-21 and gating-01). Sign-off does not judge it, and setup, hold
-  and every lane port budget are met with it.
+  derates at the slow corner, 2 ps over the project's target of 0.3 ns.
+  It stands in signoff/pending after three attempts (run records
+  capelin-21 and gating-01), so the design is not signed off against
+  that target. Sign-off does not judge it, and setup, hold and every lane
+  port budget are met with it. The best figure of a layout before
+  release 1.0 was 0.275 ns (capelin-20).
+- The SRAM wrappers drive the read or the write enable high while the
+  macro is disabled, and the typical-only SRAM model draws power for it,
+  an estimated 0.70 mW at the top (run record power-01, section 6).
+  Holding both low outside accesses is an RTL change that release 1.1
+  did not make.
 - The kit's density rules were not run, because the GDS carries no fill.
 - Mutant survivors that no output can show are explained in the run
   records bench-01 to bench-03. Mutant 102 of the top, in the collector's
@@ -103,6 +116,11 @@ and all 29 own checks, the enable duty run included.
   already had stands in that baseline (Capelin-MUD checks, section 12).
 
 ## Building
+
+Both releases were built with `make signoff NUM_CORES=8`, and run
+capelin-23 repeated the layouts of release 1.1 byte for byte at that
+thread count. A build at another thread count can place and route
+differently, and was not compared.
 
 Required tools: the installed `signoff` command (the project's sign-off),
 the team's synthesis, layout, simulation and equivalence tools listed with
