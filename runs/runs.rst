@@ -128,5 +128,5 @@ release 1.1 with a new case, so it has no timing or layout figures. Run
 records bench-01 to bench-04 describe such runs of their time and have no
 rows. Run record synth-01 compares synthesis settings of the top on the
 frozen RTL, with no layout, and has no row here. Run records power-01,
-power-02 and drc-01 analyse the builds of capelin-21 and capelin-22 and
-have no rows of their own.
+power-02, drc-01 and margin-02 analyse the builds of capelin-21 and
+capelin-22 and have no rows of their own.

@@ -33,8 +33,9 @@ release runs on that build passed the release bars at both levels (SIGNOFF
 PASS with 29 and 31 checks), and `make handoff` gathered the 48 hand-off
 views from it. The workload takes the 136,794 cycles of release 1.0, and
 the locked testbench of release 1.0 passes unchanged. Run records
-power-02, gating-01, margin-01 and capelin-22 give the power, the layouts,
-the repair margins and the run.
+power-02, gating-01, margin-01, margin-02 and capelin-22 give the power,
+the layouts, the repair margins and their check on the layouts of release
+1.1, and the run.
 
 **Release 1.0** is commit `6ca1a8d` (run capelin-21), with the ungated
 RTL. It stays buildable from its own commit.
@@ -100,6 +101,11 @@ and all 29 own checks, the enable duty run included.
   an estimated 0.70 mW at the top (run record power-01, section 6).
   Holding both low outside accesses is an RTL change that release 1.1
   did not make.
+- On the layouts of release 1.1 the top's repair margins before routing
+  no longer cover the worst 1% of the amount by which the flow reads an
+  endpoint better than sign-off (0.653 ns of setup against the margin of
+  0.56 ns, and 0.100 ns of hold against 0.06 ns). Sign-off passes with
+  them, and they were not changed (run record margin-02).
 - The kit's density rules were not run, because the GDS carries no fill.
 - Mutant survivors that no output can show are explained in the run
   records bench-01 to bench-03. Mutant 102 of the top, in the collector's
@@ -139,7 +145,7 @@ IHP SG13G2 kit, Verilator and KLayout.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make power-duty`, `make power-split` | the enable duty of every register group, clock gate and SRAM in the workload, failing on a gate open in every cycle, an SRAM enabled without an access, or a gate or SRAM enabled in more cycles than its baseline, and sign-off's per-instance power split by kind, unit and clock sub-tree (run records power-01 and power-02) |
 | `make power-duty-baseline` | writes the baseline of gate and SRAM enabled cycles from the last duty run, after a change meant to move them |
-| `make lane-correlate`, `make top-correlate` | the flow's slack of every sign-off endpoint, one corner a session, for the repair margins (run record margin-01) |
+| `make lane-correlate`, `make top-correlate` | the flow's slack of every sign-off endpoint, one corner a session, for the repair margins (run records margin-01 and margin-02) |
 | `make top-layout-picture`, `make top-clock-picture` | the layout picture and the clock tree picture in doc/ |
 
 The hand-off views are the assembled GDS with the lane and SRAM layouts,
