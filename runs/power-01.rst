@@ -1,6 +1,6 @@
 .. =====================================================================
 .. power-01.rst
-.. Workload power of release 1.0 by kind, unit and enable
+.. Where the workload power of release 1.0 goes
 .. =====================================================================
 
 =====================================================================
@@ -13,13 +13,12 @@ power-01: where the workload power of release 1.0 goes
 The figures come from run capelin-21, the release run of commit
 ``6ca1a8d``. Its power check timed the workload case (``+test=workload``)
 at the typical corner, with activity from a simulation without delays, and
-wrote the power of every instance of each level. The top's own cells draw
-72.58 mW in that file. With each of the four lanes counted at the 14.84 mW
-of its own run, the top reports 131.96 mW, as in sign-off.
+wrote the power of each instance of each level. The cells of the top draw
+72.58 mW in that file. With the four lanes counted at the 14.84 mW of the
+lane run, the top reports 131.96 mW, as in sign-off.
 
-Two make targets were run on the commit that adds them, whose RTL,
-testbench and design descriptions equal those of ``6ca1a8d``. The second
-was pointed at the build of capelin-21::
+The tables come from two make targets that were added after release 1.0.
+The second was pointed at the build of capelin-21::
 
     make power-duty
     make power-split POWER_SIGNOFF=<capelin-21 build>/signoff \
@@ -29,9 +28,9 @@ was pointed at the build of capelin-21::
 ``power-split`` runs ``checks/power/power_split.py`` on each level. It reads
 the instance file and the final netlist, traces the clock nets from the
 clock port through buffers, inverters and clock gates, sorts every instance
-into a kind and a unit, and fails unless the kinds add up to the file's sum
-within 0.01 mW. It failed on a copy of the lane's file cut off in mid-line,
-and passed on both levels of capelin-21::
+into a kind and a unit, and fails unless the kinds add up to the sum of
+the file within 0.01 mW. It failed on a copy of the lane file cut off in
+mid-line, and passed on both levels of capelin-21::
 
     power split: FAIL: build/power/bad/truncated.tsv:66942: 2 fields, 6 wanted
     power split eq_lane: 92,940 instances, 14.84 mW against 14.84 mW in the file, PASS
@@ -40,7 +39,10 @@ and passed on both levels of capelin-21::
 It also failed on a netlist instance missing from the file, on a cell that
 differs between the two, and on a file entry of a buffer that the netlist
 does not hold. ``power-duty`` runs ``checks/power/enable_duty.py``, whose
-method and checks are given in section 5.
+method and checks are given in section 5. Run record power-02, section 1,
+gives the commands that ran both targets again on a checkout of
+``6ca1a8d`` with the scripts of ``0c25704``, which printed the same
+tables.
 
 2 Power by kind
 ===============
@@ -48,9 +50,9 @@ method and checks are given in section 5.
 Registers are the scan flip-flops. A clock buffer or inverter belongs to a
 gate's sub-tree when it lies between a clock gate's output and registers,
 and to the trunk otherwise. Repair and port buffers are all buffers and
-inverters off the clock nets, those of synthesis among them. In the top's
-file the four lane instances draw nothing, because each lane counts with its
-own run. The power of both levels by kind is given below.
+inverters off the clock nets, those of synthesis among them. In the file
+of the top the four lane instances draw nothing, because each lane counts
+with its run. The power of both levels by kind is given below.
 
 =========================== ======= ===== ===== ====== ===== =====
 Kind                        Top     Top   Top   Lane   Lane  Lane
@@ -65,14 +67,14 @@ Repair and port buffers      15,907  4.72   6.5  4,571  0.80   5.4
 Hold delay cells              1,077  0.14   0.2      0  0.00   0.0
 Antenna, tie, fill, decap   398,541  0.28   0.4 73,097  0.00   0.0
 Logic                        21,100  3.44   4.7 10,480  1.89  12.7
-Lanes (own run)                   4  0.00   0.0
+Lanes                             4  0.00   0.0
 Total                       445,586 72.58 100.0 92,940 14.84 100.0
 =========================== ======= ===== ===== ====== ===== =====
 
-Registers and the clock tree with its gates draw 71.3% of the top's own
-power and 81.9% of a lane's. A register on the trunk draws 5.02 uW at the
-top and 5.09 uW in the lane, almost all of it internal power at its clock
-pin, whether or not it loads.
+Registers and the clock tree with its gates draw 71.3% of the power of
+the top and 81.9% of that of a lane. A register on the trunk draws 5.02 uW
+at the top and 5.09 uW in the lane, almost all of it internal power at its
+clock pin, whether or not it loads.
 
 The buffers off the clock are listed below by the name that synthesis or
 the flow gave them.
@@ -95,9 +97,10 @@ An instance belongs to the unit that its name begins with. Tie cells are
 named after the register or SRAM that they tie and count with it, and a
 gate's sub-tree counts with the gate. Synthesis numbers its gates and the
 flow names its repair cells by purpose, so logic, buffers, hold cells and
-the trunk carry no unit and stand as unassigned: 25.88 mW at the top and
-5.73 mW in a lane. The top's units are given below, with the eight banks of
-each kind taken together.
+the trunk carry no unit and stand as unassigned. They draw 25.88 mW at the
+top and 5.73 mW in a lane. The units of the top are given below, with the
+eight banks of each kind taken together. The bank rows add the rounded
+figures of the eight banks.
 
 ===================== ======= ========= ============ ===== =====
 Unit                  Cells   Registers Gates and    SRAMs Total
@@ -118,8 +121,8 @@ unassigned            433,599      0.00         0.00  0.00 25.88
 Total                 445,586     34.38         0.03 12.29 72.58
 ===================== ======= ========= ============ ===== =====
 
-The lane's units are given below. The three ``(own)`` cells are the front
-slot registers at the lane's top level.
+The units of the lane are given below. The lane top level holds the three
+front slot registers.
 
 ================= ====== ========= ============ =====
 Unit              Cells  Registers Gates and    Total
@@ -134,7 +137,7 @@ Unit              Cells  Registers Gates and    Total
 ``u_mult0`` and 1    144      0.98         0.00  0.98
 ``u_accept``          90      0.36         0.00  0.36
 ``u_result``          91      0.33         0.00  0.33
-(own)                  3      0.01         0.00  0.01
+lane top level         3      0.01         0.00  0.01
 unassigned        87,910      0.00         0.00  5.73
 Total             92,940      8.89         0.23 14.84
 ================= ====== ========= ============ =====
@@ -142,8 +145,8 @@ Total             92,940      8.89         0.23 14.84
 4 Clock tree
 ============
 
-The trace from the clock port found 1,517 buffers and inverters at the top:
-the 1,499 cells of the tree builder and the 18 SRAM clock buffers. The
+The trace from the clock port found 1,517 buffers and inverters at the top,
+of which the tree builder placed 1,499 and 18 are SRAM clock buffers. The
 trunk and the sub-tree below each kind of present gate are given below.
 Other sinks are the 18 SRAM clock pins and the four lane clock pins.
 
@@ -161,12 +164,12 @@ eq_lane below ``u_ls.u_gate``                       1      40  0.03       256   
 eq_lane below ``u_slots.g_slot[*].g_gate[*]``      33     360  0.03     2,064     0.30     0
 ======= ======================================= ===== ======= ===== ========= ======== =====
 
-Almost all of the tree's power is in the trunk, which toggles every cycle
+Almost all of the tree power is in the trunk, which toggles in each cycle
 and will keep doing so under any gating. The sub-trees below the present
 gates draw 0.14 mW in a lane and nothing measurable at the top, whose
-configuration gates opened in two cycles of the run at the most. Registers behind
-the slot gates, open in 0.1 to 1.0% of cycles, draw 0.30 uW each against
-5.09 uW on the trunk.
+configuration gates opened in two cycles of the run at the most. Registers
+behind the slot gates, open in 0.1 to 1.0% of cycles, draw 0.30 uW each
+against 5.09 uW on the trunk.
 
 5 Enable groups and their duty
 ==============================
@@ -174,20 +177,20 @@ the slot gates, open in 0.1 to 1.0% of cycles, draw 0.30 uW each against
 5.1 Method
 ----------
 
-``enable_duty.py`` reads each level's RTL into Yosys, runs ``proc``,
+``enable_duty.py`` reads the RTL of each level into Yosys, runs ``proc``,
 flattens the hierarchy, maps register arrays to one register per word, and
-runs ``opt_dff``. A group is every set of at least eight register bits on
-the main clock that load on one enable net with one polarity. For a
-register whose synchronous reset overrides its enable, the group loads on
-the enable or the reset. Each word of an array is a group of its own, on
-its write enable. The script names every group's enable, every clock gate's
-enable and every SRAM's ``A_MEN``, ``A_WEN`` and ``A_REN`` as kept nets,
-writes the flattened level as Verilog under the level's own module name,
-and adds a counter of the rising clock edges at which each is high. The top
-is flattened with the lanes as black boxes, and the lane apart, from the
-files of ``designs/eq_lane.json``. For release 1.1 the same script finds the
-new gates as the cells inside ``cap_clock_gate`` and counts their
-``enable``.
+runs ``opt_dff``. A group is a set of at least eight register bits on the
+main clock that load on one enable net with one polarity. For a register
+whose synchronous reset overrides its enable, the group loads on the enable
+or the reset. Each word of an array forms a group, on its write enable. The
+script keeps the nets of the group enables, the clock gate enables and the
+SRAM pins ``A_MEN``, ``A_WEN`` and ``A_REN``, writes the flattened level as
+Verilog under the module name of the level, and adds a counter of the
+rising clock edges at which each is high. The top is flattened with the
+lanes as black boxes, and the lane apart, from the files of
+``designs/eq_lane.json``. For release 1.1 the same script finds the new
+gates as the cells inside ``cap_clock_gate`` and counts their ``enable``
+(run record power-02).
 
 The workload case ran in the simulator on the RTL and on the two flattened
 models, with seed 1 and a period of 8.333 ns. Both passed in the same
@@ -200,25 +203,25 @@ number of cycles, which the script requires::
     BENCH PASS
     enable duty: 186 groups, gates and SRAMs counted in build/power/model.log, PASS
 
-Sign-off's run of the same case counted 136,794 cycles. The simulator
-counts one cycle fewer on the RTL as on the models, so the difference lies
-between the two simulators and not in the models. The counting failed, as
-it must, on a log with one counter line removed and on a reference run of
-another length::
+The sign-off run of the same case counted 136,794 cycles. The simulator
+counts one cycle fewer on the RTL and on the models alike, so the
+difference lies between the two simulators and not in the models. The
+counting failed, as it must, on a log with one counter line removed and on
+a reference run of another length::
 
     enable duty: FAIL: capelin_tb.dut.u_lane0: 197 counters in the log, 198 in the model
     enable duty: FAIL: the model ran 136793 cycles, the reference 136794
 
-The lane's workload run is the top's case seen at ``u_lane0``, as in the
-lane's sign-off. A count of all four lanes gave every lane group the same
-count in each lane.
+The workload run of the lane is the case of the top seen at ``u_lane0``,
+as in the sign-off of the lane. A count of all four lanes gave each lane
+group the same count in each lane.
 
 5.2 Groups
 ----------
 
 Yosys finds 53 groups and 32 array words at the top and 20 groups and four
 array words in the lane. They are given below with their duty, the share of
-the run's clock edges at which the enable was high. Groups of one form,
+clock edges of the run at which the enable was high. Groups of one form,
 such as the eight banks or the words of one array, take one row with the
 range of their duties, and register names are given within their unit.
 
@@ -288,11 +291,12 @@ eq_lane ``u_recip``     load of ``u_recip.recip_q``                        7.6  
 eq_lane ``u_result``    ``u_result.push``                                  2.5      80 ``res_tag``, ``res_data``
 ======= =============== =========================================== ========== ======= ================================================================
 
-An enable that has no name of its own in the RTL, such as an expression of
-a state, is named after the first register that it loads. The groups that
-load in 100% of cycles (the collector's capture words and the combiner's
-``p_addr`` and ``p_soft`` pipeline) load on a condition that the workload
-never leaves.
+An enable that has no name in the RTL, such as an expression of a state,
+is named after the first register that it loads. The groups that load in
+100% of cycles (the capture words of the collector and the ``p_addr`` and
+``p_soft`` pipeline of the combiner) have no enable in the RTL, which loads
+them on each clock edge. They form groups only because mapping the arrays
+to registers leaves a write enable that is always high.
 
 5.3 Present gates
 -----------------
@@ -319,10 +323,10 @@ eq_lane ``u_slots.g_slot[*].g_held[*].word_q``                  9    0.1   64
 6 SRAM enables
 ==============
 
-Each SRAM's chip enable (``A_MEN``) is its bank's request valid, or in the
-collector the buffer's own enable, and the wrapper drives ``A_REN`` as the
-inverse of ``A_WEN``. The counts of the run are given below, summed over
-the macros of each row.
+The chip enable of each SRAM (``A_MEN``) is the request valid of its
+bank, or in the collector the enable of the buffer, and the wrapper drives
+``A_REN`` as the inverse of ``A_WEN``. The counts of the run are given
+below, summed over the macros of each row.
 
 ========================= ====== ========== ====== ====== ======= ========== ==========
 SRAM                      Macros Enabled    Writes Reads  Enabled Disabled,  Disabled,
@@ -334,12 +338,12 @@ SRAM                      Macros Enabled    Writes Reads  Enabled Disabled,  Dis
 ========================= ====== ========== ====== ====== ======= ========== ==========
 
 No macro had its chip enable asserted in a cycle without a read or a write,
-so asserting the enable only with an access has nothing to take. The idle cycles
-still cost power in the macros' typical Liberty. A clock edge with
-``A_MEN`` low draws 0.354 pJ in a 512x64 macro and 0.302 pJ in a 256x32
-macro while ``A_REN`` is high, 0.554 and 0.504 pJ while ``A_WEN`` is high,
-and nothing while both are low. Over the counts above that is 0.32 mW in
-the accumulator banks, 0.32 mW in the history banks and 0.07 mW in the
+so asserting the enable only with an access has nothing to take. The idle
+cycles still cost power in the typical Liberty of the macros. A clock edge
+with ``A_MEN`` low draws 0.354 pJ in a 512x64 macro and 0.302 pJ in a
+256x32 macro while ``A_REN`` is high, 0.554 and 0.504 pJ while ``A_WEN`` is
+high, and nothing while both are low. Over the counts above that is 0.32 mW
+in the accumulator banks, 0.32 mW in the history banks and 0.07 mW in the
 collector's buffers. Driving ``A_REN`` and ``A_WEN`` low outside accesses
 would save an estimated 0.70 mW, a figure that rests on the typical-only
 SRAM model.
@@ -350,12 +354,13 @@ SRAM model.
 7.1 Method
 ----------
 
-``power_split.py`` estimates, for every group on the main clock, the power
-that a gate on its enable would save: the clock power of each of its
-registers alone, plus its share of the tree leaf that drives it, times the
-share of cycles with the enable low. The figures are those of capelin-21.
+``power_split.py`` estimates the power that a gate on the enable of each
+group on the main clock would save. The saving is the clock power of each
+register of the group alone, plus its share of the tree leaf that drives
+it, times the share of cycles with the enable low. The figures are those
+of capelin-21, and the terms are found as follows.
 
-* The clock power of a register alone is its own internal power, at most
+* The clock power of a register alone is its internal power, at most
   the median of the trunk registers whose output never toggled (5.16 uW at
   the top, 5.15 uW in the lane), less what a register keeps with its clock
   stopped. That part, 0.14 uW at the top and 0.27 uW in the lane, is the
@@ -427,12 +432,12 @@ The chip column counts the top once and the lane four times, against the
 8 Conclusion
 ============
 
-Gating every enable group of release 1.0 saves an estimated 19.6 mW of the
-top's own power and 4.7 mW in each lane, 38 mW in all. The workload would
-then draw about 94 mW, or about 102 mW with the array words left ungated,
-both under the target of 105.6 mW. These are estimates from the per-instance
-figures of capelin-21, and only a signed-off layout of release 1.1 can
-confirm them.
+Gating all enable groups of release 1.0 saves an estimated 19.6 mW at the
+top and 4.7 mW in each lane, 38 mW in all. The workload would then draw
+about 94 mW, or about 102 mW with the array words left ungated, both under
+the target of 105.6 mW. These are estimates from the per-instance figures
+of capelin-21, and only a signed-off layout of release 1.1 can confirm
+them. Run record power-02 compares them with that of release 1.1.
 
 The largest savings are the ingress skid and output registers (4.45 mW),
 the IDFT's stages and its 12-word file (4.11 mW, of which 2.03 mW is the
@@ -445,22 +450,22 @@ and ``acc_req_wdata``, and the IDFT's ``mult`` and ``emitted``) save
 0.14 mW together and can stay ungated.
 
 The trunk, 17.31 mW at the top and 3.04 mW in a lane, keeps toggling. Only
-the leaves that the new sub-trees replace are counted. The history banks'
-1,112 registers (5.71 mW) load every cycle with no enable and stay ungated
-under the plan. The largest repair buffers are the top's slew buffers
-(1.69 mW) and rebuffers (1.22 mW).
+the leaves that the new sub-trees replace are counted. The 1,112
+registers of the history banks (5.71 mW) load in each cycle with no enable
+and stay ungated under the plan. The largest repair buffers are the slew
+buffers of the top (1.69 mW) and rebuffers (1.22 mW).
 
 9 Not run and weaknesses
 ========================
 
-No layout, simulation of a gated design or sign-off was run. Every saving
+No layout, simulation of a gated design or sign-off was run. Each saving
 above is an estimate that assumes the activity of release 1.0, a sub-tree
 per gate of the size of the leaf it replaces, and the same tree above it.
 
 * The enable multiplexers that the gating removes are not counted, nor is
   the logic that forms the new gates' enables.
-* Sign-off's activity comes from a run without delays, so glitch power is
-  left out of every figure.
+* The activity of sign-off comes from a run without delays, so glitch
+  power is left out of all figures.
 * The numbered cells of synthesis and the flow's repair cells carry no unit
   in their names and were not assigned by connectivity (25.88 mW at the top
   and 5.73 mW in a lane).
@@ -474,8 +479,9 @@ per gate of the size of the leaf it replaces, and the same tree above it.
 * Two groups (``u_dist.sub_data``, 22 bits, and ``u_idft.rotate_angle``)
   load on their enable or their synchronous reset, and a gate on them would
   need both.
-* The duty run counts 136,793 clock edges, sign-off's activity 136,794.
+* The duty run counts 136,793 clock edges, the activity of sign-off
+  136,794.
 * The SRAM figures of section 6 rest on the typical-only Liberty of the
   macros and are estimates.
-* The script's detection of ``cap_clock_gate`` enables for release 1.1 was
-  run only on the 59 gates of release 1.0.
+* The detection of ``cap_clock_gate`` enables was run here only on the 59
+  gates of release 1.0. Run record power-02 runs it on release 1.1.
