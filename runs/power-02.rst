@@ -122,10 +122,10 @@ Logic                       10,480  9,221  1.89  1.86  12.7  18.0
 Total                       92,940 95,626 14.84 10.32 100.0 100.0
 =========================== ====== ====== ===== ===== ===== =====
 
-The registers draw 13.56 mW less at the top and 3.21 mW less in a lane.
-The trunk of the tree lost 759 of its 1,384 buffers at the top and 143 of
-257 in a lane, because the registers behind the new gates are clocked
-from the sub-trees of the gates, and it draws 7.13 and 1.36 mW less. The sub-trees
+The registers draw 13.56 mW less at the top and 3.21 mW less in a lane. The
+trunk of the tree lost 759 of its 1,384 buffers at the top and 143 of 257
+in a lane, because the registers behind the new gates are clocked from the
+sub-trees of the gates, and it draws 7.13 and 1.36 mW less. The sub-trees
 draw 0.73 and 0.25 mW. The SRAMs draw the same 12.29 mW, since no SRAM
 enable changed. Logic fell by 0.25 mW at the top, where the gates replace
 the enable multiplexers.
@@ -212,8 +212,8 @@ banks, the combiner and the distributor lost about half, and the IDFT
   ``emitted`` and the two ticks open in 43 to 80% of cycles. Its other
   registers are in no group, stay on the trunk and draw 3.29 mW.
 * The 328 gated entry registers of the crossbar draw 0.26 mW, against
-  1.51 mW in release 1.0. Its other registers stay on the trunk and draw about
-  2.4 mW, as they did before.
+  1.51 mW in release 1.0. Its other registers stay on the trunk and draw
+  about 2.4 mW, as they did before.
 * The history banks have no gate. Their 1,112 request and capture
   registers load in every cycle and draw 5.64 mW, against 5.72 mW.
 
