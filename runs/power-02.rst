@@ -611,3 +611,11 @@ record. It reads the builds of runs capelin-21 and capelin-22.
   enabled without an access tested release 1.0.
 * The 1.0 tables come from a checkout of ``6ca1a8d`` with five files of
   ``0c25704`` copied in, which no commit holds.
+* The two scripts print each bank, each multiplier and each buffer name
+  apart. The sums of banks, of multipliers and of buffer names, the split
+  of unit registers into trunk and gated, and the tie cell counts were
+  added up from the instance files with the classes of ``power_split.py``,
+  by a short script that is not committed. The same script matched the
+  groups of release 1.0 to the gates of release 1.1 in section 5.2 by
+  their register names, and by hand for the seven word arrays that were
+  renamed.
