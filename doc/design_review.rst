@@ -244,9 +244,12 @@ entered only from a run record.
      - Tree savings are counted from the sub-trees only.
      - Power records with the tree split into trunk and gated sub-trees,
        before and after
-     - Run records power-01 and power-02: the top's trunk fell from 17.31
-       to 10.17 mW and its gated sub-trees drew 0.73 mW; a lane's trunk
-       fell from 3.04 to 1.68 mW.
+     - In run record power-02, section 4, the top's trunk drew 10.17 mW
+       and its gated sub-trees 0.73 mW, together 10.91 mW against
+       17.31 mW in release 1.0 (17.34 and 11.12 mW with the gates). The
+       leaves of gated registers moved from the trunk into the sub-trees,
+       so only the sum compares across the releases. A lane's tree fell
+       from 3.18 to 1.93 mW.
    * - P5
      - low
      - The plan's figures disagreed: 13.496 M/s against a 12 M/s peak from
