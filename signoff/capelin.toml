@@ -49,14 +49,33 @@ lib    = { slow = "$build/eq_lane/eq_lane_slow.lib", typical = "$build/eq_lane/e
 report = "$lane_report"
 
 # ------------------------------------------------------------------
-# Extra bench
+# Extra benches
 # ------------------------------------------------------------------
 # The release's eleven runs stay as design.json lists them, and sign-off
-# leaves this one out at a release.
+# leaves these benches out at a release.
 [[extra_bench]]
 top      = "capelin_tb"
 files    = ["tb/hist_monitor.sv", "tb/capelin_tb.sv"]
 plusargs = ["+test=wrap +seed=12"]
+
+# The second bench repeats each release run and fails it unless it ends
+# in the cycle that the RTL of release 1.0 (commit 6ca1a8d) reaches in
+# sign-off's simulation, which release 1.1 must keep. Another simulator
+# may order the bench's random stalls differently and count otherwise.
+[[extra_bench]]
+top      = "capelin_cycles_tb"
+files    = ["tb/hist_monitor.sv", "tb/capelin_tb.sv", "tb/capelin_cycles_tb.sv"]
+plusargs = ["+test=workload +cycles=136794",
+            "+test=latency +cycles=24241",
+            "+test=reset +seed=3 +cycles=38284",
+            "+test=config +seed=4 +cycles=54864",
+            "+test=users +seed=5 +cycles=62628",
+            "+test=sizes +seed=6 +cycles=77340",
+            "+test=repeat +seed=7 +cycles=85396",
+            "+test=backpressure +seed=8 +cycles=70467",
+            "+test=cut +seed=9 +cycles=66356",
+            "+test=resets +seed=10 +cycles=98294",
+            "+test=extremes +seed=11 +cycles=47451"]
 
 # ------------------------------------------------------------------
 # Scan
