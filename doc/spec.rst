@@ -715,12 +715,22 @@ Run              What it checks
 ``wrap``         a record whose sequence number has wrapped to that of a
                  free buffer's last symbol, reaching the collector ahead of
                  its first result
+``cycles``       each of the eleven runs from ``workload`` to ``extremes``
+                 again, ending in exactly the cycle that the RTL of
+                 release 1.0 reaches in it
 ================ ===========================================================
 
-The run ``wrap`` is an extra bench of the top's sign-off configuration.
-Sign-off counts it toward coverage and mutants, but does not repeat it on
-the netlists and leaves it out of a release, which judges the other eleven
-runs alone.
+The runs ``wrap`` and ``cycles`` are extra benches of the top's sign-off
+configuration. Sign-off counts them toward coverage and mutants, but does
+not repeat them on the netlists and leaves them out of a release, which
+judges the other eleven runs alone. The runs of ``cycles`` use the bench
+``capelin_cycles_tb``, which holds ``capelin_tb`` unchanged and takes the
+count that each run must reach from the configuration with ``+cycles``.
+Release 1.1 keeps the function of release 1.0 cycle for cycle, so the
+counts are those of release 1.0. They hold for sign-off's two-state
+simulation. A four-state simulation ends most runs in other cycles, for
+both releases alike, mainly because it orders the testbench's two draws of
+random stalls within a clock edge differently (run record bench-06).
 
 The faults found in the design review and the runs that cover them are
 listed in the Capelin-MUD design review.
