@@ -333,9 +333,11 @@ The release runs left out the extra benches, as sign-off does at a
 release. The top's run listed mutants 2, 29 and 102 as survivors and the
 lane's mutants 6, 23, 97, 105 and 109, with control at 85% (17 of 20)
 in the lane against 95% in the build's own run. Mutant 102 is caught by
-the case ``wrap`` (run record bench-05), and lane mutants 97 and 109 by
-the lane port bench, both of them extra benches. The others are
-explained in run records bench-01 to bench-03, where lane mutants 23 and
+the case ``wrap`` (run record bench-05), top mutant 2 by the cycle count
+bench of run record bench-06, and lane mutants 97 and 109 by the lane
+port bench. All three are extra benches, which a release run leaves out,
+and the first two were added after this run. The others are explained in run records
+bench-01 to bench-03, where lane mutants 23 and
 105 carry the numbers 25 and 107 (the same lines of ``lane_ls.sv`` and
 ``eq_lane.sv``). The mean clock arrival at the top's registers, which the
 written port delays count from, is 2.570, 1.639 and 1.107 ns at the slow,

@@ -81,6 +81,7 @@ gating-01l  capelin signoff  --       --     --     --       --    --       gati
 capelin-22  capelin release  +0.526   0      +0.082 0        0     816,738  capelin-22
 capelin-23  capelin signoff  +0.526   0      +0.082 0        0     816,738  capelin-23
 bench-05    capelin rtl      --       --     --     --       --    --       bench-05
+bench-06    capelin rtl      --       --     --     --       --    --       bench-06
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -123,8 +124,9 @@ failed, so it has no figures. The overflow of the gating-01 rows is the
 count of gcell edges over capacity after the final global route. Capelin-22 gives sign-off figures and is the run of
 release 1.1. Capelin-23 repeats its build at a later commit.
 
-The row bench-05 is a run of sign-off's function checks on the RTL of
-release 1.1 with a new case, so it has no timing or layout figures. Run
+The rows bench-05 and bench-06 are runs of sign-off's function checks on
+the RTL of release 1.1 with a new case and a new extra bench, so they have
+no timing or layout figures. Run
 records bench-01 to bench-04 describe such runs of their time and have no
 rows. Run record synth-01 compares synthesis settings of the top on the
 frozen RTL, with no layout, and has no row here. Run records power-01,

@@ -109,9 +109,13 @@ and all 29 own checks, the enable duty run included.
 - The kit's density rules were not run, because the GDS carries no fill.
 - Mutant survivors that no output can show are explained in the run
   records bench-01 to bench-03. Mutant 102 of the top, in the collector's
-  record attach, is caught by the case `wrap` (run record bench-05). That
-  case runs as an extra bench, which a release run leaves out, so such a
-  run still lists the mutant as a survivor. The lane's release run
+  record attach, is caught by the case `wrap` (run record bench-05), and
+  mutant 2, in the distributor's lane search, by an extra bench that holds
+  each release run to the end cycle of release 1.0 (run record bench-06).
+  Both are extra benches, which a release run leaves out, so such a run
+  still lists the two mutants as survivors. The cycle counts are those of
+  sign-off's two-state simulation, and a four-state simulator counts some
+  runs differently (run record bench-06). The lane's release run
   likewise lists mutants 97 and 109, which the lane port bench, also an
   extra bench, catches (run capelin-22). Some clock gates of release
   1.1 can be held open without any output showing it, as their enable
