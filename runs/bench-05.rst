@@ -131,6 +131,10 @@ bench-01 states, and also found no read with all four lanes on one bank::
     BENCH FAIL
 
 The same run on the unchanged RTL passed with no header out of turn.
+Run record bench-06 later found that sign-off's mutant 2 is not this
+change. It holds the term only where it forms ``lane_found``, so the
+deal order stays and only the cycle of some deals moves.
+
 Mutant 29 makes ``total >= 25`` into ``total >= 24``, the change of
 bench-01's mutant 26, now on line 150. The combiner's two softening
 functions of release 1.1, typed again in Python, gave the same soft symbol
