@@ -107,6 +107,9 @@ and all 29 own checks, the enable duty run included.
   0.56 ns, and 0.100 ns of hold against 0.06 ns). Sign-off passes with
   them, and they were not changed (run record margin-02).
 - The kit's density rules were not run, because the GDS carries no fill.
+- Flat timing across both levels runs at the slow and fast corners. The
+  typical corner was not timed flat, while sign-off times each level at
+  all three corners.
 - Mutant survivors that no output can show are explained in the run
   records bench-01 to bench-03. Mutant 102 of the top, in the collector's
   record attach, is caught by the case `wrap` (run record bench-05), and
@@ -122,7 +125,7 @@ and all 29 own checks, the enable duty run included.
   multiplexers could in release 1.0 (Capelin-MUD checks, section 9.4). The
   enable duty run fails on a gate open in every cycle of the workload and
   on any gate or SRAM enabled in more cycles than its baseline, which was
-  written from the RTL of release 1.1; a needless enable that release 1.1
+  written from the RTL of release 1.1. A needless enable that release 1.1
   already had stands in that baseline (Capelin-MUD checks, section 12).
 
 ## Building
