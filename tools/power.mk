@@ -39,17 +39,20 @@ power-duty:
 	@timeout $(POWER_TIMEOUT) $(CHECK_SIM) sim $(LATENCY_MODELS) $(POWER_MODEL)/capelin.sv $(POWER_MODEL)/eq_lane.sv \
 	  $(POWER_BENCH) --top capelin_tb --seed 1 $(POWER_RUN) > $(POWER_DIR)/model.log 2>&1 \
 	  || { tail -5 $(POWER_DIR)/model.log; echo "enable duty: FAIL: model run, see $(POWER_DIR)/model.log"; exit 1; }
-	@$(CHECK_PYTHON) checks/power/enable_duty.py count --log $(POWER_DIR)/model.log --reference $(POWER_DIR)/rtl.log \
-	  --level $(POWER_MODEL)/capelin_groups.json=$(POWER_INSTANCE_capelin) \
-	  --level $(POWER_MODEL)/eq_lane_groups.json=$(POWER_INSTANCE_eq_lane) \
-	  --baseline $(POWER_BASELINE) --out $(POWER_DIR)/duty.tsv > $(POWER_DIR)/duty.txt; \
+	@$(POWER_COUNT) --baseline $(POWER_BASELINE) > $(POWER_DIR)/duty.txt; \
 	  status=$$?; grep "^enable duty:" $(POWER_DIR)/duty.txt | tail -5; exit $$status
 
 # The gate and SRAM enabled cycles of the last duty run become the
 # baseline, after a change that is meant to move them
 .PHONY: power-duty-baseline
 power-duty-baseline:
-	$(CHECK_PYTHON) checks/power/enable_duty.py baseline --duty $(POWER_DIR)/duty.tsv --out $(POWER_BASELINE)
+	$(POWER_COUNT) --write-baseline $(POWER_BASELINE)
+
+POWER_COUNT = $(CHECK_PYTHON) checks/power/enable_duty.py count --log $(POWER_DIR)/model.log \
+              --reference $(POWER_DIR)/rtl.log \
+              --level $(POWER_MODEL)/capelin_groups.json=$(POWER_INSTANCE_capelin) \
+              --level $(POWER_MODEL)/eq_lane_groups.json=$(POWER_INSTANCE_eq_lane) \
+              --out $(POWER_DIR)/duty.tsv
 
 # =====================================================================
 # Power split
