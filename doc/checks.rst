@@ -1048,8 +1048,8 @@ on a line of the baseline that it does not understand. A count below the
 baseline's is printed and passes. The workload is one fixed run, so each
 count repeats exactly. The baseline holds the 176 gates and SRAMs of both
 levels (92 gates and 18 SRAMs of the top, 66 gates of lane 0) and is
-written by ``make power-duty-baseline`` from the last duty run, and was
-written from the RTL of release 1.1. A change meant to move a count
+written by ``make power-duty-baseline`` from the last duty run. The
+committed baseline comes from the RTL of release 1.1. A change meant to move a count
 writes it again in the same commit, and the commit says why. A fault
 that the RTL of release 1.1 already had stands in the baseline and is
 not found this way; run records power-01 and power-02 give the duty of
