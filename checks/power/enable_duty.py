@@ -618,8 +618,8 @@ def write_baseline(table, path):
     for level, instance, row in table:
         group = row["group"]
         if group["kind"] in ("gate", "sram"):
-            rows.append("\t".join([level, instance, group["kind"], group["enable"],
-                                   str(row["cycles"]), str(row["values"][0])]))
+            fields = baseline_key(level, instance, group) + (str(row["cycles"]), str(row["values"][0]))
+            rows.append("\t".join(fields))
     if not rows:
         raise DutyError("no gate or SRAM to write a baseline of")
     with open(path, "w") as file:
