@@ -26,6 +26,12 @@ POWER_MODELS_capelin = $(POWER_MODELS_eq_lane) $(foreach m,$(CHECK_SRAMS),$(CHEC
 # =====================================================================
 # Each level is flattened from its RTL with a counter on every enable.
 # The flattened models must run the workload in the cycles of the RTL.
+POWER_COUNT = $(CHECK_PYTHON) checks/power/enable_duty.py count --log $(POWER_DIR)/model.log \
+              --reference $(POWER_DIR)/rtl.log \
+              --level $(POWER_MODEL)/capelin_groups.json=$(POWER_INSTANCE_capelin) \
+              --level $(POWER_MODEL)/eq_lane_groups.json=$(POWER_INSTANCE_eq_lane) \
+              --out $(POWER_DIR)/duty.tsv
+
 .PHONY: power-duty
 power-duty:
 	@mkdir -p $(POWER_MODEL)
@@ -47,12 +53,6 @@ power-duty:
 .PHONY: power-duty-baseline
 power-duty-baseline:
 	$(POWER_COUNT) --write-baseline $(POWER_BASELINE)
-
-POWER_COUNT = $(CHECK_PYTHON) checks/power/enable_duty.py count --log $(POWER_DIR)/model.log \
-              --reference $(POWER_DIR)/rtl.log \
-              --level $(POWER_MODEL)/capelin_groups.json=$(POWER_INSTANCE_capelin) \
-              --level $(POWER_MODEL)/eq_lane_groups.json=$(POWER_INSTANCE_eq_lane) \
-              --out $(POWER_DIR)/duty.tsv
 
 # =====================================================================
 # Power split
