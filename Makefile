@@ -90,12 +90,13 @@ signoff: all
 	[ $$failed -eq 0 ]
 
 # Hand-off views after make signoff: the assembled GDS with its blocks
-# checked, the netlists, SPEF of every corner as sign-off extracted it,
-# the constraints of each mode as the timer resolved them and read back,
-# the abstract and timing views of both levels, the pin orders and port
-# budgets, and the flat timing reports, which hold the pin-by-pin budget
-# check, and IR drop reports. MANIFEST.csv lists every file. A missing
-# file fails the target.
+# checked, the DEF of both levels with the thread count and commit of
+# their layout in BUILD.csv, the netlists, SPEF of every corner as
+# sign-off extracted it, the constraints of each mode as the timer
+# resolved them and read back, the abstract and timing views of both
+# levels, the pin orders and port budgets, and the flat timing reports,
+# which hold the pin-by-pin budget check, and IR drop reports.
+# MANIFEST.csv lists every file. A missing file fails the target.
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_RUN     ?=
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -112,9 +113,28 @@ handoff:
 	@[ -n "$(HANDOFF_RUN)" ] || { echo "handoff: FAIL: HANDOFF_RUN is not set (for example HANDOFF_RUN=capelin-18)"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/capelin $(HANDOFF_DIR)/eq_lane $(HANDOFF_DIR)/reports
+
+	@commit='$(HANDOFF_COMMIT)'; \
+	for level in capelin eq_lane; do \
+	  cores=$$(cat $(BUILD_DIR)/$$level/final.cores 2>/dev/null); \
+	  [[ "$$cores" =~ ^[0-9]+$$ ]] || \
+	    { echo "handoff: FAIL: layout thread count of $$level is '$${cores:-missing}'"; exit 1; }; \
+	done; \
+	cores=$$(cat $(BUILD_DIR)/capelin/final.cores); \
+	lane_cores=$$(cat $(BUILD_DIR)/eq_lane/final.cores); \
+	[ $$cores = $$lane_cores ] || \
+	  { echo "handoff: FAIL: capelin was laid out at $$cores threads and eq_lane at $$lane_cores"; exit 1; }; \
+	{ \
+	  echo "level,cores,commit"; \
+	  echo "capelin,$$cores,$$commit"; \
+	  echo "eq_lane,$$lane_cores,$$commit"; \
+	} > $(HANDOFF_DIR)/BUILD.csv; \
+	echo "handoff: both levels laid out at $$cores threads"
+
 	cp $(BUILD_DIR)/capelin/final.gds $(HANDOFF_DIR)/capelin/capelin.gds
 	cp $(BUILD_DIR)/capelin/final.def $(HANDOFF_DIR)/capelin/capelin.def
 	cp $(BUILD_DIR)/eq_lane/final.gds $(HANDOFF_DIR)/eq_lane/eq_lane.gds
+	cp $(BUILD_DIR)/eq_lane/final.def $(HANDOFF_DIR)/eq_lane/eq_lane.def
 	for level in capelin eq_lane; do \
 	  cp $(BUILD_DIR)/signoff/$$level/layout/final.v $(HANDOFF_DIR)/$$level/$$level.v || exit 1; \
 	  cp $(BUILD_DIR)/$$level/$$level.lef flow/$$level/pin_order.txt $(HANDOFF_DIR)/$$level/ || exit 1; \
@@ -226,7 +246,7 @@ stage_script = $(3) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/$(1) \
                RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan place cts grt route final views correlate \
-        place-check floorplan-check early picture layout-picture clock-picture equiv netlist
+        place-check floorplan-check early picture layout-picture clock-picture spare-picture equiv netlist
 
 # =====================================================================
 # Content stamps
@@ -253,7 +273,7 @@ FLOORPLAN_INPUTS := $(wildcard flow/$(LEVEL)/*) flow/common/scan_cells.tcl \
                     flow/common/post_floorplan.tcl flow/common/tracks.tcl \
                     flow/common/route_layers.tcl
 FLOORPLAN_INPUTS += $(STAMPS)/flow_vars
-PLACE_INPUTS     := flow/common/scan_stitch.tcl
+PLACE_INPUTS     := flow/common/scan_stitch.tcl flow/common/spare_cells.tcl
 CTS_INPUTS       := flow/common/cts_repair.tcl
 ROUTE_INPUTS     := $(PNR_ROUTE_INPUTS_$(LEVEL))
 
@@ -313,7 +333,12 @@ grt: netlist
 route: netlist
 	$(ORFS) route
 
+# The layout moves cells with the thread count, so the final stage records
+# the count of the stages that this call rebuilt. A call that rebuilds
+# nothing keeps the record, and one that rebuilds some stages at another
+# count than the rest records mixed.
 final: netlist
+	@touch $(OUT)/final.start
 	$(ORFS) finish
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
 	cp $(RESULTS)/6_final.v $(OUT)/final.v
@@ -322,6 +347,19 @@ final: netlist
 	$(call stage_script,write_def.tcl,write_final,STAGE_DB=$(RESULTS)/6_final.odb STAGE_DEF=$(abspath $(OUT))/final.def) > /dev/null
 	$(call stage_script,report_stage.tcl,report_final,STAGE_DB=$(RESULTS)/6_final.odb STAGE_SDC=$(abspath $(SDC)) STAGE_CLOCKED=1 STAGE_SPEF=$(RESULTS)/6_final.spef) > $(OUT)/final_timing.txt
 	grep -E '^(setup|hold|area)' $(OUT)/final_timing.txt
+	$(call stage_script,spare_report.tcl,report_spares,STAGE_DB=$(RESULTS)/6_final.odb SPARE_TABLE=$(abspath $(OUT))/spares.tsv) > $(OUT)/spares.log
+	grep -E '^spare report' $(OUT)/spares.log
+	@cores=$(OUT)/final.cores; \
+	if [ ! $(RESULTS)/6_final.odb -nt $(OUT)/final.start ]; then \
+	  [ -f $$cores ] || echo unknown > $$cores; \
+	elif [ -z "$$(find $(RESULTS) -name '[1-6]_*.odb' ! -newer $(OUT)/final.start)" ]; then \
+	  echo $(NUM_CORES) > $$cores; \
+	elif [ -f $$cores ] && [ "$$(cat $$cores)" = $(NUM_CORES) ]; then \
+	  echo $(NUM_CORES) > $$cores; \
+	else \
+	  echo mixed > $$cores; \
+	fi; \
+	echo "layout threads: $$(cat $$cores)"
 
 # =====================================================================
 # Hand-off views
@@ -413,6 +451,14 @@ layout-picture:
 	  PICTURE_PNG=$(CURDIR)/doc/$(LEVEL)_layout.png PICTURE_PIXELS=800 \
 	  TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) MACRO_LEFS="$($(LEVEL)_LEFS)" \
 	  $(PICTURE_EXE) -no_init -exit flow/common/picture.tcl > $(OUT)/layout_picture.log 2>&1
+
+# Spare clusters of the final layout over the macros, free ones blue and
+# those with a used cell red, from the layout's spare report
+SPARE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+spare-picture:
+	$(SPARE_PYTHON) flow/common/spare_picture.py --table $(OUT)/spares.tsv \
+	  --png $(CURDIR)/doc/$(LEVEL)_spares.png --pixels 800
 
 # Clock tree picture of the final layout, clock nets alone
 clock-picture:

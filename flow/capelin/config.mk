@@ -85,8 +85,16 @@ export LANE_DIODE            = sg13g2_antennanp
 export PLACE_DENSITY                 ?= 0.30
 export GPL_TIMING_DRIVEN              = 0
 export GPL_ROUTABILITY_DRIVEN         = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(CAPELIN_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS                    = 8
+
+# Spare clusters and then the scan chains go in once every cell has its
+# place, after the global placement with the pins. The placement without
+# pins is skipped, since the pins are fixed by then. About 2% of the
+# cells are spares: 48 clusters of 18, one in four with a flip-flop
+# (specification, section 8.4).
+export POST_GLOBAL_PLACE_TCL          = $(CAPELIN_FLOW)/global_place_edits.tcl
+export SPARE_CLUSTERS                 = 48
+export SPARE_REACH                    = 150
 
 # The flow's pin placer also moves fixed pins, so the committed order is
 # put back right after it.

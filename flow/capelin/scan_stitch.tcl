@@ -84,6 +84,8 @@ for {set chain 0} {$chain < $::top_chains} {incr chain} {
   set buffer [odb::dbInst_create $::top_block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $tail
+  $buffer setLocation {*}[[lindex $order end] getLocation]
+  $buffer setPlacementStatus PLACED
   lappend lengths [llength $order]
 }
 puts "scan stitch: top registers per chain [join $lengths {, }]"

@@ -159,13 +159,17 @@ for {set chain 0} {$chain < $::stitch_chains} {incr chain} {
 }
 puts "scan stitch: chains of [join $lengths {, }] flip-flops"
 
-# Tie cells and buffers left without loads
+# Tie cells and buffers left without loads. Held cells, the spares among
+# them, stay.
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$::stitch_block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} {
+      continue
+    }
+    if {[$inst isDoNotTouch]} {
       continue
     }
     set loads 0

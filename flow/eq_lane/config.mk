@@ -56,8 +56,15 @@ export PDN_TCL             = $(LANE_FLOW)/pdn.tcl
 export PLACE_DENSITY                 = 0.66
 export GPL_ROUTABILITY_DRIVEN        = 1
 export GPL_TIMING_DRIVEN             = 1
-export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS                   = 4
+
+# Spare clusters and then the scan chains after global placement. About
+# 2% of the cells are spares: 20 clusters of 18, one in four with a
+# flip-flop (specification, section 8.4).
+export POST_GLOBAL_PLACE_TCL         = $(LANE_FLOW)/global_place_edits.tcl
+export FLOW_COMMON                   = $(COMMON_FLOW)
+export SPARE_CLUSTERS                = 20
+export SPARE_REACH                   = 150
 
 # =====================================================================
 # Clock tree
