@@ -117,11 +117,13 @@ export CTS_CLUSTER_SIZE       = 8
 # Repair margins
 # Each covers the worst 1% of the amount by which the global route's
 # estimate reads an endpoint better than sign-off does, among endpoints
-# near failing (run record margin-01). Setup takes 0.555 ns, all on SRAM
-# read paths, whose estimated load is about half of the extracted one.
-# Hold takes 0.052 ns at the fast corner.
-export SETUP_SLACK_MARGIN     = 0.56
-export HOLD_SLACK_MARGIN      = 0.06
+# near failing. On the release 1.0 layouts that was 0.555 ns of setup,
+# all on SRAM read paths, whose estimated load is about half of the
+# extracted one, and 0.052 ns of hold at the fast corner (run record
+# margin-01). On the release 1.1 layouts it grew to 0.653 ns and
+# 0.100 ns (run record margin-02).
+export SETUP_SLACK_MARGIN     = 0.66
+export HOLD_SLACK_MARGIN      = 0.10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts_repair.tcl
 
