@@ -53,8 +53,26 @@ capelin_LEFS  := $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) \
 .PHONY: all lane top signoff ci FORCE
 all: lane top
 
+# From release 1.2.1 on, flow/eco/base.mk names the release whose routed
+# databases a metal-only change starts from: the lane is that release's,
+# and the top is its routed database with the changes of flow/eco/.
+-include flow/eco/base.mk
+
+# The own checks take the top's floorplan from the base and its final
+# database from the eco variant.
+ifneq ($(ECO_BASE_COMMIT),)
+CHECK_START_capelin = $(BUILD_DIR)/base/build/capelin/orfs/results/$(PLATFORM)/capelin/base/2_floorplan.odb
+CHECK_FINAL_capelin = $(BUILD_DIR)/capelin/orfs/results/$(PLATFORM)/capelin/eco/6_final.odb
+endif
+
+ifeq ($(ECO_BASE_COMMIT),)
 lane:
 	$(MAKE) LEVEL=eq_lane final views
+else
+lane: eco-base
+	@[ -L $(BUILD_DIR)/eq_lane ] || rm -rf $(BUILD_DIR)/eq_lane
+	ln -sfn base/build/eq_lane $(BUILD_DIR)/eq_lane
+endif
 
 top: lane
 	$(MAKE) LEVEL=capelin final views
@@ -220,11 +238,20 @@ ifneq ($(LEVEL),)
 # =====================================================================
 # Folders of one level
 # =====================================================================
+# The top of a metal-only change is a flow variant of its own, eco, whose
+# first result is the base's routed database with the change.
+VARIANT := base
+ifneq ($(ECO_BASE_COMMIT),)
+ifeq ($(LEVEL),capelin)
+VARIANT := eco
+endif
+endif
+
 OUT     := $(BUILD_DIR)/$(LEVEL)
 WORK    := $(abspath $(OUT))/orfs
-RESULTS := $(WORK)/results/$(PLATFORM)/$(LEVEL)/base
-REPORTS := $(WORK)/reports/$(PLATFORM)/$(LEVEL)/base
-LOGS    := $(WORK)/logs/$(PLATFORM)/$(LEVEL)/base
+RESULTS := $(WORK)/results/$(PLATFORM)/$(LEVEL)/$(VARIANT)
+REPORTS := $(WORK)/reports/$(PLATFORM)/$(LEVEL)/$(VARIANT)
+LOGS    := $(WORK)/logs/$(PLATFORM)/$(LEVEL)/$(VARIANT)
 JSON    := $($(LEVEL)_JSON)
 SDC     := $($(LEVEL)_SDC)
 SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(JSON) 2>/dev/null)
@@ -235,7 +262,7 @@ SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sy
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) \
        BUILD_HOME=$(abspath $(BUILD_DIR)) \
-       FLOW_VARIANT=base SDC_FILE=$(abspath $(SDC)) \
+       FLOW_VARIANT=$(VARIANT) SDC_FILE=$(abspath $(SDC)) \
        SYNTH_NETLIST_FILES=$(abspath $(OUT)/synth.v) \
        NUM_CORES=$(NUM_CORES) $(PNR_FLOW_VARS) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -246,7 +273,7 @@ stage_script = $(3) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/$(1) \
                RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: synth floorplan place cts grt route final views correlate \
-        place-check floorplan-check early picture layout-picture clock-picture spare-picture equiv netlist
+        place-check floorplan-check early picture layout-picture clock-picture spare-picture spares equiv netlist
 
 # =====================================================================
 # Content stamps
@@ -311,6 +338,9 @@ netlist: $(OUT)/synth.v
 	$(call refresh,place,$(PLACE_INPUTS),3_ 4_ 5_ 6_)
 	$(call refresh,cts,$(CTS_INPUTS),4_ 5_ 6_)
 	$(call refresh,route,$(ROUTE_INPUTS),5_2 5_3 5_route 6_)
+ifeq ($(VARIANT),eco)
+	$(call refresh,eco,$(ECO_INPUTS),6_)
+endif
 
 # =====================================================================
 # Layout stages
@@ -337,9 +367,44 @@ route: netlist
 # the count of the stages that this call rebuilt. A call that rebuilds
 # nothing keeps the record, and one that rebuilds some stages at another
 # count than the rest records mixed.
+# =====================================================================
+# Metal-only change
+# =====================================================================
+# The change's stage runs on the base's routed top, which eco-base has
+# rebuilt and compared with the release build, and stands in for the
+# fill stage of the eco variant; the flow's final report and GDS follow.
+# Its inputs are the stage script and the base's sums.
+ECO_BASE_RESULTS = $(abspath $(ECO_BASE_DIR))/build/capelin/orfs/results/$(PLATFORM)/capelin/base
+ECO_STAGE        = flow/eco/sram_enable.tcl
+ECO_INPUTS       = $(ECO_STAGE) $(ECO_SUMS)
+ECO_SPARE_REACH  = 130
+ECO_ANTENNA_ROUNDS = 3
+
+$(RESULTS)/6_1_fill.odb:
+	@[ "$(VARIANT)" = eco ] || { echo "eco: FAIL: no base is named in flow/eco/base.mk"; exit 1; }
+	@[ -f $(ECO_BASE_RESULTS)/6_final.odb ] || { echo "eco: FAIL: run make eco-base first"; exit 1; }
+	mkdir -p $(RESULTS)
+	cp $(ECO_BASE_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
+	ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_DB=$@.new \
+	  ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_STAGE) RUN_LOG_NAME_STEM=6_0_eco > $(OUT)/eco.log 2>&1 || \
+	  { tail -20 $(OUT)/eco.log; exit 1; }
+	grep -E '^(sram enable|eco gate)' $(OUT)/eco.log
+	mv $@.new $@
+
+ifeq ($(VARIANT),eco)
+FINAL_STEPS = $(RESULTS)/6_1_fill.odb
+FINAL_FLOW  = do-6_report do-gds
+else
+FINAL_STEPS =
+FINAL_FLOW  = finish
+endif
+
 final: netlist
 	@touch $(OUT)/final.start
-	$(ORFS) finish
+	$(if $(FINAL_STEPS),$(MAKE) --no-print-directory LEVEL=$(LEVEL) $(FINAL_STEPS))
+	$(ORFS) $(FINAL_FLOW)
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
 	cp $(RESULTS)/6_final.v $(OUT)/final.v
 	cp $(RESULTS)/6_final.sdc $(OUT)/final.sdc
@@ -347,8 +412,7 @@ final: netlist
 	$(call stage_script,write_def.tcl,write_final,STAGE_DB=$(RESULTS)/6_final.odb STAGE_DEF=$(abspath $(OUT))/final.def) > /dev/null
 	$(call stage_script,report_stage.tcl,report_final,STAGE_DB=$(RESULTS)/6_final.odb STAGE_SDC=$(abspath $(SDC)) STAGE_CLOCKED=1 STAGE_SPEF=$(RESULTS)/6_final.spef) > $(OUT)/final_timing.txt
 	grep -E '^(setup|hold|area)' $(OUT)/final_timing.txt
-	$(call stage_script,spare_report.tcl,report_spares,STAGE_DB=$(RESULTS)/6_final.odb SPARE_TABLE=$(abspath $(OUT))/spares.tsv) > $(OUT)/spares.log
-	grep -E '^spare report' $(OUT)/spares.log
+	$(MAKE) --no-print-directory LEVEL=$(LEVEL) spares
 	@cores=$(OUT)/final.cores; \
 	if [ ! $(RESULTS)/6_final.odb -nt $(OUT)/final.start ]; then \
 	  [ -f $$cores ] || echo unknown > $$cores; \
@@ -360,6 +424,20 @@ final: netlist
 	  echo mixed > $$cores; \
 	fi; \
 	echo "layout threads: $$(cat $$cores)"
+
+# Spare report of the final layout. At the top of a base layout every
+# macro needs two free AND2 gates within SPARE_PIN_REACH um of its A_MEN
+# pin (specification, section 8.5), or the target fails; a metal-only
+# change uses them.
+SPARE_PIN_REACH = 130
+ifeq ($(LEVEL)-$(VARIANT),capelin-base)
+SPARE_REPORT_VARS = SPARE_PIN_REACH=$(SPARE_PIN_REACH)
+endif
+
+spares:
+	$(call stage_script,spare_report.tcl,report_spares,STAGE_DB=$(RESULTS)/6_final.odb SPARE_TABLE=$(abspath $(OUT))/spares.tsv $(SPARE_REPORT_VARS)) > $(OUT)/spares.log
+	@grep -E '^spare (report|pins)' $(OUT)/spares.log
+	@! grep -q '^spare pins: .*FAIL$$' $(OUT)/spares.log
 
 # =====================================================================
 # Hand-off views

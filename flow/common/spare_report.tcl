@@ -78,3 +78,44 @@ close $table
 
 puts [format "spare report: %s, %d clusters, %d free and %d used spare cells, %d tie cells" \
   [$block getName] [llength $clusters] [dict get $counts free] [dict get $counts used] [dict get $counts tie]]
+
+# Free AND2 gates near each macro's A_MEN pin, Manhattan from the pin to
+# the gate's output, against SPARE_PIN_REACH um; a macro needs two
+if {[info exists ::env(SPARE_PIN_REACH)]} {
+  set reach [expr {$::env(SPARE_PIN_REACH) * $dbu}]
+  set gates {}
+  set table [open $::env(SPARE_TABLE)]
+  foreach line [split [read $table] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "spare" && [string match *_and2_* [lindex $fields 2]] && [lindex $fields 7] eq "free"} {
+      lappend gates [$block findInst [lindex $fields 2]]
+    }
+  }
+  close $table
+  set macros 0
+  set served 0
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm A_MEN]
+    if {![[$inst getMaster] isBlock] || $pin eq "NULL"} {
+      continue
+    }
+    incr macros
+    lassign [$pin getAvgXY] found px py
+    set near {}
+    foreach gate $gates {
+      lassign [[$gate findITerm X] getAvgXY] found gx gy
+      set distance [expr {abs($gx - $px) + abs($gy - $py)}]
+      if {$distance <= $reach} {
+        lappend near [list [$gate getName] [expr {$distance / $dbu}]]
+      }
+    }
+    set near [lsort -real -index 1 $near]
+    if {[llength $near] >= 2} {
+      incr served
+    }
+    puts [format "spare pin %-44s %d free AND2 within %s um%s" [$inst getName] [llength $near] \
+      $::env(SPARE_PIN_REACH) [join [lmap entry [lrange $near 0 1] {format ", %s at %.1f um" {*}$entry}] ""]]
+  }
+  puts [format "spare pins: %d of %d macros have two free AND2 within %s um of A_MEN, %s" $served $macros \
+    $::env(SPARE_PIN_REACH) [expr {$macros > 0 && $served == $macros ? "PASS" : "FAIL"}]]
+}
