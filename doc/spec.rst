@@ -484,6 +484,94 @@ are on the south edge. A lane has its interface pins on its north edge and
 its clock, reset and scan pins on its south edge. The pin groups are given
 in Top-level floorplan, section 6.
 
+8.4 Spare cells
+===============
+
+From release 1.2 both levels carry spare cells in their base layers, so
+that a late logic change can be made in the metal and via layers alone.
+Spares sit in clusters. A cluster holds the gates that a small fix needs,
+with every input tied low through a tie cell of the cluster (eight pins a
+tie, the kit's fanout limit) and every output open. A change in metal cuts
+a tie and wires a signal to the gate. The mix of one cluster is given
+below.
+
+=================== ====================== ===== ===========================
+Kind                Cell                   Count Use
+=================== ====================== ===== ===========================
+AND2                ``sg13g2_and2_2``      4     gating an enable or request
+NAND2, NOR2         ``sg13g2_nand2_1``,    2 + 2 general logic
+                    ``sg13g2_nor2_1``
+inverter            ``sg13g2_inv_1``       2     polarity
+OR2, MUX2, XOR2     ``sg13g2_or2_1``,      1 + 1 general logic
+                    ``sg13g2_mux2_1``,     + 1
+                    ``sg13g2_xor2_1``
+AOI21, OAI21        ``sg13g2_a21oi_1``,    1 + 1 general logic
+                    ``sg13g2_o21ai_1``
+strong buffer       ``sg13g2_buf_8``       1     a long new branch
+antenna diode       ``sg13g2_antennanp``   2     mending an antenna that a
+                                                 new wire makes
+scan flip-flop      ``sg13g2_sdfrbpq_1``   1 in  a new state bit
+                                           four
+tie cell            ``sg13g2_tielo``       4 or  the cluster's own ties
+                                           5
+=================== ====================== ===== ===========================
+
+A metal-only change can neither resize a cell nor add one. The AND2 is
+therefore the two-times drive of the kit, since it may drive a macro
+control pin up to 130 um away (section 8.5); the strong buffer drives a
+long new branch; and the diodes mend an antenna in metal. Gates, ties,
+diodes and the tie nets are held from removal and sizing by every later
+step.
+
+The scan flip-flop takes part like any other register. Its clock pin is on
+the level's clock net ahead of any clock gate, so the tree builder gives
+it a sink of the free-running clock; its scan enable is on ``scan_en``;
+scan stitching, which follows the clusters, puts it on a chain; and only
+its data input is tied. Its reset pin is on the reset net of the nearest
+register that has one, a branch of the synchronized reset at the top and
+of the lane's reset in the lane, so that a state bit that a fix adds
+resets with the logic around it, on a short wire, and needs no wire to the
+reset tree. The flip-flop is not held, since a held register stops the
+tree builder.
+
+The clusters are placed by a script after global placement and before
+scan stitching and the clock tree, and are then fixed. At the top, the
+script reads the regions from the placed macros: the SRAM field of two
+columns with the spine between, the lane channel under the field, the
+west and east sides, and the pin channels between facing macros, the IDFT
+buffers' channel among them. Each of the nine pin channels gets one
+cluster in its middle, level with the mean x of the two macros' A_MEN
+pins, whose four AND2 serve both macros of the pair. The other clusters
+go to the regions in proportion to the placed standard cells of each, and
+within a region to equal shares of its cells along the longer side of
+their spread, each at the median of its share. The lowest rows of the
+lane channel are kept for the deal bus repeaters. In the lane, whose gates
+keep no unit names, a gate belongs to the unit that holds most registers
+in its 25 um square of the placement, and the clusters go to the units in
+proportion to their cells. A cluster stands in three rows, about 26 um
+wide, on the free rows nearest its wanted centre, within 150 um. The
+counts are given below.
+
+======== ======== ============ ========== ======================================
+Level    Clusters Spare cells  Tie cells  Clusters by region or unit
+======== ======== ============ ========== ======================================
+capelin  48       876, 12 of   204        pin channels 9, lane channel 2,
+                  them                    west 7, spine 15, east 15
+                  flip-flops
+eq_lane  20       365, 5 of    85         u_slots 6, u_apply 3, u_gram 3,
+                  them                    u_recip 3, u_ls 2, u_mult0 1,
+                  flip-flops              u_mult1 1, u_hist_port 1
+======== ======== ============ ========== ======================================
+
+The spares are 2.0% of the top's 43,843 placed cells and 1.9% of the
+lane's 19,612 (release 1.2, run capelin-24). Every spare is listed with
+its cluster, place, state and nets in the spare report of the layout
+(``spares.tsv`` of each level's build), which also lists, for every macro,
+the free AND2 gates within 130 um of its A_MEN pin and fails unless each
+macro has two. Spares change no function and no port. The gates draw
+leakage only and each spare flip-flop the power of one clocked register,
+so the power report gives the spares apart.
+
 ==================
 9 Power and layers
 ==================
