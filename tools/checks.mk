@@ -284,3 +284,30 @@ check-clocks-%:
 	  CLOCK_LIBS="$(CLOCK_LIBS_$(clock_level)_$(clock_corner))" \
 	  CLOCK_SPEF=$(CHECK_SPEF_$(clock_level)_$(clock_corner)) \
 	  CLOCK_SDC=$(CHECK_SDC_$(clock_level)_$(clock_mode)))
+
+# =====================================================================
+# SRAM control pins
+# =====================================================================
+# Setup slack and slew at the enable, write and read pins of every SRAM
+# of the top, with the lane as its timing view. PINS_LAYOUT and PINS_SPEF
+# take another build's database and parasitics, and PINS_LIMIT_OVERRIDE
+# replaces the Liberty's slew limit for a run, in ns.
+PINS_DIR            ?= $(CHECKS_DIR)/macro_pins
+PINS_MODE           ?= func
+PINS_CORNER         ?= slow
+PINS_NAMES          ?= A_MEN A_WEN A_REN
+PINS_MACRO_COUNT    ?= 18
+PINS_LAYOUT         ?= $(CHECK_FINAL_capelin)
+PINS_SPEF           ?= $(CHECK_SPEF_capelin_$(PINS_CORNER))
+PINS_LIBS           ?= $(CHECK_LIBS_$(PINS_CORNER)) $(CHECK_BLOCK_LIB_$(PINS_CORNER))
+PINS_TABLE          ?= $(PINS_DIR)/capelin_$(PINS_MODE)_$(PINS_CORNER).txt
+PINS_LIMIT_OVERRIDE ?=
+
+.PHONY: check-macro-pins
+check-macro-pins:
+	$(call check_sta,$(PINS_DIR)/capelin_$(PINS_MODE)_$(PINS_CORNER).log,macro pins capelin $(PINS_MODE) $(PINS_CORNER),macro pins:,checks/macro_pins.tcl, \
+	  PINS_LAYOUT=$(PINS_LAYOUT) PINS_SPEF=$(PINS_SPEF) PINS_LIBS="$(PINS_LIBS)" \
+	  PINS_SDC=$(CHECK_SDC_capelin_$(PINS_MODE)) PINS_MODE=$(PINS_MODE) PINS_CORNER=$(PINS_CORNER) \
+	  PINS_MASTERS="$(CHECK_SRAMS)" PINS_MACRO_COUNT=$(PINS_MACRO_COUNT) PINS_NAMES="$(PINS_NAMES)" \
+	  PINS_TABLE=$(PINS_TABLE) PINS_LIMIT_OVERRIDE="$(PINS_LIMIT_OVERRIDE)")
+
