@@ -311,3 +311,15 @@ check-macro-pins:
 	  PINS_MASTERS="$(CHECK_SRAMS)" PINS_MACRO_COUNT=$(PINS_MACRO_COUNT) PINS_NAMES="$(PINS_NAMES)" \
 	  PINS_TABLE=$(PINS_TABLE) PINS_LIMIT_OVERRIDE="$(PINS_LIMIT_OVERRIDE)")
 
+# Distance of a spare AND2 from its macro pin, from the table of the last
+# run and the Liberty and extraction rules of the PDK
+PINS_RULES          ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+.PHONY: pin-distance
+pin-distance:
+	@$(call check_inputs,pin distance,$(PINS_TABLE) $(PINS_SPEF) $(PINS_RULES) $(CHECK_LIBS_$(PINS_CORNER)))
+	$(CHECK_PYTHON) checks/pin_distance.py --table $(PINS_TABLE) --spef $(PINS_SPEF) --rules $(PINS_RULES) \
+	  --cell-lib $(firstword $(CHECK_LIBS_$(PINS_CORNER))) \
+	  $(foreach file,$(wordlist 2,99,$(CHECK_LIBS_$(PINS_CORNER))),--macro-lib $(file)) \
+	  > $(PINS_DIR)/distance_$(PINS_CORNER).txt
+	@cat $(PINS_DIR)/distance_$(PINS_CORNER).txt
