@@ -49,7 +49,11 @@ Target                               Runs                             Section
 ``check-antenna-capelin``            stricter antenna reading         10
 ``units``                            unit testbenches                 9
 ``checks``                           all of the above, one by one
+``check-macro-pins``                 SRAM control pins, top           13
+``pin-distance``                     spare gate distance, arithmetic  13
 ==================================== ================================ =========
+
+The last two are run by hand and are not steps of ``make checks``.
 
 A run passes only when its tool exits with 0 and the last summary line of
 its log ends in ``PASS``. A missing input, a crash, a time-out (30 minutes
@@ -1056,3 +1060,65 @@ not found this way; run records power-01 and power-02 give the duty of
 every group as that release left it.
 
 Each fault of section 8.5 made the run fail as listed there.
+
+13 SRAM control pins
+====================
+
+13.1 Run
+--------
+
+``make check-macro-pins`` reads the top's final database with the
+extracted parasitics of the slow corner, the cells' and SRAMs' Liberty of
+that corner and the lane's slow timing view, and times the top in mode
+``func``. It finds every instance of the two SRAM masters in the layout
+and writes one line for each of its pins ``A_MEN``, ``A_WEN`` and
+``A_REN`` to ``build/checks/macro_pins/capelin_func_slow.txt``. The
+columns are listed below.
+
+=================================================== ==============================================
+Columns                                             Contents
+=================================================== ==============================================
+``layer``, ``x_um``, ``y_um``                       the pin's layer and the centre of its shape
+``slack_ns``                                        worst setup slack at the pin
+``slew_ns``                                         worst slew at the pin, in the macro's
+                                                    thresholds
+``limit_ns``                                        the pin's ``max_transition`` in the macro's
+                                                    Liberty
+``driver``, ``driver_master``, ``drive_kohm``       instance, cell and drive resistance of the
+                                                    net's driver
+``input_slew_ns``                                   slew at the driver's input on the worst path
+``fanout``, ``length_um``, ``wire_pf``, ``load_pf`` loads, routed length, and wire and total
+                                                    capacitance of the net
+``start``, ``start_master``, ``cells``              register at the start of the worst path, its
+                                                    cell and the number of cells up to the macro
+=================================================== ==============================================
+
+The log gives the worst slack and slew of each pin kind and the macro
+where each lies. The inputs are set by ``PINS_LAYOUT``, ``PINS_SPEF`` and
+``PINS_LIBS``, which default to the build's files, so the same target
+reads another build's database and parasitics. ``PINS_DIR`` moves the log
+and the table.
+
+13.2 Pass rule
+--------------
+
+The run fails on a slew over the limit, a negative setup slack, a pin
+without a net, a driver or a setup path, a count of SRAMs other than
+``PINS_MACRO_COUNT`` (18), a table without one row for each pin, a
+loaded driver without parasitics, and constraints without a clock.
+``PINS_LIMIT_OVERRIDE`` replaces the Liberty limit for a run, in ns. The
+outcomes on the layout of release 1.1 and on broken inputs are given in
+run record pins-01.
+
+13.3 Spare gate distance
+------------------------
+
+``make pin-distance`` runs ``checks/pin_distance.py`` on the table of the
+last run. It reads the cell Liberty, the SRAMs' Liberty, the PDK's
+extraction rules that sign-off's extraction reads and the capacitance
+unit of the parasitics, and prints the slew and setup slack at each
+control pin and the slew at ``A_MEN`` against the distance of a spare
+AND2 from the pin. Its output goes to
+``build/checks/macro_pins/distance_slow.txt``. It only computes and has
+no pass rule. The Capelin-MUD specification, section 8.5, and run record
+pins-01 give the derivation.
