@@ -572,6 +572,47 @@ macro has two. Spares change no function and no port. The gates draw
 leakage only and each spare flip-flop the power of one clocked register,
 so the power report gives the spares apart.
 
+8.5 Distance of a spare gate from a macro pin
+=============================================
+
+A spare AND2 that drives an SRAM's ``A_WEN`` or ``A_REN`` after a
+metal-only change sits at most 130 um, Manhattan, from that SRAM's
+``A_MEN`` pin, and is a ``sg13g2_and2_2``. Its inputs are ``A_MEN`` and
+the old net, and a metal-only change can resize neither the gate nor the
+cells that drive it, so the distance is set when the spare cells are
+placed. The rule is derived below from the layout of release 1.1 at the
+slow corner with sign-off's parasitics (run record pins-01).
+
+The slew limit of the control pins is 0.5952 ns in the SRAM Liberty's
+thresholds, 30% to 70% derated by 0.5, which read an edge 1.333 times
+slower than the cell Liberty's 20% to 80%. A gate at distance d adds d of
+wire and two gate inputs to the ``A_MEN`` net and drives d of wire to its
+pin. The wire is taken at 0.207 fF/um, the most of any control net of 50
+um or more in the extracted layout, and at 0.287 fF/um, a wire between
+neighbours at minimum spacing in the PDK's extraction rules, both at 0.44
+ohm/um. The worst figures over the 18 SRAMs are given below in ns, for
+the measured wire and then the dense one.
+
+=================================== ============= ============= =============
+Figure                              d = 80 um     d = 130 um    d = 200 um
+=================================== ============= ============= =============
+``A_WEN``, ``A_REN`` slew, and2_2   0.132, 0.157  0.172, 0.212  0.227, 0.292
+``A_WEN``, ``A_REN`` slew, and2_1   0.197, 0.248  0.281, 0.366  0.400, 0.532
+``A_MEN`` slew                      0.356, 0.409  0.441, 0.526  0.559, 0.692
+setup slack, and2_2                 1.968, 1.907  1.870, 1.774  1.738, 1.595
+=================================== ============= ============= =============
+
+The slew at ``A_MEN`` binds first. At 130 um it stays within 0.531 ns,
+the limit less the largest error of the slew model against the timer
+(12%), with the dense wire. It is set by the SRAM's own ``A_MEN`` driver,
+a single-strength register at history bank 4, and not by the gate, since
+both AND2 sizes load ``A_MEN`` with 2.4 fF. Setup binds only beyond 490
+um, because every control pin has at least 2.2 ns of slack. The
+``sg13g2_and2_2`` keeps the pin slew under 0.3 ns up to 205 um with the
+dense wire, where the ``sg13g2_and2_1`` exceeds it beyond 100 um. A cluster
+in the middle of a pin channel lies about 80 um from the ``A_MEN`` pins
+of both macros of its pair.
+
 ==================
 9 Power and layers
 ==================
