@@ -363,10 +363,6 @@ grt: netlist
 route: netlist
 	$(ORFS) route
 
-# The layout moves cells with the thread count, so the final stage records
-# the count of the stages that this call rebuilt. A call that rebuilds
-# nothing keeps the record, and one that rebuilds some stages at another
-# count than the rest records mixed.
 # =====================================================================
 # Metal-only change
 # =====================================================================
@@ -401,6 +397,9 @@ FINAL_STEPS =
 FINAL_FLOW  = finish
 endif
 
+# Thread count of the layout, for the hand-off and a later rebuild. A call
+# that rebuilds no stage keeps the record, and one that rebuilds some
+# stages at another count than the rest records mixed.
 final: netlist
 	@touch $(OUT)/final.start
 	$(if $(FINAL_STEPS),$(MAKE) --no-print-directory LEVEL=$(LEVEL) $(FINAL_STEPS))
