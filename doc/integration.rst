@@ -152,7 +152,9 @@ session for each corner. After ``make signoff``, ``make handoff
 HANDOFF_RUN=NAME`` gathers the views into ``build/handoff/`` (or the folder
 that ``HANDOFF_DIR`` names), writes the constraints of each mode, checks
 the views and lists every file in ``MANIFEST.csv``. The target fails on a
-missing file, on a failed check, and when ``HANDOFF_RUN`` is not set.
+missing file, on a failed check, when ``HANDOFF_RUN`` is not set, and when
+the thread count of either layout is unknown or the two levels were laid
+out at different counts (section 7.5).
 
 7.1 Files
 ---------
@@ -165,7 +167,8 @@ View       Files                                 Use
 ========== ===================================== ===========================
 GDS        ``capelin.gds`` (lanes and SRAMs      chip assembly
            merged), ``eq_lane.gds``
-DEF        ``capelin.def``                       chip floorplan
+DEF        ``LEVEL.def``                         chip floorplan, base of a
+                                                 metal-only change
 Netlist    ``LEVEL.v``, as sign-off wrote it     timing with the SPEF, gate
            from each layout, antenna diodes      simulation
            included
@@ -185,6 +188,8 @@ Reports    ``reports/``: flat timing of each     review
            mode and corner, IR drop of each
            rail, the sign-off reports, the logs
            of the hand-off checks
+Build      ``BUILD.csv``                         rebuild of the layouts
+                                                 (section 7.5)
 Manifest   ``MANIFEST.csv``                      file list with checksums
 ========== ===================================== ===========================
 
