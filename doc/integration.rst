@@ -356,6 +356,62 @@ rules are left out of the top's sign-off on a die of this size. They pass
 on the lane's GDS in its own sign-off, and passed alone on the top's GDS
 of both releases (run record drc-01).
 
+7.5 Rebuilt base of a metal-only change
+--------------------------------------
+
+A late change in the metal layers alone is made on the routed databases of
+a release. These databases are not kept, so they are rebuilt from the
+release commit, and the change may start only from a rebuild that equals
+the release build. The layout repeats exactly at a fixed thread count (run
+capelin-23 rebuilt capelin-22 byte for byte at 8 threads). Release 1.1 also
+came out the same at 4 and at 1 thread (run record base-01), but the flow
+does not promise this for another commit, so the base is rebuilt at the
+thread count of its release build. The hand-off therefore holds the DEF of
+both levels and ``BUILD.csv``, which gives each level's layout thread count
+and the commit of the checkout that gathered the hand-off. The final stage
+writes the count into the level's build folder. A call that rebuilds no
+stage keeps the count, and one that rebuilds only some stages at another
+count records ``mixed``, on which the hand-off fails.
+
+``flow/eco/base.mk`` names the base commit (``ECO_BASE_COMMIT``) and the
+thread count of its release build (``ECO_BASE_CORES``).
+``flow/eco/base.sha256`` holds the SHA-256 sums of four files of that
+release build and is written from its build folder by ``make eco-base-sums
+ECO_SUMS_FROM=FOLDER``. ``make eco-base`` clones the repository into
+``build/base/main``, checks out the base commit, runs ``make all`` there at
+the base's thread count with its build in ``build/base/build``, and
+compares the four files with the sums. It prints a line for each file that
+differs and a summary line ending in PASS or FAIL, and fails unless all
+four are equal. A second call with nothing changed reruns no synthesis or
+layout stage. It only writes the DEF and the timing report again and
+merges the GDS again, in about 30 s. The base's make gets no variable of
+the calling command line, so the base is never built in the working tree's
+own build folder. ``make eco-base-sums`` fails where a level of the release
+build recorded another thread count than ``ECO_BASE_CORES``, and says so
+where it recorded none.
+
+The files compared, and those left out, are listed below.
+
+======================== ======== =====================================
+File of the build        Compared Reason
+======================== ======== =====================================
+``LEVEL/final.def``      yes      every cell, place and wire
+``LEVEL/final.v``        yes      the layout's netlist, as the flow
+                                  writes it
+``LEVEL/final.gds``      no       carries its write date in every cell
+SPEF, SDC, LEF and       no       written from the same database as the
+Liberty views                     DEF
+timing report, logs,     no       carry the build's paths and run times
+sign-off reports
+======================== ======== =====================================
+
+The netlist compared is the flow's, not the ``LEVEL.v`` of the hand-off,
+which sign-off writes. Until release 1.2 is built, release 1.1 (commit
+``2c4f6c4``, 8 threads) stands in as the base. Its rebuild equaled the
+release build in all four files at 8 threads, and also at 4 and at 1
+thread, so the comparison was not seen to fail on a thread count. It was
+seen to fail on the sums of another layout (run record base-01).
+
 8 Sign-off status
 =================
 
