@@ -357,7 +357,7 @@ on the lane's GDS in its own sign-off, and passed alone on the top's GDS
 of both releases (run record drc-01).
 
 7.5 Rebuilt base of a metal-only change
---------------------------------------
+---------------------------------------
 
 A late change in the metal layers alone is made on the routed databases of
 a release. These databases are not kept, so they are rebuilt from the

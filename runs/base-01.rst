@@ -86,10 +86,10 @@ copy of the sums file. Each call failed as listed below.
 ==================================== ===================================
 Bad input                            Result
 ==================================== ===================================
-one digit of the top's DEF sum       ``capelin/final.def differs from the
-changed, the lane netlist's line     release build``, ``eq_lane/final.v
-deleted                              has no sum``, 2 of 4 files equal,
-                                     FAIL
+one digit of the top's DEF sum       lines naming ``capelin/final.def``
+changed, the lane netlist's line     as differing and
+deleted                              ``eq_lane/final.v`` as having no
+                                     sum, 2 of 4 files equal, FAIL
 sums of the release 1.0 build        all four files named as differing,
 (capelin-21) under the commit of     0 of 4 files equal, FAIL
 release 1.1
