@@ -22,8 +22,8 @@ the top equals the one in that run's hand-off manifest.
 own, with the thread count below. Each call cloned the repository, checked
 out ``2c4f6c4`` and ran ``make all`` there, so synthesis and the layout of
 both levels ran from nothing. The logs of every layout stage show the
-thread count asked for (32 stage logs each). No other job ran at the same
-time.
+thread count asked for (32 stage logs each). The three builds ran one
+after the other, with no other build beside them.
 
 === ========================== ========= ============ =====================
 Run Command                    Wall time Largest      Result
@@ -55,7 +55,8 @@ came out the same, and the call passed.
 Run b was expected to fail, because the plan assumed that another thread
 count moves cells. It did not. All three rebuilds equal the release build
 byte for byte, in the four compared files and also in the synthesized
-netlists, the SPEF, the SDC, the LEF and the Liberty views. Their GDS
+netlists, the SPEF, the SDC, the LEF and the Liberty views of all three
+corners, at both levels. Their GDS
 differ from the release's only in the date records of the library and of
 each cell, and the timing reports only in the folder paths that they
 print. The flow's own timing report gave the figures of capelin-22 in
@@ -101,14 +102,16 @@ commit ``6ca1a8d``                   are of commit ``6ca1a8d``, not of
 ==================================== ===================================
 
 The thread count record that the hand-off reads was checked on the lane of
-this commit. A new layout at 4 threads recorded 4, and a second call at 2
+the working tree, whose RTL and layout scripts are those of ``2c4f6c4``.
+A new layout at 4 threads recorded 4, and a second call at 2
 threads that rebuilt nothing kept 4. After the final stage's results were
 deleted, a call at 2 threads rebuilt that stage alone and recorded
 ``mixed``. With the record deleted and nothing to rebuild it recorded
-``unknown``. A layout rebuilt from nothing at 4 threads recorded 4 again
-and gave the DEF of run a. ``make handoff`` failed on a missing count, on
-``mixed``, and on counts of 8 and 4 for the two levels. On the build of
-capelin-22 with a count of 8 written beside each level it gathered 50
+``unknown``. With every stage's database deleted, a layout at 4 threads
+recorded 4 again and gave the DEF of run a. ``make handoff`` failed on a
+missing count, on ``mixed``, and on counts of 8 and 4 for the two levels.
+On a folder that linked the files of capelin-22's build and held a count
+of 8 for each level, it gathered 50
 files, the 48 of that run's hand-off with ``eq_lane/eq_lane.def`` and
 ``BUILD.csv``, and every hand-off check passed. Of the 48 files that both
 hand-offs share, 36 had the same sums. The other 12 are logs. The eight
