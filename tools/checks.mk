@@ -126,7 +126,7 @@ CHECK_STEPS = check-xprop-eq_lane-rtl check-xprop-capelin-rtl check-xprop-capeli
               $(foreach run,$(FLAT_RUNS),check-flat-timing-$(run)) \
               $(foreach level,$(CLOCK_LEVELS),check-clocks-$(level)-start \
                 $(foreach run,$(CLOCK_RUNS),check-clocks-$(level)-$(run))) \
-              latency latency-netlist throughput power-duty check-antenna-capelin
+              latency latency-netlist throughput power-duty check-macro-pins check-antenna-capelin
 
 .PHONY: checks check-xprop check-scan check-flat-timing check-clocks \
         check-xprop-rtl check-xprop-synth check-xprop-final \
