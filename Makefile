@@ -112,8 +112,9 @@ signoff: all
 # their layout in BUILD.csv, the netlists, SPEF of every corner as
 # sign-off extracted it, the constraints of each mode as the timer
 # resolved them and read back, the abstract and timing views of both
-# levels, the pin orders and port budgets, and the flat timing reports,
-# which hold the pin-by-pin budget check, and IR drop reports.
+# levels, the pin orders and port budgets, the spare report of each
+# level, and the flat timing reports, which hold the pin-by-pin budget
+# check, and IR drop reports.
 # MANIFEST.csv lists every file. A missing file fails the target.
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
 HANDOFF_RUN     ?=
@@ -156,6 +157,7 @@ handoff:
 	for level in capelin eq_lane; do \
 	  cp $(BUILD_DIR)/signoff/$$level/layout/final.v $(HANDOFF_DIR)/$$level/$$level.v || exit 1; \
 	  cp $(BUILD_DIR)/$$level/$$level.lef flow/$$level/pin_order.txt $(HANDOFF_DIR)/$$level/ || exit 1; \
+	  cp $(BUILD_DIR)/$$level/spares.tsv $(HANDOFF_DIR)/$$level/$${level}_spares.tsv || exit 1; \
 	  for view in slow typ fast; do \
 	    cp $(BUILD_DIR)/$$level/$${level}_$$view.lib $(HANDOFF_DIR)/$$level/ || exit 1; \
 	  done; \
