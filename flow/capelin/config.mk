@@ -141,8 +141,13 @@ export CAP_MARGIN             = 20
 
 # SRAM clock pins leave the tree 1 ns ahead of the registers that
 # capture their reads, which the read path needs.
-export CLOCK_EDIT_TCL         = $(CAPELIN_FLOW)/sram_clock.tcl
+export CLOCK_EDIT_TCL         = $(CAPELIN_FLOW)/clock_edits.tcl
 export SRAM_CLOCK_LEAD        = 1.0
+
+# Lane clock pins come later by about the amount by which the lane's
+# registers ran ahead of the top's beyond the 0.17 ns of release 1.1
+# once the spare cells were in (0.35 ns, release 1.2 candidate 2447063).
+export LANE_CLOCK_SHIFT       = 0.18
 
 # =====================================================================
 # Run
