@@ -631,6 +631,10 @@ a baseline line with a count that is not   enable duty fails, line 5 not
 a number                                   understood
 a baseline without one gate                enable duty fails, the gate is not
                                            in the baseline
+SRAM wrappers of release 1.2, ``A_REN``    enable duty fails, ``A_REN`` or
+the inverse of ``A_WEN`` also while        ``A_WEN`` high with ``A_MEN`` low
+``A_MEN`` is low                           in 2,217,850 macro-cycles, all 18
+                                           macros
 ========================================== ====================================
 
 9 Unit testbenches
@@ -1035,6 +1039,15 @@ output can show, so no testbench run and no sign-off check finds it. The
 nine gates of each level that section 9.4 lists are held to their duty
 this way, the lane's in lane 0. The run takes about 15 seconds and is a
 step of ``make ci`` and of ``make checks``.
+
+The run also fails where an SRAM has ``A_REN`` or ``A_WEN`` high at a
+clock edge with ``A_MEN`` low. The macro then makes no access, but its
+typical Liberty charges such an edge 0.30 to 0.55 pJ. The report gives,
+for each macro, the cycles with ``A_MEN`` low, those with ``A_WEN`` or
+``A_REN`` high among them, and their total over all macros. A pin that
+is unknown counts as low. The wrappers of releases 1.0 to 1.2 drive
+``A_REN`` as the inverse of ``A_WEN``, and the run fails on them with
+2,217,850 such macro-cycles (run record power-03).
 
 The history and accumulator banks keep the read enable high in most
 cycles while the SRAM is disabled. An SRAM enable held at 1 there reads

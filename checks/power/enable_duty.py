@@ -274,6 +274,7 @@ class Level:
                     self.counter(f"({enable} && !{write} && !{read})"),
                     self.counter(f"(!{enable} && {write})"),
                     self.counter(f"(!{enable} && {read})"),
+                    self.counter(f"(!{enable} && ({write} || {read}))"),
                 ],
             })
 
@@ -568,7 +569,7 @@ def count(options):
     rows = []
     for key, entry in families.items():
         if key[0] == "sram":
-            enabled, writes, reads, idle, write_pin, read_pin = entry["values"]
+            enabled, writes, reads, idle, write_pin, read_pin, _ = entry["values"]
             rows.append((key[2], entry["count"], spread(entry["duty"]), writes, reads, idle, write_pin, read_pin))
     if rows:
         print("SRAM counts are summed over the macros of a row.")
@@ -576,9 +577,28 @@ def count(options):
         print(rst_table(("SRAM", "Macros", "Enabled %", "Writes", "Reads", "Enabled idle",
                          "Disabled, A_WEN high", "Disabled, A_REN high"), rows))
 
+    # Pins of each macro while disabled
+    rows = []
+    for level, instance, row in table:
+        group = row["group"]
+        if group["kind"] == "sram":
+            enabled, _, _, _, write_pin, read_pin, either = row["values"]
+            rows.append([group["enable"], row["cycles"] - enabled, write_pin, read_pin, either])
+    if rows:
+        total = ["Total"] + [sum(row[column] for row in rows) for column in range(1, 5)]
+        print()
+        print("Cycles of each macro with A_MEN low, and with A_WEN or A_REN high in them.")
+        print()
+        print(rst_table(("SRAM", "A_MEN low", "A_WEN high", "A_REN high", "Either high"),
+                        [[f"{value:,}" if isinstance(value, int) else value for value in row] for row in rows],
+                        [f"{value:,}" if isinstance(value, int) else value for value in total]))
+        print()
+
     # Power intent
-    # A gate held open, or an SRAM enabled without an access, changes no
-    # output, so only these counts can show it.
+    # A gate held open, an SRAM enabled without an access, or a read or
+    # write pin high while the SRAM is disabled changes no output, so only
+    # these counts can show it. The macro's Liberty charges a clock edge
+    # with A_MEN low whenever A_REN or A_WEN is high.
     faults = []
     for level, instance, row in table:
         group = row["group"]
@@ -586,16 +606,25 @@ def count(options):
             faults.append(f"{instance}.{group['enable']} open in all {row['cycles']} cycles")
         if group["kind"] == "sram" and row["values"][3] > 0:
             faults.append(f"{instance}.{group['enable']} enabled in {row['values'][3]} cycles without an access")
+        if group["kind"] == "sram" and row["values"][6] > 0:
+            faults.append(f"{instance}.{group['enable']} has A_REN or A_WEN high in {row['values'][6]} cycles "
+                          "with A_MEN low")
     if options.write_baseline:
         write_baseline(table, options.write_baseline)
     elif options.baseline:
         faults += baseline_faults(table, read_baseline(options.baseline))
     for fault in faults:
         print(f"enable duty: {fault}")
+
+    # The total stands last, where the make target's tail shows it
+    if rows:
+        print(f"enable duty: {total[4]} macro-cycles with A_MEN low and A_REN or A_WEN high, "
+              f"{sum(1 for row in rows if row[4])} of {len(rows)} macros")
     if faults:
         raise DutyError(f"{len(faults)} faults in the clock gate and SRAM enables, first {faults[0]}")
     print(f"enable duty: {len(table)} groups, gates and SRAMs counted in {options.log}, "
-          f"no gate open in every cycle, no SRAM enabled without an access"
+          f"no gate open in every cycle, no SRAM enabled without an access, "
+          f"no SRAM with A_REN or A_WEN high while disabled"
           + (", none open or enabled longer than in the baseline"
              if options.baseline and not options.write_baseline else "") + ", PASS")
 
