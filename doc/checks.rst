@@ -1049,12 +1049,13 @@ is unknown counts as low. The wrappers of releases 1.0 to 1.2 drive
 ``A_REN`` as the inverse of ``A_WEN``, and the run fails on them with
 2,217,850 such macro-cycles (run record power-03).
 
-The history and accumulator banks keep the read enable high in most
-cycles while the SRAM is disabled. An SRAM enable held at 1 there reads
-in almost every cycle, which counts as reads and not as idle cycles. In
-a copy of the RTL with the enable of every 512 x 64 SRAM held at 1, the
-two rules above failed on one idle cycle in each history bank and saw
-nothing in the accumulator banks. A gate open in all but a few cycles
+The wrappers assert ``A_REN`` in every enabled cycle without a write.
+An SRAM enable held at 1 therefore reads in almost every cycle, which
+counts as reads and not as idle cycles. In a copy of the RTL of release
+1.1 with the enable of every 512 x 64 SRAM held at 1, the first two
+rules above failed on one idle cycle in each history bank and saw
+nothing in the accumulator banks. The third cannot see such a fault,
+since the enable is then never low. A gate open in all but a few cycles
 passes them too.
 
 The run therefore also compares each gate's open cycles and each SRAM's

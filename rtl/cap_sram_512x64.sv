@@ -13,16 +13,22 @@ module cap_sram_512x64 (
 );
 
   // Read port is enabled only on reads, so a write leaves the last read
-  // word on rdata.
+  // word on rdata. Both pins are held low while the macro is disabled,
+  // because its Liberty charges a clock edge with either pin high even
+  // then.
   logic read;
+  logic read_enable;
+  logic write_enable;
 
   assign read = ~write;
+  assign read_enable = enable & read;
+  assign write_enable = enable & write;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write),
-    .A_REN       (read),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
