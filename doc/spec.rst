@@ -397,6 +397,32 @@ IDFT buffer       72 points x 2 users                            144   256
 accumulator bank  2 users x 12 symbols x (72 / 4 + 1)            456   512
 ================= ============================================== ===== =====
 
+6.3 Control pins
+================
+
+Each wrapper drives the macro's control pins from its ``enable`` and
+``write`` inputs as given below. The macro samples them at the rising
+clock edge.
+
+========= ======================================
+Pin       High when
+========= ======================================
+``A_MEN`` ``enable``
+``A_WEN`` ``enable`` and ``write``
+``A_REN`` ``enable`` and not ``write``
+========= ======================================
+
+The table gives the function of release 1.2.1. Releases 1.0 to 1.2
+drove ``A_WEN`` from ``write`` and ``A_REN`` from its inverse, also while
+``enable`` was low, so one of the two was high in almost every disabled
+cycle. The macro makes no access while ``A_MEN`` is low, so the read
+data, the contents and the function at the ports are the same in every
+release. Its typical Liberty charges a clock edge with ``A_MEN`` low and
+``A_REN`` or ``A_WEN`` high, which release 1.2.1 avoids. Release 1.2.1 is
+built in metal only, with two spare AND2 gates at each macro. In every
+release ``A_REN`` is low during a write, so a write leaves the last read
+word on ``rdata``.
+
 ==================
 7 History crossbar
 ==================
