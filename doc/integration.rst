@@ -412,6 +412,50 @@ release build in all four files at 8 threads, and also at 4 and at 1
 thread, so the comparison was not seen to fail on a thread count. It was
 seen to fail on the sums of another layout (run record base-01).
 
+7.6 Making a metal-only change
+------------------------------
+
+From release 1.2 both levels carry spare cells in their base layers
+(Capelin-MUD specification, section 8.4): 48 clusters at the top and 20
+in each lane, each of four AND2, two each of NAND2, NOR2 and inverter,
+one each of OR2, MUX2, XOR2, AOI21 and OAI21, a ``sg13g2_buf_8`` and two
+antenna diodes, with every input tied low by the cluster's own tie cells
+and every output open; one cluster in four also holds a scan flip-flop on
+the clock, the scan enable, a chain and a reset. The hand-off lists every
+spare in ``capelin/capelin_spares.tsv`` and ``eq_lane/eq_lane_spares.tsv``:
+cluster, instance, cell, place, state (free, used or tie) and the net on
+each pin. A gate is free while its inputs are on its cluster's ties and its
+output is open. The clusters are drawn in ``doc/capelin_spares.png``.
+
+Release 1.2.1 used the four AND2 gates of each of the nine pin-channel
+clusters at the top, 36 gates, for the SRAM enable change. After it, the
+top has 840 free spare cells, 156 of them AND2 gates, and each lane its
+365. The nearest free AND2 to an SRAM control pin then lies in a cluster
+of the spine or of the east or west side, farther than the 130 um within
+which such a pin keeps its slew (specification, section 8.5), so a second
+change at the SRAM pins would need a buffer or a new cluster.
+
+A change is a stage script in ``flow/eco/`` that runs on the routed top
+database of the base release, rebuilt and compared by ``make eco-base``
+(section 7.5). ``flow/eco/sram_enable.tcl`` is the model: it finds its
+nets and free spares by query, cuts the ties, connects the pins, removes
+the wires of the nets whose pins changed, routes them again incrementally
+and then in detail, and mends an antenna of the change with a free diode
+of the same cluster. No cell is added, removed, moved or resized. The
+router may also move wires of neighbouring nets, clock wires among them.
+Once ``flow/eco/base.mk`` names a base, ``make top`` runs the stage in
+place of the fill stage of a flow variant of its own and then the flow's
+final report and GDS; the lane is the base's own.
+
+The checks that prove a change are sign-off's, on the changed top: the
+frozen check against the rebuilt base's DEF, keeping ports, placement,
+base layers, pins, pin order, outline and the clock tree's cells and
+sinks; equivalence against the netlist resynthesised from the changed
+RTL; gate simulation from random starts; timing, slew and antennas,
+signed off again because wires can move; and, of the project's own, the
+stricter antenna reading of the GDS, the latency runs on the changed
+netlist, the SRAM control pin check and the enable duty run.
+
 8 Sign-off status
 =================
 
