@@ -51,9 +51,10 @@ Target                               Runs                             Section
 ``checks``                           all of the above, one by one
 ``check-macro-pins``                 SRAM control pins, top           13
 ``pin-distance``                     spare gate distance, arithmetic  13
+``power-split``                      power by kind, spares apart      12
 ==================================== ================================ =========
 
-The last two are run by hand and are not steps of ``make checks``.
+The last three are run by hand and are not steps of ``make checks``.
 
 A run passes only when its tool exits with 0 and the last summary line of
 its log ends in ``PASS``. A missing input, a crash, a time-out (30 minutes
@@ -1074,6 +1075,17 @@ not found this way; run records power-01 and power-02 give the duty of
 every group as that release left it.
 
 Each fault of section 8.5 made the run fail as listed there.
+
+``make power-split`` divides sign-off's per-instance power of the
+workload at each level by kind, unit and clock sub-tree, and adds the
+gating estimate from the last duty run (run records power-01 and
+power-02). Every instance named ``spare_*`` counts as a spare cell,
+whatever its cell, so the spare clusters of the Capelin-MUD
+specification, section 8.4, stand apart from the logic, the ties and the
+registers. A table of the spares by cell gives their power and how many
+of them switch, and names those that do. The run fails where a netlist
+instance is missing from the power file or has another cell there, and
+where the kinds do not add up to the file's sum within 0.01 mW.
 
 13 SRAM control pins
 ====================

@@ -27,6 +27,7 @@ KINDS = [
     ("hold", "Hold delay cells"),
     ("physical", "Antenna, tie, fill, decap"),
     ("logic", "Logic"),
+    ("spare", "Spare cells"),
     ("block", "Blocks (own run)"),
 ]
 KIND_NAMES = dict(KINDS)
@@ -44,6 +45,9 @@ FAMILIES = [
 
 # Cells that the layout adds without a netlist connection
 UNCONNECTED = re.compile(r"sg13g2_(antennanp|fill_\d+|decap_\d+)$")
+
+# Spare clusters of the base layers, a kind of their own whatever the cell
+SPARE = re.compile(r"spare_\w+$")
 
 
 class SplitError(Exception):
@@ -183,6 +187,8 @@ def unit_of(name, kind):
         return "(own)"
     if kind == "block":
         return name
+    if kind == "spare":
+        return "(spares)"
     return None
 
 
@@ -207,7 +213,9 @@ def classify(rows, level, blocks, clock_port):
             kind = family(row.cell, blocks)
             if kind is None or not UNCONNECTED.match(row.cell):
                 raise SplitError(f"can't classify {row.name} of cell {row.cell}: not in the netlist")
-        if kind == "buffer" and row.name in clock.owner:
+        if SPARE.match(row.name):
+            kind = "spare"
+        elif kind == "buffer" and row.name in clock.owner:
             owner = clock.owner[row.name]
             kind = "subtree" if owner else "trunk"
             row.owner = owner
@@ -299,6 +307,37 @@ def buffer_table(rows):
     table = [(origin, f"{count:,}", mw(power)) for origin, (count, power) in
              sorted(sums.items(), key=lambda item: -item[1][1])]
     return rst_table(("Buffers off the clock, by name", "Cells", "Total mW"), table)
+
+
+def spare_table(rows):
+    sums = {}
+    for row in rows.values():
+        if row.kind == "spare":
+            entry = sums.setdefault(row.cell, [0, 0, 0.0, 0.0, 0.0, 0.0])
+            entry[0] += 1
+            entry[1] += row.switching > 0.0
+            entry[2] += row.internal
+            entry[3] += row.switching
+            entry[4] += row.leakage
+            entry[5] += row.total
+    if not sums:
+        return "No spare cells."
+
+    def uw(watts):
+        return f"{watts * 1e6:.2f}"
+
+    table = [(cell, f"{entry[0]:,}", entry[1]) + tuple(uw(value) for value in entry[2:])
+             for cell, entry in sorted(sums.items())]
+    footer = ("Total", f"{sum(entry[0] for entry in sums.values()):,}", sum(entry[1] for entry in sums.values()))
+    footer += tuple(uw(sum(entry[column] for entry in sums.values())) for column in range(2, 6))
+    header = ("Spare cell", "Cells", "Switching", "Internal uW", "Switching uW", "Leakage uW", "Total uW")
+    lines = [rst_table(header, table, footer)]
+    switching = sorted(row.name for row in rows.values() if row.kind == "spare" and row.switching > 0.0)
+    if switching:
+        lines.append("")
+        lines.append(f"Spare cells that switch: {len(switching)}, " + " ".join(switching[:10])
+                     + (" ..." if len(switching) > 10 else ""))
+    return "\n".join(lines)
 
 
 def clock_table(rows, clock):
@@ -542,6 +581,10 @@ def main():
     print()
     print(clock_table(rows, clock))
     print()
+    print("Spare cells:")
+    print()
+    print(spare_table(rows))
+    print()
     if groups is not None:
         try:
             print(estimate(rows, clock, groups))
@@ -549,8 +592,9 @@ def main():
             print(f"power split: FAIL: {error}")
             return 1
         print()
+    spares = [row for row in rows.values() if row.kind == "spare"]
     print(f"power split {module.name}: {len(rows):,} instances, {mw(summed)} mW against {mw(file_sum)} mW "
-          f"in the file, PASS")
+          f"in the file, {len(spares):,} spare cells {sum(row.total for row in spares) * 1e6:.2f} uW, PASS")
     return 0
 
 
