@@ -406,11 +406,12 @@ sign-off reports
 ======================== ======== =====================================
 
 The netlist compared is the flow's, not the ``LEVEL.v`` of the hand-off,
-which sign-off writes. Until release 1.2 is built, release 1.1 (commit
-``2c4f6c4``, 8 threads) stands in as the base. Its rebuild equaled the
-release build in all four files at 8 threads, and also at 4 and at 1
-thread, so the comparison was not seen to fail on a thread count. It was
-seen to fail on the sums of another layout (run record base-01).
+which sign-off writes. The base of release 1.2.1 is release 1.2 (commit
+``48fcadd``, 8 threads). With release 1.1 standing in, rebuilds at 8, 4
+and 1 thread all equaled the release build in the four files, so the
+comparison cannot be seen to fail on a thread count of this flow. It was
+seen to fail on the sums of another layout and on the sums of another
+commit (run record base-01).
 
 7.6 Making a metal-only change
 ------------------------------

@@ -1,16 +1,47 @@
 .. =====================================================================
 .. capelin-25.rst
-.. The run of release 1.2
+.. Second candidate of release 1.2
 .. =====================================================================
 
 =====================================================================
-capelin-25: the run of release 1.2
+capelin-25: the second candidate of release 1.2
 =====================================================================
 
 1 Run
 =====
 
-(written by the release)
+Commit ``2447063`` adds to the first candidate (commit ``c82c71e``, run
+capelin-24) a buffer after each SRAM output that the routed repair finds
+loaded past 88% of its limit. ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a
+clean checkout. Its lines were::
+
+    SIGNOFF PASS eq_lane: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF FAIL capelin (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, rebuilt, faults, record
+    checks: 28 passed, 2 failed (check-flat-timing-func_slow check-flat-timing-shift_slow)
+    antenna strict: FAIL: the deck exited with 137 after 2269 s
+    signoff: 3 of 4 steps failed (eq_lane, capelin, checks, antenna)
+
+The parenthesis of the last line names the steps, not the failed ones.
+Two failures were of the run, not of the layout: the top's DRC deck and
+the stricter antenna reading were killed for memory, while a second top
+sign-off (run capelin-26) and its own antenna reading ran beside them on
+the same machine. The third is of the layout. The pin-by-pin lane port
+budgets of flat timing failed at four pins in mode func and three in
+mode shift::
+
+    flat timing capelin func slow: FAIL: lane budgets exceeded at 4 pins, worst u_lane0/res_tag[10] setup 0.133 ns over
+    flat timing capelin shift slow: FAIL: lane budgets exceeded at 3 pins, worst u_lane0/hreq_write hold 0.055 ns over
+
+The lanes' registers arrived 2.276 to 2.385 ns after the clock's source,
+the top's at a mean of 2.651 ns: 0.35 ns ahead, where release 1.1 had
+about 0.17 ns (2.405 to 2.626 against 2.701 ns). The lane's own tree came
+0.13 ns faster with the spare cells (mean 1.346 ns against 1.474 ns), and
+the top's tree builder clocks a lane pin as a plain sink, so the top took
+0.24 ns more of each output's budget and gave back that much of each
+hold budget. Commit ``48fcadd`` (run capelin-27) clocks each lane pin
+later by a buffer of its own. The lane's release run on this build
+passed (``SIGNOFF PASS eq_lane: 28 passed``); the top had none. The
+sections below analyse this layout, which was not released.
 
 2 Power
 =======
@@ -452,4 +483,5 @@ lane counts at the figure of lane 0, as in sign-off.
 8 Release runs and hand-off
 ===========================
 
-(written by the release)
+The lane's release run passed; the candidate was not released, so the
+top had no release run and no hand-off was gathered.
