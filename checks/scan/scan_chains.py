@@ -5,6 +5,7 @@
 # ---------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -499,6 +500,8 @@ def main():
     arguments.add_argument("--top", required=True)
     arguments.add_argument("--model", action="append", required=True, help="cell or macro models, repeated")
     arguments.add_argument("--plusargs", help="file of simulator plusargs to write")
+    arguments.add_argument("--list", action="append", default=[],
+                           help="pattern of flip-flops to list with their level, chain and place, repeated")
     arguments.add_argument("netlists", nargs="+")
     options = arguments.parse_args()
 
@@ -526,6 +529,19 @@ def main():
             own = chain.length - sum(length for _, _, length in chain.segments)
             names = ", ".join(f"{instance}.{pin}" for instance, pin, _ in chain.segments)
             print(f"{chain.output_bit:<14} {own} flip-flops of the level and {names}")
+
+    # Listed flip-flops, each with the chain of its own level and its place
+    # counted from the chain's input; a pattern that lists none is a problem
+    for pattern in options.list:
+        found = 0
+        for module_name in sorted(chains_of):
+            for chain in sorted(chains_of[module_name].values(), key=lambda chain: bit_index(chain.output_bit)):
+                for place, element in enumerate(chain.elements):
+                    if " " not in element and fnmatch.fnmatchcase(element.lstrip("\\"), pattern):
+                        found += 1
+                        print(f"listed {module_name} {element} on {chain.output_bit}, place {place + 1} of {len(chain.elements)}")
+        if not found:
+            problems.append(f"no flip-flop on a chain matches {pattern}")
 
     lengths = [chain.length for chain in chains]
     spread = (max(lengths) - min(lengths)) / max(max(lengths), 1)
