@@ -206,7 +206,7 @@ check-scan: check-scan-eq_lane check-scan-capelin
 check-scan-%:
 	@$(call check_inputs,scan trace $*,$(SCAN_NETLISTS_$*) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS))
 	$(call check_run,$(SCAN_DIR)/$*_chains.log,scan trace $*,scan chains:,$(CHECK_PYTHON) checks/scan/scan_chains.py \
-	  --top $* $(foreach file,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),--model $(file)) \
+	  --top $* --list 'spare_*_flop_*' $(foreach file,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),--model $(file)) \
 	  --plusargs $(SCAN_DIR)/$*.plusargs $(SCAN_NETLISTS_$*))
 	$(call check_run,$(SCAN_DIR)/$*_gates.log,scan gates $*,scan gates:,$(CHECK_PYTHON) checks/scan/scan_gates.py \
 	  --top $* $(foreach file,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS),--model $(file)) $(SCAN_NETLISTS_$*))
