@@ -165,7 +165,12 @@ holds:
   one,
 - the SCE pin of a chain flip-flop is not driven by ``scan_en`` through
   buffers,
-- the longest and shortest chains differ by more than 10% of the longest.
+- the longest and shortest chains differ by more than 10% of the longest,
+- a pattern given with ``--list`` matches no flip-flop on a chain.
+
+``make checks`` lists the spare flip-flops (``spare_*_flop_*``, Capelin-MUD
+specification, section 8.4) with their level, chain and place from the
+chain's input.
 
 The log lists, for each chain of the top, its own flip-flops and the lane
 chains that it passes. The trace writes each chain's length and inversion
@@ -606,6 +611,8 @@ lane flip-flop skipped by its chain        scan trace fails, 1 scan flop on no
                                            chain
 lane chain looped on itself at the top     scan trace fails, 1 lane chain on no
                                            chain, chains 33.4% apart
+list of a flip-flop name that no chain     scan trace fails, no flip-flop on a
+holds (``spare_none_flop_*``)              chain matches
 chain flip-flop without a clock            trace passes, shift fails, chain 2
                                            with 1,075 wrong bits
 ``hreq_write`` without reset, held         reset simulation fails in 404 of
