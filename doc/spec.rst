@@ -589,14 +589,15 @@ eq_lane  20       365, 5 of    85         u_slots 6, u_apply 3, u_gram 3,
                   flip-flops              u_mult1 1, u_hist_port 1
 ======== ======== ============ ========== ======================================
 
-The spares are 2.0% of the top's 43,843 placed cells and 1.9% of the
-lane's 19,612 (release 1.2, run capelin-24). Every spare is listed with
-its cluster, place, state and nets in the spare report of the layout
-(``spares.tsv`` of each level's build), which also lists, for every macro,
-the free AND2 gates within 130 um of its A_MEN pin and fails unless each
-macro has two. Spares change no function and no port. The gates draw
-leakage only and each spare flip-flop the power of one clocked register,
-so the power report gives the spares apart.
+The spares are 2.0% of the top's 44,727 placed cells and 1.9% of the
+lane's 19,652, fill and taps aside (release 1.2, run capelin-27). Every
+spare is listed with its cluster, place, state and nets in the spare
+report of the layout (``spares.tsv`` of each level's build and of the
+hand-off), which also lists, for every macro, the free AND2 gates within
+130 um of its A_MEN pin and fails unless each macro has two. Spares change
+no function and no port. The gates draw leakage only and each spare
+flip-flop the power of one clocked register, so the power report gives
+the spares apart.
 
 8.5 Distance of a spare gate from a macro pin
 =============================================
