@@ -19,7 +19,10 @@ twice, independently. A second review of the fixed plan found S1 to S3.
 The power plan of release 1.1 (clock gating, SRAM enables, tie cells,
 repair margins and deal bus repeaters) was reviewed once in the same way,
 in ordinary operation, at resets, scan and mode changes and against the
-budgets, and found P1 to P5.
+budgets, and found P1 to P5. The plan of releases 1.2 and 1.2.1 (spare
+cells, and the SRAM enable change made in metal alone) was reviewed once in
+the same way and found five faults, which section 3 lists as S1 to S5 of
+that review; they are distinct from S1 to S3 of the second review above.
 
 2 Faults and fixes
 ==================
@@ -260,7 +263,114 @@ entered only from a run record.
      - Run record power-01 names the netlists of run ``capelin-21`` and
        counts the 1,077 hold delay cells apart from the 7,405 registers.
 
-3 Items without a fault
+3 Spare cells and the metal-only change
+=======================================
+
+The table below gives the faults of the plan of releases 1.2 and 1.2.1
+in the form of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 18 12
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - high
+     - About 15 spare flip-flops at the top and 6 or 7 in each lane, with
+       every input tied, clock and scan enable included, and off the
+       chains. Sign-off's constraint check sees unclocked registers and
+       unconstrained data pins, and the project's scan checks report
+       scan flip-flops on no chain and with their scan enable off
+       ``scan_en``.
+     - A spare flip-flop is on a chain, clocked from the tree, with its
+       scan enable on ``scan_en`` and only its data input tied. Clusters
+       are placed before stitching and the clock tree. Spare flip-flops
+       are not held from sizing.
+     - Sign-off of release 1.2 at both levels, the project's scan
+       checks, and the list of spare flip-flops with their chain and
+       clock
+     - In runs ``capelin-27`` and ``capelin-28`` both levels passed sign-off
+       and the scan checks. The scan trace of ``capelin-28`` lists the 12
+       spare flip-flops of the top and the 5 of each lane on their chains,
+       each clocked from the clock port's net through the tree, with its
+       scan enable on ``scan_en``.
+   * - S2
+     - medium
+     - The 1.2 power target of at most 93.53 mW left 0.004 mW over the
+       93.5262 mW of 1.1, while a new placement of the same netlist moved
+       the top by 0.5 mW (capelin-19 to capelin-21) and the spare
+       flip-flops alone add about 0.08 mW.
+     - The target is 93.53 mW plus the spares' own power plus 0.5 mW for
+       a new placement, with the spares reported apart.
+     - Power record of release 1.2 with the spares' share apart
+     - In run ``capelin-27`` the chip drew 92.76 mW, the spares 0.17 mW of
+       it, against a target of 94.20 mW (run record capelin-27).
+   * - S3
+     - high
+     - The 1.2 database that the change starts from is rebuilt, not kept.
+       The hand-off's checksums cover files that carry run times, so a
+       correct rebuild fails the comparison, while a rebuild at another
+       thread count, or with the changed wrappers, moves cells and still
+       passes the frozen check against itself. The hand-off held no lane
+       DEF.
+     - The base is rebuilt from the commit of release 1.2 at the thread
+       count of its release build, and the flow stops before the change
+       unless the DEF and the netlist of both levels equal those of the
+       1.2 release build by checksum. The hand-off records both DEFs and
+       the thread count.
+     - The base rebuild of release 1.2.1 with its comparison, and the
+       comparison seen to fail on a base built otherwise
+     - In run ``capelin-28`` the base rebuilt from commit ``48fcadd`` at 8
+       threads equaled the release build in all four files before the
+       change. Release 1.1 rebuilt at 8, 4 and 1 thread came out equal
+       each time, so a failure on a thread count could not be shown; the
+       comparison failed on the sums of another layout and of another
+       commit (run record base-01). The hand-off of ``capelin-27`` holds
+       both DEFs and ``BUILD.csv`` with 8 threads.
+   * - S4
+     - medium
+     - The control pins sit in the middle of the macro's pin edge. A
+       cluster 100 um from the edge at the far end of a channel meets a
+       plain distance rule but lies about 500 um from the pin, where an
+       AND2 at the slow corner gives about 0.63 ns of slew against the
+       macro's 0.595 ns, and a metal-only change cannot resize it.
+       Clusters shared across a pair gave 18 AND2 for 36 uses.
+     - Every macro has two free AND2 near its ``A_MEN`` pin, from a
+       cluster in the middle of its pin channel with four AND2. Slew at
+       the control pins is checked with sign-off's slow parasitics beside
+       slack.
+     - Slack and slew at every macro's control pins on releases 1.1 and
+       1.2.1, and the distance from each used spare to its pin
+     - Run record pins-01 bound a spare AND2 to 130 um, not 200 um, from
+       ``A_MEN``, and the spare report of ``capelin-27`` found two free
+       AND2 within 130 um of every macro. In ``capelin-28`` each used AND2
+       stood 28 to 89 um from its pin, and the slowest slews were 0.333 ns
+       at ``A_MEN`` and 0.122 ns at ``A_WEN`` and ``A_REN`` against
+       0.595 ns, with at least 2.375 ns of setup slack.
+   * - S5
+     - medium
+     - The router of a metal-only change also moves neighbouring and
+       clock wires, and a new wire joined only to a spare input on a low
+       layer can break the antenna ratio. The usual repair adds diode
+       cells, which the frozen check counts as added cells, and the
+       frozen clock check compares cells, places and sinks, not wires.
+     - Two antenna diodes in every cluster. Antennas are mended by a
+       layer change or a spare diode. Timing, slew and the stricter
+       antenna reading are run again on release 1.2.1, and the documents
+       say that neighbouring and clock wires may be rerouted.
+     - Sign-off of release 1.2.1 with the frozen check, and the stricter
+       antenna reading of its GDS
+     - In run ``capelin-28`` the change needed no diode (no net of it broke
+       the antenna rule), sign-off's frozen check and antenna check passed
+       with 125 nets routed again, and the stricter reading of its GDS
+       found no marker.
+
+4 Items without a fault
 =======================
 
 The review of limits and mode changes showed no fault in scan shift, the
