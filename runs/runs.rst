@@ -82,6 +82,12 @@ capelin-22  capelin release  +0.526   0      +0.082 0        0     816,738  cape
 capelin-23  capelin signoff  +0.526   0      +0.082 0        0     816,738  capelin-23
 bench-05    capelin rtl      --       --     --     --       --    --       bench-05
 bench-06    capelin rtl      --       --     --     --       --    --       bench-06
+base-01     capelin final    +0.615   0      +0.095 --       --    816,738  base-01
+capelin-24  capelin signoff  +0.535   0      +0.104 1        --    828,878  capelin-24
+capelin-25  capelin signoff  +0.302   0      +0.094 1        0     828,923  capelin-25
+capelin-26  capelin signoff  +0.302   0      +0.094 --       0     828,923  capelin-26
+capelin-27  capelin release  +0.423   0      +0.092 0        0     827,423  capelin-27
+capelin-28  capelin release  +0.423   0      +0.092 --       0     827,423  capelin-28
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -124,6 +130,17 @@ failed, so it has no figures. The overflow of the gating-01 rows is the
 count of gcell edges over capacity after the final global route. Capelin-22 gives sign-off figures and is the run of
 release 1.1. Capelin-23 repeats its build at a later commit.
 
+Row base-01 gives the flow's own figures of release 1.1 rebuilt by ``make
+eco-base`` at 8, 4 and 1 threads, which came out byte for byte the same
+as capelin-22. Capelin-24 to capelin-28 are the runs of releases 1.2 and
+1.2.1. Capelin-24 gives the flow's own figures, since its top sign-off
+was stopped after its capacitance failure; capelin-25 to capelin-28 give
+sign-off figures. Capelin-26 and capelin-28 are metal-only changes on the
+routed tops of capelin-25 and capelin-27, whose global route they keep
+but for the changed nets, so they have no overflow of their own and the
+area of their base. Capelin-27 is the run of release 1.2 and capelin-28
+that of release 1.2.1.
+
 The rows bench-05 and bench-06 are runs of sign-off's function checks on
 the RTL of release 1.1 with a new case and a new extra bench, so they have
 no timing or layout figures. Run
@@ -131,4 +148,7 @@ records bench-01 to bench-04 describe such runs of their time and have no
 rows. Run record synth-01 compares synthesis settings of the top on the
 frozen RTL, with no layout, and has no row here. Run records power-01,
 power-02, drc-01 and margin-02 analyse the builds of capelin-21 and
-capelin-22 and have no rows of their own.
+capelin-22, run record pins-01 that of capelin-22, and margin-03 that of
+capelin-27; none has a row of its own. Run record power-03 is a duty run
+and function check of the SRAM wrappers of release 1.2.1 on RTL, with no
+layout.
