@@ -298,12 +298,13 @@ drc-01).
 
 The layout of the top after detailed routing, and its clock nets alone,
 are shown below, as ``make top-layout-picture`` and ``make
-top-clock-picture`` drew them from the final DEF of this run.
+top-clock-picture`` drew them from the final DEF of this run. They are
+kept in runs/pictures, since doc/ shows the last release.
 
-.. image:: ../doc/capelin_layout.png
+.. image:: pictures/capelin-22_layout.png
    :alt: Top level after detailed routing, run capelin-22
 
-.. image:: ../doc/capelin_clock_tree.png
+.. image:: pictures/capelin-22_clock_tree.png
    :alt: Clock nets of the top level, run capelin-22
 
 9 Release runs and hand-off

@@ -54,7 +54,7 @@ The flat timing, the clock report and the other own checks gave the
 figures of capelin-22. Since the final DEF is the same, the layout picture
 of capelin-22, drawn from that DEF, shows this layout as well.
 
-.. image:: ../doc/capelin_layout.png
+.. image:: pictures/capelin-22_layout.png
    :alt: Top level after detailed routing, runs capelin-22 and capelin-23
 
 The release runs and ``make handoff`` were not repeated, and the extra DRC
