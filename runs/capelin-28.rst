@@ -406,8 +406,9 @@ free for a later change.
 ======
 
 * Sign-off's SRAM power reads a saving of 9.65 mW where the state table
-  supports the estimated 0.70 mW (section 3.3). The chip's 83.12 mW is
-  therefore not the power of release 1.2.1; about 92.06 mW is inferred.
+  supports the estimated 0.70 mW (section 3.3). The chip's 83.12 mW
+  therefore understates the power of release 1.2.1, which is inferred
+  at about 92.06 mW.
 * The slew at ``A_MEN`` of ``u_acc_bank3`` is 0.333 ns, within the
   limit of 0.595 ns and the derivation of the specification, section
   8.5, but over 0.3 ns, the slew that section keeps the AND2 outputs
