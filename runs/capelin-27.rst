@@ -10,7 +10,28 @@ capelin-27: the run of release 1.2
 1 Run
 =====
 
-(written by the release)
+Commit ``48fcadd`` is release 1.2. It is the candidate of run capelin-25
+with each lane clock pin taken one buffer later at the top
+(``flow/capelin/lane_clock.tcl``). ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` ran in a clean checkout and gave::
+
+    SIGNOFF PASS eq_lane: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS capelin: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    checks: 30 passed, 0 failed
+    antenna strict capelin: 0 markers in 31 rules, deck 1901 s, PASS
+    signoff: 0 of 4 steps failed (eq_lane, capelin, checks, antenna)
+
+``signoff lock`` passed in the same checkout. The flat timing runs of the
+checks gave::
+
+    flat timing capelin func slow: setup 0.331 ns, hold 0.271 ns, setup budget 0.397 ns, hold budget 0.028 ns, PASS
+    flat timing capelin func fast: hold 0.092 ns, hold budget 0.029 ns, PASS
+    flat timing capelin shift slow: setup 2.608 ns, hold 0.271 ns, setup budget 1.964 ns, hold budget 0.028 ns, PASS
+    flat timing capelin shift fast: hold 0.092 ns, hold budget 0.029 ns, PASS
+
+The top has 44,727 placed cells, fill and taps aside, and all levels
+123,335 with the four lanes of 19,652. The release runs and the hand-off
+are in section 8.
 
 2 Power
 =======

@@ -10,7 +10,27 @@ capelin-28: the run of release 1.2.1
 1 Run
 =====
 
-(written by the release)
+Commit ``47960f2`` is release 1.2.1: the wrappers' SRAM enable change of
+the Capelin-MUD specification, section 6.3, made in metal alone on the
+routed top of release 1.2 (commit ``48fcadd``, run capelin-27), which
+``flow/eco/base.mk`` names as the base. ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` ran in a clean checkout. It rebuilt the base in
+a checkout of its own at 8 threads, compared its DEF and netlists with
+the sums of the release build, made the change and signed off::
+
+    eco base: commit 48fcadd at 8 threads against the release build at 8, 4 of 4 files equal, PASS
+    sram enable: 18 macros, 192 free AND2 gates
+    sram enable: 36 AND2 gates used, 124 nets routed again
+    sram enable: antenna round 1, 0 nets of the change fail
+    SIGNOFF PASS eq_lane: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS capelin: 30 passed; not applicable: lock, rebuilt, faults, record
+    checks: 30 passed, 0 failed
+    antenna strict capelin: 0 markers in 31 rules, deck 2004 s, PASS
+    signoff: 0 of 4 steps failed (eq_lane, capelin, checks, antenna)
+
+``signoff lock`` passed in the same checkout. The top's thirtieth check
+is the frozen one against the rebuilt base's DEF. The lane is the base's
+own. The release runs and the hand-off are in section 9.
 
 2 Metal-only change
 ===================
