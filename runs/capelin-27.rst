@@ -498,4 +498,24 @@ lane counts at the figure of lane 0, as in sign-off.
 8 Release runs and hand-off
 ===========================
 
-(written by the release)
+The release runs ran on the build of the clean sign-off, in the same
+checkout, the lane's with 4 threads and the top's with 6::
+
+    signoff run signoff/eq_lane.toml --release -j 4 -D build=build --out build/signoff/eq_lane_release
+    signoff run signoff/capelin.toml --release -j 6 -D build=build \
+      -D lane_report=build/signoff/eq_lane/report.json --out build/signoff/capelin_release
+
+Both passed::
+
+    SIGNOFF PASS eq_lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS capelin: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's lock check had nothing to compare, because the lock was not
+yet beside that checkout when the run started; ``signoff lock`` and the
+top's release run, which started later, passed it. The release runs list
+the survivors of release 1.1: lane mutants 6, 23, 97, 105 and 109, and top
+mutants 2, 29 and 102 (runs bench-01 to bench-06). ``make handoff
+HANDOFF_RUN=capelin-27`` then gathered 52 files, among them both DEFs,
+the spare reports and ``BUILD.csv`` with 8 threads for both levels. Its
+DEF of the top equals the sum in ``flow/eco/base.sha256``
+(``f0a03f97...``), which release 1.2.1 compares its rebuilt base with.
