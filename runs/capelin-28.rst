@@ -446,4 +446,18 @@ lane counts at the figure of lane 0, as in sign-off.
 9 Release runs and hand-off
 ===========================
 
-(written by the release)
+The release runs ran on the build of the clean sign-off, in the same
+checkout, as in run capelin-27, the lane's with 4 threads and the top's
+with 6. Both passed::
+
+    SIGNOFF PASS eq_lane: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS capelin: 32 passed; not applicable: rebuilt, faults
+
+The top's release run passed the frozen check against the rebuilt base
+of release 1.2 as well. Both list the survivors of releases 1.1 and 1.2:
+top mutants 2, 29 and 102 and lane mutants 6, 23, 97, 105 and 109; no
+mutant of the changed wrappers survived. ``make handoff
+HANDOFF_RUN=capelin-28`` gathered 52 files; it ran after the clean
+sign-off and before the top's release run, which writes nothing that the
+hand-off takes. Its ``BUILD.csv`` gives 8 threads for both levels, the
+lane's being those of its base build.
