@@ -31,7 +31,7 @@ checks gave::
 
 The top has 44,727 placed cells, fill and taps aside, and all levels
 123,335 with the four lanes of 19,652. The release runs and the hand-off
-are in section 8.
+are in section 9.
 
 2 Power
 =======
@@ -495,7 +495,21 @@ Section 2 rests on the typical-only Liberty of the SRAMs, so its SRAM
 figures are estimates, and its activity leaves out glitch power. Each
 lane counts at the figure of lane 0, as in sign-off.
 
-8 Release runs and hand-off
+8 Pictures
+==========
+
+The layout of the top after detailed routing and its spare clusters over
+the macros are shown below, drawn by ``flow/common/picture.tcl`` from the
+final DEF of this run and by ``make LEVEL=capelin spare-picture`` from its
+spare report.
+
+.. image:: pictures/capelin-27_layout.png
+   :alt: Top level after detailed routing, run capelin-27
+
+.. image:: pictures/capelin-27_spares.png
+   :alt: Spare clusters of the top, all free, run capelin-27
+
+9 Release runs and hand-off
 ===========================
 
 The release runs ran on the build of the clean sign-off, in the same

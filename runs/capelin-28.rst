@@ -30,7 +30,7 @@ the sums of the release build, made the change and signed off::
 
 ``signoff lock`` passed in the same checkout. The top's thirtieth check
 is the frozen one against the rebuilt base's DEF. The lane is the base's
-own. The release runs and the hand-off are in section 9.
+own. The release runs and the hand-off are in section 10.
 
 2 Metal-only change
 ===================
@@ -443,8 +443,26 @@ Section 3 rests on the typical-only Liberty of the SRAMs, so its SRAM
 figures are estimates, and its activity leaves out glitch power. Each
 lane counts at the figure of lane 0, as in sign-off.
 
-9 Release runs and hand-off
-===========================
+9 Pictures
+==========
+
+The layout of the top after the change, its spare clusters with the
+nine whose AND2 gates the change used in red, and its clock nets are shown
+below, as ``make top-layout-picture``, ``make LEVEL=capelin
+spare-picture`` and ``make top-clock-picture`` drew them from this run's
+final DEF and spare report.
+
+.. image:: ../doc/capelin_layout.png
+   :alt: Top level after detailed routing, run capelin-28
+
+.. image:: ../doc/capelin_spares.png
+   :alt: Spare clusters of the top, the nine used ones red, run capelin-28
+
+.. image:: ../doc/capelin_clock_tree.png
+   :alt: Clock nets of the top level, run capelin-28
+
+10 Release runs and hand-off
+============================
 
 The release runs ran on the build of the clean sign-off, in the same
 checkout, as in run capelin-27, the lane's with 4 threads and the top's
