@@ -87,18 +87,23 @@ module lane_hist_port #(
 
   logic [SLOT_BITS-1:0] read_slot;
   logic [2:0]           reads_issued;
+  logic [2:0]           reads_taken;
   logic [2:0]           reads_returned;
   logic [2:0]           reads_needed;
   logic                 read_ready;
   logic                 read_want;
   logic                 read_issue;
+  logic                 read_taken;
 
   assign read_ready   = slot_valid[read_slot] && slot_filled[read_slot] && !slot_fetched[read_slot];
   assign reads_needed = !slot_dmrs[read_slot] ? 3'd4 : (slot_second[read_slot] ? 3'd7 : 3'd0);
   assign read_want    = read_ready && reads_issued != reads_needed;
 
-  // a response with no read of this lane outstanding is dropped
-  assign rsp_write  = rsp_valid_q && reads_issued != 3'd0;
+  // A read is outstanding from the edge that takes it until its response
+  // is sampled; a response with none of the slot's reads outstanding is
+  // dropped. A read still waiting for hreq_ready is not outstanding.
+  assign read_taken = hreq_valid && hreq_ready && !hreq_write;
+  assign rsp_write  = rsp_valid_q && reads_returned != reads_taken;
   assign rsp_slot   = read_slot;
   assign rsp_word   = reads_returned;
   assign fetch_slot = read_slot;
@@ -108,15 +113,20 @@ module lane_hist_port #(
     if (!rst_n) begin
       read_slot      <= '0;
       reads_issued   <= '0;
+      reads_taken    <= '0;
       reads_returned <= '0;
     end else begin
       if (fetch_done) begin
         read_slot      <= next_slot(read_slot);
         reads_issued   <= '0;
+        reads_taken    <= '0;
         reads_returned <= '0;
       end else begin
         if (read_issue) begin
           reads_issued <= reads_issued + 3'd1;
+        end
+        if (read_taken) begin
+          reads_taken <= reads_taken + 3'd1;
         end
         if (rsp_write) begin
           reads_returned <= reads_returned + 3'd1;
