@@ -53,26 +53,8 @@ capelin_LEFS  := $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef) \
 .PHONY: all lane top signoff ci FORCE
 all: lane top
 
-# From release 1.2.1 on, flow/eco/base.mk names the release whose routed
-# databases a metal-only change starts from: the lane is that release's,
-# and the top is its routed database with the changes of flow/eco/.
--include flow/eco/base.mk
-
-# The own checks take the top's floorplan from the base and its final
-# database from the eco variant.
-ifneq ($(ECO_BASE_COMMIT),)
-CHECK_START_capelin = $(BUILD_DIR)/base/build/capelin/orfs/results/$(PLATFORM)/capelin/base/2_floorplan.odb
-CHECK_FINAL_capelin = $(BUILD_DIR)/capelin/orfs/results/$(PLATFORM)/capelin/eco/6_final.odb
-endif
-
-ifeq ($(ECO_BASE_COMMIT),)
 lane:
 	$(MAKE) LEVEL=eq_lane final views
-else
-lane: eco-base
-	@[ -L $(BUILD_DIR)/eq_lane ] || rm -rf $(BUILD_DIR)/eq_lane
-	ln -sfn base/build/eq_lane $(BUILD_DIR)/eq_lane
-endif
 
 top: lane
 	$(MAKE) LEVEL=capelin final views
@@ -190,96 +172,6 @@ handoff:
 	} > MANIFEST.csv
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF_DIR)/MANIFEST.csv) - 1)) files of run $(HANDOFF_RUN) in $(HANDOFF_DIR)"
 
-# =====================================================================
-# Base of the metal-only change
-# =====================================================================
-# The change is made on the routed databases of a release, rebuilt from
-# the release commit in a checkout of its own under $(BUILD_DIR)/base, at
-# the thread count of the release build. The flow promises no equal result
-# at another count, although release 1.1 came out equal at 1, 4 and 8
-# threads (run record base-01). The other files of a build carry paths,
-# run times and dates, so only the DEF and netlist of each level count.
-# flow/eco/base.mk, read above, names the base.
-
-ECO_BASE_DIR   := $(BUILD_DIR)/base
-ECO_BASE_FILES := capelin/final.def capelin/final.v eq_lane/final.def eq_lane/final.v
-ECO_SUMS       := flow/eco/base.sha256
-ECO_SUMS_FROM  ?=
-
-.PHONY: eco-base eco-base-sums
-
-# The base's make gets none of the variables set on this make's command
-# line, so a BUILD_DIR given here never reaches the base's own make.
-ECO_BASE_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
-               $(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),-u $(variable))))
-
-eco-base:
-	@[ -n "$(ECO_BASE_COMMIT)" ] && [ -n "$(ECO_BASE_CORES)" ] || \
-	  { echo "eco base: FAIL: ECO_BASE_COMMIT and ECO_BASE_CORES must be set (flow/eco/base.mk)"; exit 1; }
-	@[ -f $(ECO_SUMS) ] || { echo "eco base: FAIL: $(ECO_SUMS) is missing"; exit 1; }
-
-	@mkdir -p $(ECO_BASE_DIR)/build
-	@[ -d $(ECO_BASE_DIR)/main/.git ] || git clone -q --no-checkout $(CURDIR) $(ECO_BASE_DIR)/main
-	@git -C $(ECO_BASE_DIR)/main fetch -q origin
-	@git -C $(ECO_BASE_DIR)/main -c advice.detachedHead=false checkout -q --force --detach $(ECO_BASE_COMMIT)
-	@git -C $(ECO_BASE_DIR)/main clean -q -f -d
-	@ln -sfn ../build $(ECO_BASE_DIR)/main/build
-
-	@commit=$$(git -C $(ECO_BASE_DIR)/main rev-parse HEAD); \
-	summed=$$(head -1 $(ECO_SUMS) | sed -n 's/.* commit \([0-9a-f]*\) .*/\1/p'); \
-	[ "$$commit" = "$$summed" ] || \
-	  { echo "eco base: FAIL: $(ECO_SUMS) holds the sums of commit $${summed:-none}, not of $$commit"; exit 1; }
-
-	@echo "eco base: building commit $(ECO_BASE_COMMIT) at $(ECO_BASE_CORES) threads in $(ECO_BASE_DIR)"
-	@$(ECO_BASE_ENV) $(MAKE) -C $(ECO_BASE_DIR)/main all BUILD_DIR=build NUM_CORES=$(ECO_BASE_CORES) \
-	  > $(ECO_BASE_DIR)/make.log 2>&1 || \
-	  { tail -20 $(ECO_BASE_DIR)/make.log; echo "eco base: commit $(ECO_BASE_COMMIT) at $(ECO_BASE_CORES) threads, build failed, FAIL"; exit 1; }
-
-	@equal=0; \
-	for file in $(ECO_BASE_FILES); do \
-	  expected=$$(awk -v file=$$file '$$2 == file { print $$1 }' $(ECO_SUMS)); \
-	  if [ -z "$$expected" ]; then \
-	    echo "eco base: $$file has no sum in $(ECO_SUMS)"; \
-	  elif [ ! -f $(ECO_BASE_DIR)/build/$$file ]; then \
-	    echo "eco base: $$file is missing from the base build"; \
-	  else \
-	    actual=$$(sha256sum < $(ECO_BASE_DIR)/build/$$file | cut -d ' ' -f 1); \
-	    if [ "$$actual" = "$$expected" ]; then \
-	      equal=$$((equal + 1)); \
-	    else \
-	      echo "eco base: $$file differs from the release build (sha256 $$actual, release $$expected)"; \
-	    fi; \
-	  fi; \
-	done; \
-	summed=$$(head -1 $(ECO_SUMS) | sed -n 's/.* at \([0-9]*\) threads.*/\1/p'); \
-	total=$(words $(ECO_BASE_FILES)); \
-	[ $$equal -eq $$total ] && verdict=PASS || verdict=FAIL; \
-	echo "eco base: commit $(ECO_BASE_COMMIT) at $(ECO_BASE_CORES) threads against the release build at $$summed, $$equal of $$total files equal, $$verdict"; \
-	[ $$verdict = PASS ]
-
-# Sums of a release build folder, which must have been built from
-# ECO_BASE_COMMIT at ECO_BASE_CORES threads
-eco-base-sums:
-	@[ -n "$(ECO_SUMS_FROM)" ] || { echo "eco base sums: FAIL: ECO_SUMS_FROM must name a release build folder"; exit 1; }
-	@commit=$$(git rev-parse --verify -q '$(ECO_BASE_COMMIT)^{commit}') || \
-	  { echo "eco base sums: FAIL: ECO_BASE_COMMIT '$(ECO_BASE_COMMIT)' is not a commit"; exit 1; }; \
-	for level in capelin eq_lane; do \
-	  cores=$(ECO_SUMS_FROM)/$$level/final.cores; \
-	  if [ ! -f $$cores ]; then \
-	    echo "eco base sums: $$level has no recorded thread count, $(ECO_BASE_CORES) taken from flow/eco/base.mk"; \
-	  elif [ "$$(cat $$cores)" != "$(ECO_BASE_CORES)" ]; then \
-	    echo "eco base sums: FAIL: $$level was built at $$(cat $$cores) threads, not $(ECO_BASE_CORES)"; exit 1; \
-	  fi; \
-	done; \
-	for file in $(ECO_BASE_FILES); do \
-	  [ -f $(ECO_SUMS_FROM)/$$file ] || { echo "eco base sums: FAIL: $$file is missing"; exit 1; }; \
-	done; \
-	{ \
-	  echo "# Generated by make eco-base-sums from the release build of commit $$commit at $(ECO_BASE_CORES) threads"; \
-	  (cd $(ECO_SUMS_FROM) && sha256sum $(ECO_BASE_FILES)); \
-	} > $(ECO_SUMS).new && mv $(ECO_SUMS).new $(ECO_SUMS)
-	@echo "eco base sums: $(words $(ECO_BASE_FILES)) files in $(ECO_SUMS)"
-
 # Landing checks: sign-off's checks of the function at both levels, the
 # unit testbenches, the workload's rate and enable duty, the lane through
 # global placement with its stage and floorplan checks, equivalence of
@@ -330,14 +222,7 @@ ifneq ($(LEVEL),)
 # =====================================================================
 # Folders of one level
 # =====================================================================
-# The top of a metal-only change is a flow variant of its own, eco, whose
-# first result is the base's routed database with the change.
 VARIANT := base
-ifneq ($(ECO_BASE_COMMIT),)
-ifeq ($(LEVEL),capelin)
-VARIANT := eco
-endif
-endif
 
 OUT     := $(BUILD_DIR)/$(LEVEL)
 WORK    := $(abspath $(OUT))/orfs
@@ -430,9 +315,6 @@ netlist: $(OUT)/synth.v
 	$(call refresh,place,$(PLACE_INPUTS),3_ 4_ 5_ 6_)
 	$(call refresh,cts,$(CTS_INPUTS),4_ 5_ 6_)
 	$(call refresh,route,$(ROUTE_INPUTS),5_2 5_3 5_route 6_)
-ifeq ($(VARIANT),eco)
-	$(call refresh,eco,$(ECO_INPUTS),6_)
-endif
 
 # =====================================================================
 # Layout stages
@@ -455,47 +337,12 @@ grt: netlist
 route: netlist
 	$(ORFS) route
 
-# =====================================================================
-# Metal-only change
-# =====================================================================
-# The change's stage runs on the base's routed top, which eco-base has
-# rebuilt and compared with the release build, and stands in for the
-# fill stage of the eco variant; the flow's final report and GDS follow.
-# Its inputs are the stage script and the base's sums.
-ECO_BASE_RESULTS = $(abspath $(ECO_BASE_DIR))/build/capelin/orfs/results/$(PLATFORM)/capelin/base
-ECO_STAGE        = flow/eco/sram_enable.tcl
-ECO_INPUTS       = $(ECO_STAGE) $(ECO_SUMS)
-ECO_SPARE_REACH  = 130
-ECO_ANTENNA_ROUNDS = 3
-
-$(RESULTS)/6_1_fill.odb:
-	@[ "$(VARIANT)" = eco ] || { echo "eco: FAIL: no base is named in flow/eco/base.mk"; exit 1; }
-	@[ -f $(ECO_BASE_RESULTS)/6_final.odb ] || { echo "eco: FAIL: run make eco-base first"; exit 1; }
-	mkdir -p $(RESULTS)
-	cp $(ECO_BASE_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
-	cp $(ECO_BASE_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
-	ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_DB=$@.new \
-	  ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_STAGE) RUN_LOG_NAME_STEM=6_0_eco > $(OUT)/eco.log 2>&1 || \
-	  { tail -20 $(OUT)/eco.log; exit 1; }
-	grep -E '^(sram enable|eco gate)' $(OUT)/eco.log
-	mv $@.new $@
-
-ifeq ($(VARIANT),eco)
-FINAL_STEPS = $(RESULTS)/6_1_fill.odb
-FINAL_FLOW  = do-6_report do-gds
-else
-FINAL_STEPS =
-FINAL_FLOW  = finish
-endif
-
 # Thread count of the layout, for the hand-off and a later rebuild. A call
 # that rebuilds no stage keeps the record, and one that rebuilds some
 # stages at another count than the rest records mixed.
 final: netlist
 	@touch $(OUT)/final.start
-	$(if $(FINAL_STEPS),$(MAKE) --no-print-directory LEVEL=$(LEVEL) $(FINAL_STEPS))
-	$(ORFS) $(FINAL_FLOW)
+	$(ORFS) finish
 	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
 	cp $(RESULTS)/6_final.v $(OUT)/final.v
 	cp $(RESULTS)/6_final.sdc $(OUT)/final.sdc
@@ -516,12 +363,12 @@ final: netlist
 	fi; \
 	echo "layout threads: $$(cat $$cores)"
 
-# Spare report of the final layout. At the top of a base layout every
-# macro needs two free AND2 gates within SPARE_PIN_REACH um of its A_MEN
-# pin (specification, section 8.5), or the target fails; a metal-only
-# change uses them.
+# Spare report of the final layout. At the top every macro needs two free
+# AND2 gates within SPARE_PIN_REACH um of its A_MEN pin (specification,
+# section 8.5), or the target fails, so that a metal-only change can gate
+# its control pins.
 SPARE_PIN_REACH = 130
-ifeq ($(LEVEL)-$(VARIANT),capelin-base)
+ifeq ($(LEVEL),capelin)
 SPARE_REPORT_VARS = SPARE_PIN_REACH=$(SPARE_PIN_REACH)
 endif
 

@@ -22,18 +22,6 @@ def   = "$build/capelin/final.def"
 gds   = "$build/capelin/final.gds"
 
 # ------------------------------------------------------------------
-# Metal-only change
-# ------------------------------------------------------------------
-# Release 1.2.1 is release 1.2 with the SRAM enable change in the metal
-# and via layers alone. The start is the top of release 1.2 rebuilt from
-# its commit, which make eco-base compares with the release build.
-# Wires may differ, the changed nets' and any that the router moved.
-[frozen]
-start  = "$build/base/build/capelin/final.def"
-keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.2.1 changes the metal and via layers of release 1.2 alone"
-
-# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 [[mode]]
