@@ -422,10 +422,11 @@ readout, with the record's prbs and user numbers.
 
 Banks are read out one at a time, in the order they were queued. For user 0
 and then user 1, and for each data symbol d from 0 to 11, the exponent word
-is read first and the N/4 soft symbol words follow. Each word becomes one
-beat with the user's number from the record, ``out_scale`` from the
-exponent word, ``out_first`` on the first beat of the user and ``out_last``
-on the last. A block of N points leaves in 2 x 12 x N/4 beats.
+is read first and the N/4 soft symbol words follow. Each soft symbol word
+becomes one beat with the user's number from the record, ``out_scale`` from
+the exponent word, ``out_first`` on the first beat of the user and
+``out_last`` on the last. A block of N points leaves in 2 x 12 x N/4 beats.
+The pace of the readout is free.
 
 Reads are issued only while the four-entry beat queue has room for their
 data, so the readout stops without loss when ``out_ready`` is 0. A bank that

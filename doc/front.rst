@@ -214,8 +214,11 @@ have no meaning on DMRS subcarriers.
 
 A dropped beat takes one cycle. A subframe start adds one cycle before its
 first beat is dealt. Each record that is sent at the end of a cut symbol or
-subframe takes one cycle, and so does each data symbol that a subframe start
-closes. A record that falls due at a dealt subcarrier costs no cycle.
+subframe takes one cycle. A data symbol that ends while records of it are
+still owed takes one cycle more, and so does each data symbol that a
+subframe start closes. A subframe start that closes data symbols adds one
+cycle before their records. A record that falls due at a dealt subcarrier
+costs no cycle.
 
 3.2 Sequence number
 -------------------
@@ -380,8 +383,8 @@ The macro pins are tied as shown below.
 Macro pin    Connection
 ============ ============================================================
 A_MEN        enable
-A_WEN        write
-A_REN        inverse of write
+A_WEN        enable and write
+A_REN        enable and not write
 A_DLY        1
 A_BM         all ones
 A_BIST_*     0

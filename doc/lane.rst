@@ -8,7 +8,7 @@ Equalizer lane
 =========================
 
 The equalizer lane ``eq_lane`` takes subcarriers from the deal bus and keeps
-up to ``RE_SLOTS`` of them in flight. A DMRS subcarrier of symbol 3 leaves
+up to ``RE_SLOTS`` of them in its slot file. A DMRS subcarrier of symbol 3 leaves
 its least-squares terms in the history bank as held terms. A DMRS subcarrier
 of symbol 10 reads the history and the held terms back, forms the pair mean
 and folds it into the history. A data subcarrier reads the history, solves
@@ -267,15 +267,18 @@ products of the results.
 
 The front sets the rate. A data subcarrier takes 33 cycles of it, the 32
 issue cycles and one cycle to start the next. A DMRS subcarrier takes 16
-issue cycles, the fold and the history writes, which come to about 27
-cycles on symbol 3 and 28 on symbol 10 with an idle bank. The back end
+issue cycles, the fold and the history writes, which come to about 29
+cycles on symbol 3 and 31 on symbol 10 with uncontended history reads.
+The back end
 takes 27 cycles for a subcarrier and works on the previous one while the
 front forms the next. The lane therefore keeps one subcarrier every 40
 cycles with room to spare, as long as the deal bus and the history port
 keep up.
 
-With no stalls at any port, a data result reaches the result register 81
-cycles after its header beat is accepted.
+A data result reaches the result register 83 cycles after its header beat
+is accepted, with ``res_ready`` at 1, a deal bus that keeps up and
+uncontended reads through the crossbar of Input side and history
+crossbar, section 4.
 
 4 Port behaviour
 ================
@@ -301,8 +304,10 @@ the oldest DMRS slot whose arithmetic is done, in ascending word order, and
 take precedence over reads. A request is held unchanged until ``hreq_ready``
 is 1. Word w of subcarrier s has bank s mod 8 and word 7 (s div 8) + w.
 
-A response that arrives while no read of the lane is outstanding is
-dropped. The lane does not check that a read reaches a word after the write
+A read is outstanding from the edge that takes it until the edge at which
+its response is sampled. Whether a response sampled at the taking edge
+itself counts for that read is free. A response that arrives while no read
+of the lane is outstanding is dropped. The lane does not check that a read reaches a word after the write
 that updates it. The fence of the distributor after a DMRS symbol ensures
 this between symbols, and within a symbol every subcarrier has its own
 words.
@@ -315,7 +320,8 @@ Data results leave in acceptance order with the tag of interface section
 so ``res_valid`` is 0 for at least one cycle between two results. While a
 result waits for ``res_ready``, the back end and the Gram unit keep the
 results that follow, and then the slots fill and ``sub_ready`` falls.
-Nothing is dropped.
+Under a result stall the lane so holds up to ``RE_SLOTS`` + 5 data
+subcarriers, and it drops none.
 
 4.4 DMRS busy
 -------------

@@ -110,7 +110,11 @@ the lanes.
 
 The workload run of the top's testbench sends two subframes with every
 narrowband allocated in full and an input that never stalls. It measured
-13.496 M data resource elements per second, 95% above the rate needed.
+13.496 M data resource elements per second, 95% above the rate needed, as
+the allocated data beats that the input accepts over the cycles from the
+first of them to the last. The run takes 136,794 cycles from the start of
+the simulation to its end, the fixed drain after the last output beat
+included.
 Over the run's window the IDFT held a job in 92.2% of the cycles, the
 collector had both buffers taken in 89.1%, and the lanes' deal ports were
 busy in 59 to 76%. The ingress and the deal bus were busy in 12%, and the
@@ -318,8 +322,8 @@ Unit              Function
 5.1 Function
 ============
 
-A lane takes one subcarrier at a time from the deal bus and holds up to
-``RE_SLOTS`` resource elements in flight. The parameter may be set from 3 to
+A lane takes one subcarrier at a time from the deal bus and keeps up to
+``RE_SLOTS`` subcarriers in its slot file. The parameter may be set from 3 to
 6, and its value is chosen after the first synthesis to bring the lane
 nearest its cell estimate. The units, number formats, arithmetic and
 schedule of the lane, and the chosen value, are given in Equalizer lane.
@@ -412,16 +416,16 @@ Pin       High when
 ``A_REN`` ``enable`` and not ``write``
 ========= ======================================
 
-The table gives the function of release 1.2.1. Releases 1.0 to 1.2
+The table gives the function from release 1.2.1 on. Releases 1.0 to 1.2
 drove ``A_WEN`` from ``write`` and ``A_REN`` from its inverse, also while
 ``enable`` was low, so one of the two was high in almost every disabled
 cycle. The macro makes no access while ``A_MEN`` is low, so the read
 data, the contents and the function at the ports are the same in every
 release. Its typical Liberty charges a clock edge with ``A_MEN`` low and
-``A_REN`` or ``A_WEN`` high, which release 1.2.1 avoids. Release 1.2.1 is
-built in metal only, with two spare AND2 gates at each macro. In every
-release ``A_REN`` is low during a write, so a write leaves the last read
-word on ``rdata``.
+``A_REN`` or ``A_WEN`` high, which the gating avoids. Release 1.2.1 made
+the gating in metal only, with two spare AND2 gates at each macro, and
+later releases synthesize it from the RTL. In every release ``A_REN`` is
+low during a write, so a write leaves the last read word on ``rdata``.
 
 ==================
 7 History crossbar
@@ -649,8 +653,8 @@ The layers and the power grid of each level are given below.
 ============= =============== ===============================================
 Level         Signal layers   Grid
 ============= =============== ===============================================
-``eq_lane``   Metal1 to       Metal1 rails, vertical Metal4 straps of 1 um
-              Metal4          every 25.2 um for each supply (8% of Metal4),
+``eq_lane``   Metal1 to       Metal1 rails, vertical Metal4 straps of 2 um
+              Metal4          every 50.4 um for each supply (8% of Metal4),
                               horizontal Metal5 straps as the block's pins
 ``capelin``   Metal1 to       Metal1 rails, TopMetal1 and TopMetal2 straps,
               Metal5          Metal5 straps over each SRAM crossing its
@@ -661,10 +665,8 @@ Level         Signal layers   Grid
 Metal1 and Metal5 both run east-west, so the lane's Metal4 straps are what
 join its rails to its Metal5 pins. The static IR drop limit of 3% per rail
 is shared out as 2% at the top and 1% in the lane, because the drops of the
-two levels add. The lane's straps are at half the planned pitch of 50 um,
-because the layout flow's estimate of the drop along the rails between
-straps was over the lane's share at that pitch. The widths and pitches of
-the top grid are given in Top-level floorplan, section 8.
+two levels add. The widths and pitches of the top grid are given in
+Top-level floorplan, section 8.
 
 ===================
 10 Size and outline

@@ -57,7 +57,11 @@ budgets.
 (specification, section 3.4). **Release 1.0** is commit `6ca1a8d` (run
 capelin-21), with the ungated RTL. Each release stays buildable from its
 own commit, and the locked testbench of release 1.0 passes unchanged on
-every one; the workload takes its 136,794 cycles in each.
+every one; the workload takes its 136,794 cycles in each. That count runs
+from the start of the simulation to the end of the run, the fixed drain
+after the last output beat included, and the rate of 13.496 M data
+resource elements per second counts the allocated data beats that the
+input accepts, over the cycles from the first of them to the last.
 
 The figures below name their run: capelin-21 for release 1.0,
 capelin-22 for release 1.1, capelin-27 for release 1.2 and capelin-28
