@@ -51,7 +51,7 @@ UNITS_INCLUDE       = +incdir+$(UNITS_COMMON)
 # functions of the seed, the folder it runs in, the vectors it reads and
 # its own plusargs. The output side benches read their vectors by bare
 # file name, so they run in the vector folder.
-UNITS_BENCHES = lane_tb lane_port_tb lane_gating_tb capelin_gating_tb front_tb xbar_tb back_tb idft_tb
+UNITS_BENCHES = lane_tb lane_response_tb lane_port_tb lane_gating_tb capelin_gating_tb front_tb xbar_tb back_tb idft_tb
 
 # lane_tb
 UNIT_FILES_lane_tb          = $(UNITS_CELLS) $(UNITS_LANE_RTL) $(UNITS_LANE_PACKAGES) $(UNITS_INCLUDE) \
@@ -65,6 +65,20 @@ UNIT_MODE_lane_tb_steady    = +stall=0 +ready=100 +hready=100 +contention=0
 UNIT_MODE_lane_tb_slow      = +stall=60 +ready=15 +hready=30 +contention=3
 UNIT_PASS_lane_tb           = ^BENCH PASS$$
 UNIT_FIGURE_lane_tb         = s/^\([0-9]* beats, [0-9]* results, [0-9]* cycles\)$$/\1/p
+
+# The response bench sets the lane's slot count through its parameter and
+# checks it against +slots, so a lost parameter fails the run.
+UNIT_FILES_lane_response_tb  = $(UNITS_CELLS) $(UNITS_LANE_RTL) $(UNITS_LANE_PACKAGES) $(UNITS_INCLUDE) \
+                               tests/unit/lane/lane_response_tb.sv
+UNIT_FOLDER_lane_response_tb = $(CURDIR)
+UNIT_VECTORS_lane_response_tb = $(addprefix $(UNITS_VECTORS)/lane_response/$(1)/,lane_beats.hex lane_memory.hex \
+                                  lane_results.hex)
+UNIT_ARGS_lane_response_tb   = +vectors=$(UNITS_VECTORS)/lane_response/$(1)
+UNIT_MODES_lane_response_tb  = between3 waiting3 between6 waiting6
+$(foreach slots,3 6,$(foreach case,between waiting,\
+  $(eval UNIT_MODE_lane_response_tb_$(case)$(slots) = -G RE_SLOTS=$(slots) +slots=$(slots) +case=$(case))))
+UNIT_PASS_lane_response_tb   = ^BENCH PASS$$
+UNIT_FIGURE_lane_response_tb = s/^RE_SLOTS [0-9]*, \(.* cycles\)$$/\1/p
 
 # The port bench keeps its vectors in the cases folder and steps through
 # its own phases, so it has one mode.
@@ -175,6 +189,14 @@ endef
 $(UNITS_VECTORS)/lane/%/lane_beats.hex $(UNITS_VECTORS)/lane/%/lane_memory.hex \
 $(UNITS_VECTORS)/lane/%/lane_results.hex: tests/unit/lane/gen_vectors.py $(UNITS_MODEL)
 	$(call unit_generate,lane vectors seed $*,$(UNITS_PYTHON) tests/unit/lane/gen_vectors.py $* $(UNITS_LANE_SUBCARRIERS) $(@D))
+
+# six subcarriers of DMRS symbols 3 and 10 and two data symbols
+UNITS_RESPONSE_SUBCARRIERS = 136,223,90,346,404,31
+
+$(UNITS_VECTORS)/lane_response/%/lane_beats.hex $(UNITS_VECTORS)/lane_response/%/lane_memory.hex \
+$(UNITS_VECTORS)/lane_response/%/lane_results.hex: tests/unit/lane/gen_vectors.py $(UNITS_MODEL)
+	$(call unit_generate,lane response vectors seed $*,$(UNITS_PYTHON) tests/unit/lane/gen_vectors.py $* 6 $(@D) \
+	  --subcarriers $(UNITS_RESPONSE_SUBCARRIERS) --rounds 1)
 
 $(UNITS_VECTORS)/back/%/back_lines.hex $(UNITS_VECTORS)/back/%/back_beats.hex \
 $(UNITS_VECTORS)/back/%/plusargs: tests/unit/back/back_vectors.py $(UNITS_MODEL)
