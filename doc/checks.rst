@@ -651,7 +651,7 @@ the inverse of ``A_WEN`` also while        ``A_WEN`` high with ``A_MEN`` low
 9.1 Benches
 -----------
 
-Eight unit testbenches in ``tests/unit`` check one part of the design each,
+Nine unit testbenches in ``tests/unit`` check one part of the design each,
 against the bit-exact models, against a model of their own or against
 release 1.0. They are listed below.
 
@@ -660,6 +660,8 @@ Bench                 Design                          Checks
 ===================== =============================== ==========================================
 ``lane_tb``           ``eq_lane``                     results and history words against the lane
                                                       model, with stalls at every port
+``lane_response_tb``  ``eq_lane`` at 3 and 6 slots     history responses with no read outstanding,
+                                                      every request, fold and result after them
 ``lane_port_tb``      ``eq_lane``                     handshakes, ``dmrs_busy``, request order
                                                       and result latency at the lane's ports
 ``lane_gating_tb``    ``eq_lane`` and the lane of     every output in every cycle against the
@@ -684,12 +686,13 @@ model, and ``front_tb`` and ``xbar_tb`` use none of these files.
 File                  Contents
 ===================== ==========================================================
 ``unit_bench.sv``     package with the plusarg reader, the vector file reader
-                      and the pass line of ``lane_tb`` and both gating benches
+                      and the pass line of the lane benches and both gating
+                      benches
 ``lane_bench.sv``     package with the deal rule, the lane's vector files and
-                      the history bank model of ``lane_tb`` and
-                      ``lane_gating_tb``
-``lane_signals.svh``  port signals of ``eq_lane``, included by ``lane_tb`` and
-                      ``lane_gating_tb``
+                      the history bank model of ``lane_tb``,
+                      ``lane_response_tb`` and ``lane_gating_tb``
+``lane_signals.svh``  port signals of ``eq_lane``, included by ``lane_tb``,
+                      ``lane_response_tb`` and ``lane_gating_tb``
 ``idft_signals.svh``  port signals of the IDFT, included by ``back_tb`` and
                       ``idft_tb``
 ``output_compare.sv`` comparator of every output in every cycle, used by both
@@ -701,6 +704,24 @@ stalls, backpressure with late reads, a reset in mid-traffic and
 full-scale vectors). ``front_tb`` also resets the input side in
 mid-traffic and runs in test mode, and ``idft_tb`` cuts every third job
 with a reset when ``+reset`` is given.
+
+``lane_response_tb`` sends the lane one ``hrsp_valid`` pulse of random data
+while no read of the lane is outstanding, which the lane must drop
+(Equalizer lane, section 4.2). It deals subcarriers 136, 223, 90, 346, 404
+and 31 as DMRS symbol 3, as symbol 10 and as two data symbols, with no deal
+stall and ``res_ready`` at 1. The history port behaves as the uncontended
+crossbar does. A request is taken whenever ``hreq_ready`` is 1,
+``hreq_ready`` is 0 in the cycle after each take, and each read is answered
+5 edges after the edge that took it. In mode ``between`` the pulse comes
+while a symbol-10 slot is between its reads and a fold write of the slot
+before it holds the next read back, which happens before word 2 of
+subcarrier 90. In mode ``waiting`` the bench holds the read of word 3 of
+subcarrier 136 in the lane's request register, with ``hreq_ready`` at 0
+until every earlier read has returned, and sends the pulse then. Every read
+address is checked in order against the words that the dealt slots need,
+every write against its address and the lane model's word, and every
+result against the model. The slot count is the bench's parameter
+``RE_SLOTS``, and a run fails when it differs from ``+slots``.
 
 ``lane_gating_tb`` holds the clock gated lane to the function of release
 1.0, cycle for cycle. ``make`` reads the lane's files of commit ``6ca1a8d``
@@ -744,8 +765,8 @@ to release 1.0 on every case as soon as the RTL changes.
 9.2 Runs
 --------
 
-``make units`` writes the vectors of ``lane_tb``, ``back_tb`` and
-``idft_tb`` from their generators beside the benches into
+``make units`` writes the vectors of ``lane_tb``, ``lane_response_tb``,
+``back_tb`` and ``idft_tb`` from their generators beside the benches into
 ``build/units/vectors``, one folder for each generator and seed. A set is
 written again only when its generator or a model file changes.
 ``lane_port_tb`` reads its two vector sets from ``tests/cases``, and the
@@ -754,22 +775,26 @@ with 4 threads, once for each seed of ``UNITS_SEEDS`` (1 to 5) and each
 mode below. The seed is given to the simulator, to the generator and to
 the bench where it takes ``+seed``.
 
-============== ============== ================================================
-Bench          Mode           Plusargs
-============== ============== ================================================
-``lane_tb``    default        none (30% deal stalls, results and requests
-                              taken in 60% and 70% of cycles, reads up to 3
-                              cycles late)
-``lane_tb``    steady         ``+stall=0 +ready=100 +hready=100 +contention=0``
-``lane_tb``    slow           ``+stall=60 +ready=15 +hready=30 +contention=3``
-``back_tb``    default        none (decoder ready in 6 of 8 cycles)
-``back_tb``    backpressure   ``+ready=2``
-``back_tb``    open           ``+ready=8``
-``idft_tb``    plain          none (combiner always prepared)
-``idft_tb``    stall          ``+stall=40``
-``idft_tb``    reset          ``+reset``
-``idft_tb``    reset_stall    ``+reset +stall=40``
-============== ============== ================================================
+==================== ============== ================================================
+Bench                Mode           Plusargs
+==================== ============== ================================================
+``lane_tb``          default        none (30% deal stalls, results and requests
+                                    taken in 60% and 70% of cycles, reads up to 3
+                                    cycles late)
+``lane_tb``          steady         ``+stall=0 +ready=100 +hready=100 +contention=0``
+``lane_tb``          slow           ``+stall=60 +ready=15 +hready=30 +contention=3``
+``lane_response_tb`` between3       ``+case=between +slots=3``, ``RE_SLOTS`` 3
+``lane_response_tb`` waiting3       ``+case=waiting +slots=3``, ``RE_SLOTS`` 3
+``lane_response_tb`` between6       ``+case=between +slots=6``, ``RE_SLOTS`` 6
+``lane_response_tb`` waiting6       ``+case=waiting +slots=6``, ``RE_SLOTS`` 6
+``back_tb``          default        none (decoder ready in 6 of 8 cycles)
+``back_tb``          backpressure   ``+ready=2``
+``back_tb``          open           ``+ready=8``
+``idft_tb``          plain          none (combiner always prepared)
+``idft_tb``          stall          ``+stall=40``
+``idft_tb``          reset          ``+reset``
+``idft_tb``          reset_stall    ``+reset +stall=40``
+==================== ============== ================================================
 
 ``capelin_gating_tb`` runs once, with seed 1 alone, in each of the modes
 ``workload``, ``latency``, ``reset``, ``config``, ``users``, ``sizes``,
@@ -798,13 +823,17 @@ the benches that ran before the gating benches were added are those of
 two earlier runs, except for ``back_tb``, which took 108,748 to 115,887
 cycles before the collector fix of commit ``6d136ab`` (run record
 rate-01). Seed 1 of its default mode took 108,778 cycles at that commit's
-parent and 76,914 at the commit.
+parent and 76,914 at the commit. With ``lane_response_tb`` added, all 102
+runs passed in one run from an empty build folder, which took 214 seconds,
+and the lane benches gave the figures below again.
 
 ===================== ==== =================================================
 Bench                 Runs Figures
 ===================== ==== =================================================
 ``lane_tb``           15   336 beats and 48 results each, 3,033 to 3,640
                            cycles
+``lane_response_tb``  20   90 reads, 42 writes and 12 results each, 863
+                           cycles in ``between`` and 869 in ``waiting``
 ``lane_port_tb``      5    no error, 15,462 to 16,518 cycles
 ``lane_gating_tb``    5    48,300 to 49,143 cycles compared, none differs
 ``front_tb``          5    31,141 to 40,490 deals and 988 to 1,286 records
@@ -869,6 +898,12 @@ copy of the lane RTL with bit 1 of the     the 5 ``lane_gating_tb`` runs fail
 reciprocal's shift set for a top bit of    in the fourth set, the 15
 2 or less                                  ``lane_tb`` and 5 ``lane_port_tb``
                                            runs pass
+copy of the lane RTL with the history      the 20 ``lane_response_tb`` runs
+port of commit ``bf22652``, which takes    fail, folds from subcarrier 90
+a response once the slot has loaded a      (``between``) or 136 (``waiting``)
+read                                       on and their results differ, and
+                                           ``waiting`` skips a read and times
+                                           out
 ========================================== ====================================
 
 9.4 Clock gate enables
