@@ -660,7 +660,7 @@ Bench                 Design                          Checks
 ===================== =============================== ==========================================
 ``lane_tb``           ``eq_lane``                     results and history words against the lane
                                                       model, with stalls at every port
-``lane_response_tb``  ``eq_lane`` at 3 and 6 slots     history responses with no read outstanding,
+``lane_response_tb``  ``eq_lane`` at 3 and 6 slots    history responses with no read outstanding,
                                                       every request, fold and result after them
 ``lane_port_tb``      ``eq_lane``                     handshakes, ``dmrs_busy``, request order
                                                       and result latency at the lane's ports
@@ -808,7 +808,7 @@ verdict, and the target ends with the count of runs that passed and
 failed, for example::
 
   lane_tb slow seed 2: 336 beats, 48 results, 3607 cycles, PASS
-  units: 81 passed, 0 failed
+  units: 102 passed, 0 failed
 
 Note that ``idft_tb`` compares points with a logical inequality, so an
 unknown bit in a point is not caught. With one bit of ``pt_data`` forced
