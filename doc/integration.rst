@@ -356,65 +356,22 @@ rules are left out of the top's sign-off on a die of this size. They pass
 on the lane's GDS in its own sign-off, and passed alone on the top's GDS
 of both releases (run record drc-01).
 
-7.5 Rebuilt base of a metal-only change
----------------------------------------
+7.5 Layout thread count
+-----------------------
 
-A late change in the metal layers alone is made on the routed databases of
-a release. These databases are not kept, so they are rebuilt from the
-release commit, and the change may start only from a rebuild that equals
-the release build. The layout repeats exactly at a fixed thread count (run
-capelin-23 rebuilt capelin-22 byte for byte at 8 threads). Release 1.1 also
-came out the same at 4 and at 1 thread (run record base-01), but the flow
-does not promise this for another commit, so the base is rebuilt at the
-thread count of its release build. The hand-off therefore holds the DEF of
-both levels and ``BUILD.csv``, which gives each level's layout thread count
-and the commit of the checkout that gathered the hand-off. The final stage
+The layout repeats exactly at a fixed thread count (run capelin-23 rebuilt
+capelin-22 byte for byte at 8 threads). Release 1.1 also came out the same
+at 4 and at 1 thread (run record base-01), but the flow does not promise
+this for another commit, so a routed database is rebuilt at the thread
+count of its release build. The hand-off therefore holds the DEF of both
+levels and ``BUILD.csv``, which gives each level's layout thread count and
+the commit of the checkout that gathered the hand-off. The final stage
 writes the count into the level's build folder. A call that rebuilds no
 stage keeps the count, and one that rebuilds only some stages at another
 count records ``mixed``, on which the hand-off fails.
 
-``flow/eco/base.mk`` names the base commit (``ECO_BASE_COMMIT``) and the
-thread count of its release build (``ECO_BASE_CORES``).
-``flow/eco/base.sha256`` holds the SHA-256 sums of four files of that
-release build and is written from its build folder by ``make eco-base-sums
-ECO_SUMS_FROM=FOLDER``. ``make eco-base`` clones the repository into
-``build/base/main``, checks out the base commit, runs ``make all`` there at
-the base's thread count with its build in ``build/base/build``, and
-compares the four files with the sums. It prints a line for each file that
-differs and a summary line ending in PASS or FAIL, and fails unless all
-four are equal. A second call with nothing changed reruns no synthesis or
-layout stage. It only writes the DEF and the timing report again and
-merges the GDS again, in about 30 s. The base's make gets no variable of
-the calling command line, so the base is never built in the working tree's
-own build folder. ``make eco-base-sums`` fails where a level of the release
-build recorded another thread count than ``ECO_BASE_CORES``, and says so
-where it recorded none.
-
-The files compared, and those left out, are listed below.
-
-======================== ======== =====================================
-File of the build        Compared Reason
-======================== ======== =====================================
-``LEVEL/final.def``      yes      every cell, place and wire
-``LEVEL/final.v``        yes      the layout's netlist, as the flow
-                                  writes it
-``LEVEL/final.gds``      no       carries its write date in every cell
-SPEF, SDC, LEF and       no       written from the same database as the
-Liberty views                     DEF
-timing report, logs,     no       carry the build's paths and run times
-sign-off reports
-======================== ======== =====================================
-
-The netlist compared is the flow's, not the ``LEVEL.v`` of the hand-off,
-which sign-off writes. The base of release 1.2.1 is release 1.2 (commit
-``48fcadd``, 8 threads). With release 1.1 standing in, rebuilds at 8, 4
-and 1 thread all equaled the release build in the four files, so the
-comparison cannot be seen to fail on a thread count of this flow. It was
-seen to fail on the sums of another layout and on the sums of another
-commit (run record base-01).
-
-7.6 Making a metal-only change
-------------------------------
+7.6 Metal-only changes
+----------------------
 
 From release 1.2 both levels carry spare cells in their base layers
 (Capelin-MUD specification, section 8.4): 48 clusters at the top and 20
@@ -426,36 +383,33 @@ the clock, the scan enable, a chain and a reset. The hand-off lists every
 spare in ``capelin/capelin_spares.tsv`` and ``eq_lane/eq_lane_spares.tsv``:
 cluster, instance, cell, place, state (free, used or tie) and the net on
 each pin. A gate is free while its inputs are on its cluster's ties and its
-output is open. The clusters are drawn in ``doc/capelin_spares.png``.
+output is open. The clusters are drawn in ``doc/capelin_spares.png``. In
+release 1.2.2 every spare is free, and each SRAM has two free AND2 gates
+within the 130 um of its ``A_MEN`` pin inside which a control pin keeps
+its slew (specification, section 8.5).
 
-Release 1.2.1 used the four AND2 gates of each of the nine pin-channel
-clusters at the top, 36 gates, for the SRAM enable change. After it, the
-top has 840 free spare cells, 156 of them AND2 gates, and each lane its
-365. The nearest free AND2 to an SRAM control pin then lies in a cluster
-of the spine or of the east or west side, farther than the 130 um within
-which such a pin keeps its slew (specification, section 8.5), so a second
-change at the SRAM pins would need a buffer or a new cluster.
+Release 1.2.1 was made this way on the routed top of release 1.2. Its
+stage ``flow/eco/sram_enable.tcl`` finds its nets and free spares by
+query, cuts the ties, connects the pins, removes the wires of the nets
+whose pins changed, routes them again incrementally and then in detail,
+and mends an antenna of the change with a free diode of the same cluster.
+It used the 36 AND2 gates of the nine pin-channel clusters, and no cell was
+added, removed, moved or resized. The base was rebuilt from commit
+``48fcadd`` at 8 threads and compared with the release build by the
+SHA-256 sums of its DEF and netlists in ``flow/eco/base.sha256``, the
+commit and thread count standing in ``flow/eco/base.mk``. These files run
+with the Makefile of commit ``47960f2`` (``make eco-base``, then ``make
+top``). Release 1.2.2 builds both levels from the RTL, and the build and
+CI read nothing in ``flow/eco/``.
 
-A change is a stage script in ``flow/eco/`` that runs on the routed top
-database of the base release, rebuilt and compared by ``make eco-base``
-(section 7.5). ``flow/eco/sram_enable.tcl`` is the model: it finds its
-nets and free spares by query, cuts the ties, connects the pins, removes
-the wires of the nets whose pins changed, routes them again incrementally
-and then in detail, and mends an antenna of the change with a free diode
-of the same cluster. No cell is added, removed, moved or resized. The
-router may also move wires of neighbouring nets, clock wires among them.
-Once ``flow/eco/base.mk`` names a base, ``make top`` runs the stage in
-place of the fill stage of a flow variant of its own and then the flow's
-final report and GDS; the lane is the base's own.
-
-The checks that prove a change are sign-off's, on the changed top: the
-frozen check against the rebuilt base's DEF, keeping ports, placement,
-base layers, pins, pin order, outline and the clock tree's cells and
-sinks; equivalence against the netlist resynthesised from the changed
-RTL; gate simulation from random starts; timing, slew and antennas,
-signed off again because wires can move; and, of the project's own, the
-stricter antenna reading of the GDS, the latency runs on the changed
-netlist, the SRAM control pin check and the enable duty run.
+The checks that prove such a change are sign-off's, on the changed top:
+the frozen check against the rebuilt base's DEF, keeping ports,
+placement, base layers, pins, pin order, outline and the clock tree's
+cells and sinks; equivalence against the netlist resynthesised from the
+changed RTL; gate simulation from random starts; timing, slew and
+antennas, signed off again because wires can move; and, of the project's
+own, the stricter antenna reading of the GDS, the latency runs on the
+changed netlist, the SRAM control pin check and the enable duty run.
 
 8 Sign-off status
 =================
