@@ -98,3 +98,8 @@ if {[llength $eco_loaded] > 0} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
+
+# Level hook for edits on the repaired routed database
+if {[info exists ::env(ROUTE_EDIT_TCL)]} {
+  source $::env(ROUTE_EDIT_TCL)
+}
