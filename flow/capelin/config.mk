@@ -149,6 +149,9 @@ export SRAM_CLOCK_LEAD        = 1.0
 # once the spare cells were in (0.35 ns, release 1.2 candidate 2447063).
 export LANE_CLOCK_SHIFT       = 0.18
 
+# Hold budget edits after the routed repair
+export ROUTE_EDIT_TCL         = $(CAPELIN_FLOW)/route_edits.tcl
+
 # =====================================================================
 # Run
 # =====================================================================
