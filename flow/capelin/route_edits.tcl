@@ -10,8 +10,9 @@
 # run capelin-29 the top's hold share of eight of them fell up to
 # 0.034 ns under the budget at the slow corner, six more within 0.05 ns.
 # A delay cell after each of these pins adds about 0.2 ns at the slow
-# corner and 0.08 ns at the fast one, where the setup share has more than
-# a nanosecond to spare. Only the new cells move.
+# corner and 0.08 ns at the fast one. Their setup shares stay inside the
+# budget, where lane 0's tightest output keeps 0.69 ns (res_data[20]).
+# Only the new cells move.
 set hold_budget_pins {
   u_lane0/hreq_wdata[7]  u_lane0/hreq_wdata[8]  u_lane0/hreq_wdata[22]
   u_lane0/hreq_wdata[27] u_lane0/hreq_wdata[36] u_lane0/hreq_wdata[38]
