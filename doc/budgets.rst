@@ -207,36 +207,43 @@ arrival of ``rst_n`` from the reset synchronizer is compared.
 6.2 Results
 -----------
 
-The budgets hold in the present layout. In run capelin-22 (release 1.1)
+The budgets hold in the present layout. In run capelin-30 (release 1.2.2)
 every signal pin of the four placements is inside its budgets, in both
-modes and at both corners (run record capelin-22, section 4). The tightest
-pins are ``u_lane0/res_tag[10]`` and ``u_lane3/res_tag[10]``, whose
-top-level share is 5.505 ns against the output budget of 6.0 ns, and
-``u_lane3/scan_in[0]``, 0.017 ns inside its hold budget at the fast
-corner. The worst pin of each placement, mode, corner and check is given
-below, in nanoseconds, with the inputs and outputs of each instance taken
-together.
+modes and at both corners (run record capelin-30, section 1). The
+tightest pins are ``u_lane3/res_tag[8]``, whose top-level share is
+5.396 ns against the output budget of 6.0 ns, and ``u_lane0/scan_in[2]``,
+0.047 ns inside its hold budget at the fast corner. Lane 0's request
+outputs keep their hold budget with a delay cell each after the top's
+routed repair, without which eight of them were up to 0.034 ns short at
+the slow corner (run record capelin-29). The worst pin of each
+placement, mode, corner and check is given below, in nanoseconds, with
+the inputs and outputs of each instance taken together.
 
 ====== ====== ===== ======== =================== ======= ======= ========
 Mode   Corner Check Instance Worst pin           Top     Budget  Margin
 ====== ====== ===== ======== =================== ======= ======= ========
-func   slow   setup u_lane0  ``res_tag[10]``     5.505   6.000   0.495
-func   slow   setup u_lane1  ``rst_n``           5.080   6.000   0.920
-func   slow   setup u_lane2  ``rst_n``           5.339   6.000   0.661
-func   slow   setup u_lane3  ``res_tag[10]``     5.505   6.000   0.495
-func   slow   hold  u_lane0  ``scan_in[0]``      0.366   0.100   0.266
-func   slow   hold  u_lane1  ``scan_out[2]``     0.477   0.000   0.477
-func   slow   hold  u_lane2  ``hreq_addr[7]``    0.165   0.000   0.165
-func   slow   hold  u_lane3  ``scan_in[0]``      0.307   0.100   0.207
-func   fast   hold  u_lane0  ``hreq_addr[7]``    0.037   0.000   0.037
-func   fast   hold  u_lane1  ``scan_in[2]``      0.258   0.100   0.158
-func   fast   hold  u_lane2  ``hreq_addr[7]``    0.036   0.000   0.036
-func   fast   hold  u_lane3  ``scan_in[0]``      0.117   0.100   0.017
-shift  slow   setup u_lane0  ``scan_in[2]``      20.861  24.000  3.139
-shift  slow   setup u_lane1  ``scan_in[0]``      21.065  24.000  2.935
-shift  slow   setup u_lane2  ``scan_in[2]``      21.025  24.000  2.975
-shift  slow   setup u_lane3  ``scan_in[2]``      20.777  24.000  3.223
+func   slow   setup u_lane0  ``res_data[20]``    5.308   6.000   0.692
+func   slow   setup u_lane1  ``sub_ready``       4.691   6.000   1.309
+func   slow   setup u_lane2  ``dmrs_busy``       5.089   6.000   0.911
+func   slow   setup u_lane3  ``res_tag[8]``      5.396   6.000   0.604
+func   slow   hold  u_lane0  ``hreq_wdata[49]``  0.050   0.000   0.050
+func   slow   hold  u_lane1  ``hreq_addr[11]``   0.179   0.000   0.179
+func   slow   hold  u_lane2  ``res_data[16]``    0.205   0.000   0.205
+func   slow   hold  u_lane3  ``hreq_wdata[35]``  0.174   0.000   0.174
+func   fast   hold  u_lane0  ``scan_in[2]``      0.147   0.100   0.047
+func   fast   hold  u_lane1  ``hreq_addr[11]``   0.109   0.000   0.109
+func   fast   hold  u_lane2  ``res_data[16]``    0.065   0.000   0.065
+func   fast   hold  u_lane3  ``hreq_wdata[35]``  0.064   0.000   0.064
+shift  slow   setup u_lane0  ``scan_in[0]``      20.915  24.000  3.085
+shift  slow   setup u_lane1  ``scan_in[2]``      21.173  24.000  2.827
+shift  slow   setup u_lane2  ``scan_in[2]``      21.677  24.000  2.323
+shift  slow   setup u_lane3  ``scan_in[2]``      20.852  24.000  3.148
 ====== ====== ===== ======== =================== ======= ======= ========
+
+In run capelin-22 (release 1.1) the tightest pins were
+``u_lane0/res_tag[10]`` and ``u_lane3/res_tag[10]`` at 5.505 ns against
+6.0 ns, and ``u_lane3/scan_in[0]``, 0.017 ns inside its hold budget at
+the fast corner.
 
 In run capelin-21 (release 1.0) the tightest pins were ``u_lane0/scan_en``
 at 5.578 ns against 6.0 ns and ``u_lane0/hreq_wdata[55]``, 0.070 ns

@@ -414,23 +414,25 @@ changed netlist, the SRAM control pin check and the enable duty run.
 8 Sign-off status
 =================
 
-Both levels are signed off in release 1.2.1 and in the releases before
-it. ``make signoff`` in a clean checkout of commit ``47960f2`` (release
-1.2.1, run capelin-28) rebuilt release 1.2 as its base, found it equal to
-the release build by checksum, made the SRAM enable change in metal
-alone, and gave SIGNOFF PASS for ``eq_lane`` and for ``capelin``, the
-frozen check against release 1.2 included, with every one of the
-project's own checks passing. Release 1.2 (commit ``48fcadd``, run
-capelin-27), release 1.1 (commit ``2c4f6c4``, run capelin-22) and
-release 1.0 (commit ``6ca1a8d``, run capelin-21) were signed off the same
-way from their own RTL. The release runs of each are given in its run
-record. In release 1.2 the lane's clock latency is 1.35 ns at the slow
-corner (1.47 ns in release 1.1), which its Liberty views carry, and the
-top clocks each lane pin one buffer later to keep the lane port budgets.
-The flat timing of both levels together has positive setup slack at the
-slow corner and positive hold slack at the slow and fast corners in both
-modes, and every lane pin keeps its budgets in all four placements (Lane
-port budgets, section 6). Flat timing was not run at the typical corner.
-The open items stand in the README, the pending list holds the top's
-register clock skew, and the figures and their runs are in the run
-records.
+Both levels are signed off in release 1.2.2 and in the releases before
+it. ``make signoff`` in a clean checkout of commit ``ea74766`` (release
+1.2.2, run capelin-30) laid both levels out from the RTL and gave SIGNOFF
+PASS for ``eq_lane`` and for ``capelin``, with every one of the project's
+own checks passing, and the release runs passed at both levels. Release
+1.2.1 (commit ``47960f2``, run capelin-28) was signed off on its
+metal-only change with the frozen check against release 1.2, and release
+1.2 (commit ``48fcadd``, run capelin-27), release 1.1 (commit
+``2c4f6c4``, run capelin-22) and release 1.0 (commit ``6ca1a8d``, run
+capelin-21) from their own RTL. The release runs of each are given in its
+run record. In release 1.2.2 the lane's registers are clocked 1.28 ns
+after its clock pin at the slow corner (1.35 ns in release 1.2), which
+its Liberty views carry, and the top clocks each lane pin one buffer
+later to keep the lane port budgets. The flat timing of both levels
+together has positive setup slack at the slow corner and positive hold
+slack at the slow and fast corners in both modes, and every lane pin
+keeps its budgets in all four placements (Lane port budgets, section 6).
+Fourteen request outputs of lane 0 keep their hold budget with a delay
+cell each, placed after the top's routed repair. Flat timing was not run
+at the typical corner. The open items stand in the README, the pending
+list holds the top's register clock skew, and the figures and their runs
+are in the run records.
