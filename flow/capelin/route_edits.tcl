@@ -21,40 +21,11 @@ set hold_budget_pins {
   u_lane0/hreq_addr[4]   u_lane0/hreq_addr[5]
 }
 
-set block [ord::get_db_block]
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
+source $::env(FLOW_COMMON)/routed_buffers.tcl
 
-global_route -start_incremental
-set touched {}
+set hold_budget_nets {}
 foreach name $hold_budget_pins {
-  set net [get_nets -of_objects [get_pins $name]]
-  set delay [insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_dlygate4sd1_1 \
-               -buffer_name hold_budget -net_name hold_budget]
-  foreach pin {A X} {
-    lappend touched [[[$delay findITerm $pin] getNet] getName]
-  }
+  lappend hold_budget_nets [get_full_name [get_nets -of_objects [get_pins $name]]]
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -droute_end_iter 64
-puts "Lane output hold budgets: [llength $hold_budget_pins] delay cells, nets [lsort -unique $touched]"
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+set touched [insert_routed_buffers $hold_budget_nets sg13g2_dlygate4sd1_1 hold_budget]
+puts "Lane output hold budgets: [llength $hold_budget_pins] delay cells, nets $touched"
