@@ -63,40 +63,9 @@ foreach inst [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_1P_*"] {
 puts "SRAM outputs loaded past [format %.4f $eco_macro_limit] pF: $eco_macro_loaded"
 
 if {[llength $eco_loaded] > 0} {
-  set block [ord::get_db_block]
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-
-  global_route -start_incremental
-  set touched {}
-  foreach name $eco_loaded {
-    set buffer [insert_buffer -net $name -buffer_cell sg13g2_buf_2 -buffer_name eco_load -net_name eco_load]
-    foreach pin {A X} {
-      lappend touched [[[$buffer findITerm $pin] getNet] getName]
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach name [lsort -unique $touched] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -droute_end_iter 64
-  puts "Nets on both sides of the new buffers: [lsort -unique $touched]"
-
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
+  source $::env(FLOW_COMMON)/routed_buffers.tcl
+  set touched [insert_routed_buffers $eco_loaded sg13g2_buf_2 eco_load]
+  puts "Nets on both sides of the new buffers: $touched"
 }
 
 # Level hook for edits on the repaired routed database

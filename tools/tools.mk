@@ -52,8 +52,8 @@ PNR_LEVEL_VARS_capelin = PNR_AIM=1 \
                          POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_eco.tcl \
                          ROUTE_ECO_SETUP_MARGIN=0.31 ROUTE_ECO_HOLD_MARGIN=0.05
 
-# Hook whose content reruns detailed routing and the stages after it
-PNR_ROUTE_INPUTS_capelin = tools/route_eco.tcl
+# Hook scripts whose content reruns detailed routing and the stages after it
+PNR_ROUTE_INPUTS_capelin = tools/route_eco.tcl flow/common/routed_buffers.tcl
 
 # =====================================================================
 # Equivalence
