@@ -688,9 +688,10 @@ File                  Contents
 ``unit_bench.sv``     package with the plusarg reader, the vector file reader
                       and the pass line of the lane benches and both gating
                       benches
-``lane_bench.sv``     package with the deal rule, the lane's vector files and
-                      the history bank model of ``lane_tb``,
-                      ``lane_response_tb`` and ``lane_gating_tb``
+``lane_bench.sv``     package with the deal rule, the lane's vector files, the
+                      result check and the history bank model of
+                      ``lane_tb``, ``lane_response_tb`` and
+                      ``lane_gating_tb``
 ``lane_signals.svh``  port signals of ``eq_lane``, included by ``lane_tb``,
                       ``lane_response_tb`` and ``lane_gating_tb``
 ``idft_signals.svh``  port signals of the IDFT, included by ``back_tb`` and

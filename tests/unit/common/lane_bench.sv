@@ -36,6 +36,35 @@ package lane_bench;
     end
   endfunction
 
+  // Each result is held as {tag, data}.
+  function automatic void read_results(string path, ref logic [79:0] results [$]);
+    hex_fields rows [$];
+
+    read_hex(path, 2, rows);
+    results.delete();
+    foreach (rows[index]) begin
+      results.push_back({rows[index][0][15:0], rows[index][1][63:0]});
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Results
+  // ------------------------------------------------------------------
+
+  // 1 when the result taken at the port is not the next one expected
+  function automatic bit result_wrong(ref logic [79:0] results [$], input int index,
+                                      input logic [15:0] tag, input logic [63:0] data);
+    if (index >= results.size()) begin
+      $error("result %0d not expected", index);
+      return 1'b1;
+    end
+    if ({tag, data} !== results[index]) begin
+      $error("result %0d is %h %h, expected %h", index, tag, data, results[index]);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // ------------------------------------------------------------------
   // Deal bus
   // ------------------------------------------------------------------

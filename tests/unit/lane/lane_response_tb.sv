@@ -60,7 +60,6 @@ module lane_response_tb #(
   // Every slot reads and writes its own words in ascending order, and the
   // requests of the slots follow the dealing order.
   task automatic read_vectors();
-    hex_fields rows [$];
     int        subcarrier;
     bit        dmrs;
     bit        second;
@@ -68,10 +67,7 @@ module lane_response_tb #(
     read_beats({folder, "/lane_beats.hex"}, beats);
     read_words({folder, "/lane_memory.hex"}, 1, history.words);
     read_words({folder, "/lane_memory.hex"}, 2, expected);
-    read_hex({folder, "/lane_results.hex"}, 2, rows);
-    foreach (rows[index]) begin
-      results.push_back({rows[index][0][15:0], rows[index][1][63:0]});
-    end
+    read_results({folder, "/lane_results.hex"}, results);
 
     foreach (beats[index]) begin
       if (beats[index][65:64] == 2'd0) begin
@@ -182,11 +178,7 @@ module lane_response_tb #(
       // results
       res_ready = 1'b1;
       if (res_valid) begin
-        if (result_index >= results.size()) begin
-          $error("result %0d not expected", result_index);
-          errors++;
-        end else if ({res_tag, res_data} !== results[result_index]) begin
-          $error("result %0d is %h %h, expected %h", result_index, res_tag, res_data, results[result_index]);
+        if (result_wrong(results, result_index, res_tag, res_data)) begin
           errors++;
         end
         result_index++;

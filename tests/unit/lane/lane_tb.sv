@@ -40,15 +40,10 @@ module lane_tb;
   history_banks history = new();
 
   task automatic read_vectors();
-    hex_fields rows [$];
-
     read_beats({folder, "/lane_beats.hex"}, beats);
     read_words({folder, "/lane_memory.hex"}, 1, history.words);
     read_words({folder, "/lane_memory.hex"}, 2, expected);
-    read_hex({folder, "/lane_results.hex"}, 2, rows);
-    foreach (rows[index]) begin
-      results.push_back({rows[index][0][15:0], rows[index][1][63:0]});
-    end
+    read_results({folder, "/lane_results.hex"}, results);
   endtask
 
   // ------------------------------------------------------------------
@@ -80,11 +75,7 @@ module lane_tb;
       // results
       res_ready = $urandom_range(99) < ready_percent;
       if (res_valid && res_ready) begin
-        if (result_index >= results.size()) begin
-          $error("result %0d not expected", result_index);
-          errors++;
-        end else if ({res_tag, res_data} !== results[result_index]) begin
-          $error("result %0d is %h %h, expected %h", result_index, res_tag, res_data, results[result_index]);
+        if (result_wrong(results, result_index, res_tag, res_data)) begin
           errors++;
         end
         result_index++;
