@@ -85,6 +85,12 @@ static IR drop, lane and top        --           0.042%,      0.031%,
                                                  0.205%       0.179%
 =================================== ============ ============ ============
 
+Commit ``f11b248`` later moved the buffer steps of the routed repair hook
+and of the delay cell edit into one proc, ``insert_routed_buffers``. Both
+levels rebuilt from it at 8 threads gave a DEF and netlist byte-equal to
+this run's. The hook's own branch for loaded nets inserted nothing in
+either build, so that branch of the proc ran in neither.
+
 Every SRAM keeps two free AND2 gates within 130 um of its ``A_MEN`` pin.
 The top's placed cells count fill and taps aside, the fourteen delay
 cells included. All levels hold 44,342 + 4 x 18,639 = 118,898 placed

@@ -58,8 +58,11 @@ cycles from the first of them to the last.
 The figures below name their run: capelin-21 for release 1.0,
 capelin-22 for release 1.1, capelin-27 for release 1.2, capelin-28 for
 release 1.2.1 and capelin-30 for release 1.2.2. Commits after `ea74766`
-change only documents, run records, the pictures and the wording of the
-pending row.
+change documents, run records, the pictures and the wording of the
+pending row. Two more make the routed top's buffer steps one shared proc
+(`flow/common/routed_buffers.tcl`) and the lane benches' result check one
+package function. Rebuilt from commit `f11b248` at 8 threads, the DEF and
+netlist of both levels equal those of capelin-30 byte for byte.
 
 The targets of the releases with spare cells are given below.
 
