@@ -1,8 +1,36 @@
 # ---------------------------------------------------------------------
 # route_edits.tcl
-# Lane output hold budgets on the routed top
+# Clock skew and lane output hold budgets on the routed top
 # ---------------------------------------------------------------------
 
+source $::env(FLOW_COMMON)/routed_buffers.tcl
+
+# =====================================================================
+# Register clock skew
+# =====================================================================
+# Two gated branches came last in the routed tree of run capelin-30,
+# read with sign-off's slow-corner parasitics and no derates: the
+# collector's hold registers at 2.927 to 2.981 ns, behind three
+# inverters of size 2 that each drive three leaf inverters at a slew of
+# 0.16 ns, and lane 0's crossbar ingress registers at 2.955 to 2.971 ns,
+# behind an inverter that drives 0.16 pF of branches across 780 um. The
+# level's other registers took the clock at 2.583 to 2.945 ns. With
+# these four cells one size up and the nets on their pins routed again,
+# the two branches read 2.879 to 2.949 ns and 2.916 to 2.929 ns, and the
+# registers' spread fell from 0.398 to 0.366 ns. The resized cells kept
+# their places.
+set skew_cells {
+  clkbuf_3_0__f__01846_ sg13g2_inv_4
+  clkbuf_3_1__f__01846_ sg13g2_inv_4
+  clkbuf_3_2__f__01846_ sg13g2_inv_4
+  clkbuf_2_0_0__01786_  sg13g2_inv_16
+}
+set touched [resize_routed_cells $skew_cells]
+puts "Register clock skew: [expr {[llength $skew_cells] / 2}] cells resized, nets $touched"
+
+# =====================================================================
+# Lane output hold budgets
+# =====================================================================
 # The lane promises its outputs no earlier change than its mean clock
 # arrival (output minimum 0 ns, Lane port budgets, section 1), while the
 # top's repair sees the later change of the lane's timing view. Lane 0's
@@ -20,8 +48,6 @@ set hold_budget_pins {
   u_lane0/hreq_addr[1]   u_lane0/hreq_addr[2]   u_lane0/hreq_addr[3]
   u_lane0/hreq_addr[4]   u_lane0/hreq_addr[5]
 }
-
-source $::env(FLOW_COMMON)/routed_buffers.tcl
 
 set hold_budget_nets {}
 foreach name $hold_budget_pins {
