@@ -452,13 +452,13 @@ below, as ``make top-layout-picture``, ``make LEVEL=capelin
 spare-picture`` and ``make top-clock-picture`` drew them from this run's
 final DEF and spare report.
 
-.. image:: ../doc/capelin_layout.png
+.. image:: pictures/capelin-28_layout.png
    :alt: Top level after detailed routing, run capelin-28
 
-.. image:: ../doc/capelin_spares.png
+.. image:: pictures/capelin-28_spares.png
    :alt: Spare clusters of the top, the nine used ones red, run capelin-28
 
-.. image:: ../doc/capelin_clock_tree.png
+.. image:: pictures/capelin-28_clock_tree.png
    :alt: Clock nets of the top level, run capelin-28
 
 10 Release runs and hand-off
