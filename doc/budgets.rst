@@ -207,9 +207,9 @@ arrival of ``rst_n`` from the reset synchronizer is compared.
 6.2 Results
 -----------
 
-The budgets hold in the present layout. In run capelin-30 (release 1.2.2)
+The budgets hold in the present layout. In run capelin-31 (release 1.2.3)
 every signal pin of the four placements is inside its budgets, in both
-modes and at both corners (run record capelin-30, section 1). The
+modes and at both corners (run record capelin-31, section 1). The
 tightest pins are ``u_lane3/res_tag[8]``, whose top-level share is
 5.396 ns against the output budget of 6.0 ns, and ``u_lane0/scan_in[2]``,
 0.047 ns inside its hold budget at the fast corner. Lane 0's request
@@ -222,20 +222,20 @@ the inputs and outputs of each instance taken together.
 ====== ====== ===== ======== =================== ======= ======= ========
 Mode   Corner Check Instance Worst pin           Top     Budget  Margin
 ====== ====== ===== ======== =================== ======= ======= ========
-func   slow   setup u_lane0  ``res_data[20]``    5.308   6.000   0.692
+func   slow   setup u_lane0  ``res_data[20]``    5.341   6.000   0.659
 func   slow   setup u_lane1  ``sub_ready``       4.691   6.000   1.309
 func   slow   setup u_lane2  ``dmrs_busy``       5.089   6.000   0.911
 func   slow   setup u_lane3  ``res_tag[8]``      5.396   6.000   0.604
-func   slow   hold  u_lane0  ``hreq_wdata[49]``  0.050   0.000   0.050
+func   slow   hold  u_lane0  ``hreq_wdata[49]``  0.093   0.000   0.093
 func   slow   hold  u_lane1  ``hreq_addr[11]``   0.179   0.000   0.179
-func   slow   hold  u_lane2  ``res_data[16]``    0.205   0.000   0.205
+func   slow   hold  u_lane2  ``res_data[16]``    0.238   0.000   0.238
 func   slow   hold  u_lane3  ``hreq_wdata[35]``  0.174   0.000   0.174
 func   fast   hold  u_lane0  ``scan_in[2]``      0.147   0.100   0.047
 func   fast   hold  u_lane1  ``hreq_addr[11]``   0.109   0.000   0.109
-func   fast   hold  u_lane2  ``res_data[16]``    0.065   0.000   0.065
+func   fast   hold  u_lane2  ``res_data[16]``    0.076   0.000   0.076
 func   fast   hold  u_lane3  ``hreq_wdata[35]``  0.064   0.000   0.064
 shift  slow   setup u_lane0  ``scan_in[0]``      20.915  24.000  3.085
-shift  slow   setup u_lane1  ``scan_in[2]``      21.173  24.000  2.827
+shift  slow   setup u_lane1  ``scan_in[2]``      21.172  24.000  2.828
 shift  slow   setup u_lane2  ``scan_in[2]``      21.677  24.000  2.323
 shift  slow   setup u_lane3  ``scan_in[2]``      20.852  24.000  3.148
 ====== ====== ===== ======== =================== ======= ======= ========

@@ -384,9 +384,9 @@ spare in ``capelin/capelin_spares.tsv`` and ``eq_lane/eq_lane_spares.tsv``:
 cluster, instance, cell, place, state (free, used or tie) and the net on
 each pin. A gate is free while its inputs are on its cluster's ties and its
 output is open. The clusters are drawn in ``doc/capelin_spares.png``. In
-release 1.2.2 every spare is free, and each SRAM has two free AND2 gates
-within the 130 um of its ``A_MEN`` pin inside which a control pin keeps
-its slew (specification, section 8.5).
+releases 1.2.2 and 1.2.3 every spare is free, and each SRAM has two
+free AND2 gates within the 130 um of its ``A_MEN`` pin inside which a
+control pin keeps its slew (specification, section 8.5).
 
 Release 1.2.1 was made this way on the routed top of release 1.2. Its
 stage ``flow/eco/sram_enable.tcl`` finds its nets and free spares by
@@ -399,8 +399,8 @@ added, removed, moved or resized. The base was rebuilt from commit
 SHA-256 sums of its DEF and netlists in ``flow/eco/base.sha256``, the
 commit and thread count standing in ``flow/eco/base.mk``. These files run
 with the Makefile of commit ``47960f2`` (``make eco-base``, then ``make
-top``). Release 1.2.2 builds both levels from the RTL, and the build and
-CI read nothing in ``flow/eco/``.
+top``). From release 1.2.2 on, both levels are built from the RTL, and
+the build and CI read nothing in ``flow/eco/``.
 
 The checks that prove such a change are sign-off's, on the changed top:
 the frozen check against the rebuilt base's DEF, keeping ports,
@@ -414,25 +414,29 @@ changed netlist, the SRAM control pin check and the enable duty run.
 8 Sign-off status
 =================
 
-Both levels are signed off in release 1.2.2 and in the releases before
-it. ``make signoff`` in a clean checkout of commit ``ea74766`` (release
-1.2.2, run capelin-30) laid both levels out from the RTL and gave SIGNOFF
+Both levels are signed off in release 1.2.3 and in the releases before
+it. ``make signoff`` in a clean checkout of commit ``ddecce7`` (release
+1.2.3, run capelin-31) laid both levels out from the RTL and gave SIGNOFF
 PASS for ``eq_lane`` and for ``capelin``, with every one of the project's
 own checks passing, and the release runs passed at both levels. Release
-1.2.1 (commit ``47960f2``, run capelin-28) was signed off on its
-metal-only change with the frozen check against release 1.2, and release
-1.2 (commit ``48fcadd``, run capelin-27), release 1.1 (commit
-``2c4f6c4``, run capelin-22) and release 1.0 (commit ``6ca1a8d``, run
-capelin-21) from their own RTL. The release runs of each are given in its
-run record. In release 1.2.2 the lane's registers are clocked 1.28 ns
-after its clock pin at the slow corner (1.35 ns in release 1.2), which
-its Liberty views carry, and the top clocks each lane pin one buffer
-later to keep the lane port budgets. The flat timing of both levels
-together has positive setup slack at the slow corner and positive hold
-slack at the slow and fast corners in both modes, and every lane pin
-keeps its budgets in all four placements (Lane port budgets, section 6).
-Fourteen request outputs of lane 0 keep their hold budget with a delay
-cell each, placed after the top's routed repair. Flat timing was not run
-at the typical corner. The open items stand in the README, the pending
-list holds the top's register clock skew, and the figures and their runs
-are in the run records.
+1.2.2 (commit ``ea74766``, run capelin-30) has the same lane and the same
+top but for four clock inverters of the routed top. Release 1.2.1
+(commit ``47960f2``, run capelin-28) was signed off on its metal-only
+change with the frozen check against release 1.2, and release 1.2
+(commit ``48fcadd``, run capelin-27), release 1.1 (commit ``2c4f6c4``,
+run capelin-22) and release 1.0 (commit ``6ca1a8d``, run capelin-21)
+from their own RTL. The release runs of each are given in its run
+record. In release 1.2.3 the lane's registers are clocked 1.28 ns after
+its clock pin at the slow corner (1.35 ns in release 1.2), which its
+Liberty views carry, and the top clocks each lane pin one buffer later
+to keep the lane port budgets. After the top's routed repair, four
+inverters of two gated clock branches are one size up, which brings the
+top's register skew to 0.366 ns without derates at the slow corner, and
+fourteen request outputs of lane 0 keep their hold budget with a delay
+cell each. The flat timing of both levels together has positive setup
+slack at the slow corner and positive hold slack at the slow and fast
+corners in both modes, and every lane pin keeps its budgets in all four
+placements (Lane port budgets, section 6). Flat timing was not run at
+the typical corner. The open items stand in the README, the pending
+list holds the top's register clock skew against the target of 0.3 ns,
+and the figures and their runs are in the run records.

@@ -594,7 +594,7 @@ eq_lane  20       365, 5 of    85         u_slots 6, u_apply 3, u_gram 3,
 ======== ======== ============ ========== ======================================
 
 The spares are 2.0% of the top's 44,342 placed cells and of the lane's
-18,639, fill and taps aside (release 1.2.2, run capelin-30). Every
+18,639, fill and taps aside (release 1.2.3, run capelin-31). Every
 spare is listed with its cluster, place, state and nets in the spare
 report of the layout (``spares.tsv`` of each level's build and of the
 hand-off), which also lists, for every macro, the free AND2 gates within

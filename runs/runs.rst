@@ -90,6 +90,7 @@ capelin-27  capelin release  +0.423   0      +0.092 0        0     827,423  cape
 capelin-28  capelin release  +0.423   0      +0.092 --       0     827,423  capelin-28
 capelin-29  capelin signoff  +0.575   0      +0.084 0        0     828,096  capelin-29
 capelin-30  capelin release  +0.575   0      +0.084 0        0     828,299  capelin-30
+capelin-31  capelin release  +0.575   0      +0.084 0        0     828,326  capelin-31
 =========== ======= ======== ======== ====== ====== ======== ===== ======== ===========
 
 The lane RTL changed between these runs, so their cell counts differ.
@@ -145,6 +146,8 @@ that of release 1.2.1. Capelin-29, the first candidate of release 1.2.2,
 builds both levels from the RTL again and gives sign-off figures.
 Capelin-30 is the run of release 1.2.2, whose top adds fourteen delay
 cells after the routed repair to the layout of capelin-29.
+Capelin-31 is the run of release 1.2.3, whose top also takes four clock
+inverters one size up after the routed repair.
 
 The rows bench-05 and bench-06 are runs of sign-off's function checks on
 the RTL of release 1.1 with a new case and a new extra bench, so they have

@@ -12,17 +12,33 @@ specification with its chapters, the Capelin-MUD interface (ports,
 formats, reset and ordering), the integration notes and the design
 review.
 
-![Top level of release 1.2.2 after detailed routing (run capelin-30)](doc/capelin_layout.png)
+![Top level of release 1.2.3 after detailed routing (run capelin-31)](doc/capelin_layout.png)
 
-![Spare cell clusters of the top over the macros, free ones blue and those with a used gate red (run capelin-30)](doc/capelin_spares.png)
+![Spare cell clusters of the top over the macros, free ones blue and those with a used gate red (run capelin-31)](doc/capelin_spares.png)
 
 ## Status
 
-Both levels passed sign-off in five releases. Release 1.2.2 corrects the
-lane's history port and lays both levels out from the RTL again. One
-target of the project's own is missed, the top's register clock skew,
-which stands in signoff/pending, so by the project's rule the design is
-not signed off against that target (below).
+Both levels passed sign-off in six releases. Release 1.2.3 brings the
+top's register clock skew back under the figure of releases 1.2 and
+1.2.1. One target of the project's own is still missed, that skew
+against 0.3 ns, which stands in signoff/pending, so by the project's
+rule the design is not signed off against that target (below).
+
+**Release 1.2.3** is commit `ddecce7` (run capelin-31). After the top's
+routed repair, four inverters of the two gated clock branches that came
+last are one size up: the collector's hold registers and lane 0's
+crossbar ingress registers (`flow/capelin/route_edits.tcl`). The top's
+registers then spread over 0.366 ns of clock insertion without derates
+at the slow corner, against 0.398 ns in release 1.2.2 and 0.390 ns in
+releases 1.2 and 1.2.1. Against release 1.2.2 built again at 8
+threads, the lane's DEF and netlist are the same byte for byte, and the
+top's DEF differs only in the masters of those four cells, the fill
+beside them and the wires of the seven nets on their pins (run record
+capelin-31, section 3). `make signoff` in a clean checkout
+gave SIGNOFF PASS for `eq_lane` and for `capelin`, all 30 of the
+project's own checks passed, and `signoff lock` passed. The release runs
+on that build passed at both levels (SIGNOFF PASS with 29 and 31
+checks), and `make handoff` gathered its 52 hand-off views.
 
 **Release 1.2.2** is commit `ea74766` (run capelin-30). The lane drops a
 history response that arrives while none of its reads is outstanding
@@ -32,13 +48,9 @@ and fails on the earlier port. Both levels are laid out from the RTL,
 the top with the SRAM enable gating of release 1.2.1 synthesized in the
 wrappers, so every spare cell is free again. After the routed repair,
 fourteen request outputs of lane 0 get a delay cell each for the top's
-share of their hold budgets (run record capelin-29). `make signoff` in a
-clean checkout gave SIGNOFF PASS for `eq_lane` and for `capelin`, all 30
-of the project's own checks passed, and `signoff lock` passed. The
-release runs on that build passed at both levels (SIGNOFF PASS with 29
-and 31 checks), and `make handoff` gathered its 52 hand-off views. The
-metal-only change of release 1.2.1 in flow/eco/ is not part of the build
-and runs with the Makefile of commit `47960f2`.
+share of their hold budgets (run record capelin-29). From release 1.2.2
+on, the metal-only change of release 1.2.1 in flow/eco/ is not part of
+the build and runs with the Makefile of commit `47960f2`.
 
 **Release 1.2.1** is commit `47960f2` (run capelin-28), the SRAM enable
 change of specification section 6.3 made with 36 spare AND2 gates in the
@@ -57,30 +69,27 @@ cycles from the first of them to the last.
 
 The figures below name their run: capelin-21 for release 1.0,
 capelin-22 for release 1.1, capelin-27 for release 1.2, capelin-28 for
-release 1.2.1 and capelin-30 for release 1.2.2. Commits after `ea74766`
-change documents, run records, the pictures and the wording of the
-pending row. Two more make the routed top's buffer steps one shared proc
-(`flow/common/routed_buffers.tcl`) and the lane benches' result check one
-package function. Rebuilt from commit `f11b248` at 8 threads, the DEF and
-netlist of both levels equal those of capelin-30 byte for byte.
+release 1.2.1, capelin-30 for release 1.2.2 and capelin-31 for release
+1.2.3. Commits after `ddecce7` change documents, run records, the
+pictures and the pending row.
 
 The targets of the releases with spare cells are given below.
 
-| Target | Release 1.2 (capelin-27) | Release 1.2.1 (capelin-28) | Release 1.2.2 (capelin-30) | State |
-|---|---|---|---|---|
-| Spare cells | 876 at the top in 48 clusters, 365 in each lane in 20, 2.0% and 1.9% of the placed cells; 18 of 18 macros with two free AND2 within 130 um of `A_MEN` | 36 AND2 used at the top, 840 top spares and each lane's 365 free | 876 and 365, all free, 2.0% of the placed cells at both levels; 18 of 18 macros with two free AND2 within 130 um of `A_MEN` | met |
-| Placed cells, top, fill and taps aside | 44,727 (at most 50,000) | 44,727, the cells of 1.2 | 44,342 | met |
-| Placed cells, all levels | 123,335 (at most 134,116) | 123,335 | 118,898 | met |
-| Workload power, top with four lanes (sign-off) | 92.76 mW, 0.17 mW of it spares (at most 94.20 mW) | 83.12 mW | 84.60 mW by sign-off, about 93.55 mW by the SRAM state table (run record capelin-30) | met |
-| Macro-cycles with `A_MEN` low and `A_REN` or `A_WEN` high | 2,217,850 | 0 | 0 | met |
-| Slew at the SRAM control pins, slow corner | A_MEN 0.221 ns, A_WEN 0.293 ns, A_REN 0.309 ns | A_MEN 0.333 ns, A_WEN 0.122 ns, A_REN 0.112 ns | A_MEN 0.309 ns, A_WEN 0.190 ns, A_REN 0.288 ns | met, within 0.595 ns |
-| Stray history responses at the lane | stored as a word | stored as a word | dropped, 20 of 20 runs of `lane_response_tb` pass | met |
-| Workload cycles | 136,794 | 136,794 | 136,794 | met |
-| Every other sign-off bar and own check | met, 30 of 30 own checks | met, 30 of 30 own checks | met, 30 of 30 own checks | met |
+| Target | Release 1.2 (capelin-27) | Release 1.2.1 (capelin-28) | Release 1.2.2 (capelin-30) | Release 1.2.3 (capelin-31) | State |
+|---|---|---|---|---|---|
+| Spare cells | 876 at the top in 48 clusters, 365 in each lane in 20, 2.0% and 1.9% of the placed cells; 18 of 18 macros with two free AND2 within 130 um of `A_MEN` | 36 AND2 used at the top, 840 top spares and each lane's 365 free | 876 and 365, all free, 2.0% of the placed cells at both levels; 18 of 18 macros with two free AND2 within 130 um of `A_MEN` | 876 and 365, all free; 18 of 18 macros with two free AND2 within 130 um of `A_MEN` | met |
+| Placed cells, top, fill and taps aside | 44,727 (at most 50,000) | 44,727, the cells of 1.2 | 44,342 | 44,342 | met |
+| Placed cells, all levels | 123,335 (at most 134,116) | 123,335 | 118,898 | 118,898 | met |
+| Workload power, top with four lanes (sign-off) | 92.76 mW, 0.17 mW of it spares (at most 94.20 mW) | 83.12 mW | 84.60 mW by sign-off, about 93.55 mW by the SRAM state table (run record capelin-30) | 84.60 mW by sign-off, about 93.55 mW by the SRAM state table (run record capelin-31) | met |
+| Macro-cycles with `A_MEN` low and `A_REN` or `A_WEN` high | 2,217,850 | 0 | 0 | 0 | met |
+| Slew at the SRAM control pins, slow corner | A_MEN 0.221 ns, A_WEN 0.293 ns, A_REN 0.309 ns | A_MEN 0.333 ns, A_WEN 0.122 ns, A_REN 0.112 ns | A_MEN 0.309 ns, A_WEN 0.190 ns, A_REN 0.288 ns | A_MEN 0.309 ns, A_WEN 0.190 ns, A_REN 0.288 ns | met, within 0.595 ns |
+| Stray history responses at the lane | stored as a word | stored as a word | dropped, 20 of 20 runs of `lane_response_tb` pass | dropped, the lane RTL of 1.2.2 | met |
+| Workload cycles | 136,794 | 136,794 | 136,794 | 136,794 | met |
+| Every other sign-off bar and own check | met, 30 of 30 own checks | met, 30 of 30 own checks | met, 30 of 30 own checks | met, 30 of 30 own checks | met |
 
 The targets of the earlier releases are given below beside the last.
 
-| Target | Limit | Release 1.0 (capelin-21) | Release 1.1 (capelin-22) | Release 1.2.2 (capelin-30) | State |
+| Target | Limit | Release 1.0 (capelin-21) | Release 1.1 (capelin-22) | Release 1.2.3 (capelin-31) | State |
 |---|---|---|---|---|---|
 | Workload power, top, counting the four lanes | at most 105.6 mW in 1.1 (20% under 1.0) | 131.96 mW | 93.53 mW | 84.60 mW by sign-off, about 93.55 mW by the SRAM state table | met |
 | Workload power, lane | lower than 1.0 | 14.84 mW | 10.32 mW | 10.44 mW | met |
@@ -91,7 +100,7 @@ The targets of the earlier releases are given below beside the last.
 | Clock, top | same | setup +0.552 ns, hold +0.111 ns | setup +0.526 ns, hold +0.082 ns | setup +0.575 ns, hold +0.084 ns | met |
 | Flat timing across both levels | no negative slack, both modes | func setup +0.449 ns, hold +0.092 ns; shift setup +2.132 ns, hold +0.092 ns | func setup +0.283 ns, hold +0.082 ns; shift setup +2.005 ns, hold +0.082 ns | func setup +0.287 ns, hold +0.084 ns; shift setup +2.679 ns, hold +0.084 ns | met |
 | Lane port budgets, pin by pin | every pin of the four placements within the lane's budgets | tightest margins 0.422 ns in setup (`u_lane0/scan_en`), 0.070 ns in hold (`u_lane0/hreq_wdata[55]`, fast) | tightest margins 0.495 ns in setup (`u_lane0/res_tag[10]`), 0.017 ns in hold (`u_lane3/scan_in[0]`, fast) | tightest margins 0.604 ns in setup (`u_lane3/res_tag[8]`), 0.047 ns in hold (`u_lane0/scan_in[2]`, fast), with a delay cell on fourteen request outputs of lane 0 (run record capelin-29) | met |
-| Gated and ungated registers | arrive together, with the port budgets and port skew of 1.0 | top 2.684 and 2.688 ns (576 gated), lane mean 1.231 ns, port skew top 0.196 ns, lane 0.075 ns | top 2.697 and 2.707 ns (4,357 gated), lane 1.478 and 1.448 ns (3,542 gated), slow corner, port skew top 0.183 ns, lane 0.080 ns | top 2.842 and 2.916 ns, lane 1.283 and 1.264 ns, slow corner, port skew top 0.244 ns, lane 0.071 ns | met |
+| Gated and ungated registers | arrive together, with the port budgets and port skew of 1.0 | top 2.684 and 2.688 ns (576 gated), lane mean 1.231 ns, port skew top 0.196 ns, lane 0.075 ns | top 2.697 and 2.707 ns (4,357 gated), lane 1.478 and 1.448 ns (3,542 gated), slow corner, port skew top 0.183 ns, lane 0.080 ns | top 2.841 and 2.916 ns, lane 1.283 and 1.264 ns, slow corner, port skew top 0.213 ns, lane 0.071 ns | met |
 | SRAM clock lead | about 1 ns, against request and capture registers | capture 0.91 to 1.14 ns | request 0.991 to 1.109 ns, capture 0.961 to 1.044 ns | request 0.839 to 1.232 ns, capture 0.848 to 1.248 ns | met |
 | Throughput | at least 6.9 M data RE/s; budget 12 M/s | 13.496 M/s, set by the IDFT (busy 92.2%) | 13.496 M/s, the same | 13.496 M/s, the same | met |
 | Uncontended history read | at most 6 cycles, every lane and bank | 5 cycles (contended 5), 32 of 32 pairs | 5 cycles (contended 5), 32 of 32 pairs | 5 cycles (contended 5), 32 of 32 pairs | met |
@@ -100,13 +109,13 @@ The targets of the earlier releases are given below beside the last.
 | Outline, lane | die frozen at 679,747 um2 | die 806.40 x 842.94 um, core 796.80 x 835.38 um | the same | the same | met |
 | Outline, top | die frozen at 11,407,227 um2 | die 3,444.96 x 3,311.28 um, core 3,424.80 x 3,288.60 um | the same | the same | met |
 | Starting utilization | outline fixed at RTL freeze from 58% (lane) and 53% (top) | 57.36% and 52.93% | 54.93% and 52.33% in the same outlines | 54.95% and 52.34% | met |
-| Register clock skew, slow corner | 0.3 ns without derates, the project's target | lane 0.128 ns, top 0.339 ns without derates | lane 0.132 ns, top 0.302 ns without derates | lane 0.120 ns, top 0.398 ns without derates | lane met; top over by 98 ps, not judged by sign-off, in signoff/pending |
+| Register clock skew, slow corner | 0.3 ns without derates, the project's target | lane 0.128 ns, top 0.339 ns without derates | lane 0.132 ns, top 0.302 ns without derates | lane 0.120 ns, top 0.366 ns without derates (0.398 ns in release 1.2.2, 0.390 ns in 1.2 and 1.2.1) | lane met; top over by 66 ps, not judged by sign-off, in signoff/pending |
 | Channels between lanes | at most 40 um | 39.84 um | 39.84 um | 39.84 um | met |
 | Routing | no violation; detailed routing starts with no global route overflow | 0 violations, overflow 0 | 0 violations, overflow 0 | 0 violations, overflow 0 | met |
 | Antennas across the lane edges | no marker | 0 markers by the stricter reading of the top's GDS | 0 markers | 0 markers | met |
 | DRC and LVS, both levels | no violation | clean | clean | clean | met |
-| Kit's extra DRC rules, top | no marker | 0 markers, run alone (run record drc-01) | 0 markers, run alone on the GDS of capelin-22 after its hand-off (run record drc-01) | not run on releases 1.2 to 1.2.2 | open |
-| Deal bus slew | about 0.3 ns at the slow corner | 1.181 ns | 0.185 ns | not read on releases 1.2 to 1.2.2; 1,466 repeaters | not read |
+| Kit's extra DRC rules, top | no marker | 0 markers, run alone (run record drc-01) | 0 markers, run alone on the GDS of capelin-22 after its hand-off (run record drc-01) | not run on releases 1.2 to 1.2.3 | open |
+| Deal bus slew | about 0.3 ns at the slow corner | 1.181 ns | 0.185 ns | not read on releases 1.2 to 1.2.3; 1,466 repeaters | not read |
 | SRAM tie cells | shared through repair | 3,532 cells | 462 cells for 3,532 pins | 462 cells for 3,532 pins | met |
 | Scan | full scan, balanced chains, every gate opened by `scan_en` | lane 4 x 1,011, top 8 x 2,947 to 2,948 | the same, 158 gates with their test enable on `scan_en`, shift clean | lane 4 x 1,013, top 8 x 2,953 to 2,954, the spare flip-flops on the chains, shift clean | met |
 | Gate simulation, both levels | every run from random starts | 22 of 22 each | 22 of 22 each | 22 of 22 each | met |
@@ -116,19 +125,21 @@ The targets of the earlier releases are given below beside the last.
 
 ## Open items
 
-- The top's registers spread over 0.398 ns of clock insertion without
-  derates at the slow corner in release 1.2.2, 98 ps over the project's
-  target of 0.3 ns (0.390 ns in releases 1.2 and 1.2.1, 0.302 ns in
-  release 1.1). It stands in signoff/pending after three attempts before
-  release 1.2 (run records capelin-21 and gating-01); on the trees of the
-  later releases it was measured but no new attempt was made to bound
-  it, so the design is not signed off against that target. Sign-off does
-  not judge it, and setup, hold and every lane port budget are met with
-  it.
+- The top's registers spread over 0.366 ns of clock insertion without
+  derates at the slow corner in release 1.2.3, 66 ps over the project's
+  target of 0.3 ns (0.398 ns in release 1.2.2, 0.390 ns in releases 1.2
+  and 1.2.1, 0.302 ns in release 1.1). It stands in signoff/pending after
+  four attempts (run records capelin-21, gating-01 and capelin-31), so
+  the design is not signed off against that target. Outside the two
+  gated branches that release 1.2.3 brought earlier, the registers still
+  spread over 0.362 ns, between the distributor's and ingress's earliest
+  and the crossbar's and history banks' latest, which needs the main tree
+  balanced again across those regions. Sign-off does not judge it, and
+  setup, hold and every lane port budget are met with it.
 - Sign-off reads the SRAM power with the enable gating 9.65 mW under that
   of release 1.2, which equals the reading of run record power-03 that
   multiplies the pins' duties; the macro's state table supports a saving
-  of about 0.70 mW at the typical corner, so the chip of release 1.2.2
+  of about 0.70 mW at the typical corner, so the chip of release 1.2.3
   more likely draws about 93.55 mW rather than 84.60 mW, an inference
   that was not measured (run records capelin-28, section 3.3, and
   capelin-30). The target of 94.20 mW is met either way.
@@ -137,8 +148,9 @@ The targets of the earlier releases are given below beside the last.
   the routed repair (run record capelin-29). A layout that changes ahead
   of that step needs the list read again from flat timing, and the
   flow's repair itself does not see these budgets.
-- Each lane draws 0.25 mW more in release 1.2.2 than in release 1.2, in a
-  layout with 1,013 fewer placed cells; the cause was not analysed.
+- Each lane draws 0.25 mW more in releases 1.2.2 and 1.2.3 than in
+  release 1.2, in a layout with 1,013 fewer placed cells; the cause was
+  not analysed.
 - On the layouts of release 1.2 the routed repair's setup margin (0.31 ns)
   and the lane's setup margin (0.01 ns) no longer cover the worst 1% of
   the amount by which the flow reads an endpoint better than sign-off
@@ -156,7 +168,7 @@ The targets of the earlier releases are given below beside the last.
   another thread count, because the flow gave byte-equal layouts at 8, 4
   and 1 thread (run record base-01).
 - The kit's density rules were not run, because the GDS carries no fill.
-  The kit's extra DRC rules were not run on releases 1.2 to 1.2.2. The
+  The kit's extra DRC rules were not run on releases 1.2 to 1.2.3. The
   deal bus slew was not read on them.
 - Flat timing across both levels runs at the slow and fast corners. The
   typical corner was not timed flat, while sign-off times each level at
