@@ -183,7 +183,9 @@ checked against its blocks::
     handoff: 52 files of run capelin-31 in build/handoff
 
 Its ``BUILD.csv`` gives 8 threads and commit ``ddecce7`` for both levels.
-
+The continuous integration passed in a fresh clone with an empty home
+folder on commit ``1ae9d89``, which records this run (8 of 8 steps, 102
+of 102 unit runs, the 20 runs of ``lane_response_tb`` among them).
 
 6 Not run
 =========

@@ -83,7 +83,7 @@ The targets of the releases with spare cells are given below.
 | Workload power, top with four lanes (sign-off) | 92.76 mW, 0.17 mW of it spares (at most 94.20 mW) | 83.12 mW | 84.60 mW by sign-off, about 93.55 mW by the SRAM state table (run record capelin-30) | 84.60 mW by sign-off, about 93.55 mW by the SRAM state table (run record capelin-31) | met |
 | Macro-cycles with `A_MEN` low and `A_REN` or `A_WEN` high | 2,217,850 | 0 | 0 | 0 | met |
 | Slew at the SRAM control pins, slow corner | A_MEN 0.221 ns, A_WEN 0.293 ns, A_REN 0.309 ns | A_MEN 0.333 ns, A_WEN 0.122 ns, A_REN 0.112 ns | A_MEN 0.309 ns, A_WEN 0.190 ns, A_REN 0.288 ns | A_MEN 0.309 ns, A_WEN 0.190 ns, A_REN 0.288 ns | met, within 0.595 ns |
-| Stray history responses at the lane | stored as a word | stored as a word | dropped, 20 of 20 runs of `lane_response_tb` pass | dropped, the lane RTL of 1.2.2 | met |
+| Stray history responses at the lane | stored as a word | stored as a word | dropped, 20 of 20 runs of `lane_response_tb` pass | dropped, 20 of 20 runs of `lane_response_tb` pass | met |
 | Workload cycles | 136,794 | 136,794 | 136,794 | 136,794 | met |
 | Every other sign-off bar and own check | met, 30 of 30 own checks | met, 30 of 30 own checks | met, 30 of 30 own checks | met, 30 of 30 own checks | met |
 
