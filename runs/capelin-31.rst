@@ -75,8 +75,13 @@ gained under 0.003 ns. None of these is in the edit.
 database, through the proc ``resize_routed_cells`` of
 ``flow/common/routed_buffers.tcl``: every other cell is locked, the
 legalizer found each resized cell legal where it stood, and the seven
-nets on their pins are routed again. The router left no violation. The
-clock report of the clean run reads:
+nets on their pins are routed again. The router left no violation. Given
+a name that the database lacks, the proc stops the stage, as a session
+on this run's routed top showed::
+
+    resize_routed_cells failed: no cell clkbuf_no_such_cell to resize
+
+The clock report of the clean run reads:
 
 =========================================== ============ ============ ============
 Figure                                      capelin-28   capelin-30   capelin-31
@@ -91,8 +96,10 @@ register figures::
 
     clock report capelin func slow: utilization 53.77 %, clk registers insertion 2.454 to 3.096 ns, skew 0.642 ns, [...] clk gated registers 4357, mean 2.841 ns, clk ungated registers 3060, mean 2.916 ns, clk registers skew without derates 0.366 ns, clock slew not limited by capelin_func.sdc, PASS
 
-The hold registers now take the clock 2.879 to 2.949 ns after the edge
-and lane 0's ingress registers 2.916 to 2.929 ns, without derates. The
+Read register by register on this run's layout, with the clock report's
+parasitics and without derates, the hold registers take the clock 2.879
+to 2.949 ns after the edge and lane 0's ingress registers 2.916 to
+2.929 ns. The
 0.3 ns target stays missed, in the pending list: outside the two
 branches the registers still spread over 0.362 ns. The latest 1,205
 registers (beyond 2.883 ns) are the crossbar's and the history banks',
@@ -106,8 +113,8 @@ the main tree balanced again across whole regions.
 Both levels of commit ``0e81951`` were built again at 8 threads beside
 the clean run and compared with it. That commit changes only documents
 and test benches after ``f11b248``, whose build gave the DEF and netlists
-of capelin-30 byte for byte. The lane's DEF, netlist and Liberty views
-equal those of that build byte for byte. The top's DEF differs in the
+of capelin-30 byte for byte. The lane's DEF, netlist and slow Liberty
+view equal those of that build byte for byte. The top's DEF differs in the
 masters of the four cells, which keep their places, in the fill of
 their rows to their right, where 94 fill cells stand for 95 of the
 393,219, and in the wires of the seven nets
